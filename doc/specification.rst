@@ -292,19 +292,21 @@ in flight, that side takes no operation.
 4.5 Deep Levels
 ---------------
 
-Levels below the tenth slot are kept in a tick-indexed ladder per side in the
-page store. A page covers 16 consecutive ticks and each tick holds quantity
-and count in two 36-bit words with byte parity. The ladder window is 32,768
-ticks per side from a base price set by the host. Each side has an occupancy
-summary (one bit per page) and a 16-bit tick mask per page. The manager keeps
-a sorted queue of the next four levels of every side and tops it up ahead of
-demand, so a refill is answered within a few cycles.
+Levels below the tenth slot are kept in a tick-indexed ladder per side. A
+page covers 16 consecutive ticks, and the ladder window is 32,768 ticks per
+side from a base price set by the host. The quantity and order count of a
+ladder level are two 36-bit words in the page store. Which ticks hold a level
+is kept on chip, in a 16-bit tick mask per page and two occupancy summaries
+(one bit per page and one bit per 64 pages), so finding the next level of a
+side needs no page-store access. The manager keeps a sorted queue of the next
+four levels of every side on chip and tops it up ahead of demand, so a refill
+is answered within a few cycles.
 
 Levels outside the window are kept in the side's overflow list, a price-ordered
 list of up to 1,024 levels per side in the free page-store words (section
-6.2). A refill takes the better of the ladder's next level and the head of the
-overflow list. A side whose overflow list is full and that receives another
-out-of-window level is marked stale.
+6.2). A side whose overflow list is full and that receives another
+out-of-window level is marked stale. Section 10.4 gives the manager's state,
+pipeline and rules.
 
 4.6 Publisher
 -------------
@@ -593,7 +595,7 @@ data, and bit ``32 + b`` is the even parity of data byte ``b``.
    Words                    Count       Content
    =======================  ==========  =====================================
    0 to 1,441,791           1,441,792   ladders, 22 sides x 65,536 words
-   1,441,792 to 1,486,847   45,056      tick masks, 22 sides x 2,048 pages
+   1,441,792 to 1,486,847   45,056      unused
    1,486,848 to 1,572,863   86,016      overflow lists
    1,572,864 to 2,097,151   524,288     replay ring, four words a record
    =======================  ==========  =====================================
@@ -613,9 +615,10 @@ words ``65,536 s + 2 t`` (quantity) and ``65,536 s + 2 t + 1`` (order count).
    gap buffer             16      records behind a gap
    decoder, handles       4       bypass table spill, subscription mirror
    SRAM controllers       8       request and read-data queues
-   page caches            8 per   pages nearest the top of each side
-                          engine
-   spill manager          8       occupancy summaries, queues, ring state
+   tick masks             80      two copies of 20 sides x 2,048 pages x 16
+                                  bits (88 with eleven engines)
+   page summaries         8       two copies of 20 sides x 32 groups x 64 bits
+   manager queues         10      one 328-bit queue row per side
    publisher              12      frame buffer and header templates
    register port          12      snapshot FIFO, capture ring, transmit frames
    =====================  ======  =============================================
@@ -835,25 +838,25 @@ The SRAM controllers run at 166.67 MHz, twice the book clock, and take two
 requests a book cycle. The order table needs a read and a write per message,
 41.7 million accesses a second at the handle manager's peak of one message
 every four cycles, which is 25 % of the bank. The page store is loaded most by
-a modify that moves an order between two deep prices and both creates and
-empties a level: two deep operations of a two-word read and write each plus a
-tick-mask read and write each, twelve accesses.
+a modify that moves an order between two deep prices that both keep their
+levels: two deep operations of a two-word read and a two-word write each,
+eight accesses. The tick masks are on chip (section 10.4), so creating or
+emptying a level costs no mask access, and an emptied level's words are not
+written. The controllers leave a deselect cycle between a write and a
+following read, which adds at most one sram cycle per two-word write.
 
 .. table:: Page-store load at 2.5 times the line rate
 
    ==========================  ========  ==========  ===========  ==========
-   Stream                      Per msg   Messages    Accesses     Bank
+   Stream                      Cycles    Messages    Cycles       Bank
+                               per msg               per second
    ==========================  ========  ==========  ===========  ==========
-   deep-to-deep modifies       12        12.2 M/s    146 M/s      88 %
-   deep executes or deletes    6         18.5 M/s    111 M/s      67 %
+   deep-to-deep modifies       8 + 2     12.2 M/s    122 M/s      73 %
+   deep executes or deletes    4 + 1     18.5 M/s    92.5 M/s     56 %
    ==========================  ========  ==========  ===========  ==========
 
 A ring append is four words, and a recovering instrument's messages make no
 deep access while they wait in the ring, so appends never add to these peaks.
-The controllers leave a deselect cycle between a write and a following read.
-The spill manager issues the reads of a message before its writes, so a
-deep-to-deep modify costs 13 cycles for its 12 accesses and the first row of
-the table rises to 158 million cycles a second, 95 % of the bank.
 At 83.33 MHz the page store could not drain 2.5 times the line rate, which is
 why the sram clock is twice the book clock and why the handle manager holds
 back while the page-store queue is full.
@@ -978,7 +981,8 @@ where a clock is named.
    handle_manager      order-table pipeline, bypass table, level operations,
                        book status, recovery and replay
    book_engine         2 x 10 slots per instrument (section 7.6)
-   spill_manager       ladders, tick masks, summaries, queues, overflow lists
+   spill_manager       queues, tick masks, summaries, ladder words, overflow
+                       lists (section 10.4)
    publisher           round robin over dirty engines, frames to port C
    book_regs           book path registers, snapshot FIFO, message capture
    ==================  ========================================================
@@ -1027,14 +1031,195 @@ quantity and one order. The last operation of every message carries
 ``op_last``. A message that produces no operation is applied to the status
 and sequence numbers only.
 
-10.4 Manager Port
------------------
+10.4 Spill and Refill Manager
+-----------------------------
 
-The spill and refill manager serves the channels of every engine in arrival
-order per side. It answers a refill with the best level below the tenth slot
-or with ``refill_empty``, and applies spills and deep operations to the
-ladder or the overflow list. Its page-store requests use lane 0 and lane 1 of
-the page-store controller's port (section 7.4).
+10.4.1 Operation
+~~~~~~~~~~~~~~~~
+
+The spill and refill manager holds every level of a side that is not in the
+engine's ten slots. Each such level is in exactly one of three places: the
+side's queue, its ladder or its overflow list. Every level in the queue is
+better than every level in the ladder and the overflow list, which is the
+ordering rule that the rules below keep. A refill is answered from the head of
+the queue, and the queue is topped up from the best ladder level, or from the
+overflow list where that holds a better one, ahead of demand.
+
+The manager serves the channels of every engine through one request FIFO in
+arrival order, so spills, deep operations and refill requests of a side are
+applied in the order the engine sent them. It answers a refill with the best
+level below the tenth slot or with ``refill_empty``. Its page-store requests
+use lane 0 and lane 1 of the page-store controller's port (section 7.4), and
+the two words of a tick always travel together, quantity on lane 0 and count
+on lane 1.
+
+10.4.2 State
+~~~~~~~~~~~~
+
+The state of each side is listed below. A word of a lower memory is valid only
+while the bit above it is set, and a word read under a clear bit counts as
+zero, so clearing a side clears only its group summary, its queue and its
+registers.
+
+.. table:: Per-side state of the spill manager
+
+   ================  =============  ===============================================
+   State             Kept in        Content
+   ================  =============  ===============================================
+   queue row         EBR            four entries, best first, each {valid,
+                                    landing, price 32, quantity 32, count 16}
+   tick masks        EBR            2,048 words of 16 bits, bit *t* of page *p*
+                                    set when rank ``16 p + t`` holds a level
+   page summary      EBR            32 words of 64 bits, bit *p* of group *g* set
+                                    when page ``64 g + p`` has a set mask bit
+   group summary     registers      32 bits, bit *g* set when group *g* has a set
+                                    page bit
+   ladder head       registers      valid and rank of the best ladder level
+   refill waiting    register       a refill request waits for the queue head
+   ================  =============  ===============================================
+
+A rank is the distance of a tick from the best end of the window, so rank 0
+is the best tick of the side: ``price - base`` for an ask and
+``base + 32,767 - price`` for a bid. The quantity word of a ladder level holds
+the level quantity in bits 31:0, and the count word holds the order count in
+bits 15:0 with bits 31:16 zero. The tick masks and the page summary each have
+two copies that are written together, one read by the pipeline and one by the
+head search.
+
+A landing entry is a queue entry whose level has left the ladder or the
+overflow list and whose words have not yet returned. Its price is known for a
+ladder level and unknown for an overflow-list level until the list answers.
+
+10.4.3 Pipeline
+~~~~~~~~~~~~~~~
+
+The manager takes one item a cycle into a pipeline of four stages: pick,
+read, decide and write. An item names one side and at most one page of it,
+so its pick stage addresses the queue row, the tick mask and the page summary
+word that it needs, and its write stage writes them back. An item of a side
+enters only after the previous item of that side has passed its write stage,
+so no item reads state that an earlier one has yet to write and the pipeline
+needs no forwarding. A side can take a new item every four cycles, and other
+sides fill the cycles between.
+
+The items are taken in the priority order below.
+
+.. table:: Pipeline items
+
+   ========  ====================  ==============================================
+   Priority  Item                  Source and page
+   ========  ====================  ==============================================
+   1         answer                page-store words of a landing entry or any
+                                   overflow-list answer, no page
+   2         completion            page-store words of a deep read-modify-write,
+                                   the level's page
+   3         demote                the level pushed out of a full queue, its page
+   4         top-up                a side whose queue holds fewer than four
+                                   entries and has a source, the head's page
+   5         request               head of the request FIFO, the page of its
+                                   price for a deep operation, the head's page
+                                   for a refill, none for a spill
+   ========  ====================  ==============================================
+
+An item that cannot complete is dropped at its decide stage without writing
+anything, and its source offers it again. Only a request or a top-up is ever
+dropped, so landings and completions always drain and a dropped item always
+finds its cause gone within one page-store round trip. The whole pipeline waits
+while the page-store request queue or the transaction table has no room.
+
+A separate head search finds the best ladder level of a side whose ladder head
+is invalid and whose group summary is not zero. It reads the group summary,
+then the page summary copy and then the tick mask copy, and writes the head
+three cycles after it starts.
+
+10.4.4 Transactions
+~~~~~~~~~~~~~~~~~~~
+
+A page-store read of a tick opens a transaction, which holds the side, the
+rank and, for a read-modify-write, the engine's quantity and count change.
+The table has eight entries. Responses return in request order, and a
+transaction closes when its item passes the write stage. A read-modify-write
+transaction also marks its tick busy until it closes, so that no other read
+of that tick is issued before its write (review finding 27).
+
+10.4.5 Rules
+~~~~~~~~~~~~
+
+The rules below are numbered for the tests that cite them. The frontier of a
+side is the worst price in its queue, landing entries included.
+
+.. table:: Spill manager rules
+
+   ====  ========================================================================
+   No.   Rule
+   ====  ========================================================================
+   1     A deep operation or spill is in the queue domain when the ladder and
+         the overflow list of the side are both empty, or when the queue is not
+         empty and the price is at least as good as the frontier. A spill with
+         an empty queue also goes to the queue. Everything else is in the ladder
+         domain when its price is inside the window and in the list domain
+         when it is not.
+   2     In the queue domain a price equal to a ready entry updates that entry
+         and removes it when its count reaches zero. A new price is inserted
+         in price order. A price equal to a landing entry, or an insert that
+         would push a landing entry out of a full queue, is dropped and
+         offered again.
+   3     An insert into a full queue pushes the worst entry out. The side then
+         takes nothing but a landing or a completion until a demote item has
+         written the level into the ladder or sent it to the overflow list.
+   4     In the ladder domain a price whose mask bit is clear is a new level.
+         It must add one order and a positive quantity, and its words are
+         written without a read. A price whose mask bit is set starts a
+         read-modify-write, unless its tick is busy, in which case the request
+         is dropped and offered again.
+   5     A completion adds the change to the returned words. A level whose
+         count reaches zero is removed from the mask and summaries and its
+         words are not written. Otherwise both words are written back.
+   6     A refill takes a ready queue head. A landing head sets the refill
+         waiting. An empty queue sets it waiting when the ladder or overflow
+         list is not empty, and otherwise answers ``refill_empty``.
+   7     Every item that leaves a waiting side with a ready queue head answers
+         the refill with it, and every item that leaves it with an empty queue,
+         no landing entry and an empty ladder and overflow list answers
+         ``refill_empty``.
+   8     A side is topped up while its queue holds fewer than four entries. An
+         overflow list that holds a level better than the window is popped
+         first. Otherwise the ladder head is taken, and the overflow list is
+         popped only once the ladder is empty. A ladder head whose tick is busy
+         is not taken. A refill item that pops the head also takes the next
+         level in the same pass when it can.
+   9     Taking the ladder head clears its mask bit and appends a landing
+         entry at the tail of the queue. Its words are read in a transaction
+         and fill the entry when they return.
+   10    Adding a ladder level better than a valid head moves the head to it.
+         Adding one while the head is invalid and a search of the side runs is
+         merged into the search's result. Removing a level while a search of
+         the side runs voids the search, which starts again.
+   11    A side whose overflow list has a command in progress takes nothing but
+         landings and completions until the list has answered.
+   12    A completion or deep operation whose level would leave a negative
+         quantity, a zero quantity with orders or orders with no quantity, a
+         change of a missing level, or a count that would overflow raises
+         ``deep_error`` for the engine and leaves the level unchanged.
+   13    A clear of an engine drops the FIFO entries, pipeline items, demote
+         and waiting refills of both its sides, ignores the answers to their
+         open transactions, and empties their queues, ladders and overflow
+         lists.
+   ====  ========================================================================
+
+10.4.6 Rates
+~~~~~~~~~~~~
+
+A sweep of the top costs a side two items a level: the refill, which also
+takes the next ladder level, and its landing. At four cycles an item that is
+eight cycles against the 11.27 of the line rate. A deep operation on an
+existing ladder level costs a request and a completion, and one that creates
+a level costs one request, so a deep-to-deep modify that creates one level and
+empties another costs three items, twelve cycles against the 17.0 cycles of
+the modify line rate. The manager therefore holds the line rate of every
+stream on one side but not 2.5 times it, which section 9.1 asks of every
+stage; the known issues list that shortfall. Across sides the pipeline takes
+one item a cycle.
 
 10.5 Publisher Port
 -------------------
