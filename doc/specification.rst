@@ -558,7 +558,7 @@ and the RTL follow them.
           message accepted in the cycle of the write or later reads the
           SRAM, which executes requests in order. Every message waits for
           its own tagged response, so no result depends on the read latency,
-          on the deselect cycle that delays a read after a write, or on
+          on the deselect cycle that delays a turn of the data bus, or on
           back-pressure. At most two writes come between filling a place and
           its last use, so four places never overflow.
    23     A corrected single error is written back by every message that read
@@ -842,8 +842,9 @@ a modify that moves an order between two deep prices that both keep their
 levels: two deep operations of a two-word read and a two-word write each,
 eight accesses. The tick masks are on chip (section 10.4), so creating or
 emptying a level costs no mask access, and an emptied level's words are not
-written. The controllers leave a deselect cycle between a write and a
-following read, which adds at most one sram cycle per two-word write.
+written. The controllers leave a deselect cycle wherever the data bus turns
+between reads and writes, which adds at most two sram cycles per two-word
+write.
 
 .. table:: Page-store load at 2.5 times the line rate
 
@@ -851,8 +852,8 @@ following read, which adds at most one sram cycle per two-word write.
    Stream                      Cycles    Messages    Cycles       Bank
                                per msg               per second
    ==========================  ========  ==========  ===========  ==========
-   deep-to-deep modifies       8 + 2     12.2 M/s    122 M/s      73 %
-   deep executes or deletes    4 + 1     18.5 M/s    92.5 M/s     56 %
+   deep-to-deep modifies       8 + 4     12.2 M/s    146 M/s      88 %
+   deep executes or deletes    4 + 2     18.5 M/s    111 M/s      67 %
    ==========================  ========  ==========  ===========  ==========
 
 A ring append is four words, and a recovering instrument's messages make no
@@ -892,8 +893,9 @@ frame in progress and one frame per other dirty book. That is 24.2 µs with ten
 engines and 26.6 µs with eleven, the case sized here. The pipeline adds under
 1 µs, which leaves 12.4 µs for a gap to be filled or declared lost and for
 the backlog behind it to drain. A gap held for time *T* leaves *T* of
-line-rate traffic behind it, which drains at 1.5 times the line rate in
-*T* / 1.5. Hence *T* + *T* / 1.5 ≤ 12.4 µs, so *T* ≤ 7.45 µs.
+line-rate traffic behind it. A path sized at 2.5 times the line rate drains
+it at 1.5 times the line rate while traffic continues, in *T* / 1.5. Hence
+*T* + *T* / 1.5 ≤ 12.4 µs, so *T* ≤ 7.45 µs.
 
 ``GAP_TIMEOUT`` resets to 583 book cycles (7.0 µs), and values above 620
 cycles (7.44 µs) are clamped. A packet lost on the leading feed is filled by
@@ -902,6 +904,13 @@ which the lag limit holds is the gap timeout, 7.0 µs at reset. With that skew
 the worst lag is 26.6 + 1 + 7.0 + 4.7 = 39.3 µs. A larger skew makes every
 gap on the leading feed time out and be declared lost, so the affected books
 turn suspect.
+
+The spill manager falls short of that sizing on one side (section 10.4.6). A
+sweep of one book's top through a 7.0 µs gap drains at 0.41 times the line
+rate, in 17.1 µs, and lags by 26.6 + 1 + 7.0 + 17.1 = 51.7 µs. A stream of
+deep-to-deep modifies on one side drains at 0.07 times the line rate, and
+its lag exceeds the limit after any gap longer than 0.8 µs. The 40 µs limit
+stands, and these two cases are listed as missed.
 
 7.6 Book Engine Ports
 ---------------------
@@ -1121,16 +1130,21 @@ The items are taken in the priority order below.
                                    for a refill, none for a spill
    ========  ====================  ==============================================
 
-An item that cannot complete is dropped at its decide stage without writing
-anything, and its source offers it again. Only a request or a top-up is ever
-dropped, so landings and completions always drain and a dropped item always
-finds its cause gone within one page-store round trip. The whole pipeline waits
-while the page-store request queue or the transaction table has no room.
+A refill request at the head of the request FIFO goes ahead of an answer of
+its own side, because the answer fills the tail of the queue while the refill
+takes its head, and the engine's side waits for the refill. An item that
+cannot complete is dropped at its decide stage without writing anything, and
+its source offers it again. Only a request or a top-up is ever dropped, so
+answers and completions always drain and a dropped item always finds its
+cause gone within one page-store round trip. The whole pipeline waits while
+the page-store request queue has no room, and an item that would open a
+transaction waits while the transaction table is full.
 
 A separate head search finds the best ladder level of a side whose ladder head
 is invalid and whose group summary is not zero. It reads the group summary,
 then the page summary copy and then the tick mask copy, and writes the head
-three cycles after it starts.
+three cycles after it starts. The head register has one write port, which
+takes the better of the search result and any level added in the same cycle.
 
 10.4.4 Transactions
 ~~~~~~~~~~~~~~~~~~~
@@ -1138,9 +1152,12 @@ three cycles after it starts.
 A page-store read of a tick opens a transaction, which holds the side, the
 rank and, for a read-modify-write, the engine's quantity and count change.
 The table has eight entries. Responses return in request order, and a
-transaction closes when its item passes the write stage. A read-modify-write
-transaction also marks its tick busy until it closes, so that no other read
-of that tick is issued before its write (review finding 27).
+transaction closes when its item passes the write stage, or when its answer
+arrives for a side cleared since the read. A read-modify-write transaction
+also marks its tick busy until it closes. A deep operation on a busy tick
+adds its change to that transaction instead of reading the tick again, so no
+read of a tick is issued before the write of an earlier change to it (review
+finding 27) and changes to one deep level need no round trip each.
 
 10.4.5 Rules
 ~~~~~~~~~~~~
@@ -1165,13 +1182,12 @@ side is the worst price in its queue, landing entries included.
          would push a landing entry out of a full queue, is dropped and
          offered again.
    3     An insert into a full queue pushes the worst entry out. The side then
-         takes nothing but a landing or a completion until a demote item has
+         takes nothing but an answer or a completion until a demote item has
          written the level into the ladder or sent it to the overflow list.
    4     In the ladder domain a price whose mask bit is clear is a new level.
-         It must add one order and a positive quantity, and its words are
-         written without a read. A price whose mask bit is set starts a
-         read-modify-write, unless its tick is busy, in which case the request
-         is dropped and offered again.
+         It must add one order, and its words are written without a read. A
+         price whose mask bit is set starts a read-modify-write, or, when its
+         tick is busy, adds its change to the open transaction of that tick.
    5     A completion adds the change to the returned words. A level whose
          count reaches zero is removed from the mask and summaries and its
          words are not written. Otherwise both words are written back.
@@ -1182,44 +1198,75 @@ side is the worst price in its queue, landing entries included.
          the refill with it, and every item that leaves it with an empty queue,
          no landing entry and an empty ladder and overflow list answers
          ``refill_empty``.
-   8     A side is topped up while its queue holds fewer than four entries. An
-         overflow list that holds a level better than the window is popped
-         first. Otherwise the ladder head is taken, and the overflow list is
-         popped only once the ladder is empty. A ladder head whose tick is busy
-         is not taken. A refill item that pops the head also takes the next
-         level in the same pass when it can.
+   8     A side is topped up while its queue holds fewer than four entries,
+         from the best source: the overflow list while it holds a level
+         better than the window, else the ladder head, and the overflow list
+         again once the ladder is empty. A ladder head whose tick is busy is
+         not taken. A refill item that pops the head also tops the queue up
+         in the same pass when the best source is the ladder head.
    9     Taking the ladder head clears its mask bit and appends a landing
          entry at the tail of the queue. Its words are read in a transaction
          and fill the entry when they return.
    10    Adding a ladder level better than a valid head moves the head to it.
-         Adding one while the head is invalid and a search of the side runs is
-         merged into the search's result. Removing a level while a search of
-         the side runs voids the search, which starts again.
+         Removing the head's level, by a completion or by a top-up, makes the
+         head invalid. Adding a level while the head is invalid and a search
+         of the side runs is merged into the search's result, and removing
+         one voids the search, which starts again.
    11    A side whose overflow list has a command in progress takes nothing but
-         landings and completions until the list has answered.
-   12    A completion or deep operation whose level would leave a negative
-         quantity, a zero quantity with orders or orders with no quantity, a
-         change of a missing level, or a count that would overflow raises
-         ``deep_error`` for the engine and leaves the level unchanged.
+         answers and completions until the list has answered.
+   12    A deep operation or completion that would leave a negative quantity
+         or a quantity with no orders, changes a missing level or overflows
+         the order count raises ``deep_error`` for the engine and leaves the
+         level unchanged. A level of zero quantity with orders is legal
+         (section 5.5 rule 5). Changes merged into one transaction are
+         checked on their sum.
    13    A clear of an engine drops the FIFO entries, pipeline items, demote
-         and waiting refills of both its sides, ignores the answers to their
-         open transactions, and empties their queues, ladders and overflow
-         lists.
+         and waiting refills of both its sides, voids a head search of them,
+         marks their queue rows empty in a register until they are next
+         written, closes their open transactions as their answers arrive, and
+         empties their ladders and overflow lists.
+   14    A side holds at most 1,024 levels outside the window, counted over
+         its queue and overflow list together. A new out-of-window level
+         beyond that is dropped and makes the engine stale, so a demote
+         always finds room in the list.
    ====  ========================================================================
+
+The manager's outputs to the handle manager are listed below.
+
+.. table:: Spill manager status outputs
+
+   ===============  =========  ====================================================
+   Signal           Width      Meaning
+   ===============  =========  ====================================================
+   stale            ENGINES    one-cycle pulse, the engine's side exceeded rule 14
+   deep_error       ENGINES    one-cycle pulse, a deep change broke rule 12
+   ===============  =========  ====================================================
+
+A ``deep_error`` is raised at the change's write stage, which for a
+read-modify-write is a page-store round trip after the engine sent it, so
+later operations of that engine may be applied before its status turns
+stale. A stale book is rebuilt by recovery, so those operations are never
+published as live.
 
 10.4.6 Rates
 ~~~~~~~~~~~~
 
 A sweep of the top costs a side two items a level: the refill, which also
-takes the next ladder level, and its landing. At four cycles an item that is
-eight cycles against the 11.27 of the line rate. A deep operation on an
-existing ladder level costs a request and a completion, and one that creates
-a level costs one request, so a deep-to-deep modify that creates one level and
-empties another costs three items, twelve cycles against the 17.0 cycles of
-the modify line rate. The manager therefore holds the line rate of every
-stream on one side but not 2.5 times it, which section 9.1 asks of every
-stage; the known issues list that shortfall. Across sides the pipeline takes
-one item a cycle.
+takes the next ladder level, and its answer. The engine's loop per level is
+its own operation (three cycles), the refill item (four) and one cycle of
+hand-over, eight cycles against the 11.27 of the line rate, and the answer
+fits between two refills because a waiting refill goes first. A run of deep
+operations on one ladder level costs one item each, because each adds its
+change to the open transaction, and one completion at the end. A deep-to-deep
+modify that keeps both levels costs two requests and two completions, sixteen
+cycles against the 17.1 cycles of the modify line rate, and one that creates
+one level and empties another costs three items, twelve cycles.
+
+The manager therefore holds the line rate of every stream on one side, but a
+side's backlog drains at 11.27 / 8 = 1.41 times the line rate for a sweep and
+17.1 / 16 = 1.07 times for deep-to-deep modifies, against the 2.5 times of
+section 9.1 and the 1.5 times that section 9.4 assumes. Across sides the
+pipeline takes one item a cycle. Section 9.4 gives the effect on the lag.
 
 10.5 Publisher Port
 -------------------
