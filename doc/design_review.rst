@@ -142,10 +142,11 @@ reference model hold it.
         both read 2, and a move between ticks of
         one page sets the old tick's mask bit
         again.
-   28   The read-to-write turn of the SRAM bus      medium    Choose an SRAM with tCHZ of 2.7 ns or       none in this release; listed as a known
-        overlaps by up to 0.8 ns at tCHZ 3.5 ns,              less, or budget series resistors on the     issue; the SRAM unit testbench models the
-        and a second deselect cycle would take the            data lines.                                 overlap at the assumed figures only
-        page store to 102.5 % of the bank.
+   28   The read-to-write turn of the SRAM bus      medium    A deselect cycle at every turn of the data  SRAM unit testbench counts every
+        overlaps by up to 0.8 ns at tCHZ 3.5 ns,              bus. With the tick masks on chip the page   read-write turn without a deselect at the
+        and a second deselect cycle would take the            store's worst stream needs 88 % of the      pins: 712 on the earlier controller, 0 now
+        page store to 102.5 % of the bank.                    bank with both turns counted
+                                                              (specification section 9.2).
    29   The end command could overtake snapshot     high      The end command waits until the snapshot    handle manager unit testbench recovery
         adds still queued in the snapshot FIFO, so            FIFO is empty (specification section 5.5,   cases; a case with the end command right
         a queued add is dropped as "not                       rule 25).                                   after the last add under back-pressure is

@@ -55,10 +55,12 @@ are listed below by interface. Widths are in bits.
 Both SRAMs are pipelined synchronous parts without bus latency. A read issued
 at clock edge *n* returns data at edge *n + 2*, and the data of a write issued
 at edge *n* is driven at edge *n + 2*, so reads and writes follow each other
-with no idle cycle. The controllers still leave one deselect cycle between a
-write and a following read, because the card's output drivers are released
-from an I/O register on the sram clock and would otherwise overlap the SRAM's
-turn-on by up to 2.9 ns (I/O timing budget, SRAM section). The byte-write,
+with no idle cycle. The controllers still leave one deselect cycle wherever
+the data bus turns, between a write and a following read and between a read
+and a following write, because the card's output drivers switch from an I/O
+register on the sram clock and would otherwise overlap the SRAM's turn-on by
+up to 2.9 ns or its turn-off by up to 0.8 ns (I/O timing budget, SRAM
+section). The byte-write,
 output-enable, clock-enable, sleep and mode pins are strapped on the board.
 
 2. Register Port

@@ -204,8 +204,8 @@ sram, and the SRAM turns its own on after tCLZ and off within tCHZ.
                                                     edge
    ==============  ===============================  ===========  =========
 
-3.4 Write-to-Read Turn
-----------------------
+3.4 Deselect Cycles
+-------------------
 
 The write-to-read turn cannot be met inside the I/O cells. The output-enable
 register cannot switch on the falling edge, because it shares the I/O cell
@@ -215,13 +215,15 @@ gap, the FPGA and the SRAM would both drive the data lines for 1.7 to 2.9
 each time a read follows a write.
 
 Each controller therefore leaves one deselect cycle between a write and a
-following read, which removes the overlap. The order table then needs three
-cycles per message (read, write, deselect), 38 % of the bank at the path's
-peak. The spill manager issues every read of a message before its writes, so
-each message costs one deselect cycle on the page store. A deep-to-deep modify
-takes 13 cycles for its 12 accesses, 158 million cycles a second at 2.5 times
-the line rate, which is 95 % of the bank. Series resistors on the data lines
-remain a board option and are not relied on.
+following read, which removes the overlap. The read-to-write turn overlaps
+the SRAM's tCHZ by up to 0.8 at the assumed 3.5, so a deselect cycle is left
+there too, and the FPGA drivers then come on a whole sram period after the
+SRAM's last read data. The order table needs at most four cycles per message
+(read, deselect, write, deselect), 50 % of the bank at the path's peak. With
+the tick masks on chip a deep-to-deep modify needs at most eight page-store
+accesses and four turns, 146 million cycles a second at 2.5 times the line
+rate, which is 88 % of the bank (specification section 9.2). Series
+resistors on the data lines remain a board option and are not relied on.
 
 4. RGMII Receive
 ================

@@ -140,12 +140,13 @@ module sram_core #(
     wire [ADDR_W-1:0] head_addr  = head_entry[DATA_W +: ADDR_W];
     wire [DATA_W-1:0] head_wdata = head_entry[DATA_W-1:0];
 
-    // A read right after a write waits one cycle with the SRAM deselected,
-    // so that the SRAM never turns its drivers on against the write data.
+    // A request that turns the data bus round waits one cycle with the SRAM
+    // deselected. After a write the SRAM would turn its drivers on against
+    // the write data, and after a read the FPGA drivers would come on before
+    // the SRAM's are off (tCHZ).
     reg  b_cmd;
     reg  b_write;
-    wire after_write = b_cmd & b_write;
-    wire pop         = queued & ~(after_write & ~head_write);
+    wire pop = queued & ~(b_cmd & (b_write ^ head_write));
 
     wire [2:0] count_next = count + {2'd0, push_0} + {2'd0, push_1} - {2'd0, pop};
 
@@ -184,14 +185,14 @@ module sram_core #(
     reg               test_start;
     reg               write_done;
 
-    wire host_take = ~queued & host_pending & ~(after_write & ~host_write);
+    wire host_take = ~queued & host_pending & ~(b_cmd & (b_write ^ host_write));
 
     wire              test_valid;
     wire              test_write;
     wire [ADDR_W-1:0] test_addr;
     wire [DATA_W-1:0] test_wdata;
     wire              test_take = ~queued & ~host_pending & test_valid &
-                                  ~(after_write & ~test_write);
+                                  ~(b_cmd & (b_write ^ test_write));
 
     always @(posedge clk_sram or posedge rst_any)
         if (rst_any) begin

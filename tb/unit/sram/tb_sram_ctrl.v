@@ -477,6 +477,19 @@ module tb_sram_ctrl;
         #(2900) if (model_drive && fpga_off_at_sram[0] === 1'b0)
             sram_overlaps = sram_overlaps + 1;
 
+    // A write straight after a read overlaps the SRAM's tCHZ, and a read
+    // straight after a write its tCLZ, so every turn needs a deselect.
+    integer turns_without_deselect = 0;
+    reg     last_read  = 1'b0;
+    reg     last_write = 1'b0;
+    always @(posedge clk_at_sram) begin
+        if (ce_n_at_sram === 1'b0 && ((we_n_at_sram === 1'b0 && last_read) ||
+                                      (we_n_at_sram === 1'b1 && last_write)))
+            turns_without_deselect = turns_without_deselect + 1;
+        last_read  = (ce_n_at_sram === 1'b0) && (we_n_at_sram === 1'b1);
+        last_write = (ce_n_at_sram === 1'b0) && (we_n_at_sram === 1'b0);
+    end
+
     // ------------------------------------------------------------------------
     // Stimulus helpers
     // ------------------------------------------------------------------------
@@ -819,14 +832,16 @@ module tb_sram_ctrl;
         // summary
         if (sram_overlaps > 0)
             fail("controller and SRAM drove the SRAM pins together");
+        if (turns_without_deselect > 0)
+            fail("data bus turned between a read and a write without a deselect");
         if (bad_before_resets + memory.bad_commands - bad_after_resets > 0)
             fail("SRAM saw an unknown command or write data outside resets");
         if (launch_checks < 1000)
             fail("launch check did not run");
         $display("accepted %0d responses %0d stalls %0d launch checks %0d launch errors %0d",
                  accepted, responses, stalls, launch_checks, launch_errors);
-        $display("pin overlaps controller side %0d sram side %0d, writes cut by resets %0d",
-                 overlaps, sram_overlaps, bad_after_resets - bad_before_resets);
+        $display("pin overlaps controller side %0d sram side %0d, writes cut by resets %0d, turns without deselect %0d",
+                 overlaps, sram_overlaps, bad_after_resets - bad_before_resets, turns_without_deselect);
         if (errors == 0)
             $display("PASS ECC=%0d T_OUT=%0d", ECC, T_OUT);
         else
