@@ -11,6 +11,8 @@ failing case. The fix is part of the specification, and the last column names
 the test, model or run that covers it. A second review of the plan added
 findings 12 to 16, and the protocol models, the I/O timing budget and the
 first runs added findings 17 to 23, each of which changed the architecture.
+A review of the redesigned spill and refill manager, made from its
+specification alone, added findings 31 to 44.
 
 2. Findings
 ===========
@@ -156,6 +158,67 @@ reference model hold it.
         the timeout, and rule 12 holds a gap with             loss differs and is listed with the
         both feeds up where the model loses it at             model's limits.
         once.
+   31   A completion that empties the ladder        high      Removing the head's level makes the head    planned
+        head's level left the head valid, so the              invalid (section 10.4.5 rule 10).
+        next top-up read the level's stale words
+        back into the queue and the book.
+   32   A clear during a head search let the        high      A clear voids the head search and the       planned
+        search write an old head into the empty               items of its sides (rule 13).
+        side, and a top-up then read a level that
+        no longer existed.
+   33   The manager drains a one-side backlog at    high      None in this release. The arithmetic is in  known issues
+        1.41 times the line rate (sweep) and 1.07             section 9.4, the 40 µs limit stands, and
+        times (deep-to-deep modifies), not the 2.5            both cases are listed as missed.
+        times that the gap timeout's derivation
+        assumes, so a sweep through a 7.0 µs gap
+        lags by 51.7 µs.
+   34   An answer that took the side just before    high      A refill request goes ahead of an answer    planned
+        the next refill request held the engine               of its own side (section 10.4.3).
+        for up to four cycles, 12 to 13 cycles a
+        level against 11.27 for a sweep at some
+        read latencies.
+   35   Back-to-back deep operations on one tick    medium    A deep operation on a busy tick adds its    planned
+        were dropped on the busy tick and                     change to the open transaction (rules 4
+        re-offered, 12 to 16 cycles a message                 and 12).
+        against 11.27, holding every engine behind
+        the single request FIFO.
+   36   With eight transactions open the whole      medium    Only an item that would open a transaction  planned
+        pipeline waited for room, and only                    waits for room (section 10.4.3).
+        pipeline items close transactions, so it
+        deadlocked.
+   37   An answer ignored after a clear never       medium    An answer of a cleared side closes its      planned
+        closed its transaction, so its tick stayed            transaction (section 10.4.4).
+        busy and a later request on it was
+        re-offered forever.
+   38   A deep level of zero quantity with orders   medium    Rule 12 allows zero quantity with orders    planned
+        raised deep_error, though a modify to                 and rule 4 asks only for one order.
+        quantity 0 keeps the order, so a lossless
+        feed turned a book stale.
+   39   The overflow-list limit counted only the    medium    Rule 14 counts out-of-window levels over    planned
+        list, so the stale point moved with the               queue and list, so a demote always finds
+        queue's fill and differed from the book               room.
+        model's, and a demote into a full list
+        never finished.
+   40   An insert into the price-ordered overflow   medium    None in this release. The list is meant     known issues
+        list costs up to about 1,024 page-store               for rare out-of-window levels, and the
+        reads, and the side holds the single                  stall is listed as a known issue.
+        request FIFO meanwhile, so a window that
+        holds nothing stalls every engine.
+   41   A head search result and an add in the      low       The head register has one write port that   planned
+        same cycle had no defined order, so a                 takes the better of both (section 10.4.3).
+        better added level could be left behind
+        the head.
+   42   Rule 8 read as taking the next ladder       low       Rule 8 tops up from the best source only.   planned
+        level on a refill would take it ahead of
+        an overflow-list level better than the
+        window.
+   43   deep_error had no port table and is raised  low       Port table and a note in section 10.4.5; a  specification only
+        a round trip after the change, after later            stale book is rebuilt by recovery.
+        operations of the engine.
+   44   The plan's block-RAM page cache of pages    low       All tick masks and summaries are on chip    specification only
+        nearest the top was dropped without a                 in 98 EBR, which makes a page cache
+        recorded reason.                                      unnecessary; quantities stay in the page
+                                                              store (section 4.5).
    ===  ==========================================  ========  ==========================================  ==========================================
 
 The independent review of the later changes also tried, and found no fault

@@ -336,3 +336,233 @@ met. The specification clears the whole order table at a session change
 (6.3 ms) while the gap buffer holds about 288 µs of records at line rate, so
 a session change at full rate would overflow the gap buffer. This conflict
 is not modelled and needs a decision in the specification.
+
+9. Spill Manager Model
+======================
+
+9.1 Scope
+---------
+
+The spill model follows one side of the spill and refill manager of the
+specification, sections 10.4.1 to 10.4.5. The ladder window has four ranks
+over two pages of two ticks in one group, the queue has two entries standing
+for four, and the transaction table has two entries. The page store executes
+requests in order and returns reads in request order through a response queue
+of one. A level is reduced to one amount of 1 or 2 that stands for both its
+order count and its quantity, and its words are undefined while its mask bit
+is clear.
+
+The engine keeps the rank of its tenth slot. While its side is full it sends
+deep operations below that slot (a new level, a change of one, or emptying a
+level), spills the tenth slot itself, or asks for a refill and then holds the
+side until the answer. An answer moves the tenth slot to the answered level,
+and ``refill_empty`` leaves the side not full until the engine fills it again
+at any rank. The request FIFO has one entry. A deeper FIFO adds no order of
+events, because the engine chooses its requests from the reference alone.
+
+Every item of section 10.4.3 (answer, completion, demote, top-up and request)
+is a pick rule and a write rule, with one item of the side in flight between
+them. A request or top-up that cannot complete is dropped at its write and
+offered again, and a change on a busy tick is added to the open
+read-modify-write. An item that opens a read waits at pick while the table is
+full. The head search is four rules that read the group summary, the page
+summary and the tick mask and then write the head, so every item write can
+fall between any two of its steps. The items are picked in any order, which
+covers every priority order. The stages are not timed, so the model allows
+every order of item writes and search steps, which includes the cycle timing
+of the specification.
+
+The reference holds the amount of every deep level and is updated when a
+request item is written. The checks are listed below.
+
+.. table:: Spill model checks
+
+   ============================================  ================================
+   Check                                         Property
+   ============================================  ================================
+   every deep level is in exactly one of         invariant
+   queue, landing entry, pending demote and
+   ladder
+   queue amounts, landing read data and ladder   invariant
+   words, with the change of an open
+   read-modify-write, equal the reference
+   every queued level and the pending demote     invariant
+   are better than every ladder level
+   queue sorted best first                       invariant
+   a valid ladder head is the best ladder level  invariant
+   a refill waits only while one is out          invariant
+   a refill answer is the best deep level of     assertion at every answer
+   the reference, or ``refill_empty`` when
+   there is none
+   a completion leaves the reference amount      assertion at the write stage
+   no queue-domain request meets a busy tick     assertion at the write stage
+   no ``deep_error`` for a legal request         assertion at the write stage
+   the head search never reads an empty          assertion at each search step
+   summary or mask
+   the transaction table never overflows         assertion at every read
+   every refill is answered and every read       liveness, no stuck state
+   closes
+   ============================================  ================================
+
+The scenarios below must be reached, and each is a cover that fails the run
+when it is never hit.
+
+.. table:: Spill model covers
+
+   ============================================  ================================
+   Cover                                         Case
+   ============================================  ================================
+   removal voids a running search                a completion empties a level
+                                                 between two search steps
+   add merged into a running search              a new level or demote is
+                                                 written during a search
+   change merged into an open read-modify-write  a second change of a busy tick
+   refill waits on a landing head                the queue head's words are
+                                                 still out
+   waiting refill answered empty                 the last ladder level is
+                                                 emptied by an open
+                                                 read-modify-write
+   refill takes the next level                   a refill pops the queue and
+                                                 takes the ladder head
+   top-up dropped at a busy head                 the head has an open
+                                                 read-modify-write
+   request dropped and offered again             a landing entry in the way
+   transaction table full                        two reads open
+   demote pending                                an insert into a full queue
+   ============================================  ================================
+
+9.2 Left Out
+------------
+
+The overflow list is left out, together with rules 11 and 14 and the list
+order of rule 8, so every price lies inside the window. A flag for the list
+would still need its levels in the reference and was not added. Rule 12 is an
+assertion only, because the engine sends no illegal change, and a level of
+zero quantity with orders cannot arise with one amount per level. Clears
+(rule 13), other sides sharing the table and the pipeline, the page-store
+request queue and the rates of section 10.4.6 are not modelled.
+
+A window of six ranks over two pages did not finish within 300 s (over 16
+million states after 299 s, with the liveness pass still to run), so the
+window stays at four ranks. A response queue of two passed with 7,598,369
+states in 179 s. It was cut to one for margin against the limit, because only
+the oldest response can enter the pipeline, so a second returned response
+adds states but no order of items.
+
+9.3 Size and Run Time
+---------------------
+
+The result of ``make -C model spill`` on the build machine (three threads)
+is listed below. The run time includes the liveness pass.
+
+.. table:: Spill model result
+
+   ============  ===================================  ==========  ========
+   Model         Size                                 States      Run time
+   ============  ===================================  ==========  ========
+   spill         1 side, 4 ranks over 2 pages,        5,046,453   115 s
+                 queue 2, table 2, 1 response
+   ============  ===================================  ==========  ========
+
+9.4 Counterexamples and Test Cases
+----------------------------------
+
+Each counterexample below was produced by rumur on the variant in
+``model/bad/`` that is named with it, and each breaks a rule that the
+specification states or one of the rules in section 9.5. The prices are
+ranks, 0 being the best, and the engine's tenth slot is better than the
+window throughout. Every row is a test case that the RTL testbench must carry
+under the name given.
+
+.. table:: Spill model counterexamples
+
+   ==========================================  ==============================================
+   Test case                                   Failing case and decision
+   ==========================================  ==============================================
+   tc_spill_table_full_of_completions          Add 0, 1 and 2 (2 is pushed out to the
+                                               ladder), delete 1 and add it again (a new
+                                               ladder level), then empty 1 and 2, so two
+                                               read-modify-writes fill the table. Add 3 and
+                                               empty it, which waits for room. If the
+                                               completions also waited for room, nothing
+                                               would move (deadlock). Variant
+                                               ``spill_answers_wait_for_room``, section
+                                               10.4.3.
+   tc_spill_refill_takes_head                  Add 0, 1 and 2 (2 is pushed out and the
+                                               search makes it the head), then a refill
+                                               answers 0 and takes 2 as the next level. If
+                                               the head still named 2, whose mask bit is
+                                               clear, the next top-up would take it again.
+                                               Variant ``spill_head_not_cleared``, rule 10
+                                               and rule S2.
+   tc_spill_add_during_search                  Add 0, 1 and 3 (3 is pushed out and a search
+                                               starts), then add 2, picked before the search
+                                               starts and written before it writes the head.
+                                               An item that looks at the search at pick
+                                               loses 2 and the head stays at 3. Variant
+                                               ``spill_merge_sampled_at_pick``, rule S1.
+   tc_spill_empty_during_search                Add 0, 1 and 2 (2 is pushed out), then empty
+                                               2. Its completion removes the last ladder
+                                               level after the search has read the group
+                                               summary. Without the void of rule 10 the
+                                               search reads an empty page summary. Variant
+                                               ``spill_search_not_voided``.
+   tc_spill_readd_while_emptying               Add 0, 1 and 2 (2 is pushed out), empty 2 and
+                                               add 2 again before the completion. If the
+                                               second change read tick 2 again instead of
+                                               joining the open transaction, the first
+                                               completion would clear the mask bit and the
+                                               second would write its words under it, so
+                                               level 2 would be lost. Variant
+                                               ``spill_busy_tick_read_again``, section
+                                               10.4.4.
+   tc_spill_request_during_demote              Add 0, 1 and 2 (2 is pushed out), then empty
+                                               2 before the demote is written. Without rule
+                                               3 the level is in neither the queue nor the
+                                               ladder and the request raises ``deep_error``.
+                                               Variant ``spill_demote_not_exclusive``.
+   ==========================================  ==============================================
+
+9.5 Rules for the Specification
+-------------------------------
+
+The model depends on the rules below, which the specification does not yet
+state or states only in part.
+
+.. table:: Rules decided by the spill model
+
+   ====  ==========================================================================
+   Rule  Text
+   ====  ==========================================================================
+   S1    An item decides whether its added level moves the head, is merged into
+         a search or voids one in its write cycle, on the head and the search as
+         they stand in that cycle. A search that starts after the item's pick
+         must still receive the item's level.
+   S2    A refill item that tops the queue up in the same pass removes the
+         head's level like a top-up, so the head becomes invalid.
+   S3    A refill item decides at pick whether it tops the queue up. It does so
+         when the queue head is ready and the ladder head is valid and not
+         busy, and it then waits for table room like any item that opens a read.
+   S4    The search writes the better of the tick it found and the best level
+         merged into it.
+   S5    No priority among the items is needed for correctness, including the
+         refill that goes ahead of an answer of its own side. The model picks
+         items in any order, so the priorities of section 10.4.3 serve the
+         rates only.
+   S6    The busy tick of section 10.4.4 arises only in the ladder domain. A
+         request in the queue domain never meets a busy tick, because a level
+         with an open read-modify-write is still in the ladder and the engine
+         spills only its tenth slot.
+   ====  ==========================================================================
+
+9.6 Known Weaknesses
+--------------------
+
+The model has one side, so the table never fills with another side's reads
+and the pipeline is never shared. Liveness means that an answer can always
+still be reached, so starvation under a fixed priority order is not excluded.
+The refill-answer assertion is implied by the invariants and cannot fail
+before them. Rule S6 holds only for an engine that spills its tenth slot.
+With an engine that may spill any free price, a spill into an empty queue can
+meet a level whose emptying read-modify-write is still open, and when that
+spill is later pushed out onto the same tick the completion removes it.

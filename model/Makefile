@@ -3,7 +3,7 @@
 # =============================================================================
 
 SHELL      := /bin/bash
-MODELS     := arbiter recovery handle_pipe
+MODELS     := arbiter recovery handle_pipe spill
 BUILD      ?= ../build/model
 RUMUR      ?= rumur
 CC         ?= cc
