@@ -94,9 +94,11 @@ module feed_arbiter #(
     wire [63:0]  arr_seq     = arr_key[63:0];
     wire [1:0]   sel_mask    = sel ? 2'b10 : 2'b01;
 
+    // Session equality is a direct compare rather than a zero test of the
+    // difference, which keeps a carry chain off the decision path.
     wire [15:0]  arr_age    = arr_session - session;
-    wire         arr_cur    = (arr_age == 16'd0);
-    wire         arr_newer  = ~arr_age[15] & ~arr_cur;
+    wire         arr_cur    = (arr_session == session);
+    wire         arr_newer  = (arr_age < 16'h8000) & ~arr_cur;
     wire         arr_below  = (arr_seq < expected);
     wire         arr_equal  = (arr_seq == expected);
 
@@ -157,8 +159,13 @@ module feed_arbiter #(
             assign commit[f] = arrival & sel_mask[f] & kind_end & arr_good;
             assign rewind[f] = arrival & sel_mask[f] & kind_end & ~arr_good;
 
+            // Every event of the feed is written to the free slot at write_ptr,
+            // and only an append moves the pointer past it. This keeps the
+            // sequence compares off the block RAM write enable.
+            wire store = arrival & sel_mask[f] & ~full[f];
+
             always @(posedge clk)
-                if (append[f])
+                if (store)
                     ram[write_ptr[DEPTH_LOG2-1:0]] <= {arr_pass, kind_beat,
                                                        f ? b_rec_data : a_rec_data};
 
@@ -232,9 +239,9 @@ module feed_arbiter #(
             wire             marker = entry[E_MARKER];
             wire [15:0]      age    = entry[R_SESSION +: 16] - session;
             wire [63:0]      seq    = entry[R_SEQUENCE +: 64];
-            wire             cur    = (age == 16'd0);
-            wire             older  = age[15];
-            wire             newer  = ~age[15] & ~cur;
+            wire             cur    = (entry[R_SESSION +: 16] == session);
+            wire             older  = (age >= 16'h8000);
+            wire             newer  = ~older & ~cur;
             wire             below  = (seq < expected);
             wire             equal  = (seq == expected);
             wire             live   = loaded[f] & ~rel;
@@ -391,19 +398,22 @@ module feed_arbiter #(
             else if (take)
                 ahead <= (ahead & ~sel_mask) | ({2{arr_ahead}} & sel_mask);
 
-            // expected number
+            // Adopt, step, loss and switch never meet in one cycle, so the
+            // session register does not wait for the step decision.
             if (adopt) begin
-                adopted  <= 1'b1;
-                session  <= arr_session;
-                expected <= arr_seq;
-            end else if (e_step)
+                adopted <= 1'b1;
+                session <= arr_session;
+            end else if (do_switch)
+                session <= new_session;
+
+            if (e_step)
                 expected <= expected + 1'b1;
+            else if (adopt)
+                expected <= arr_seq;
             else if (do_lose)
                 expected <= lose_to;
-            else if (do_switch) begin
-                session  <= new_session;
+            else if (do_switch)
                 expected <= 64'd1;
-            end
 
             // A newer session does not sit out a second timeout. Once one
             // hole has timed out while it waits, every later hole goes at once.
