@@ -275,7 +275,8 @@ with longer lists and adds the tests marked long.
                              reset, PHY registers back to their defaults, a frame in
                              the first cycle after the release
    long only                 receive clock stopped on B and C, PHY reset of A and C,
-                             receive overrun (RX_DROPPED), receive and loopback with
+                             receive overrun of 2,400 frames at a 5-byte gap
+                             (RX_DROPPED), receive and loopback with
                              the drift swapped and the data lead at 0.9 and 3.6 ns
    final                     every expected frame sent, no stray SRAM access or MDIO
                              frame, qspi_io changed only after falling edges
@@ -331,8 +332,12 @@ would, as listed below.
                                                   frame
    TX_FRAMES, TX_BYTES                            every frame on the wire, aborted
                                                   ones included, padding counted
-   looped frame whose source stops (receive       complemented FCS and one
-   reset, stopped clock, PHY reset)               TX_UNDERRUNS
+   looped frame whose source is reset             complemented FCS and no
+                                                  TX_UNDERRUNS
+   looped frame whose source stops (stopped       complemented FCS and at most one
+   clock, PHY reset)                              TX_UNDERRUNS, because the abort
+                                                  word comes only with the receive
+                                                  reset about 1 us later
    frame lost by a receive reset                  counted nowhere
    TX_SEND while the tx domain is in reset        the host frame is sent after it
    reserved bits of ADDR, TEST_FIRST, TEST_LAST,  read as zero above the bank's
@@ -362,7 +367,9 @@ three.
    ==========  ======  ======  =========  ==================  =====================
    Run         Passed  Failed  Simulated  Commit              Outcome
    ==========  ======  ======  =========  ==================  =====================
-   smoke       14059   0       2.00 ms    705015c             passes
+   smoke       14023   0       2.00 ms    7a8151c with the    passes
+                                          testbench fixes
+                                          below
    icarus      1697    0       0.39 ms    5b12afa             passes, no unknown
                                                               output
    netlist     14059   0       2.00 ms    a973454 with the    passes
@@ -370,7 +377,9 @@ three.
                                           3e064c7
    coverage    14059   0       2.00 ms    5b12afa             94.0 % of 1,393 RTL
                                                               lines
-   long        --      --      --         --                  not run yet
+   long        90640   0       6.23 ms    7a8151c with the    passes, 308 s wall
+                                          testbench fixes
+                                          below
    ==========  ======  ======  =========  ==================  =====================
 
 6.1 Earlier Failures
@@ -385,6 +394,20 @@ ns after the reset ends. A looped frame cut on the receive side was not
 counted in TX_UNDERRUNS, and the interface now states that a frame ended by
 an abort word is not an underrun. The TIME sample may be up to 100 ns older
 than its read.
+
+The first long run stopped at 1.32 ms with a Verilator convergence error.
+Each frame handed to the PHY model costs one pass of the active region, and
+the long lists queue 210 frames (900 in the overrun test) in one time step
+against Verilator's limit of 100 passes. The frame hand-over now waits 1 ps
+after each frame, which also changes the random traffic. The new traffic
+exposed five faults of the testbench, each fixed: a skipped looped frame was
+deleted when an order-free host frame matched, the search for an order-free
+entry stopped at the first in-order entry, the TX_BYTES floor was raised for
+a frame whose FCS was still leaving at a book reset, a frame cut by a stopped
+clock was allowed no underrun, and the overrun test neither cleared the
+counters nor sent enough frames to overflow the FIFOs. A scratch copy of
+``mac_port`` with a flipped data bit and TX_BYTES counted one high then gave
+13,332 passed and 652 failed on the short run.
 
 6.2 Netlist
 -----------

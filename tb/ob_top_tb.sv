@@ -233,10 +233,19 @@ module ob_top_tb;
         phy_a.loopback = 1'b0;
         phy_b.loopback = 1'b0;
         phy_c.loopback = 1'b0;
+        phy_a.book_in_reset = 1'b1;
+        phy_b.book_in_reset = 1'b1;
+        phy_c.book_in_reset = 1'b1;
         control_shadow = 32'd0;
     end
 
     always @(negedge rst_book) begin
+        phy_a.book_in_reset = 1'b0;
+        phy_b.book_in_reset = 1'b0;
+        phy_c.book_in_reset = 1'b0;
+        phy_a.book_released = $realtime;
+        phy_b.book_released = $realtime;
+        phy_c.book_released = $realtime;
         phy_a.loosen_started();
         phy_b.loosen_started();
         phy_c.loosen_started();

@@ -1435,26 +1435,33 @@ task automatic test_counter_clear();
     end
 endtask
 
-// Receive FIFO overrun: loopback frames arrive with a short gap that the
-// transmitter cannot match, so the backlog grows sample_end frames are cut.
+// Receive FIFO overrun: looped 60-byte frames arrive every 77 byte times at
+// a five-byte gap and leave every 84, so the backlog grows by one frame in
+// twelve. The receive and transmit FIFOs hold about 132 such frames (2 x 2048
+// words of 31), so 2400 frames overfill them by about 70.
 task automatic test_overrun();
     integer k;
     integer lost;
+    integer frames;
     begin
         begin_test("receive overrun");
+        frames = 2400;
         set_control(32'h1);
+        reg_write(port_reg(0, P_COUNTER_CLEAR), 32'h1);
+        phy_zero_counts(0);
         phy_a.loops_may_lose = 1'b1;
         phy_a.allow_abort    = 1'b1;
-        for (k = 0; k < 900; k = k + 1)
+        for (k = 0; k < frames; k = k + 1)
             phy_send(0, next_seed(0), 60, 0, 0, 5);
         quiesce();
         phy_a.loops_may_lose = 1'b0;
         phy_a.allow_abort    = 1'b0;
         qspi.read_burst(port_reg(0, P_RX_FRAMES), 8);
         lost = qspi.buffer[4];
-        check(lost > 0, $sformatf("RX_DROPPED %0d after 900 frames with a five-byte gap", lost));
-        check(qspi.buffer[0] + lost >= 900 && qspi.buffer[0] <= 900,
-              $sformatf("RX_FRAMES %0d and RX_DROPPED %0d for 900 frames", qspi.buffer[0], lost));
+        $display("     receive overrun: RX_FRAMES %0d, RX_DROPPED %0d of %0d frames", qspi.buffer[0], lost, frames);
+        check(lost > 0, $sformatf("RX_DROPPED %0d after %0d frames with a five-byte gap", lost, frames));
+        check(qspi.buffer[0] + lost >= frames && qspi.buffer[0] <= frames,
+              $sformatf("RX_FRAMES %0d and RX_DROPPED %0d for %0d frames", qspi.buffer[0], lost, frames));
         phy_a.loosen_expected();
         phy_a.expect_done("overrun");
         reg_write(port_reg(0, P_COUNTER_CLEAR), 32'h1);
@@ -2175,7 +2182,9 @@ endtask
 // Frame server
 // ============================================================================
 // phy_send is called by the traffic processes as well, so it has its own
-// process and a lock.
+// process and a lock. Each call then waits 1 ps, because every handshake
+// costs one active-region iteration and Verilator stops after 100 of them in
+// one time step, which a list of 99 frames reached.
 integer    send_port;
 reg [31:0] send_seed;
 integer    send_length;
@@ -2198,6 +2207,7 @@ task automatic phy_send(input integer port, input [31:0] seed, input integer len
         send_gap      = gap;
         send_busy     = 1'b1;
         wait (!send_busy);
+        #1;
     end
 endtask
 

@@ -32,6 +32,10 @@ module rgmii_phy #(
     real    tx_setup_ps     = 1000.0;
     real    tx_hold_ps      = 1000.0;
 
+    // book domain reset, kept by the testbench
+    bit      book_in_reset  = 1'b0;
+    realtime book_released  = 0;
+
     // ------------------------------------------------------------------------
     // Results
     // ------------------------------------------------------------------------
@@ -240,6 +244,10 @@ module rgmii_phy #(
         end
     endtask
 
+    // A stopped clock or PHY reset leaves the looped copy without data for
+    // about 1 us before the receive reset, so it may end as an underrun.
+    bit source_stopped = 1'b0;
+
     // receive domain reset, PHY reset or stopped clock
     task automatic domain_lost();
         integer slot;
@@ -282,7 +290,9 @@ module rgmii_phy #(
             if ((!clock_run || !phy_rst_n) && !rxc) begin
                 rx_ctl = 1'b0;
                 rxd    = 4'hD;
+                source_stopped = 1'b1;
                 domain_lost();
+                source_stopped = 1'b0;
                 if (wire_slot >= 0)
                     flush_frame(wire_slot);
                 wait (clock_run && phy_rst_n);
@@ -339,7 +349,8 @@ module rgmii_phy #(
     // ========================================================================
     // Expected entry: 31:0 seed, 47:32 length, 53:48 slot, 55:54 ending
     // (0 good, 1 aborted, 2 not good), 56 may be missing, 57 order free,
-    // 58 host frame, 59 cut on the receive side, 60 ending unknown.
+    // 58 host frame, 59 cut on the receive side, 60 ending unknown, 61 source
+    // stopped.
     logic [63:0] expected [$];
 
     // Element access through functions, since Icarus takes no bit select
@@ -364,7 +375,8 @@ module rgmii_phy #(
         end
     endfunction
 
-    // flags: 0 may be missing, 1 cut, 2 ending unknown (bits 56, 59, 60)
+    // flags: 0 may be missing, 1 cut, 2 ending unknown, 3 source stopped
+    // (bits 56, 59, 60, 61)
     task automatic flag_expected(input integer index, input [3:0] flags);
         logic [63:0] entry;
         begin
@@ -375,6 +387,8 @@ module rgmii_phy #(
                 entry[59] = 1'b1;
             if (flags[2])
                 entry[60] = 1'b1;
+            if (flags[3])
+                entry[61] = 1'b1;
             expected[index] = entry;
         end
     endtask
@@ -404,7 +418,7 @@ module rgmii_phy #(
         integer k;
         for (k = 0; k < expected.size(); k = k + 1)
             if (!expected_bit(k, 58) && expected_field(k, 48, 6) == slot[5:0])
-                flag_expected(k, certain ? 4'b0011 : 4'b0101);
+                flag_expected(k, (certain ? 4'b0011 : 4'b0101) | {source_stopped, 3'b000});
     endtask
 
     // every expected frame has been seen, or may be missing
@@ -600,12 +614,18 @@ module rgmii_phy #(
         integer     found;
         bit         stop;
         bit         cut_allowed;
+        bit         in_order;
+        bit         count_open;
         reg  [31:0] crc;
         reg  [31:0] fcs;
         logic [63:0] entry;
         begin
             frames_seen = frames_seen + 1;
             cut_allowed = tx_reset;
+
+            // The book domain counts a frame from a pulse that a book reset
+            // clears, and the source side stays cleared two tx cycles after it.
+            count_open = book_in_reset || $realtime - book_released < 100_000;
 
             // preamble and SFD
             if (frame_length < 8 + 4) begin
@@ -643,19 +663,25 @@ module rgmii_phy #(
                 frames_aborted = frames_aborted + 1;
 
             // match against the expected frames
-            found = -1;
+            // An order-free frame may overtake any other, so it is looked for
+            // past the first frame that must come in order.
+            found    = -1;
+            in_order = 1'b1;
             for (k = 0; k < expected.size() && found < 0; k = k + 1) begin
-                if (frame_matches(expected[k], data_length, ending))
+                if ((in_order || expected_bit(k, 57)) && frame_matches(expected[k], data_length, ending))
                     found = k;
                 else if (!(expected_bit(k, 56) || expected_bit(k, 57)))
-                    break;
+                    in_order = 1'b0;
             end
 
+            // Frames skipped by an in-order frame are gone. Those skipped by
+            // an order-free frame, or free themselves, may still come.
             if (found >= 0) begin
                 entry = expected[found];
-                for (k = found - 1; k >= 0; k = k - 1)
-                    if (expected_bit(k, 56))
-                        expected.delete(k);
+                if (!entry[57])
+                    for (k = found - 1; k >= 0; k = k - 1)
+                        if (expected_bit(k, 56) && !expected_bit(k, 57))
+                            expected.delete(k);
                 found = 0;
                 while (expected[found] !== entry)
                     found = found + 1;
@@ -668,13 +694,15 @@ module rgmii_phy #(
                     cmin[C_TX_FRAMES] = cmin[C_TX_FRAMES] + 1;
                 if (entry[59] || entry[60]) begin
                     cmax[C_TX_BYTES] = cmax[C_TX_BYTES] + ((entry[47:32] < 60) ? 60 : entry[47:32]);
-                    // A looped frame cut on the receive side ends with an
+                    // A looped frame cut by a receive reset ends with an
                     // abort word, which is not an underrun (interface
-                    // section 2.2). Only an unknown ending may be one.
-                    if (ending != 0 && entry[60])
+                    // section 2.2). A stopped source or an unknown ending
+                    // may be one.
+                    if (ending != 0 && (entry[60] || entry[61]))
                         cmax[C_TX_UNDERRUN] = cmax[C_TX_UNDERRUN] + 1;
                     if (ending == 0) begin
-                        cmin[C_TX_BYTES] = cmin[C_TX_BYTES] + data_length;
+                        if (!count_open)
+                            cmin[C_TX_BYTES] = cmin[C_TX_BYTES] + data_length;
                         cmax[C_TX_BYTES] = cmax[C_TX_BYTES] - ((entry[47:32] < 60) ? 60 : entry[47:32])
                                            + data_length;
                     end
