@@ -123,6 +123,15 @@ the timing check and the release rule, with clk_sram at 182.85, 202.14,
 173.40 and 209.07 MHz, clk_book at 128.30, 110.60, 121.65 and 119.53 MHz,
 9,879 LUT4 after packing and a worst hold slack of 0.359 ns.
 
+## Re-run after the read-to-write deselect
+
+The SRAM controllers leave a deselect cycle at the read-to-write turn too
+from 7e8bfaf. The four seeds were placed, routed and checked again with
+`make -j4 pnr-seed1 pnr-seed2 pnr-seed3 pnr-seed4 PNR_THREADS=1` and the
+timing target of each: all four pass, with clk_sram at 191.90, 191.46,
+180.18 and 199.92 MHz, clk_book at 118.81, 121.68, 116.89 and 114.97 MHz,
+9,922 LUT4 after packing and a worst hold slack of 0.359 ns.
+
 ## Not checked
 
 The read-data ring from each returned clock into sram is LUT RAM read four
