@@ -131,8 +131,8 @@ reference model hold it.
         cycles, which the deselect forbids, so a              messages in flight on its handle, so no     controller-like order-table model and
         read slips a cycle, outlives its bypass               result depends on the read latency. Rule    accepts at cycles 0, 7 and 14, which
         entry and a live book goes stale on a                 22 now says so.                             passes on the unchanged RTL; the handle
-        lossless feed.                                                                                    pipeline model still has the fixed-latency
-                                                                                                          bypass
+        lossless feed.                                                                                    pipeline model follows rule 22 with read
+                                                                                                          latencies of 1 to 5 cycles and passes
    26   The generation sweep can free an entry      high      A sweep block starts only when no message   unit cases tc_handle_sweep_meets_new_adds
         that a new-session add or a snapshot add              in flight is on it and messages on the      and tc_handle_sweep_session_mid_lap; the
         has just written, and a session change                block wait until its frees issue, so a      second failed before the fix

@@ -5,17 +5,19 @@ Order-Book Card Protocol Models
 1. Design
 =========
 
-Three protocols of the book path are model-checked in Murphi before their RTL
-is written. The arbiter model covers the A/B arbitration of the Order-Book
+Four protocols of the book path are model-checked in Murphi before their RTL
+is relied on. The arbiter model covers the A/B arbitration of the Order-Book
 Card Specification, section 4.2. The recovery model covers the status,
 recovery, handle-reuse and clearing rules of sections 5.1 to 5.4. The handle
-pipeline model follows the handle manager of section 4.3 cycle by cycle. Each
+pipeline model follows the handle manager of section 4.3 cycle by cycle, and
+the spill model the queue, ladder and head search of the spill and refill
+manager of section 10.4. Each
 model is kept at the smallest size at which requests collide, and each one
 checks ownership, data, order and deadlock as listed below.
 
 The models are checked with rumur. The generated C is compiled with
 ``-O2 -mcx16`` and run on three threads, with deadlock detection set to
-``stuck`` and a limit of 300 s per model. ``make -C model all`` runs the three
+``stuck`` and a limit of 300 s per model. ``make -C model all`` runs the four
 models and fails on any error, deadlock, liveness failure, cover that is
 never hit, missing summary or time-out. ``make -C model selftest`` applies
 every patch in ``model/bad/`` to its model and fails unless each variant
@@ -136,65 +138,111 @@ modelled. Delivery, ring append and every order-table access are atomic.
 4.1 Timing
 ----------
 
-The read latency of the order-table SRAM is taken as 6 book cycles, made up
-as follows (assumed figures).
+The model follows rule 22 of the Order-Book Card Specification, section 5.5,
+one book cycle per step. A message is accepted in the cycle in which the
+controller takes its read, and the read carries the message's slot number as
+its tag. Messages reach the head in accept order. The head loads its entry in
+the cycle after its own response, evaluates in the next cycle and asks for its
+write in the one after. When the controller takes the write, the slot is
+freed, the entry is placed in the next of four bypass places in turn, and
+every other message in flight on the handle is pointed at that place. A
+message accepted in the cycle of the write is not pointed at it, because its
+read on lane 1 follows the write on lane 0.
 
-.. table:: Order-table read latency
+The steps of one message without stalls are listed below. The read latency
+``L`` is counted from the cycle in which the controller takes the read to the
+cycle of its response.
+
+.. table:: Handle pipeline steps
 
    ==========================================  ===========
-   Step                                        Book cycles
+   Step                                        Book cycle
    ==========================================  ===========
-   request through the 2:1 boundary            1
-   SRAM, two sram cycles                       1
-   returned-clock capture and read-data FIFO   3
-   SECDED decode and correction                1
-   Total ``L``                                 6
+   accept, read taken with the slot as tag     0
+   read response                               ``L``
+   entry loaded from the read or the bypass    ``L + 1``
+   evaluation                                  ``L + 2``
+   write taken, slot freed, place filled       ``L + 3``
    ==========================================  ===========
-
-A message is accepted at cycle 0 and its read is issued in that cycle. The
-read data returns at cycle ``L``, where the bypass table is searched, and the
-new entry is computed and written at cycle ``L + 1``. In a book cycle the
-write is issued before the read, so a read issued in the same cycle returns
-the written data. A later message whose read was issued before an earlier
-message's write reaches its data return by cycle ``2L`` of the earlier one,
-so every entry is kept until cycle ``2L`` = 12. With one message every four
-cycles the pipeline holds at most two messages between accept and write
-(stages 0 to 7), and the bypass table holds at most ``ceil(2L / 4)`` = 3
-entries, because the entry read for the last time in a cycle can be replaced
-by the message accepted in that cycle.
 
 4.2 Scope
 ---------
 
-Two handles, entry values counted modulo 4, read-modify-write messages that
-change the entry and check messages that only read it (a rejected delete, for
-example), and a single-bit error that can appear in either SRAM word at any
-cycle. The SRAM executes requests in order. An idle accept slot stands for
-both "no message" and "no page-store room". The checks are listed below.
+The model has two handles, four slots and four bypass places, and accepts a
+message at most every four cycles. Read-modify-write messages change the
+entry and check messages only read it (a rejected delete, for example). Entry
+values are counted modulo 4 and kept relative to the reference value of their
+handle. Slots and places are renumbered after every cycle so that the head is
+slot 0 and the next place to fill is place 0. Neither changes what the model
+can reach.
+
+The controller keeps its requests in order, completes at most two a cycle and
+answers each read 1 to 5 cycles after taking it, so a deselect cycle at a turn
+of the data bus appears as a longer latency. Three stalls are chosen freely in
+every cycle. An idle accept slot stands for both "no message" and "no
+page-store room". The head may wait before loading while an engine has not
+yet taken the level operations of the message ahead. The controller may hold
+req_ready low, which holds back the write and the read of that cycle. A
+single-bit error can appear in one SRAM word at a time between any two
+cycles, and the next write to that word clears it.
+
+The checks are listed below.
 
 .. table:: Handle pipeline checks
 
    ============================================  ================================
    Check                                         Property
    ============================================  ================================
-   every message sees the value left by all      assertion at data return
+   every message sees the value left by all      assertion at load
    earlier messages on its handle
-   writes reach the SRAM in message order        assertion at every write
-   a corrected error is rewritten before the     assertion at the write stage
-   message that read it leaves the pipeline
-   the bypass source is already computed         assertion at data return
-   the bypass table never overflows              assertion at accept
+   writes reach the SRAM in message order        assertion at every executed
+                                                 write
+   no place is refilled while a message on       assertion at every write taken
+   another handle points at it
+   at most two writes come between filling a     assertion at load
+   place and its last use
+   every response finds its own slot waiting     assertion at every response
+   a corrected error is rewritten before the     invariant
+   pipeline is idle
    idle SRAM matches the reference               invariant
-   the pipeline drains                           liveness, no stuck state
+   the head message always moves on              liveness, no stuck state
    ============================================  ================================
 
-Because the only stall is at accept, the liveness check is weak here.
+The scenarios below must be reached, and each is a cover that fails the run
+when it is never hit.
+
+.. table:: Handle pipeline covers
+
+   ============================================  ================================
+   Cover                                         Case
+   ============================================  ================================
+   entry taken from the bypass table             a waiting message with its
+                                                 response points at a place
+   bypass arrives before the message's own       a message is pointed at a place
+   read data                                     while its read is outstanding
+   bypass entry used after two more writes       the bound of rule 22 is reached
+   four slots in flight                          every slot is busy
+   read queued behind a write on its handle in   write and read of one handle
+   one cycle                                     taken together
+   check reads a corrected error                 the error flag is acted on
+   bypassed message reads a corrected error      the error flag is ignored
+   ============================================  ================================
+
+With three places the model also passes, with the same number of states, so
+the fourth place is never used.
 
 4.3 Left Out
 ------------
 
-Double errors, handles out of range, the generation sweep's traffic and the
-content of the entry are not modelled.
+Read latencies above 5 cycles are not explored. With latencies up to 6 the
+model passes but takes 315 s (2,091,171 states). The liveness check asks only
+that the head message moves on. With "the pipeline drains" almost every state
+was left to rumur's final liveness pass, which runs on one thread and did not
+finish within 300 s on an earlier version of the model. Double errors, errors
+in two words at once, handles out of range, the generation sweep's traffic,
+separate readiness of the two lanes and the content of the entry are not
+modelled. Engine back-pressure appears only as the head's wait before
+loading.
 
 5. Results
 ==========
@@ -211,7 +259,8 @@ of each is the liveness pass.
    arbiter       2 feeds, 2 + 2 messages, 2 slots     2,178,194   58 s
    recovery      2 instruments, 1 handle, 5           4,916,331   66 s
                  messages, ring of 2, 2 begins
-   handle_pipe   2 handles, L = 6, bypass 3           316,416     43 s
+   handle_pipe   2 handles, 4 slots, 4 places,        1,242,985   146 s
+                 latency 1 to 5
    ============  ===================================  ==========  ========
 
 6. Counterexamples and Test Cases
@@ -258,18 +307,36 @@ under the name given. The variants in ``model/bad/`` reproduce each one.
                                                i's add. The model reaches and passes it.
    tc_recovery_generation_wrap                 Without the sweep, the second begin makes an
                                                entry of two generations ago current again.
-   tc_handle_pipe_bypass_window                An entry dropped from the bypass table at
-                                               cycle 11 gives a stale value to a message
-                                               accepted 6 cycles after it.
-   tc_handle_pipe_bypass_full                  A table of two entries overflows at one
-                                               message every four cycles. Three entries are
-                                               needed, and four are never used.
-   tc_handle_pipe_writeback_after_bypass       A check message that writes back the raw
-                                               corrected read data overwrites the newer
-                                               value of the message ahead of it.
+   tc_handle_pipe_bypass_full                  With two bypass places, A (handle 0) is
+                                               accepted at cycle 0, B and C (handle 1) at 4
+                                               and 8 and D (handle 0) at 12. An engine
+                                               holds A until cycle 11, so A's write at 13
+                                               points D at place 0, and C's write at 19
+                                               refills place 0 while D still points at it.
+                                               Four places are used, and three also pass.
+   tc_handle_pipe_late_response                A bypassed message loads without its own
+                                               response. A is accepted at cycle 0, B on
+                                               the same handle at 4, and A's write at 5
+                                               points B at the bypass. B leaves at 8, and
+                                               its read response, 4 cycles after the read,
+                                               finds the slot free. Every message now waits
+                                               for its own tagged response.
+   tc_handle_pipe_writeback_after_bypass       A check message behind an update on its
+                                               handle reads a corrected error (error after
+                                               cycle 4, response at 5, update's write taken
+                                               at 5). It takes its entry from the bypass but
+                                               writes back its raw read at 8, which restores
+                                               the value from before the update. A bypassed
+                                               message now ignores its read's error flags.
    tc_handle_pipe_check_writeback              A check message that reads a corrected error
                                                and does not write leaves the error in the
                                                SRAM.
+   tc_handle_pipe_write_then_read              With the read of a cycle issued before its
+                                               write, B accepted at cycle 4 on the handle
+                                               that A writes at 4 reads the value from
+                                               before A's write and is not pointed at the
+                                               bypass. The write goes on lane 0 before the
+                                               read on lane 1.
    ==========================================  ==============================================
 
 7. Rules for the Specification
@@ -314,8 +381,9 @@ state or states differently.
          at ``N``, and the replay checks continuity from it.
    R8    The snapshot is taken at or after the begin command.
    P1    In one book cycle the handle manager issues its write before its read.
-   P2    The bypass table has three entries. Each is held from accept until 12
-         cycles later and searched newest first at data return.
+   P2    A message holds one of four slots from accept until its write is
+         taken, waits for its own tagged response, and takes its entry from the
+         bypass place that the last write on its handle filled (rule 22).
    P3    A corrected single error is written back by every message that read it,
          with the value resolved through the bypass table, and that write-back
          takes part in the bypass table like any other write.
@@ -331,8 +399,8 @@ against the gap timeout. Rule R7 is used by the recovery model but no
 counterexample has been run without it. In the recovery model, R1 also
 covers the review case of one gap holding both delete and add, so a variant
 that recovers only the named instrument still passes. The handle pipeline
-model has no stall inside the pipeline, so its liveness check is trivially
-met. The specification clears the whole order table at a session change
+model's liveness check asks only that the head message moves on, not that
+the pipeline drains. The specification clears the whole order table at a session change
 (6.3 ms) while the gap buffer holds about 288 µs of records at line rate, so
 a session change at full rate would overflow the gap buffer. This conflict
 is not modelled and needs a decision in the specification.
