@@ -84,6 +84,8 @@ module book_engine #(
     reg               stage_write;
     reg  [1:0]        refill_wait;
     reg               copy_pending;
+    reg               granted;
+    reg               mgr_full;
 
     reg               side_q;
     reg [31:0]        price_q;
@@ -93,22 +95,26 @@ module book_engine #(
 
     wire pipe_busy = stage_compare | stage_select | stage_write;
 
-    // The next operation is taken in the write cycle of the last one, since
-    // its compare reads the slots after that write. It waits when the write
-    // asks a refill for its side, and while the manager channel could not
-    // hold one more message from each operation. A pending copy stops new
-    // operations once the engine reaches a message boundary, so the copy
-    // cannot be starved by back-to-back messages.
-    wire       mgr_push;
-    wire       refill_ask;
-    reg        skid_valid;
-    wire [1:0] mgr_held = {1'b0, mgr_valid} + {1'b0, skid_valid} + {1'b0, mgr_push};
+    // op_ready is a register decided a cycle ahead, before the side of the
+    // next operation is known, so a refill in flight holds both sides. The
+    // port and local copies are kept apart so that neither is pulled towards
+    // the other's loads. The reset gate is the one term after the register,
+    // because no transfer may complete while the engine is in reset.
+    reg  ready_port;
+    reg  ready_local;
+    wire ready_next;
 
-    assign op_ready = ~rst & ~clear & ~stage_compare & ~stage_select & ~refill_wait[op_side] &
-                      ~(refill_ask & (op_side == side_q)) & (mgr_held <= 2'd1) &
-                      ~copy_grant & ~(copy_pending & (boundary | (stage_write & last_q)));
+    assign op_ready = ready_port & ~rst;
 
-    wire accept = op_valid & op_ready;
+    wire accept = op_valid & ready_local & ~rst;
+
+    (* keep *)
+    always @(posedge clk)
+        ready_port <= ready_next;
+
+    (* keep *)
+    always @(posedge clk)
+        ready_local <= ready_next;
 
     always @(posedge clk)
         if (accept) begin
@@ -257,7 +263,7 @@ module book_engine #(
     // first, and reads the first slot. Ten rotations restore the side.
     reg       copy_side;
     reg [3:0] copy_step;
-    wire      rotating = copy_grant & ~copy_done;
+    reg       rotating;
 
     // A refill and an operation never meet on one side, so each side has
     // one shared bus for the level it writes.
@@ -379,32 +385,49 @@ module book_engine #(
     // Sequencing
     // ------------------------------------------------------------------------
     wire spill_needed = write_insert & full_q;
-    assign refill_ask = write_remove & full_q;
+    wire refill_ask   = write_remove & full_q;
+
+    // An operation taken in the cycle of a clear is kept and meets the
+    // empty book.
+    reg [1:0] refill_wait_next;
+    reg       boundary_next;
+
+    always @(*) begin
+        refill_wait_next = refill_wait;
+        if (refill_valid)
+            refill_wait_next[refill_side] = 1'b0;
+        if (refill_ask)
+            refill_wait_next[side_q] = 1'b1;
+
+        boundary_next = boundary;
+        if (accept)
+            boundary_next = 1'b0;
+        else if (stage_write & last_q)
+            boundary_next = 1'b1;
+
+        if (rst | clear) begin
+            refill_wait_next = 2'b00;
+            boundary_next    = ~accept;
+        end
+    end
+
+    // error is decided in the select stage and raised during the write, a
+    // cycle early, which pays for the register on its way to the handle
+    // manager. A clear in the write cycle drops it there.
+    wire bad_ahead = last_order ? ~emptied : (saturated | sum_bad);
 
     always @(posedge clk) begin
+        stage_compare <= accept;
+        refill_wait   <= refill_wait_next;
+        boundary      <= boundary_next;
         if (rst | clear) begin
-            stage_compare <= 1'b0;
-            stage_select  <= 1'b0;
-            stage_write   <= 1'b0;
-            refill_wait   <= 2'b00;
-            boundary      <= 1'b1;
-            error         <= 1'b0;
+            stage_select <= 1'b0;
+            stage_write  <= 1'b0;
+            error        <= 1'b0;
         end else begin
-            stage_compare <= accept;
-            stage_select  <= stage_compare;
-            stage_write   <= stage_select;
-            error         <= stage_write & ((action_q == ACT_ERROR) |
-                                            ((action_q == ACT_MATCH) & level_bad));
-
-            if (accept)
-                boundary <= 1'b0;
-            else if (stage_write & last_q)
-                boundary <= 1'b1;
-
-            if (refill_valid)
-                refill_wait[refill_side] <= 1'b0;
-            if (refill_ask)
-                refill_wait[side_q] <= 1'b1;
+            stage_select <= stage_compare;
+            stage_write  <= stage_select;
+            error        <= stage_select & ((action == ACT_ERROR) | (any_match & bad_ahead));
         end
     end
 
@@ -418,7 +441,7 @@ module book_engine #(
     wire [31:0] last_qty   = side_word[47:16];
     wire [15:0] last_count = side_word[15:0];
 
-    assign mgr_push = spill_needed | write_deep | refill_ask;
+    wire mgr_push = spill_needed | write_deep | refill_ask;
 
     reg [1:0]         push_kind;
     reg [31:0]        push_price;
@@ -446,7 +469,9 @@ module book_engine #(
     end
 
     // A second register behind the channel output lets an operation be
-    // written while the manager holds the previous message.
+    // written while the manager holds the previous message. mgr_full is
+    // the local copy of mgr_valid.
+    reg               skid_valid;
     reg [1:0]         skid_kind;
     reg               skid_side;
     reg [31:0]        skid_price;
@@ -454,27 +479,40 @@ module book_engine #(
     reg [1:0]         skid_count;
     reg [15:0]        skid_level_count;
 
-    wire pop       = mgr_valid & mgr_ready;
-    wire push_head = mgr_push & ((~mgr_valid & ~skid_valid) | (pop & ~skid_valid));
+    wire pop       = mgr_full & mgr_ready;
+    wire push_head = mgr_push & ((~mgr_full & ~skid_valid) | (pop & ~skid_valid));
     wire push_skid = mgr_push & ~push_head;
 
-    always @(posedge clk) begin
-        if (rst | clear) begin
-            mgr_valid  <= 1'b0;
-            skid_valid <= 1'b0;
-        end else begin
-            if (pop & skid_valid)
-                mgr_valid <= 1'b1;
-            else if (push_head)
-                mgr_valid <= 1'b1;
-            else if (pop)
-                mgr_valid <= 1'b0;
+    reg mgr_valid_next;
+    reg skid_valid_next;
 
-            if (push_skid)
-                skid_valid <= 1'b1;
-            else if (pop)
-                skid_valid <= 1'b0;
+    always @(*) begin
+        mgr_valid_next  = mgr_full;
+        skid_valid_next = skid_valid;
+        if ((pop & skid_valid) | push_head)
+            mgr_valid_next = 1'b1;
+        else if (pop)
+            mgr_valid_next = 1'b0;
+        if (push_skid)
+            skid_valid_next = 1'b1;
+        else if (pop)
+            skid_valid_next = 1'b0;
+        if (rst | clear) begin
+            mgr_valid_next  = 1'b0;
+            skid_valid_next = 1'b0;
         end
+    end
+
+    (* keep *)
+    always @(posedge clk)
+        mgr_valid <= mgr_valid_next;
+
+    (* keep *)
+    always @(posedge clk)
+        mgr_full <= mgr_valid_next;
+
+    always @(posedge clk) begin
+        skid_valid <= skid_valid_next;
 
         if (pop & skid_valid) begin
             mgr_kind        <= skid_kind;
@@ -505,39 +543,75 @@ module book_engine #(
     // ------------------------------------------------------------------------
     // Publisher copy and dirty flag
     // ------------------------------------------------------------------------
-    // The copy is granted only between messages with no refill in flight,
-    // so a frame never shows half of a modify or a missing tenth level.
-    wire copy_allowed = boundary & ~pipe_busy & ~(|refill_wait) & ~mgr_valid & ~skid_valid;
-    wire copy_start   = copy_pending & copy_allowed & ~copy_grant;
+    // copy_req is registered on arrival. The copy is granted only between
+    // messages with no refill in flight, so a frame never shows half of a
+    // modify or a missing tenth level. granted is the local copy of
+    // copy_grant.
+    reg request;
+
+    always @(posedge clk)
+        request <= copy_req & ~rst;
+
+    wire copy_allowed = boundary & ~pipe_busy & ~(|refill_wait) & ~mgr_full & ~skid_valid;
+    wire copy_start   = copy_pending & copy_allowed & ~granted;
+    wire copy_last    = rotating & (copy_step == SLOTS - 1) & copy_side;
+    wire granted_next = ~rst & ~clear & (copy_start | (granted & (rotating | request)));
+    wire pending_next = ~rst & ~clear & request & ~granted & ~copy_start;
+
+    (* keep *)
+    always @(posedge clk)
+        copy_grant <= granted_next;
+
+    (* keep *)
+    always @(posedge clk)
+        granted <= granted_next;
 
     always @(posedge clk) begin
+        copy_pending <= pending_next;
         if (rst | clear) begin
-            copy_pending <= 1'b0;
-            copy_grant   <= 1'b0;
-            copy_done    <= 1'b0;
-            copy_valid   <= 1'b0;
-            copy_side    <= 1'b0;
-            copy_step    <= 4'd0;
+            rotating   <= 1'b0;
+            copy_done  <= 1'b0;
+            copy_valid <= 1'b0;
+            copy_side  <= 1'b0;
+            copy_step  <= 4'd0;
         end else begin
-            copy_pending <= copy_req & ~copy_grant & ~copy_start;
-            copy_valid   <= rotating;
+            copy_valid <= rotating;
 
             if (copy_start) begin
-                copy_grant <= 1'b1;
-                copy_side  <= 1'b0;
-                copy_step  <= 4'd0;
+                rotating  <= 1'b1;
+                copy_side <= 1'b0;
+                copy_step <= 4'd0;
             end else if (rotating) begin
                 copy_step <= (copy_step == SLOTS - 1) ? 4'd0 : copy_step + 4'd1;
-                if (copy_step == SLOTS - 1) begin
+                if (copy_step == SLOTS - 1)
                     copy_side <= 1'b1;
-                    copy_done <= copy_side;
+                if (copy_last) begin
+                    rotating  <= 1'b0;
+                    copy_done <= 1'b1;
                 end
-            end else if (!copy_req) begin
-                copy_grant <= 1'b0;
-                copy_done  <= 1'b0;
-            end
+            end else if (!request)
+                copy_done <= 1'b0;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Next ready
+    // ------------------------------------------------------------------------
+    // The write cycle's pushes and refill request are foreseen from the
+    // select stage, with the same terms that set action_q and emptied_q.
+    wire ask_next   = stage_select & any_match & last_order & emptied & full_q;
+    wire spill_next = stage_select & (action == ACT_INSERT) & full_q;
+    wire deep_next  = stage_select & (action == ACT_DEEP);
+    wire push_next  = ask_next | spill_next | deep_next;
+
+    wire [1:0] held_next = {1'b0, mgr_valid_next} + {1'b0, skid_valid_next} + {1'b0, push_next};
+
+    // A pending copy stops new operations at a message boundary, so it is
+    // never starved by back-to-back messages.
+    assign ready_next = ~rst & ~clear & ~accept & ~stage_compare &
+                        ~(|refill_wait_next) & ~ask_next & (held_next <= 2'd1) &
+                        ~granted_next &
+                        ~(pending_next & (boundary_next | (stage_select & last_q)));
 
     always @(posedge clk) begin
         copy_level[79:48] <= copy_side ? slot_price[SLOTS] : slot_price[0];

@@ -294,6 +294,21 @@ module book_path #(
     wire [15:0]          ring_req_tag;
     wire [1:0]           ring_rsp_valid;
 
+    wire [1:0]           table_req_valid, table_req_ready, table_req_write;
+    wire [39:0]          table_req_addr;
+    wire [127:0]         table_req_wdata;
+    wire [15:0]          table_req_tag;
+
+    // Fault pulses on their way to the handle manager. An engine raises
+    // error during its write cycle, and a clear in that cycle cancels it.
+    reg  [ENGINES-1:0]   error_seen;
+    reg  [ENGINES-1:0]   deep_fault;
+
+    always @(posedge clk) begin
+        error_seen <= rst_sync ? {ENGINES{1'b0}} : engine_error & ~engine_clear;
+        deep_fault <= rst_sync ? {ENGINES{1'b0}} : deep_stale | deep_error;
+    end
+
     // The spill manager has no page-store room output yet, so the handle
     // manager is held back only by the engines' op_ready.
     handle_manager #(.ENGINES(ENGINES)) manager (
@@ -318,12 +333,12 @@ module book_path #(
         .reg_wdata     (reg_wdata),
         .reg_rdata     (manager_rdata),
         .reg_ack       (manager_ack),
-        .ot_req_valid  (ot_req_valid),
-        .ot_req_ready  (ot_req_ready),
-        .ot_req_write  (ot_req_write),
-        .ot_req_addr   (ot_req_addr),
-        .ot_req_wdata  (ot_req_wdata),
-        .ot_req_tag    (ot_req_tag),
+        .ot_req_valid  (table_req_valid),
+        .ot_req_ready  (table_req_ready),
+        .ot_req_write  (table_req_write),
+        .ot_req_addr   (table_req_addr),
+        .ot_req_wdata  (table_req_wdata),
+        .ot_req_tag    (table_req_tag),
         .ot_rsp_valid  (ot_rsp_valid),
         .ot_rsp_data   (ot_rsp_data),
         .ot_rsp_tag    (ot_rsp_tag),
@@ -348,8 +363,8 @@ module book_path #(
         .op_count      (op_count),
         .op_last       (op_last),
         .touch         (touch),
-        .engine_error  (engine_error),
-        .deep_fault    (deep_stale | deep_error),
+        .engine_error  (error_seen),
+        .deep_fault    (deep_fault),
         .book_status   (book_status),
         .meta_engine   (meta_engine),
         .meta_feed_seq (meta_feed_seq),
@@ -465,33 +480,167 @@ module book_path #(
     );
 
     // ========================================================================
+    // Request slices
+    // ========================================================================
+    // Every SRAM request port leaves the book path from a register, because
+    // the controller samples it on the second sram edge of a book cycle and
+    // any logic in front of that sample is timed on the sram period. A slice
+    // holds two book cycles of requests in arrival order with lane 0 ahead
+    // of lane 1, so a write that the handle manager sees taken still reaches
+    // the SRAM ahead of every later read. Valid and room reset with rst, so
+    // nothing is taken while the book domain is in reset.
+    //
+    // Slice 0 order table, 1 spill manager, 2 replay ring, 3 page store
+
+    // order-table bundle: tag 16, data 128, address 40, write 2
+    // page-store bundle:  tag 16, data 64, address 42, write 2
+    localparam integer SLICE_W = 186;
+    localparam integer PAGE_W  = 124;
+
+    wire [3:0]           slice_room;
+    wire [7:0]           slice_in_valid;
+    wire [4*SLICE_W-1:0] slice_in_data;
+    wire [7:0]           slice_out_valid;
+    wire [7:0]           slice_out_ready;
+
+    // the page-store slices leave the top bits unused
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [4*SLICE_W-1:0] slice_out_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : slice
+            reg [1:0]         main_valid;
+            reg [1:0]         port_valid;
+            reg [SLICE_W-1:0] main_data;
+            reg [1:0]         spare_valid;
+            reg [SLICE_W-1:0] spare_data;
+            reg               room;
+            reg               room_port;
+
+            wire [1:0]         in_valid  = slice_in_valid[2*e +: 2];
+            wire [SLICE_W-1:0] in_data   = slice_in_data[SLICE_W*e +: SLICE_W];
+            wire [1:0]         left      = main_valid & ~slice_out_ready[2*e +: 2];
+            wire               main_free = ~(|left);
+            wire               take      = room & (|in_valid);
+
+            reg [1:0] main_next;
+            reg [1:0] spare_next;
+
+            always @(*) begin
+                main_next  = left;
+                spare_next = spare_valid;
+                if (main_free & (|spare_valid)) begin
+                    main_next  = spare_valid;
+                    spare_next = 2'b00;
+                end else if (main_free)
+                    main_next = take ? in_valid : 2'b00;
+                else if (take)
+                    spare_next = in_valid;
+            end
+
+            (* keep *)
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    main_valid <= 2'b00;
+                else
+                    main_valid <= main_next;
+
+            (* keep *)
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    port_valid <= 2'b00;
+                else
+                    port_valid <= main_next;
+
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    spare_valid <= 2'b00;
+                else
+                    spare_valid <= spare_next;
+
+            (* keep *)
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    room <= 1'b0;
+                else
+                    room <= ~(|spare_next);
+
+            (* keep *)
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    room_port <= 1'b0;
+                else
+                    room_port <= ~(|spare_next);
+
+            always @(posedge clk) begin
+                if (main_free)
+                    main_data <= (|spare_valid) ? spare_data : in_data;
+                if (take)
+                    spare_data <= in_data;
+            end
+
+            assign slice_room[e]                        = room_port;
+            assign slice_out_valid[2*e +: 2]            = port_valid;
+            assign slice_out_data[SLICE_W*e +: SLICE_W] = main_data;
+        end
+    endgenerate
+
+    // Order table
+    assign table_req_ready            = {2{slice_room[0]}};
+    assign slice_in_valid[1:0]        = table_req_valid;
+    assign slice_in_data[SLICE_W-1:0] = {table_req_tag, table_req_wdata, table_req_addr,
+                                         table_req_write};
+    assign slice_out_ready[1:0]       = ot_req_ready;
+
+    assign ot_req_valid = slice_out_valid[1:0];
+    assign {ot_req_tag, ot_req_wdata, ot_req_addr, ot_req_write} = slice_out_data[SLICE_W-1:0];
+
+    // Spill manager and replay ring
+    assign spill_req_ready = {2{slice_room[1]}};
+    assign ring_req_ready  = {2{slice_room[2]}};
+
+    assign slice_in_valid[3:2] = spill_req_valid;
+    assign slice_in_valid[5:4] = ring_req_valid;
+    assign slice_in_data[SLICE_W +: SLICE_W]   = {{(SLICE_W - PAGE_W){1'b0}}, spill_req_tag,
+                                                  spill_req_wdata, spill_req_addr, spill_req_write};
+    assign slice_in_data[2*SLICE_W +: SLICE_W] = {{(SLICE_W - PAGE_W){1'b0}}, ring_req_tag,
+                                                  ring_req_wdata, ring_req_addr, ring_req_write};
+
+    // ========================================================================
     // Page-store sharing
     // ========================================================================
     // The spill manager and the replay ring take the whole port, both
     // lanes, for a book cycle, and alternate when both ask. Each user's
     // requests keep their own order, so the spill manager's reads of a
-    // message still go out ahead of its writes. The spill manager offers
-    // lane 1 only once lane 0 is ready, so only lane 0 asks for the port.
+    // message still go out ahead of its writes. The owner of every request
+    // travels with it in the top bit of slice 3.
     reg  ring_turn;
 
-    wire spill_want = spill_req_valid[0];
-    wire ring_want  = ring_req_valid[0] | ring_req_valid[1];
+    wire spill_want = |slice_out_valid[3:2];
+    wire ring_want  = |slice_out_valid[5:4];
     wire ring_owns  = ring_want & (~spill_want | ring_turn);
 
-    assign spill_req_ready = ps_req_ready & {2{~ring_owns}};
-    assign ring_req_ready  = ps_req_ready & {2{ring_owns}};
+    assign slice_out_ready[3:2] = {2{slice_room[3] & ~ring_owns}};
+    assign slice_out_ready[5:4] = {2{slice_room[3] & ring_owns}};
 
-    assign ps_req_valid = ring_owns ? ring_req_valid : spill_req_valid;
-    assign ps_req_write = ring_owns ? ring_req_write : spill_req_write;
-    assign ps_req_addr  = ring_owns ? ring_req_addr  : spill_req_addr;
-    assign ps_req_wdata = ring_owns ? ring_req_wdata : spill_req_wdata;
-    assign ps_req_tag   = ring_owns ? ring_req_tag   : spill_req_tag;
+    assign slice_in_valid[7:6] = ring_owns ? slice_out_valid[5:4] : slice_out_valid[3:2];
+    assign slice_in_data[3*SLICE_W +: SLICE_W] =
+        {{(SLICE_W - PAGE_W - 1){1'b0}}, ring_owns,
+         ring_owns ? slice_out_data[2*SLICE_W +: PAGE_W] : slice_out_data[SLICE_W +: PAGE_W]};
 
     always @(posedge clk or posedge rst)
         if (rst)
             ring_turn <= 1'b0;
-        else if (spill_want & ring_want)
+        else if (spill_want & ring_want & slice_room[3])
             ring_turn <= ~ring_owns;
+
+    wire ps_owner;
+
+    assign slice_out_ready[7:6] = ps_req_ready;
+    assign ps_req_valid         = slice_out_valid[7:6];
+    assign {ps_owner, ps_req_tag, ps_req_wdata, ps_req_addr, ps_req_write} =
+        slice_out_data[3*SLICE_W +: PAGE_W + 1];
 
     // Read data comes back on the lane of its request and in request order,
     // so one owner bit per outstanding read and lane routes every answer.
@@ -511,7 +660,7 @@ module book_path #(
                     tail  <= 4'd0;
                 end else begin
                     if (read_sent[e]) begin
-                        owner[tail] <= ring_owns;
+                        owner[tail] <= ps_owner;
                         tail        <= tail + 4'd1;
                     end
                     if (ps_rsp_valid[e])

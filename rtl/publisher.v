@@ -144,13 +144,28 @@ module publisher #(
     // ========================================================================
     // Engine selection
     // ========================================================================
+    // The engines' flags are registered on arrival, so no path runs from an
+    // engine into the selection logic. The levels go through the select
+    // first and are then registered twice to stay in step with the flags.
+    reg  [ENGINES-1:0] engine_dirty;
+    reg  [ENGINES-1:0] engine_grant;
+    reg  [ENGINES-1:0] engine_valid;
+    reg  [ENGINES-1:0] engine_done;
+
+    always @(posedge clk) begin
+        engine_dirty <= dirty;
+        engine_grant <= copy_grant;
+        engine_valid <= copy_valid;
+        engine_done  <= copy_done;
+    end
+
     reg  [3:0] engine;
     reg  [3:0] last_engine;
 
     // An engine whose frame was aborted is owed one, because the copy that
     // it restarts on its own after a clear also clears its dirty flag.
     reg  [ENGINES-1:0] owed;
-    wire [ENGINES-1:0] wanted = dirty | owed;
+    wire [ENGINES-1:0] wanted = engine_dirty | owed;
 
     // next wanted engine after the last one served, wrapping
     reg  [3:0] pick;
@@ -189,18 +204,15 @@ module publisher #(
         level_mux      = 80'd0;
         status_mux     = 2'd0;
         instrument_mux = 16'd0;
-        for (e = 0; e < ENGINES; e = e + 1) begin
+        for (e = 0; e < ENGINES; e = e + 1)
             if (engine == e[3:0]) begin
-                grant_in  = copy_grant[e];
-                valid_in  = copy_valid[e];
-                done_in   = copy_done[e];
-                level_mux = copy_level[80*e +: 80];
-            end
-            if (meta_engine == e[3:0]) begin
+                grant_in       = engine_grant[e];
+                valid_in       = engine_valid[e];
+                done_in        = engine_done[e];
+                level_mux      = copy_level[80*e +: 80];
                 status_mux     = book_status[2*e +: 2];
                 instrument_mux = instrument[16*e +: 16];
             end
-        end
     end
 
     // ========================================================================
@@ -375,6 +387,7 @@ module publisher #(
     // cycles of the grant, and the first is read 32 words after it.
     reg [79:0] level_ram [0:31];
     reg [79:0] level_in;
+    reg [79:0] level_aligned;
     reg        level_in_valid;
     reg [4:0]  copy_count;
     reg [4:0]  read_level;
@@ -384,6 +397,7 @@ module publisher #(
 
     always @(posedge clk) begin
         level_in       <= level_mux;
+        level_aligned  <= level_in;
         level_in_valid <= requesting & granted & ~done_seen & valid_in;
 
         if (requesting && !granted && grant_in)
@@ -392,7 +406,7 @@ module publisher #(
             copy_count <= copy_count + 5'd1;
 
         if (level_in_valid)
-            level_ram[copy_count] <= level_in;
+            level_ram[copy_count] <= level_aligned;
         level_out <= level_ram[read_level];
     end
 
