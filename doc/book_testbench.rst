@@ -260,3 +260,96 @@ the models of section 2, so drifting PHY clocks, QSPI timing and SRAM I/O
 timing are not exercised here. The status and sequence numbers of an engine
 are seen only in published frames, because the slot probe reads the engine
 alone. A link loss that cuts no frame has no effect at these ports.
+
+7. Spill Manager Unit Cases
+===========================
+
+The spill manager unit testbench (``tb/unit/spill``) runs ``spill_manager``
+with ten ``book_engine`` instances and a page-store model of the port of
+specification section 7.4. The model queues 16 requests, answers reads in
+order after 8 book cycles and, like the controller, leaves a deselect cycle
+at every turn of the data bus. A case can lengthen the read latency to hold a
+landing entry open. The model counts a read of a word that was never written,
+or that belongs to a ladder of an engine cleared since its last write, as a
+failure.
+
+Each case below works on the ask side of one engine, with ten asks above its
+deep levels. After the case the testbench compares both sides of the engine
+with its own reference book, then removes the side order by order, so that
+every deep level comes up through a refill and is compared in the slots. Most
+cases also check at the manager's ports that their condition was reached (for
+example, that a request reached the manager while the words of its level were
+still in flight) and report ``not reached`` when it was not. A case that
+fails ends with a clear of its engine, so the next case starts from an empty
+book. The rules are those of specification section 10.4.5 and the rates those
+of section 10.4.6.
+
+.. table:: Spill manager unit cases
+
+   ================================  =====  ====================================================
+   Case                              Rule   Check
+   ================================  =====  ====================================================
+   tick_back_to_back                 4, 12  two executes of a ladder level of two orders, a
+                                            level emptied, created again and updated, and two
+                                            changes whose first alone would go negative, each
+                                            sent before the previous one's words return and
+                                            merged into its transaction (review finding 27)
+   page_moves                        5      three moves between ticks of one page, one emptying
+                                            and creating, one keeping both levels, sent back to
+                                            back (review finding 27)
+   landing_deep_operation            2      an update and a removal of queue entries whose
+                                            words are still landing
+   landing_pushed_out                2, 3   a new level that would push a landing entry out of
+                                            a full queue waits for the landing, and the entry
+                                            is then demoted
+   spill_demote                      3      a spill into a full queue demotes the worst entry,
+                                            and an update of that level sent at once finds it
+                                            in the ladder
+   refill_landing_head               6, 7   the fifth refill in a row waits for its landing
+                                            head and is answered with it
+   refill_behind_emptying_operation  6, 7   a refill with an empty queue waits while the
+                                            removal of the only ladder level is in flight and
+                                            is answered with ``refill_empty``
+   refill_behind_deep_operation      6, 7   the same with an update that keeps the level,
+                                            answered with the updated level
+   head_search_removal               10     the next ladder level is removed at offsets of -20
+                                            to 20 cycles from a queue removal whose top-up
+                                            takes the head and starts a search, and the
+                                            manager must see every offset of 3 to 20 cycles
+   head_search_new_level             10     a level better than the next head is added at the
+                                            same offsets
+   head_search_head_removal          10     the head's own level is removed at the same
+                                            offsets, and the top-up must take the next level
+                                            (review finding 31)
+   transactions_full                 4      twelve read-modify-writes on distinct ticks with
+                                            the read latency raised fill the eight
+                                            transactions, and the requests behind them wait
+                                            (review finding 36)
+   deep_errors                       12     negative quantity, orders gone with quantity
+                                            left, change of a missing ladder or queue level,
+                                            new level without an order and a count past
+                                            65,535, each one ``deep_error`` pulse with the
+                                            book unchanged, and a legal level of zero
+                                            quantity with orders, no pulse (review finding
+                                            38)
+   clear_open_transactions           13     a clear with two read-modify-writes and four
+                                            landing reads open and a refill waiting gives no
+                                            refill answer, error or stale pulse, and the same
+                                            ticks are built again and changed (review finding
+                                            37)
+   rate_sweep                        rates  2,000 asks 16 ticks apart removed one every 11.27
+                                            cycles, every refill in order, lag under 12 cycles
+   rate_modifies_create_empty        rates  1,000 modifies one every 17.0 cycles, a little
+                                            faster than the modify line rate, each
+                                            emptying a ladder level and creating another, lag
+                                            under 17 cycles, at most four page-store accesses
+                                            a message, bank occupancy printed (review finding 7)
+   rate_modifies_both_stay           rates  the same with both levels kept, at most eight
+                                            accesses a message
+   ================================  =====  ====================================================
+
+Every refill answer must match a request of its engine and side, and at most
+16 ladder words may be read and not yet answered, the eight transactions of
+specification section 10.4.4. ``make -C tb/unit/spill sim`` ends with the line
+``N passed, M failed`` and passes only with no failure. The simulation option
+``+trace`` prints the page-store accesses, requests and refills of every case.

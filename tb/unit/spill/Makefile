@@ -46,7 +46,10 @@ planted:
 	mkdir -p $(BUILD)/planted
 	sed 's/{16'\''d0, ask ? target_bit : reverse16(target_bit)}/{16'\''d0, target_bit}/' \
 	    $(RTL)/spill_manager.v > $(BUILD)/planted/spill_manager.v
-	! cmp -s $(RTL)/spill_manager.v $(BUILD)/planted/spill_manager.v
+	@if cmp -s $(RTL)/spill_manager.v $(BUILD)/planted/spill_manager.v; then \
+	    echo "planted: pattern not found in $(RTL)/spill_manager.v, no bug planted" >&2; \
+	    exit 1; \
+	fi
 	cd $(BUILD)/planted && $(VERILATOR_SIM) -o spill_tb $(BENCH) \
 	    $(BUILD)/planted/spill_manager.v $(RTL)/spill_overflow.v
 	timeout 1800 $(BUILD)/planted/obj_dir/spill_tb > $(BUILD)/planted/spill_tb.log 2>&1; \

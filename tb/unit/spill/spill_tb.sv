@@ -27,14 +27,18 @@ module spill_tb;
     // ------------------------------------------------------------------------
     int passed = 0;
     int failed = 0;
+    int case_shown = 3;
 
+    // the first 40 failures, and the first three of every rule case
     function automatic void check(bit condition, string message);
         if (condition) begin
             passed++;
         end else begin
             failed++;
-            if (failed <= 40)
+            if (failed <= 40 || case_shown < 3) begin
                 $display("FAIL %0d: %s", now, message);
+                case_shown++;
+            end
         end
     endfunction
 
@@ -265,7 +269,7 @@ module spill_tb;
 
     // queue one level operation and update the reference with it
     function automatic void enqueue(int e, int s, int unsigned price, longint delta, int count,
-                                    bit last = 1'b1, longint due = 0);
+                                    bit last = 1'b1, longint due = 0, bit valid = 1'b1);
         op_t o;
         o.side  = s[0];
         o.price = price;
@@ -275,7 +279,8 @@ module spill_tb;
         o.due   = due;
         ring[e][ring_tail[e] % RING] = o;
         ring_tail[e]++;
-        apply(e, s, price, delta, count);
+        if (valid)
+            apply(e, s, price, delta, count);
     endfunction
 
     // Inputs change at the falling edge. The acceptance seen 1 ns later is
@@ -325,11 +330,11 @@ module spill_tb;
     int unsigned expect_refill[$];
     bit     mgr_valid_last [ENGINES];
 
-    // The manager takes an item only while its request queue has room for
-    // that item and the one ahead of it, so the queue never overfills.
+    // Eight transactions of two words each can be open at once.
     always @(negedge clk)
-        if (!rst && dut.fifo_count > 16)
-            check(0, $sformatf("page-store request queue holds %0d entries", dut.fifo_count));
+        if (!rst && store.ladder_pending > 16)
+            check(0, $sformatf("%0d ladder words read and not yet answered",
+                               store.ladder_pending));
 
     always @(negedge clk) begin
         for (int e = 0; e < ENGINES; e++) begin
@@ -367,6 +372,93 @@ module spill_tb;
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Channel log of one engine, refill bookkeeping, error pulses
+    // ------------------------------------------------------------------------
+    typedef struct {
+        longint      at;
+        bit [1:0]    kind;
+        bit          side;
+        int unsigned price;
+    } taken_t;
+
+    typedef struct {
+        longint      at;
+        bit          side;
+        bit          empty;
+        int unsigned price;
+        int unsigned qty;
+        int          count;
+    } answer_t;
+
+    int      watch_engine = 0;
+    taken_t  taken[$];
+    answer_t answers[$];
+    int      refill_pending [ENGINES][2];
+    int      deep_pulses [ENGINES];
+    int      engine_pulses [ENGINES];
+    bit      deep_error_last [ENGINES];
+    bit      engine_error_last [ENGINES];
+    logic [ENGINES-1:0] clear_taken = '0;
+
+    always @(posedge clk) clear_taken <= clear;
+
+    always @(negedge clk) begin
+        for (int e = 0; e < ENGINES; e++) begin
+            if (deep_error[e] && !deep_error_last[e])
+                deep_pulses[e]++;
+            deep_error_last[e] = deep_error[e];
+            if (engine_error[e] && !engine_error_last[e])
+                engine_pulses[e]++;
+            engine_error_last[e] = engine_error[e];
+
+            // an answer can come in the cycle its request is taken
+            if (mgr_valid[e] && mgr_ready[e] && mgr_kind[2*e +: 2] == 2'd2)
+                refill_pending[e][mgr_side[e]]++;
+            if (refill_valid[e]) begin
+                check(refill_pending[e][refill_side] > 0,
+                      $sformatf("refill answer to engine %0d side %0d, which asked for none",
+                                e, refill_side));
+                if (refill_pending[e][refill_side] > 0)
+                    refill_pending[e][refill_side]--;
+            end
+
+            // A clear drops the engine's waiting refills and ends its ladder
+            // words, so a later read of one is a read of a word never written.
+            if (clear_taken[e]) begin
+                refill_pending[e][0] = 0;
+                refill_pending[e][1] = 0;
+                store.forget(65536 * 2 * e, 2 * 65536);
+            end
+        end
+
+        if (mgr_valid[watch_engine] && mgr_ready[watch_engine]) begin
+            taken_t t;
+            t.at    = now;
+            t.kind  = mgr_kind[2*watch_engine +: 2];
+            t.side  = mgr_side[watch_engine];
+            t.price = mgr_price[32*watch_engine +: 32];
+            taken.push_back(t);
+            if (store.trace)
+                $display("  taken %0d: kind %0d side %0d price %0d qty %0d count %b", now, t.kind,
+                         t.side, t.price, $signed(mgr_qty[33*watch_engine +: 33]),
+                         mgr_count[2*watch_engine +: 2]);
+        end
+        if (refill_valid[watch_engine]) begin
+            answer_t a;
+            a.at    = now;
+            a.side  = refill_side;
+            a.empty = refill_empty;
+            a.price = refill_price;
+            a.qty   = refill_qty;
+            a.count = refill_count;
+            answers.push_back(a);
+            if (store.trace)
+                $display("  refill %0d: side %0d empty %0d price %0d qty %0d count %0d", now,
+                         a.side, a.empty, a.price, a.qty, a.count);
+        end
+    end
+
     // ========================================================================
     // Test steps
     // ========================================================================
@@ -388,8 +480,8 @@ module spill_tb;
                     $display("  engine %0d: ops left %0d, op_valid %0d, mgr_valid %0d kind %0d side %0d, refill wait %0d",
                              e, ring_tail[e] - ring_head[e], op_valid[e], mgr_valid[e],
                              mgr_kind[2*e +: 2], mgr_side[e], refill_waiting[e]);
-                $display("  manager: work %h, list busy %h, transactions %b, demote %h",
-                         dut.work, dut.list_busy, dut.trans_valid, dut.demote_valid);
+                $display("  page store: %0d requests queued, %0d ladder words in flight",
+                         store.queue.size(), store.ladder_pending);
                 $display("%0d passed, %0d failed", passed, failed);
                 $finish;
             end
@@ -728,6 +820,687 @@ module spill_tb;
     endtask
 
     // ========================================================================
+    // Spill manager rule cases
+    // ========================================================================
+    // Every case below works on the ask side of one engine, where a rank is
+    // the price less the base, with ten asks at ranks 16 to 25 above the
+    // deep levels.
+    localparam int TOP = 16;
+
+    string case_name;
+    int    case_failed;
+    int    case_unwritten;
+    int    case_deep;
+    int    case_engine;
+
+    function automatic int unsigned ask(int e, int rank);
+        return ladder_base[64*e +: 32] + rank;
+    endfunction
+
+    function automatic int ask_word(int e, int rank);
+        return 65536 * (2 * e + 1) + 2 * rank;
+    endfunction
+
+    // a level of several orders, the first carrying the rest of the quantity
+    function automatic void ask_level(int e, int rank, longint qty, int count, longint due = 0);
+        enqueue(e, 1, ask(e, rank), qty - (count - 1), 1, 1'b1, due);
+        for (int c = 1; c < count; c++)
+            enqueue(e, 1, ask(e, rank), 1, 1, 1'b1, due);
+    endfunction
+
+    // the last order of a level, taking its whole quantity
+    function automatic void ask_remove(int e, int rank, bit last = 1'b1, longint due = 0);
+        check(level_at(e, 1, ask(e, rank)).count == 1,
+              $sformatf("%s: rank %0d has more than one order", case_name, rank));
+        enqueue(e, 1, ask(e, rank), -level_at(e, 1, ask(e, rank)).qty, -1, last, due);
+    endfunction
+
+    // time the manager took the nth request of a kind and price, or -1
+    function automatic longint taken_at(bit [1:0] kind, int unsigned price, int nth = 1);
+        int n;
+        n = 0;
+        foreach (taken[i])
+            if (taken[i].kind == kind && (kind == 2'd2 || taken[i].price == price)) begin
+                n++;
+                if (n == nth)
+                    return taken[i].at;
+            end
+        return -1;
+    endfunction
+
+    // The request reached the manager while the read of a rank, accepted at
+    // or after start, was still in flight.
+    function automatic bit inside_read(int e, int rank, longint start, longint at);
+        int index;
+        index = store.find(1'b0, ask_word(e, rank), start);
+        if (index < 0 || at < 0)
+            return 1'b0;
+        return store.accepted_at(index) <= at &&
+               (store.returned_at(index) == 0 || at < store.returned_at(index));
+    endfunction
+
+    task automatic drain_side(int e, int s, string step);
+        int n;
+        n = 0;
+        while (level_total[e][s] != 0) begin
+            int unsigned prices[$];
+
+            // one operation a removed order, so a deep level must not overrun the ring
+            ranked(e, s, prices);
+            if (ring_tail[e] - ring_head[e] + level_at(e, s, prices[0]).count >= RING)
+                settle();
+            remove_best(e, s);
+            n++;
+            if (n % 37 == 0) begin
+                settle();
+                compare(e, step);
+            end
+        end
+        settle();
+        compare(e, {step, ", drained"});
+    endtask
+
+    task automatic clear_engine(int e);
+        clear[e] <= 1'b1;
+        @(negedge clk);
+        clear[e] <= 1'b0;
+        for (int s = 0; s < 2; s++) begin
+            int unsigned prices[$];
+            ranked(e, s, prices);
+            foreach (prices[i])
+                levels.delete(key(e, s, prices[i]));
+            level_total[e][s] = 0;
+        end
+        repeat (100) @(negedge clk);
+    endtask
+
+    task automatic case_start(int e, string name);
+        case_name = name;
+        if (level_total[e][1] != 0)
+            drain_side(e, 1, {name, ", emptied first"});
+        store.extra_latency = 0;
+        store.clear_log();
+        taken.delete();
+        answers.delete();
+        watch_engine   = e;
+        case_engine    = e;
+        case_failed    = failed;
+        case_unwritten = store.unwritten_reads;
+        case_deep      = deep_pulses[e] + engine_pulses[e];
+        case_shown     = 0;
+        store.trace    = $test$plusargs("trace");
+        if (store.trace)
+            $display("  case %s from %0d", name, now);
+    endtask
+
+    // Settle, compare the slots, then bring every deep level up through the
+    // slots by refills, which compares the whole side.
+    task automatic case_end(bit errors_expected = 1'b0, bit report = 1'b1);
+        int e;
+        e = case_engine;
+        settle();
+        compare(e, case_name);
+        store.extra_latency = 0;
+        if (!errors_expected)
+            check(deep_pulses[e] + engine_pulses[e] == case_deep,
+                  $sformatf("%s: %0d error pulses", case_name,
+                            deep_pulses[e] + engine_pulses[e] - case_deep));
+        drain_side(e, 1, case_name);
+        check(store.unwritten_reads == case_unwritten,
+              $sformatf("%s: %0d page-store reads of words never written", case_name,
+                        store.unwritten_reads - case_unwritten));
+        if (report)
+            $display("INFO case %s: %0d checks failed", case_name, failed - case_failed);
+        store.trace = 1'b0;
+
+        // a failed case can leave levels the reference lacks, so it is cleared
+        if (failed != case_failed)
+            clear_engine(e);
+    endtask
+
+    // ten asks, then deep levels in rank order, so the first four fill the
+    // queue and the rest go to the ladder
+    task automatic ask_book(int e, int ranks[$], int counts[$], longint extra = 0);
+        for (int j = 0; j < SLOTS; j++)
+            ask_level(e, TOP + j, 10 + j + extra, 1);
+        settle();
+        foreach (ranks[i])
+            ask_level(e, ranks[i], 100 + ranks[i] + extra, counts[i]);
+        settle();
+        compare(e, {case_name, ", built"});
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Rule 4, finding 27: back to back on one tick
+    // ------------------------------------------------------------------------
+    task automatic tick_back_to_back(int e);
+        longint start;
+        case_start(e, "tick_back_to_back");
+        ask_book(e, '{32, 33, 34, 35, 64, 200, 230, 260, 300}, '{1, 1, 1, 1, 1, 2, 1, 2, 1});
+        start = now;
+
+        // both orders of a ladder level executed, then a level emptied,
+        // created again and updated
+        enqueue(e, 1, ask(e, 200), -1, -1);
+        ask_remove(e, 200);
+        ask_remove(e, 230, 1'b0);
+        enqueue(e, 1, ask(e, 230), 77, 1);
+        enqueue(e, 1, ask(e, 230), 5, 0);
+
+        // The first change alone would go negative, and only the sum of the
+        // two merged changes is checked.
+        enqueue(e, 1, ask(e, 260), -(level_at(e, 1, ask(e, 260)).qty + 40), 0, 1'b0);
+        enqueue(e, 1, ask(e, 260), 100, 0);
+        settle();
+
+        check(inside_read(e, 200, start, taken_at(2'd0, ask(e, 200), 2)),
+              "tick_back_to_back: not reached, the second execute of rank 200 came after the first one's words");
+        check(inside_read(e, 230, start, taken_at(2'd0, ask(e, 230), 2)),
+              "tick_back_to_back: not reached, rank 230 was created again after its removal's words");
+        check(inside_read(e, 260, start, taken_at(2'd0, ask(e, 260), 2)),
+              "tick_back_to_back: not reached, the second change of rank 260 came after the first one's words");
+        case_end();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Rule 5, finding 27: moves between ticks of one page
+    // ------------------------------------------------------------------------
+    // Page 12 holds ranks 192 to 207.
+    task automatic page_moves(int e);
+        longint start;
+        longint qty;
+        case_start(e, "page_moves");
+        ask_book(e, '{32, 33, 34, 35, 64, 193, 200, 205, 207, 300}, '{1, 1, 1, 1, 1, 1, 2, 1, 1, 1});
+        start = now;
+
+        // emptied and created, both kept, emptied and created again
+        qty = level_at(e, 1, ask(e, 193)).qty;
+        ask_remove(e, 193, 1'b0);
+        enqueue(e, 1, ask(e, 198), qty, 1);
+        enqueue(e, 1, ask(e, 200), -1, -1, 1'b0);
+        enqueue(e, 1, ask(e, 205), 1, 1);
+        qty = level_at(e, 1, ask(e, 207)).qty;
+        ask_remove(e, 207, 1'b0);
+        enqueue(e, 1, ask(e, 192), qty, 1);
+        settle();
+
+        check(inside_read(e, 193, start, taken_at(2'd0, ask(e, 198))),
+              "page_moves: not reached, rank 198 was created after rank 193's words returned");
+        case_end();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Rule 2: deep operation on a landing entry
+    // ------------------------------------------------------------------------
+    task automatic landing_deep_operation(int e);
+        longint start;
+        case_start(e, "landing_deep_operation");
+        ask_book(e, '{32, 33, 34, 35, 64, 80, 96, 112}, '{1, 1, 1, 1, 2, 1, 1, 1});
+        store.extra_latency = 60;
+        start = now;
+
+        // each refill pops the queue and takes the ladder head, which lands
+        // 60 cycles later
+        ask_remove(e, TOP);
+        enqueue(e, 1, ask(e, 64), -3, 0);
+        ask_remove(e, TOP + 1);
+        ask_remove(e, 80);
+        settle();
+
+        check(inside_read(e, 64, start, taken_at(2'd0, ask(e, 64))),
+              "landing_deep_operation: not reached, the update of rank 64 came after its words");
+        check(inside_read(e, 80, start, taken_at(2'd0, ask(e, 80))),
+              "landing_deep_operation: not reached, the removal of rank 80 came after its words");
+        case_end();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Rules 2 and 3: insert that would push a landing entry out
+    // ------------------------------------------------------------------------
+    task automatic landing_pushed_out(int e);
+        longint start;
+        int     read;
+        int     write;
+        case_start(e, "landing_pushed_out");
+        ask_book(e, '{32, 33, 34, 35, 64, 80, 96}, '{1, 1, 1, 1, 1, 1, 1});
+        store.extra_latency = 60;
+        start = now;
+
+        ask_remove(e, TOP);
+        ask_level(e, 40, 25, 1);
+        settle();
+
+        check(inside_read(e, 64, start, taken_at(2'd0, ask(e, 40))),
+              "landing_pushed_out: not reached, the insert at rank 40 came after rank 64 landed");
+        read  = store.find(1'b0, ask_word(e, 64), start);
+        write = store.find(1'b1, ask_word(e, 64), start);
+        check(read >= 0 && write >= 0 && store.returned_at(read) != 0 &&
+              store.accepted_at(write) >= store.returned_at(read),
+              "landing_pushed_out: rank 64 was not demoted after it landed");
+        case_end();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Rule 3: spill into a full queue and the demote
+    // ------------------------------------------------------------------------
+    task automatic spill_demote(int e);
+        longint start;
+        int     write;
+        int     read;
+        case_start(e, "spill_demote");
+        ask_book(e, '{32, 33, 34, 35, 64, 80}, '{2, 2, 2, 2, 1, 1});
+        start = now;
+
+        // the insert spills rank 25, which pushes rank 35 out of the queue
+        ask_level(e, 5, 9, 1);
+        enqueue(e, 1, ask(e, 35), -1, -1);
+        enqueue(e, 1, ask(e, 34), -1, 0);
+        settle();
+
+        write = store.find(1'b1, ask_word(e, 35), start);
+        read  = (write < 0) ? -1 : store.find(1'b0, ask_word(e, 35), store.accepted_at(write));
+        check(write >= 0 && read >= 0,
+              "spill_demote: rank 35 was not written by the demote and then read");
+        check(write >= 0 && taken_at(2'd0, ask(e, 35)) >= 0 &&
+              taken_at(2'd0, ask(e, 35)) < store.accepted_at(write),
+              "spill_demote: not reached, the operation on rank 35 came after its demote");
+        case_end();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Rules 6 and 7: refill waiting on a landing head
+    // ------------------------------------------------------------------------
+    task automatic refill_landing_head(int e);
+        longint start;
+        longint asked;
+        int     read;
+        case_start(e, "refill_landing_head");
+        ask_book(e, '{32, 33, 34, 35, 48, 64, 80, 96, 112}, '{1, 1, 1, 1, 1, 1, 1, 1, 1});
+        store.extra_latency = 60;
+        start = now;
+
+        // four refills empty the ready part of the queue, the fifth waits
+        for (int k = 0; k < 5; k++)
+            ask_remove(e, TOP + k);
+        settle();
+
+        asked = taken_at(2'd2, 0, 5);
+        read  = store.find(1'b0, ask_word(e, 48), start);
+        check(inside_read(e, 48, start, asked),
+              "refill_landing_head: not reached, the fifth refill came after rank 48 landed");
+        check(answers.size() == 5 && read >= 0 && store.returned_at(read) != 0 &&
+              answers[answers.size() - 1].at >= store.returned_at(read) &&
+              !answers[answers.size() - 1].empty &&
+              answers[answers.size() - 1].price == ask(e, 48),
+              "refill_landing_head: the fifth refill was not rank 48 after it landed");
+        case_end();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Rules 6 and 7: refill waiting on a deep operation of the only ladder level
+    // ------------------------------------------------------------------------
+    task automatic refill_behind_deep_operation(int e, bit empties);
+        longint start;
+        longint asked;
+        int     read;
+        case_start(e, empties ? "refill_behind_emptying_operation" : "refill_behind_deep_operation");
+        ask_book(e, '{32, 33, 34, 35, 64}, '{1, 1, 1, 1, empties ? 1 : 2});
+        store.extra_latency = 80;
+        start = now;
+
+        // the ladder level is busy while the queue is emptied and a refill asked
+        if (empties)
+            ask_remove(e, 64);
+        else
+            enqueue(e, 1, ask(e, 64), -5, -1);
+        for (int rank = 32; rank < 36; rank++)
+            ask_remove(e, rank);
+        ask_remove(e, TOP);
+        settle();
+
+        asked = taken_at(2'd2, 0);
+        read  = store.find(1'b0, ask_word(e, 64), start);
+        check(inside_read(e, 64, start, asked),
+              {case_name, ": not reached, the refill came after the words of rank 64 returned"});
+        check(answers.size() == 1 && read >= 0 && store.returned_at(read) != 0 &&
+              answers[0].at >= store.returned_at(read),
+              {case_name, ": the refill was answered before the operation completed"});
+        if (empties)
+            check(answers.size() == 1 && answers[0].empty,
+                  {case_name, ": the refill was not answered empty"});
+        else
+            check(answers.size() == 1 && !answers[0].empty && answers[0].price == ask(e, 64) &&
+                  answers[0].count == 1,
+                  {case_name, ": the refill was not rank 64 with one order"});
+        case_end();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Rule 10: ladder change while the head search runs
+    // ------------------------------------------------------------------------
+    // A queue level (rank 35) is removed, so a top-up takes the ladder head
+    // (rank 64) and a search for the next head starts. The removal of rank
+    // 100, a new level at rank 80, or the removal of the head itself (review
+    // finding 31), is sent at offsets of -20 to 20 cycles from the queue
+    // removal, so that its completion falls before, during and after the
+    // search. The manager must take the queue removal 3 to 20 cycles after
+    // the change in every one of those steps, and before it at least once.
+    localparam int NEW_LEVEL   = 0;
+    localparam int REMOVE_NEXT = 1;
+    localparam int REMOVE_HEAD = 2;
+
+    task automatic head_search(int e, int mode);
+        string name;
+        bit    seen [3:20];
+        bit    earlier;
+        int    failed_before;
+        int    missing;
+        int    changed;
+        name          = (mode == NEW_LEVEL)   ? "head_search_new_level" :
+                        (mode == REMOVE_NEXT) ? "head_search_removal" : "head_search_head_removal";
+        changed       = (mode == NEW_LEVEL) ? 80 : (mode == REMOVE_NEXT) ? 100 : 64;
+        earlier       = 1'b0;
+        failed_before = failed;
+        for (int offset = -20; offset <= 20; offset++) begin
+            longint start;
+            longint gap;
+            case_start(e, $sformatf("%s, offset %0d", name, offset));
+            ask_book(e, '{32, 33, 34, 35, 64, 100, 200}, '{1, 1, 1, 1, 1, 1, 1});
+            start = now + 2;
+            if (offset < 0) begin
+                ask_remove(e, 35, 1'b1, start);
+                start = start - offset;
+            end
+            if (mode == NEW_LEVEL)
+                ask_level(e, changed, 55, 1, start);
+            else
+                ask_remove(e, changed, 1'b1, start);
+            if (offset >= 0)
+                ask_remove(e, 35, 1'b1, start + offset);
+            settle();
+
+            gap = taken_at(2'd0, ask(e, 35)) - taken_at(2'd0, ask(e, changed));
+            if (gap >= 3 && gap <= 20)
+                seen[gap] = 1'b1;
+            if (gap < 0)
+                earlier = 1'b1;
+            case_end(1'b0, 1'b0);
+        end
+
+        missing = 0;
+        for (int gap = 3; gap <= 20; gap++)
+            if (!seen[gap])
+                missing++;
+        check(missing == 0 && earlier,
+              $sformatf("%s: not reached, %0d of the offsets 3 to 20 never seen, queue removal first %0s",
+                        name, missing, earlier ? "seen" : "never seen"));
+        $display("INFO case %s: %0d checks failed", name, failed - failed_before);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sections 10.4.3 and 10.4.4: transaction table full
+    // ------------------------------------------------------------------------
+    // Twelve read-modify-writes on distinct ticks, sent back to back with
+    // the read latency raised, fill the eight transactions. Requests behind
+    // them must wait, and the table must drain (review finding 36).
+    task automatic transactions_full(int e);
+        int ranks[$];
+        int orders[$];
+        case_start(e, "transactions_full");
+        for (int rank = 32; rank < 36; rank++) begin
+            ranks.push_back(rank);
+            orders.push_back(1);
+        end
+        for (int k = 0; k < 12; k++) begin
+            ranks.push_back(64 + 16 * k);
+            orders.push_back(2);
+        end
+        ask_book(e, ranks, orders);
+        store.extra_latency = 60;
+        store.ladder_pending_peak = 0;
+
+        for (int k = 0; k < 12; k++)
+            enqueue(e, 1, ask(e, 64 + 16 * k), -1, -1);
+        ask_remove(e, TOP);
+        settle();
+
+        check(store.ladder_pending_peak == 16,
+              $sformatf("transactions_full: not reached, at most %0d ladder words were in flight",
+                        store.ladder_pending_peak));
+        case_end();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Rule 12: errors leave the book unchanged
+    // ------------------------------------------------------------------------
+    task automatic deep_errors(int e);
+        int pulses;
+        int engine_before;
+        case_start(e, "deep_errors");
+        engine_before = engine_pulses[e];
+
+        // a level of 65,535 orders, pushed to the ladder by better levels
+        ask_level(e, 96, 70_000, 65_535);
+        settle();
+        for (int j = 0; j < SLOTS; j++)
+            ask_level(e, TOP + j, 10 + j, 1);
+        ask_level(e, 32, 100, 2);
+        ask_level(e, 34, 100, 2);
+        ask_level(e, 36, 100, 2);
+        ask_level(e, 38, 100, 2);
+        ask_level(e, 64, 100, 2);
+        ask_level(e, 80, 100, 1);
+        settle();
+        compare(e, "deep_errors, built");
+
+        // Each bad change must give one pulse. A level of zero quantity
+        // with orders is legal, so it is made and filled again between them.
+        pulses = deep_pulses[e];
+        for (int k = 0; k < 9; k++) begin
+            string what;
+            bit    bad;
+            bad = 1'b1;
+            case (k)
+                0: begin what = "negative quantity";       enqueue(e, 1, ask(e, 64), -101, -1, 1'b1, 0, 1'b0); end
+                1: begin what = "quantity, no orders";     enqueue(e, 1, ask(e, 80),  -40, -1, 1'b1, 0, 1'b0); end
+                2: begin what = "zero quantity, orders";   enqueue(e, 1, ask(e, 64), -100,  0); bad = 1'b0; end
+                3: begin what = "quantity again";          enqueue(e, 1, ask(e, 64),  100,  0); bad = 1'b0; end
+                4: begin what = "missing ladder level";    enqueue(e, 1, ask(e, 72),   -5, -1, 1'b1, 0, 1'b0); end
+                5: begin what = "new level, no order";     enqueue(e, 1, ask(e, 72),    5,  0, 1'b1, 0, 1'b0); end
+                6: begin what = "negative queue quantity"; enqueue(e, 1, ask(e, 36), -101, -1, 1'b1, 0, 1'b0); end
+                7: begin what = "missing queue level";     enqueue(e, 1, ask(e, 35),   -5, -1, 1'b1, 0, 1'b0); end
+                default: begin what = "count overflow";    enqueue(e, 1, ask(e, 96),    1,  1, 1'b1, 0, 1'b0); end
+            endcase
+            settle();
+            check(deep_pulses[e] == pulses + int'(bad),
+                  $sformatf("deep_errors: %s gave %0d deep_error pulses", what, deep_pulses[e] - pulses));
+            pulses = deep_pulses[e];
+            compare(e, {"deep_errors, ", what});
+        end
+        check(engine_pulses[e] == engine_before,
+              $sformatf("deep_errors: %0d engine error pulses", engine_pulses[e] - engine_before));
+        case_end(1'b1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Rule 13: engine clear with transactions open
+    // ------------------------------------------------------------------------
+    task automatic clear_open_transactions(int e);
+        int     ladder[$] = '{32, 33, 34, 35, 48, 64, 80, 96, 112, 128, 300, 400};
+        int     orders[$] = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 2, 1};
+        longint limit;
+        int     stale_before;
+        int     pulses_before;
+        case_start(e, "clear_open_transactions");
+        ask_book(e, ladder, orders);
+        for (int j = 0; j < SLOTS + 5; j++)
+            enqueue(e, 0, 120_000 - 10 * j, 40 + j, 1);
+        settle();
+        store.extra_latency = 80;
+
+        // two read-modify-writes, then refills until one waits on a landing head
+        enqueue(e, 1, ask(e, 300), -1, -1);
+        enqueue(e, 1, ask(e, 400), 7, 0);
+        for (int k = 0; k < 5; k++)
+            ask_remove(e, TOP + k);
+        limit = now + 2000;
+        while (taken_at(2'd2, 0, 5) < 0 && now < limit)
+            @(negedge clk);
+        repeat (2) @(negedge clk);
+        check(taken_at(2'd2, 0, 5) >= 0 && refill_waiting[e] &&
+              store.pending_reads(65536 * (2 * e + 1), 65536) > 0,
+              "clear_open_transactions: not reached, no refill waiting or no read in flight at the clear");
+
+        stale_before  = stale_seen[e];
+        pulses_before = deep_pulses[e];
+        clear_engine(e);
+        repeat (200) @(negedge clk);
+        store.extra_latency = 0;
+        compare(e, "clear_open_transactions, cleared");
+        check(stale_seen[e] == stale_before && deep_pulses[e] == pulses_before,
+              "clear_open_transactions: answers after the clear raised stale or deep_error");
+
+        // the same ticks again with other quantities
+        ask_book(e, ladder, orders, 1000);
+        enqueue(e, 1, ask(e, 300), -1, -1);
+        enqueue(e, 1, ask(e, 400), 7, 0);
+        case_end();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Section 10.4.6: sweep of a sparse ask ladder at the line rate
+    // ------------------------------------------------------------------------
+    task automatic rate_sweep(int levels);
+        int unsigned ranks[$];
+        int          order[$];
+        longint      start;
+        real         due;
+        longint      busy0;
+        longint      slots0;
+        case_start(0, "rate_sweep");
+
+        for (int k = 0; k < levels; k++)
+            order.push_back(8 + 16 * k);
+        order.shuffle();
+        foreach (order[i])
+            enqueue(0, 1, ask(0, order[i]), $urandom_range(1, 900), 1);
+        settle();
+        compare(0, "rate_sweep, built");
+
+        ranked(0, 1, ranks);
+        expect_refill.delete();
+        for (int j = SLOTS; j < ranks.size(); j++)
+            expect_refill.push_back(ranks[j]);
+
+        lag_peak[0]       = 0;
+        refill_peak_sweep = 0;
+        watch_refills     = 1;
+        sweep_on          = 1;
+        busy0             = store.busy_slots;
+        slots0            = store.slots;
+        start             = now + 4;
+        due               = real'(start);
+        for (int k = 0; k < ranks.size(); k++) begin
+            enqueue(0, 1, ranks[k], -level_at(0, 1, ranks[k]).qty, -1, 1'b1, longint'(due));
+            due += INTERVAL;
+        end
+        settle();
+        sweep_on      = 0;
+        watch_refills = 0;
+        check(expect_refill.size() == 0,
+              $sformatf("rate_sweep: %0d expected refills not seen", expect_refill.size()));
+        check(lag_peak[0] < 12, $sformatf("rate_sweep: lag reached %0d cycles", lag_peak[0]));
+        $display("INFO rate_sweep of %0d asks: %0d cycles, lag peak %0d cycles, refill latency peak %0d cycles, page-store busy %0.1f %%",
+                 ranks.size(), now - start, lag_peak[0], refill_peak_sweep,
+                 100.0 * real'(store.busy_slots - busy0) / real'(store.slots - slots0));
+        case_end();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Section 10.4.6, finding 7: deep-to-deep modifies at the modify line rate
+    // ------------------------------------------------------------------------
+    // Every 17.0 cycles one order moves between two ladder levels. With
+    // create set it empties its level and creates the target, otherwise
+    // both levels stay. Section 9.2 allows four page-store accesses a
+    // message for the first stream and eight for the second.
+    task automatic rate_modifies(bit create, int messages);
+        int     ranks[$];
+        int     orders[$];
+        int     occupied[$];
+        int     vacant[$];
+        real    due;
+        longint start;
+        longint busy0;
+        longint slots0;
+        longint accesses0;
+        real    per_message;
+        real    busy;
+        int     sent;
+        case_start(0, create ? "rate_modifies_create_empty" : "rate_modifies_both_stay");
+        for (int rank = 32; rank < 36; rank++) begin
+            ranks.push_back(rank);
+            orders.push_back(1);
+        end
+        for (int k = 0; k < 600; k++) begin
+            ranks.push_back(64 + 3 * k);
+            orders.push_back(create ? 1 : 3);
+            occupied.push_back(64 + 3 * k);
+            vacant.push_back(65 + 3 * k);
+        end
+        ask_book(0, ranks, orders, create ? 0 : 3000);
+
+        lag_peak[0] = 0;
+        busy0       = store.busy_slots;
+        slots0      = store.slots;
+        accesses0   = store.reads + store.writes;
+        start       = now + 4;
+        due         = real'(start);
+        sent        = 0;
+        for (int m = 0; m < messages; m++) begin
+            int from;
+            int to;
+            int pick;
+            pick = $urandom_range(0, occupied.size() - 1);
+            from = occupied[pick];
+            if (create) begin
+                int place;
+                longint qty;
+                place = $urandom_range(0, vacant.size() - 1);
+                to    = vacant[place];
+                qty   = level_at(0, 1, ask(0, from)).qty;
+                ask_remove(0, from, 1'b0, longint'(due));
+                enqueue(0, 1, ask(0, to), qty, 1, 1'b1, longint'(due));
+                occupied[pick] = to;
+                vacant[place]  = from;
+            end else begin
+                longint qty;
+                do
+                    to = occupied[$urandom_range(0, occupied.size() - 1)];
+                while (to == from);
+                qty = $urandom_range(1, 20);
+                if (level_at(0, 1, ask(0, from)).count < 2 ||
+                    level_at(0, 1, ask(0, from)).qty - qty < level_at(0, 1, ask(0, from)).count)
+                    continue;
+                enqueue(0, 1, ask(0, from), -qty, -1, 1'b0, longint'(due));
+                enqueue(0, 1, ask(0, to), qty, 1, 1'b1, longint'(due));
+            end
+            sent++;
+            due += 17.0;
+        end
+        settle();
+
+        per_message = real'(store.reads + store.writes - accesses0) / real'(sent);
+        busy        = 100.0 * real'(store.busy_slots - busy0) / real'(store.slots - slots0);
+        $display("INFO %s: %0d messages in %0d cycles, lag peak %0d cycles, last page-store access %0d cycles after the last message, %0.2f accesses a message, bank busy %0.1f %%",
+                 case_name, sent, now - start, lag_peak[0], store.last_accepted() - longint'(due - 17.0),
+                 per_message, busy);
+        check(lag_peak[0] < 17, $sformatf("%s: lag reached %0d cycles", case_name, lag_peak[0]));
+        check(per_message <= (create ? 4.0 : 8.0),
+              $sformatf("%s: %0.2f page-store accesses a message", case_name, per_message));
+        case_end();
+    endtask
+
+    // ========================================================================
     // Sequence
     // ========================================================================
     initial begin
@@ -756,6 +1529,26 @@ module spill_tb;
         drain(6, "final");
         drain(9, "final");
 
+        tick_back_to_back(0);
+        page_moves(0);
+        landing_deep_operation(0);
+        landing_pushed_out(0);
+        spill_demote(0);
+        refill_landing_head(0);
+        refill_behind_deep_operation(0, 1'b1);
+        refill_behind_deep_operation(0, 1'b0);
+        head_search(0, REMOVE_NEXT);
+        head_search(0, NEW_LEVEL);
+        head_search(0, REMOVE_HEAD);
+        transactions_full(0);
+        deep_errors(7);
+        clear_open_transactions(8);
+        rate_sweep(sweep_levels);
+        rate_modifies(1'b1, 1000);
+        rate_modifies(1'b0, 1000);
+
+        check(store.unwritten_reads == 0,
+              $sformatf("%0d page-store reads of words never written", store.unwritten_reads));
         for (int e = 0; e < ENGINES; e++)
             check(error_seen[e] == 0 || e == 7,
                   $sformatf("engine %0d saw %0d error pulses", e, error_seen[e]));
