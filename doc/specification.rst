@@ -1089,7 +1089,9 @@ registers.
 
 A rank is the distance of a tick from the best end of the window, so rank 0
 is the best tick of the side: ``price - base`` for an ask and
-``base + 32,767 - price`` for a bid. The quantity word of a ladder level holds
+``base + 32,767 - price`` for a bid. The masks and summaries are indexed by
+rank, and the page-store words of a level by its tick ``price - base`` on
+either side (section 6.2). The quantity word of a ladder level holds
 the level quantity in bits 31:0, and the count word holds the order count in
 bits 15:0 with bits 31:16 zero. The tick masks and the page summary each have
 two copies that are written together, one read by the pipeline and one by the
@@ -1202,16 +1204,20 @@ side is the worst price in its queue, landing entries included.
          from the best source: the overflow list while it holds a level
          better than the window, else the ladder head, and the overflow list
          again once the ladder is empty. A ladder head whose tick is busy is
-         not taken. A refill item that pops the head also tops the queue up
-         in the same pass when the best source is the ladder head.
+         not taken. A refill item that pops a ready head also tops the queue
+         up in the same pass when the best source is a valid ladder head whose
+         tick is not busy, and it waits for room in the transaction table to
+         do so.
    9     Taking the ladder head clears its mask bit and appends a landing
          entry at the tail of the queue. Its words are read in a transaction
          and fill the entry when they return.
    10    Adding a ladder level better than a valid head moves the head to it.
-         Removing the head's level, by a completion or by a top-up, makes the
-         head invalid. Adding a level while the head is invalid and a search
-         of the side runs is merged into the search's result, and removing
-         one voids the search, which starts again.
+         Removing the head's level, by a completion, a top-up or a refill that
+         tops up, makes the head invalid. Adding a level while the head is
+         invalid and a search of the side runs is merged into the search's
+         result, and removing one voids the search, which starts again. Each
+         of these acts in the item's write cycle on the search as it stands
+         then.
    11    A side whose overflow list has a command in progress takes nothing but
          answers and completions until the list has answered.
    12    A deep operation or completion that would leave a negative quantity
