@@ -86,9 +86,11 @@ module book_regs #(
     localparam CAPTURE_LOG2 = 8;
 
     wire        write_access = reg_strobe & reg_write;
-    wire [15:0] sub_offset   = reg_addr - A_SUBSCRIBE;
-    wire [15:0] base_offset  = reg_addr - A_LADDER_BASE;
-    wire [15:0] seq_offset   = reg_addr - A_SNAPSHOT_SEQ;
+    // The tables start on 32-word boundaries, so the low address bits are
+    // the index and the decode needs no subtractor.
+    wire [4:0]  sub_offset   = reg_addr[4:0];
+    wire [4:0]  base_offset  = reg_addr[4:0];
+    wire [4:0]  seq_offset   = reg_addr[4:0];
     wire        sub_hit      = reg_addr[15:5] == A_SUBSCRIBE[15:5] && sub_offset < ENGINES;
     wire        base_hit     = reg_addr[15:5] == A_LADDER_BASE[15:5] && base_offset < 2 * ENGINES;
     wire        seq_hit      = reg_addr[15:5] == A_SNAPSHOT_SEQ[15:5] && seq_offset < ENGINES;
@@ -313,13 +315,12 @@ module book_regs #(
         end
 
     // One memory per word of an entry, so a whole message is written in one
-    // cycle and any word can be read by address.
-    reg  [2:0]              capture_word;
-    wire [31:0]             capture_out [0:7];
-
-    always @(posedge clk)
-        if (reg_strobe)
-            capture_word <= reg_addr[2:0];
+    // cycle and any word can be read by address. Each memory clears its
+    // output unless it holds the word being read, so the answer is an OR of
+    // the eight outputs rather than a multiplexer behind the slow block RAM
+    // output.
+    wire         capture_read = reg_strobe & ~reg_write & capture_hit;
+    wire [255:0] capture_out;
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : capture_ring
@@ -331,12 +332,20 @@ module book_regs #(
                     words[capture_next] <= capture_entry[255 - 32*g -: 32];
 
             always @(posedge clk)
-                if (reg_strobe)
-                    read_word <= words[reg_addr[CAPTURE_LOG2+2:3]];
+                read_word <= (capture_read && reg_addr[2:0] == g) ?
+                             words[reg_addr[CAPTURE_LOG2+2:3]] : 32'd0;
 
-            assign capture_out[g] = read_word;
+            assign capture_out[32*g +: 32] = read_word;
         end
     endgenerate
+
+    reg [31:0] capture_word;
+    integer    w;
+    always @(*) begin
+        capture_word = 32'd0;
+        for (w = 0; w < 8; w = w + 1)
+            capture_word = capture_word | capture_out[32*w +: 32];
+    end
 
     // ========================================================================
     // Book-domain time
@@ -373,7 +382,6 @@ module book_regs #(
     // Every access in the book path ranges is answered here one cycle after
     // its strobe. Units with their own registers answer in the same cycle
     // and OR their data in, so read data of a unit's address is zero here.
-    reg         read_capture;
     reg  [31:0] read_value;
     reg  [31:0] own_rdata;
 
@@ -408,17 +416,13 @@ module book_regs #(
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            reg_ack      <= 1'b0;
-            own_rdata    <= 32'd0;
-            read_capture <= 1'b0;
+            reg_ack   <= 1'b0;
+            own_rdata <= 32'd0;
         end else begin
-            reg_ack      <= reg_strobe;
-            read_capture <= reg_strobe & ~reg_write & capture_hit;
-            own_rdata    <= (reg_strobe & ~reg_write) ? read_value : 32'd0;
+            reg_ack   <= reg_strobe;
+            own_rdata <= (reg_strobe & ~reg_write) ? read_value : 32'd0;
         end
 
-    // The capture word is chosen after the memory read, so it joins the
-    // answer behind the register.
-    assign reg_rdata = own_rdata | (read_capture ? capture_out[capture_word] : 32'd0);
+    assign reg_rdata = own_rdata | capture_word;
 
 endmodule

@@ -348,6 +348,7 @@ module handle_manager #(
     wire live_marker  = st_valid & src_live & (|st_event);
     wire sweep_window;
     wire [19:BLOCK_BITS] sweep_block;
+    wire cand_on_block = ~cand_range & (cand_handle[19:BLOCK_BITS] == sweep_block);
 
     reg  keep_drop;
     reg  keep_append;
@@ -360,7 +361,7 @@ module handle_manager #(
         keep_append      <= (cand_status == RECOVERING) & ~cand_floor;
         keep_snap_drop   <= ~recovery_active | ~cand_known | (cand_status != RECOVERING);
         keep_replay_drop <= st_bad | ~replay_active | (cand_status != RECOVERING) | below_floor;
-        keep_window      <= sweep_window & ~cand_range & (cand_handle[19:BLOCK_BITS] == sweep_block);
+        keep_window      <= sweep_window & cand_on_block;
     end
 
     wire live_drop    = st_ready & src_live & ~live_marker & keep_drop;
@@ -708,16 +709,30 @@ module handle_manager #(
     wire has_ops     = d_op_a | d_op_b;
 
     wire [3:0] op_engine    = d_op_a ? d_a_engine : w_engine;
-    wire       op_present   = (head_state == H_OPS);
-    wire       op_take      = op_present & op_ready[op_engine];
+    wire       op_take      = |(op_valid & op_ready);
     wire       ops_finished = op_take & ~d_op_a;
 
-    genvar o;
-    generate
-        for (o = 0; o < ENGINES; o = o + 1) begin : op_select
-            assign op_valid[o] = op_present && op_engine == o;
+    // The engine of the presented operation is held one-hot in a register,
+    // so the engines' op_ready passes only an AND-OR on its way to op_take.
+    reg  [ENGINES-1:0] op_lanes;
+    reg  [ENGINES-1:0] first_lane;
+    reg  [ENGINES-1:0] last_lane;
+    integer n;
+    always @(*)
+        for (n = 0; n < ENGINES; n = n + 1) begin
+            first_lane[n] = op_engine == n[3:0];
+            last_lane[n]  = w_engine == n[3:0];
         end
-    endgenerate
+
+    always @(posedge clk)
+        if (rst)
+            op_lanes <= {ENGINES{1'b0}};
+        else if (commit_fire)
+            op_lanes <= has_ops ? first_lane : {ENGINES{1'b0}};
+        else if (op_take)
+            op_lanes <= d_op_a ? last_lane : {ENGINES{1'b0}};
+
+    assign op_valid = op_lanes;
 
     assign op_side      = d_op_a ? entry_side : w_side;
     assign op_price     = d_op_a ? d_a_price : d_b_price;
@@ -939,26 +954,44 @@ module handle_manager #(
         else if (bypassing)
             table_used <= 1'b1;
 
-    // the block may start once no item in flight is on it, nor issued now
+    // The block may start once no item in flight is on it. A staged item
+    // on the block that the window does not hold yet also stops the start,
+    // whether it issues or not, which keeps the order-table and page-store
+    // grants out of this decision.
     reg block_taken;
     integer b;
     always @(*) begin
-        block_taken = issue_fire && cand_index[19:BLOCK_BITS] == sweep_block;
+        block_taken = cand_alloc & ~window_hit & cand_on_block;
         for (b = 0; b < SLOTS; b = b + 1)
             if (slot_busy[b] && slot_handle[b][19:BLOCK_BITS] == sweep_block)
                 block_taken = 1'b1;
     end
 
-    // lowest marked entry
-    wire [BLOCK-1:0] mark_low = sweep_mark & (~sweep_mark + 1'b1);
-    reg  [BLOCK_BITS-1:0] mark_index;
+    // The lowest marked entry is searched in each half of the block on its
+    // own, to halve the carry chain in front of free_offset.
+    localparam HALF = BLOCK / 2;
+
+    wire [HALF-1:0] mark_lower   = sweep_mark[HALF-1:0];
+    wire [HALF-1:0] mark_upper   = sweep_mark[BLOCK-1:HALF];
+    wire [HALF-1:0] lowest_lower = mark_lower & (~mark_lower + 1'b1);
+    wire [HALF-1:0] lowest_upper = mark_upper & (~mark_upper + 1'b1);
+
+    reg  [BLOCK_BITS-2:0] index_lower;
+    reg  [BLOCK_BITS-2:0] index_upper;
     integer m;
     always @(*) begin
-        mark_index = {BLOCK_BITS{1'b0}};
-        for (m = 0; m < BLOCK; m = m + 1)
-            if (mark_low[m])
-                mark_index = mark_index | m[BLOCK_BITS-1:0];
+        index_lower = {(BLOCK_BITS - 1){1'b0}};
+        index_upper = {(BLOCK_BITS - 1){1'b0}};
+        for (m = 0; m < HALF; m = m + 1) begin
+            if (lowest_lower[m])
+                index_lower = index_lower | m[BLOCK_BITS-2:0];
+            if (lowest_upper[m])
+                index_upper = index_upper | m[BLOCK_BITS-2:0];
+        end
     end
+
+    wire                  lower_marked = |mark_lower;
+    wire [BLOCK_BITS-1:0] mark_index   = lower_marked ? {1'b0, index_lower} : {1'b1, index_upper};
 
     wire sweep_reading = (sweep_state == SW_READ) & ~sweep_issued[BLOCK_BITS];
     // the next entry to free is taken out of the marks a cycle ahead
@@ -1103,13 +1136,27 @@ module handle_manager #(
                     clear_run <= 1'b0;
             end
 
-            sweep_mark <= (sweep_mark | mark_set) & ~(free_take ? mark_low : {BLOCK{1'b0}});
+            // A taken mark is cleared from the registered offset while its
+            // free is pending. The next take waits for that free and never
+            // sees the mark.
+            sweep_mark <= (sweep_mark | mark_set) &
+                          ~(free_valid ? {{(BLOCK - 1){1'b0}}, 1'b1} << free_offset : {BLOCK{1'b0}});
             if (free_take) begin
                 free_valid  <= 1'b1;
                 free_offset <= mark_index;
             end else if (sweep_freeing && sweep_fire)
                 free_valid <= 1'b0;
             sweep_answered <= sweep_answered + {{(BLOCK_BITS - 1){1'b0}}, answers};
+
+            // The block's counts and marks are cleared in every start cycle
+            // rather than at the move to SW_READ, so these 78 flops depend
+            // on the state alone and not on block_taken. Nothing is issued
+            // or answered while the state is SW_START.
+            if (sweep_state == SW_START) begin
+                sweep_issued   <= {(BLOCK_BITS + 1){1'b0}};
+                sweep_answered <= {(BLOCK_BITS + 1){1'b0}};
+                sweep_mark     <= {BLOCK{1'b0}};
+            end
 
             case (sweep_state)
                 SW_IDLE:
@@ -1120,12 +1167,8 @@ module handle_manager #(
                 SW_START:
                     if (sweep_restart)
                         sweep_stop <= sweep_base;
-                    else if (!block_taken) begin
-                        sweep_state    <= SW_READ;
-                        sweep_issued   <= {(BLOCK_BITS + 1){1'b0}};
-                        sweep_answered <= {(BLOCK_BITS + 1){1'b0}};
-                        sweep_mark     <= {BLOCK{1'b0}};
-                    end
+                    else if (!block_taken)
+                        sweep_state <= SW_READ;
                 SW_READ:
                     if (sweep_issued[BLOCK_BITS] || sweep_restart)
                         sweep_state <= SW_WAIT;
@@ -1218,8 +1261,9 @@ module handle_manager #(
 
     wire recovery_busy = recovery_active | pend_begin | sweep_busy | clearing;
 
-    wire [15:0] status_offset = reg_addr - ENGINE_STATUS;
-    wire        status_hit    = reg_addr[15:5] == ENGINE_STATUS[15:5] && status_offset < {11'd0, ENGINE_COUNT};
+    // the status table starts on a 32-word boundary
+    wire [4:0]  status_offset = reg_addr[4:0];
+    wire        status_hit    = reg_addr[15:5] == ENGINE_STATUS[15:5] && status_offset < ENGINE_COUNT;
     wire [3:0]  status_index  = status_offset[3:0];
     wire        own_hit       = (reg_addr == RECOVERY_CMD) | (reg_addr == RECOVERY_N_LO) |
                                 (reg_addr == RECOVERY_N_HI) | (reg_addr == RECOVERY_STATUS) |
@@ -1647,9 +1691,27 @@ module handle_manager #(
     wire [175:0] meta_word  = ev_run ? {x_meta_seq, x_meta_inst, session_id, 64'd0} :
                                        {w_sequence, d_inst_seq, w_session, w_time};
 
+    // The write is registered. Its enable comes from the engines' op_ready
+    // and the order table's req_ready, which reached the 44 RAM cells too
+    // late at full size. An engine grants a copy at least five cycles after
+    // it takes an operation, so no frame shows a book ahead of its sequence
+    // numbers.
+    reg          meta_write;
+    reg  [3:0]   meta_write_index;
+    reg  [175:0] meta_write_word;
+
     always @(posedge clk) begin
-        if (meta_we)
-            meta_mem[meta_index] <= meta_word;
+        if (rst)
+            meta_write <= 1'b0;
+        else
+            meta_write <= meta_we;
+        meta_write_index <= meta_index;
+        meta_write_word  <= meta_word;
+    end
+
+    always @(posedge clk) begin
+        if (meta_write)
+            meta_mem[meta_write_index] <= meta_write_word;
         {meta_feed_seq, meta_inst_seq, meta_session, meta_time} <= meta_mem[meta_engine];
     end
 

@@ -48,8 +48,9 @@ module msg_decoder #(
     // compare registers need no read multiplexer.
     reg  [16:0]        mirror [0:15];
 
-    wire [15:0] offset    = reg_addr - SUBSCRIBE;
-    wire        sub_hit   = reg_addr[15:5] == SUBSCRIBE[15:5] && offset < COUNT;
+    // the table starts on a 32-word boundary, so no subtractor is needed
+    wire [4:0]  offset    = reg_addr[4:0];
+    wire        sub_hit   = reg_addr[15:5] == SUBSCRIBE[15:5] && offset < COUNT[4:0];
     wire [3:0]  sub_index = offset[3:0];
     wire        sub_write = reg_strobe & reg_write & sub_hit;
 
