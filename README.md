@@ -32,7 +32,7 @@ Other targets, run outside CI:
 
 | Target | What it does |
 |---|---|
-| `make model` | the three Murphi models (needs the Debian package rumur) |
+| `make model` | the four Murphi models (needs the Debian package rumur) |
 | `make pnr SEED=n` then `make timing SEED=n` | full place and route of one seed and its timing check |
 | `make release` | every result from committed files: the CI set, four seeds, timing on all four, bitstream, long, four-state, netlist and coverage runs, models |
 | `make ooc UNIT=m FREQ=f` | one module placed and routed out of context |
@@ -47,13 +47,14 @@ made them. Runs that decided something have a record under `runs/`.
 
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
-| Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | met on all four seeds, release timing passes | 705015c and again at 95b3fb0, `runs/handoff-pnr` |
-| Hand-off image size | | 9,842 LUT4 (12 %), 8,051 FF, 15 EBR, 219 pins | 705015c, `runs/handoff-pnr` |
+| Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | met on all four seeds, release timing passes, worst hold slack 0.359 ns | 705015c, again at 95b3fb0 and 7e8bfaf, `runs/handoff-pnr` |
+| Hand-off image size | | 9,922 LUT4 after packing (12 %), 7,784 FF, 15 EBR, 219 pins | 7e8bfaf, `runs/handoff-pnr` |
 | Clock crossings bounded in the routed delays | every crossing | every pair of `constraints/crossings.tsv` within its bound on all four seeds | 705015c, `make timing-seedN` |
 | Bitstream | packs | 1,962,495 bytes from seed 1 | 705015c, ecppack |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | `make pins`, `make pins-selftest` |
 | CI | under 20 minutes, green | 327 s, 14 passed, 0 failed, 5 of 5 planted faults caught | 95b3fb0, `.ci/run` from a fresh clone with an empty HOME |
-| Top-level testbench, hand-off image | passes | 14,059 passed, 0 failed (2.0 ms simulated) | 705015c, `make -C tb smoke` |
+| Top-level testbench, hand-off image | passes | 14,023 passed, 0 failed (2.0 ms simulated) | ace1c9c, `make -C tb smoke` |
+| Long top-level run | passes | 90,640 passed, 0 failed (6.23 ms simulated, 308 s) | ace1c9c, `make -C tb long` |
 | Line coverage of the hand-off RTL | 90 % | 94.0 % (1,309 of 1,393 lines) | 5b12afa, `make -C tb coverage` |
 | Four-state run (Icarus) | no unknown control output after reset | 1,697 passed, 0 failed | 5b12afa, `make -C tb icarus` |
 | Netlist smoke run | passes | 14,059 passed, 0 failed | a973454 with the memory model of 3e064c7, `make -C tb netlist` |
@@ -62,9 +63,11 @@ made them. Runs that decided something have a record under `runs/`.
 | Book engine out of context | 111.1 MHz | 119.0 and 119.7 MHz | cd9c577, `runs/engine-ooc` |
 | Book engine size | plan 4,200 LUTs, buyer 3,200 | 3,743 LUT4 and 24 LUT RAM cells | cd9c577, `runs/engine-ooc` |
 | Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,135,677 checks pass | cd9c577, `make -C tb/unit/engine test` |
-| Book-path feed cases | every case | 27 of 27 pass, 12,161 checks | f47020b, `make -C tb/book short` |
-| Latency, isolated message | 1 µs | 586 to 618 ns (book-path ports plus measured MAC offsets) | 764cc0c, case `latency_isolated` |
-| Full-load lag | 40 µs | worst 26.6 µs with ten engines (`book_reset`), 25.1 µs in `load_ten`, 27.4 µs with eleven engines; the load cases keep every order in the top ten | 764cc0c, `make -C tb/book short` |
+| Parsers and arbiter out of context | 111.1 MHz | 125.7, 120.4, 119.4 and 121.9 MHz on four seeds | 7a8151c, `runs/arbiter-ooc` |
+| Handle manager, decoder, book registers out of context | 111.1 MHz | 122.5 / 124.6, 185.9 / 173.0 and 162.5 / 177.8 MHz on two seeds | f2df476, `runs/book-units-ooc` |
+| Book-path feed cases | every case | 26 of 26 pass, 12,158 checks | f2df476, `make -C tb/book short` |
+| Latency, isolated message | 1 µs | 610 to 642 ns (book-path ports plus measured MAC offsets) | f2df476, case `latency_isolated` |
+| Full-load lag | 40 µs | worst 26.6 µs with ten engines (`book_reset`), 25.2 µs in `load_ten`, 27.4 µs with eleven engines; the load cases keep every order in the top ten | f2df476, `make -C tb/book short` |
 | Release one size | about 54,000 LUTs | 63,445 LUT4, 6,155 carry cells, 768 LUT RAM cells, 46 EBR; 96 % of the LUT4 after packing | 6b904f8, `make synth SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10"` |
 | Release one closure | every clock met | not routed; after placement clk_book 21.9 MHz and clk_sram 54.8 MHz, 98 % of the logic cells | 6b904f8, `runs/release1-pnr` |
 | Release two | eleven engines closed | not built at full size | |
@@ -74,41 +77,43 @@ made them. Runs that decided something have a record under `runs/`.
 Every missed target, failing test and unbuilt part, with its reason.
 
 1. **Release one does not close.** With the book path wired in
-   (`BOOK_PATH = 1`, ten engines) the image packs to 96 % of the device's
-   LUT4 and 98 % of its logic cells (6b904f8), against the buyer's 54,000
-   LUTs and the plan's 64,000. Placement estimated 21.9 MHz on the book clock
-   and 54.8 MHz on the sram clock, and the router did not finish in 90
-   minutes (`runs/release1-pnr`). The spill and refill manager alone takes
-   18,430 LUT4 and routes at 28.7 MHz at best, so the book clock cannot be
-   met until it is redesigned.
-2. **Spill and refill manager.** 27.6 and 28.7 MHz out of context against
-   111.1 MHz, 18,430 LUT4 against 2,000 (6b904f8). One decision cycle spans
-   the summary read, page search, lock compare and retry. Its unit testbench
-   fails the 2.5-times-rate sweep (lag peak 578 cycles). The page cache of
-   the plan is not built, the per-side state is in registers rather than
-   EBR, and the manager's queue and ladder protocol has no Murphi model.
-   Review finding 27 (forwarding between page-store reads and the previous
-   message's writes) is not fixed.
-3. **Parsers and arbiter out of context** reach 109.0 MHz on seed 1 (112.9 on
-   seed 2) against the 111.1 MHz aim since the header adoption was added
-   (f47020b); the path runs from the arrival register to the gap-buffer write
-   address.
-4. **Review findings 24, 27 and 28 are open.** A gap lost while both feeds
-   hold the next numbers uncommitted waits for the leading frame's FCS (the
-   finding's worked case itself passes within 1.13 µs), page-store
-   accesses need forwarding between messages, and the SRAM read-to-write
-   turn overlaps by up to 0.8 ns (`doc/design_review.rst`). The handle
-   pipeline model still has the fixed-latency bypass that rule 22 replaced.
+   (`BOOK_PATH = 1`, ten engines) and the old spill manager the image packs
+   to 96 % of the device's LUT4 and 98 % of its logic cells (6b904f8) and
+   does not route (`runs/release1-pnr`). With a stand-in for the spill manager
+   the rest of release one routed at 67.7 MHz on the book clock and 120.0 MHz
+   on the sram clock (52d0ecc), limited by paths across unit boundaries,
+   which have since been registered (84b0d64, f2df476).
+2. **Spill and refill manager.** The RTL on main is still the old design:
+   27.6 and 28.7 MHz out of context against 111.1 MHz and 18,430 LUT4
+   against 2,000 (6b904f8). The specification now holds a redesign with the
+   tick masks on chip and one item per side in flight (specification section
+   10.4, model `model/spill.m`), which is being built. The unit testbench's
+   new cases fail on the old design (16,842 passed, 24 failed at bd7f4d3),
+   ten of them because the old design never lets the case's collision occur.
+3. **Spill manager drain rate.** By the redesign's own arithmetic a side's
+   backlog drains at 1.41 times the line rate for a sweep and 1.07 times for
+   deep-to-deep modifies, against the 2.5 times of specification section 9.1.
+   A sweep through a 7.0 µs gap would lag by 51.7 µs and deep-to-deep
+   modifies after any gap longer than 0.8 µs exceed 40 µs (section 9.4,
+   review finding 33). An insert into a long overflow list holds every engine
+   (finding 40).
+4. **Review finding 24.** A gap lost while both feeds hold the next numbers
+   uncommitted waits for the leading frame's FCS, as rules 17 and 20 of the
+   specification require. A unit probe at line rate with A 83 cycles ahead
+   released the next record 11.46 µs after A delivered it, which gives 26.6
+   + 1 + 11.46 + 7.64 = 46.7 µs of lag against 40 µs in that case. A fix
+   needs rules 17 and 20, both models and the arbiter changed together.
 5. **Release two** (eleven engines) is not built at full size.
 6. **Book engine area.** 3,743 LUT4 per engine (cd9c577) against the plan's
    4,200 but the buyer's 3,200.
 7. **Other units over their planning figures.** Order-table controller 2,674
-   LUT4 (plan 1,500), decoder and handle manager 4,018 (2,500), parsers and
-   arbiter 3,494 (3,000).
+   LUT4 (plan 1,500); handle manager 3,612 LUT4 and 273 carry cells with the
+   decoder's 352 LUT4 (f2df476, plan 2,500 for both); parsers and arbiter
+   2,366 LUT4 and 564 carry cells (7a8151c, plan 3,000).
 8. **SRAM controllers out of context** reach 184.8 MHz (order table) and
    199.9 MHz (page store) against the 222 MHz aim, limited by the memory-test
    engine.
-9. **Long testbench run** and `make release` have not been run end to end.
+9. **`make release`** has not been run end to end.
 10. **Generation wrap.** Eight session changes, or eight subscription changes
     of one engine, within one sweep lap (8.3 to 33 ms) could revive an old
     order-table entry.
@@ -118,8 +123,10 @@ Every missed target, failing test and unbuilt part, with its reason.
     differ on when a full buffer loses a gap.
 12. **Models cut down.** The arbitration model runs 2 + 2 messages; the
     recovery model has no modify or execute, one order per book and a 1-bit
-    generation; the handle pipeline model has no double errors, sweep traffic,
-    stalls or deselect cycle. The arbitration model withdraws the records of a
+    generation; the handle pipeline model has no double errors, sweep traffic
+    or read latency above five cycles, and its liveness check asks only that
+    the head message moves on; the spill model has one side, four ranks, no
+    overflow list, no clears and no second side sharing the pipeline. The arbitration model withdraws the records of a
     frame cut by a link loss, while the specification and RTL commit them, and
     only the withdrawing variant is model-checked.
 13. **Timing analysis limits.** nextpnr treats the global clock network as
@@ -138,3 +145,14 @@ Every missed target, failing test and unbuilt part, with its reason.
     the publisher's unit testbench.
 16. **Loopback at +100 ppm** fills the transmit FIFO over long runs, and
     frames are then cut.
+17. **Frame in progress at a book reset.** The interface says a port C frame
+    cut by a book reset ends with a corrupted FCS. In the long run a frame
+    whose FCS was already leaving ended good and was not counted in
+    TX_FRAMES or TX_BYTES, and the interface does not say which frames count
+    as in progress.
+18. **Unchecked corners of the handle manager.** The sweep's
+    staged-candidate term of `block_taken` is reached by no test (removing it
+    still passes), a copy granted two cycles after a skipped replay record
+    carries the previous sequence numbers, and a no-operation message's
+    status update is overwritten in the same cycle by the engine status,
+    which by reasoning never fires (f2df476).
