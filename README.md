@@ -58,7 +58,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Line coverage of the hand-off RTL | 90 % | 94.0 % (1,309 of 1,393 lines) | 5b12afa, `make -C tb coverage` |
 | Four-state run (Icarus) | no unknown control output after reset | 1,697 passed, 0 failed | 5b12afa, `make -C tb icarus` |
 | Netlist smoke run | passes | 14,059 passed, 0 failed | a973454 with the memory model of 3e064c7, `make -C tb netlist` |
-| Murphi models | each under 5 minutes, no error | 58 s, 66 s, 43 s, all pass; 11 broken variants caught | 85e2a2c, `make model` |
+| Murphi models | each under 5 minutes, no error | arbiter 58 s, recovery 61 s, handle pipeline 164 s, spill manager 125 s, all pass; 19 broken variants caught | bd7f4d3, `make -C model all selftest` |
 | C++ book model | unit tests | 52 passed and the planted wrong expectation fails | c9031a6, `make -C cmodel test` |
 | Book engine out of context | 111.1 MHz | 119.0 and 119.7 MHz | cd9c577, `runs/engine-ooc` |
 | Book engine size | plan 4,200 LUTs, buyer 3,200 | 3,743 LUT4 and 24 LUT RAM cells | cd9c577, `runs/engine-ooc` |
