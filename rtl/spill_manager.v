@@ -31,6 +31,7 @@ module spill_manager #(
     output reg  [ENGINES-1:0]    deep_error,
 
     output wire [1:0]            ps_req_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [1:0]            ps_req_ready,
     output wire [1:0]            ps_req_write,
     output wire [41:0]           ps_req_addr,
@@ -39,73 +40,65 @@ module spill_manager #(
     input  wire [1:0]            ps_rsp_valid,
     input  wire [63:0]           ps_rsp_data,
     input  wire [15:0]           ps_rsp_tag,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [1:0]            ps_rsp_error
 );
 
     // ========================================================================
     // Sizes and encodings
     // ========================================================================
-    localparam SIDES   = 2 * ENGINES;
-    localparam GROUPS  = 32 * SIDES;
-    localparam ENTRY_W = 83;
-    localparam ROW_W   = 4 * ENTRY_W + 80 + 32;
+    localparam SIDES      = 2 * ENGINES;
+    localparam ENTRY_W    = 82;
+    localparam ROW_W      = 4 * ENTRY_W;
+    localparam MASK_WORDS = SIDES * 2048;
+    localparam PAGE_WORDS = SIDES * 32;
+    localparam OUTSIDE_W  = $clog2(OVERFLOW + 1);
 
-    localparam [20:0] MASK_BASE = 21'd1441792;
+    localparam [OUTSIDE_W-1:0] OUTSIDE_LIMIT = OVERFLOW;
 
     localparam [1:0] KIND_DEEP   = 2'd0;
     localparam [1:0] KIND_SPILL  = 2'd1;
+    localparam [1:0] KIND_REFILL = 2'd2;
 
-    localparam [1:0] COUNT_PLUS  = 2'b01;
 
-    localparam [1:0] FROM_DONE    = 2'd0;
-    localparam [1:0] FROM_LIST    = 2'd1;
-    localparam [1:0] FROM_ENGINE  = 2'd2;
-    localparam [1:0] FROM_SERVICE = 2'd3;
-
-    localparam [1:0] WORK_NONE     = 2'd0;
-    localparam [1:0] WORK_DEMOTE   = 2'd1;
-    localparam [1:0] WORK_FILL     = 2'd2;
-    localparam [1:0] WORK_PREFETCH = 2'd3;
-
-    localparam [2:0] TRANS_FILL   = 3'd0;
-    localparam [2:0] TRANS_MASK   = 3'd1;
-    localparam [2:0] TRANS_FRONT  = 3'd2;
-    localparam [2:0] TRANS_LADDER = 3'd3;
-    localparam [2:0] TRANS_DEMOTE = 3'd4;
+    localparam [2:0] ITEM_ANSWER   = 3'd0;
+    localparam [2:0] ITEM_COMPLETE = 3'd1;
+    localparam [2:0] ITEM_LIST     = 3'd2;
+    localparam [2:0] ITEM_DEMOTE   = 3'd3;
+    localparam [2:0] ITEM_TOPUP    = 3'd4;
+    localparam [2:0] ITEM_REQUEST  = 3'd5;
 
     localparam [1:0] LIST_INSERT = 2'd0;
     localparam [1:0] LIST_DEEP   = 2'd1;
     localparam [1:0] LIST_POP    = 2'd2;
 
+    localparam [1:0] EDIT_NONE   = 2'd0;
+    localparam [1:0] EDIT_UPDATE = 2'd1;
+    localparam [1:0] EDIT_REMOVE = 2'd2;
+    localparam [1:0] EDIT_INSERT = 2'd3;
+
+    localparam [1:0] MARK_NONE   = 2'd0;
+    localparam [1:0] MARK_SET    = 2'd1;
+    localparam [1:0] MARK_CLEAR  = 2'd2;
+
     // ========================================================================
     // Helpers
     // ========================================================================
-    function [15:0] reverse16;
-        input [15:0] value;
-        integer b;
-        begin
-            for (b = 0; b < 16; b = b + 1)
-                reverse16[b] = value[15 - b];
-        end
-    endfunction
-
-    function better;
-        input        ask;
-        input [31:0] a;
-        input [31:0] b;
-        begin
-            better = ask ? (a < b) : (a > b);
-        end
-    endfunction
-
-    // Priority encoders are built as trees of four-way steps, because a
-    // loop of ifs maps to a mux chain as long as the vector. An empty
-    // vector gives zero.
+    // Priority encoders are trees of four-way steps. An empty vector gives 0.
     function [1:0] lowest4;
         input [3:0] value;
         begin
             lowest4[0] = ~value[0] & (value[1] | (~value[2] & value[3]));
             lowest4[1] = ~value[0] & ~value[1] & (value[2] | value[3]);
+        end
+    endfunction
+
+    function [2:0] lowest8;
+        input [7:0] value;
+        reg         upper;
+        begin
+            upper   = ~(|value[3:0]);
+            lowest8 = {upper, lowest4(upper ? value[7:4] : value[3:0])};
         end
     endfunction
 
@@ -122,7 +115,7 @@ module spill_manager #(
         input [31:0] value;
         reg          upper;
         begin
-            upper    = ~(|value[15:0]) & (|value[31:16]);
+            upper    = ~(|value[15:0]);
             lowest32 = {upper, lowest16(upper ? value[31:16] : value[15:0])};
         end
     endfunction
@@ -136,75 +129,59 @@ module spill_manager #(
         end
     endfunction
 
-    // Window position of a price: {within, near, rank}. Rank 0 is the best
-    // tick of the side, so a bid rank counts down from the top of the window.
-    function [16:0] locate;
+    // Window position of a price: {inside, better than the window, rank}.
+    // Rank 0 is the best tick of the side.
+    function [16:0] place;
         input        ask;
         input [31:0] price;
         input [31:0] base;
         reg   [32:0] offset;
-        reg          below;
-        reg          within;
+        reg          beyond;
         begin
             offset = {1'b0, price} - {1'b0, base};
-            below  = offset[32];
-            within = ~below & (offset[31:15] == 17'd0);
-            locate = {within, ask ? below : (~below & ~within),
+            beyond = offset[31:15] != 17'd0;
+            place  = {~offset[32] & ~beyond,
+                      ask ? offset[32] : (~offset[32] & beyond),
                       ask ? offset[14:0] : ~offset[14:0]};
         end
     endfunction
 
-    function [31:0] price_of;
+    // {orders, quantity} of a level after a change, both with their carries
+    function [54:0] level_sum;
+        input [31:0] qty;
+        input [15:0] count;
+        input [35:0] delta;
+        input [16:0] change;
+        begin
+            level_sum = {{2'b00, count} + {change[16], change},
+                         {5'd0, qty} + {delta[35], delta}};
+        end
+    endfunction
+
+    // {bad, emptied, count, quantity} of a summed level. A level may hold
+    // orders with no quantity, but never quantity with no orders.
+    function [49:0] level_check;
+        input [54:0] total;
+        begin
+            level_check = {(total[36:32] != 5'd0) | (total[54:53] != 2'd0) |
+                           ((total[52:37] == 16'd0) & (total[36:0] != 37'd0)),
+                           total[52:37] == 16'd0, total[52:37], total[31:0]};
+        end
+    endfunction
+
+    function better;
         input        ask;
-        input [14:0] rank;
-        input [31:0] base;
+        input [31:0] a;
+        input [31:0] b;
         begin
-            price_of = base + {17'd0, ask ? rank : ~rank};
+            better = ask ? (a < b) : (a > b);
         end
     endfunction
-
-    function [20:0] level_address;
-        input [4:0]  side;
-        input [14:0] rank;
-        input        word;
-        begin
-            level_address = {side, side[0] ? rank : ~rank, word};
-        end
-    endfunction
-
-    function [20:0] mask_address;
-        input [4:0]  side;
-        input [10:0] page;
-        begin
-            mask_address = MASK_BASE + {5'd0, side, side[0] ? page : ~page};
-        end
-    endfunction
-
-    // ========================================================================
-    // Per-side state in registers
-    // ========================================================================
-    reg  [31:0]      base        [0:SIDES-1];
-    reg  [31:0]      occupied    [0:SIDES-1];
-    reg  [11:0]      covered       [0:SIDES-1];
-    reg  [10:0]      front_page0 [0:SIDES-1];
-    reg  [10:0]      front_page1 [0:SIDES-1];
-    reg  [4:0]       demote_group[0:SIDES-1];
-    reg  [2:0]       queue_length[0:SIDES-1];
-    reg  [10:0]      outside     [0:SIDES-1];
-    reg  [SIDES-1:0] front_valid0;
-    reg  [SIDES-1:0] front_valid1;
-    reg  [SIDES-1:0] front_wait0;
-    reg  [SIDES-1:0] front_wait1;
-    reg  [SIDES-1:0] demote_valid;
-    reg  [SIDES-1:0] work;
-    reg  [SIDES-1:0] list_busy;
-    reg  [SIDES-1:0] row_fresh;
-
-    wire [SIDES-1:0] clear_side;
-    wire [SIDES-1:0] list_any;
-    wire [SIDES-1:0] list_near;
 
     genvar g;
+    integer s;
+
+    wire [SIDES-1:0] clear_side;
     generate
         for (g = 0; g < ENGINES; g = g + 1) begin : sides_of
             assign clear_side[2 * g]     = clear[g];
@@ -213,947 +190,1618 @@ module spill_manager #(
     endgenerate
 
     // ========================================================================
-    // Queue and frontier rows, page summaries
+    // Per-side registers
     // ========================================================================
-    // Row of a side: four queue entries {valid, waiting, from list, price,
-    // qty, count}, the demoted level and the two frontier tick masks.
-    reg  [ROW_W-1:0] row_memory   [0:SIDES-1];
-    reg  [63:0]      group_memory [0:GROUPS-1];
-    reg  [ROW_W-1:0] row_read;
-    reg  [63:0]      group_read;
+    reg  [31:0]          base          [0:SIDES-1];
+    reg  [31:0]          group_summary [0:SIDES-1];
+    reg  [14:0]          head_rank     [0:SIDES-1];
+    reg  [4:0]           lowest_group  [0:SIDES-1];
+    reg  [2:0]           queue_used    [0:SIDES-1];
+    reg  [OUTSIDE_W-1:0] outside       [0:SIDES-1];
+    reg  [SIDES-1:0]     head_valid;
+    reg  [SIDES-1:0]     ladder_any;
+    reg  [SIDES-1:0]     row_live;
+    reg  [SIDES-1:0]     waiting;
+    reg  [SIDES-1:0]     demote_valid;
+    reg  [SIDES-1:0]     list_busy;
+    reg  [SIDES-1:0]     side_busy;
 
-    // Both memories are written in the commit cycle, so an item of the same
-    // side entering stage 0 one cycle later reads the new contents.
-    wire             row_write;
-    wire [4:0]       row_write_side;
-    wire [ROW_W-1:0] row_write_data;
-    wire             group_write;
-    wire [9:0]       group_write_address;
-    wire [63:0]      group_write_data;
+    wire [SIDES-1:0]     list_any;
+    wire [SIDES-1:0]     list_near;
 
-    wire [4:0]       row_read_side;
-    wire [9:0]       group_read_address;
-
-    always @(posedge clk) begin
-        if (row_write)
-            row_memory[row_write_side] <= row_write_data;
-        row_read <= row_memory[row_read_side];
-    end
-
-    always @(posedge clk) begin
-        if (group_write)
-            group_memory[group_write_address] <= group_write_data;
-        group_read <= group_memory[group_read_address];
-    end
-
-    // ========================================================================
-    // Transactions in flight
-    // ========================================================================
-    localparam TRANSACTIONS = 8;
-
-    reg  [TRANSACTIONS-1:0] trans_valid;
-    reg  [TRANSACTIONS-1:0] trans_dead;
-    reg  [TRANSACTIONS-1:0] trans_issued;
-    reg  [TRANSACTIONS-1:0] trans_error;
-    reg  [2:0]              trans_type   [0:TRANSACTIONS-1];
-    reg  [4:0]              trans_side   [0:TRANSACTIONS-1];
-    reg  [14:0]             trans_rank   [0:TRANSACTIONS-1];
-    reg  [32:0]             trans_delta  [0:TRANSACTIONS-1];
-    reg  [1:0]              trans_count  [0:TRANSACTIONS-1];
-    reg  [1:0]              trans_need   [0:TRANSACTIONS-1];
-    reg  [1:0]              trans_got    [0:TRANSACTIONS-1];
-    reg  [31:0]             trans_word0  [0:TRANSACTIONS-1];
-    reg  [31:0]             trans_word1  [0:TRANSACTIONS-1];
-    reg  [31:0]             trans_word2  [0:TRANSACTIONS-1];
-    reg  [2:0]              trans_head;
-    reg  [2:0]              trans_tail;
-    reg  [2:0]              trans_next;
-
-    // ========================================================================
-    // Stage 0: choose an item
-    // ========================================================================
-    reg              s1_valid;
-    reg              s1_kill;
-    reg  [1:0]       s1_from;
-    reg  [4:0]       s1_side;
-
-    wire             list_take = s1_valid & (s1_from == FROM_LIST);
-
-    // items of the side in stage 1 wait one cycle, so that the row and
-    // summary reads below always see its write
-    wire [SIDES-1:0] side_in_stage1 = s1_valid ? ({{(SIDES-1){1'b0}}, 1'b1} << s1_side)
-                                               : {SIDES{1'b0}};
-
-    wire [4:0] next_side = trans_side[trans_next];
-    wire       done_candidate = trans_valid[trans_next] & ~trans_issued[trans_next] &
-                                (trans_got[trans_next] == trans_need[trans_next]) &
-                                ~side_in_stage1[next_side];
-
-    wire       list_done_valid;
-    wire [4:0] list_done_side;
-    reg        list_done_issued;
-    wire       list_candidate = list_done_valid & ~list_done_issued & ~side_in_stage1[list_done_side];
-
-    reg  [ENGINES-1:0] engine_in_stage1;
-    wire [ENGINES-1:0] engine_candidate;
+    // A side pops its overflow list for a top-up while the list holds a
+    // level better than the window, or once the ladder is empty.
+    wire [SIDES-1:0] list_source = list_near | (~ladder_any & list_any);
+    wire [SIDES-1:0] queue_room;
     generate
-        for (g = 0; g < ENGINES; g = g + 1) begin : engine_request
-            assign engine_candidate[g] = mgr_valid[g] & ~mgr_ready[g] & ~engine_in_stage1[g] &
-                                         ~side_in_stage1[2 * g + mgr_side[g]];
+        for (g = 0; g < SIDES; g = g + 1) begin : room_of
+            assign queue_room[g] = queue_used[g] != 3'd4;
+        end
+    endgenerate
+    wire [SIDES-1:0] work = queue_room & (head_valid | list_source);
+
+    // ========================================================================
+    // Memories
+    // ========================================================================
+    // Queue rows, tick masks and page summaries are block RAM with a
+    // registered read address. The pick stage drives the read addresses and
+    // the write stage the write ports. The head search has its own copies of
+    // the masks and summaries, written together with the pipeline's.
+    (* syn_ramstyle = "block_ram" *) reg [ROW_W-1:0] queue_memory [0:SIDES-1];
+    (* syn_ramstyle = "block_ram" *) reg [15:0]      mask_pick    [0:MASK_WORDS-1];
+    (* syn_ramstyle = "block_ram" *) reg [15:0]      mask_search  [0:MASK_WORDS-1];
+    (* syn_ramstyle = "block_ram" *) reg [63:0]      page_pick    [0:PAGE_WORDS-1];
+    (* syn_ramstyle = "block_ram" *) reg [63:0]      page_search  [0:PAGE_WORDS-1];
+
+    reg  [ROW_W-1:0] queue_read;
+    reg  [15:0]      mask_read;
+    reg  [63:0]      page_read;
+    reg  [15:0]      mask_found;
+    reg  [63:0]      page_found;
+
+    wire [4:0]       queue_read_address;
+    wire [15:0]      mask_read_address;
+    wire [9:0]       page_read_address;
+    wire [15:0]      mask_search_address;
+    wire [9:0]       page_search_address;
+
+    reg              w_row_write;
+    reg  [4:0]       w_side;
+    reg  [ROW_W-1:0] w_row;
+    wire [2:0]       w_used;
+    reg              w_mark_write;
+    reg  [14:0]      w_rank;
+    reg  [15:0]      w_mask;
+    reg  [63:0]      w_page;
+    reg              w_live;
+    wire             w_effect;
+    wire             w_act;
+
+    wire [15:0] mask_write_address = {w_side, w_rank[14:4]};
+    wire [9:0]  page_write_address = {w_side, w_rank[14:10]};
+
+    always @(posedge clk) begin
+        if (w_act & w_row_write)
+            queue_memory[w_side] <= w_row;
+        queue_read <= queue_memory[queue_read_address];
+    end
+
+    always @(posedge clk) begin
+        if (w_act & w_mark_write)
+            mask_pick[mask_write_address] <= w_mask;
+        mask_read <= mask_pick[mask_read_address];
+    end
+
+    always @(posedge clk) begin
+        if (w_act & w_mark_write)
+            mask_search[mask_write_address] <= w_mask;
+        mask_found <= mask_search[mask_search_address];
+    end
+
+    always @(posedge clk) begin
+        if (w_act & w_mark_write)
+            page_pick[page_write_address] <= w_page;
+        page_read <= page_pick[page_read_address];
+    end
+
+    always @(posedge clk) begin
+        if (w_act & w_mark_write)
+            page_search[page_write_address] <= w_page;
+        page_found <= page_search[page_search_address];
+    end
+
+    // ========================================================================
+    // Request intake
+    // ========================================================================
+    // One engine a cycle, round robin, straight into the request ring with
+    // its window position. mgr_ready follows one cycle after the capture.
+    reg  [3:0]  intake_pointer;
+    reg  [3:0]  intake_engine;
+    reg         intake_found;
+    integer     k;
+
+    wire [ENGINES-1:0] intake_wanted = mgr_valid & ~mgr_ready & ~clear;
+
+    always @(*) begin
+        intake_engine = 4'd0;
+        intake_found  = 1'b0;
+        for (k = ENGINES - 1; k >= 0; k = k - 1)
+            if (intake_wanted[k]) begin
+                intake_engine = k[3:0];
+                intake_found  = 1'b1;
+            end
+        for (k = ENGINES - 1; k >= 0; k = k - 1)
+            if (intake_wanted[k] && k[3:0] >= intake_pointer)
+                intake_engine = k[3:0];
+    end
+
+    // Every channel is placed in its window in parallel, so that the
+    // subtraction is off the arbiter path.
+    wire [16:0] channel_place [0:ENGINES-1];
+    generate
+        for (g = 0; g < ENGINES; g = g + 1) begin : channel
+            assign channel_place[g] = place(mgr_side[g], mgr_price[32 * g +: 32],
+                                            base[2 * g + mgr_side[g]]);
         end
     endgenerate
 
-    wire [SIDES-1:0] service_candidate = work & ~side_in_stage1;
+    wire [1:0]  intake_kind  = mgr_kind[2 * intake_engine +: 2];
+    wire [4:0]  intake_side  = {intake_engine, mgr_side[intake_engine]};
+    wire [15:0] intake_count = (intake_kind == KIND_SPILL) ? mgr_level_count[16 * intake_engine +: 16]
+                                                           : {14'd0, mgr_count[2 * intake_engine +: 2]};
 
-    // round robin among engines and among sides
-    reg  [3:0] engine_pointer;
-    reg  [4:0] service_pointer;
-    reg        service_turn;
+    // ========================================================================
+    // Request ring
+    // ========================================================================
+    // Eight entries in arrival order. An entry is pending until the pipeline
+    // takes it, issued while its item runs, and free once the item is
+    // written. A dropped item makes its entry pending again, and because the
+    // pick always offers the oldest pending entry, a side's requests keep
+    // their order.
+    localparam REQ_W = 2 + 32 + 33 + 16 + 17;
 
-    reg  [3:0] engine_pick;
-    reg        engine_found;
-    reg  [4:0] service_pick;
-    reg        service_found;
-    integer    k;
+    reg  [REQ_W-1:0] ring_data [0:7];
+    reg  [4:0]       ring_side [0:7];
+    reg  [3:0]       ring_engine [0:7];
+    reg  [7:0]       ring_pending;
+    reg  [7:0]       ring_issued;
+    reg  [2:0]       ring_front;
+    reg  [2:0]       ring_back;
+    reg  [3:0]       ring_used;
 
-    // The second pass of each loop finds a candidate below the pointer.
+    wire        intake_take  = intake_found & (ring_used != 4'd8);
+    wire [REQ_W-1:0] intake_entry = {intake_kind, mgr_price[32 * intake_engine +: 32],
+                                     mgr_qty[33 * intake_engine +: 33], intake_count,
+                                     channel_place[intake_engine]};
+
+    always @(posedge clk)
+        if (intake_take)
+            ring_data[ring_back] <= intake_entry;
+
+    // The oldest pending entry, and the oldest but the one on offer, which
+    // is offered next when the pick takes the current offer.
+    reg  [2:0]  offer_index;
+    wire [7:0]  ring_later  = ring_pending & ~(8'd1 << offer_index);
+    wire [7:0]  ring_turned = (ring_pending >> ring_front) |
+                              (ring_pending << (4'd8 - {1'b0, ring_front}));
+    wire [7:0]  later_turned = (ring_later >> ring_front) |
+                               (ring_later << (4'd8 - {1'b0, ring_front}));
+    wire [2:0]  ring_oldest = ring_front + lowest8(ring_turned);
+    wire [2:0]  ring_second = ring_front + lowest8(later_turned);
+    wire        ring_any    = ring_pending != 8'd0;
+    wire        later_any   = ring_later != 8'd0;
+
+    // ========================================================================
+    // Transaction table
+    // ========================================================================
+    // Eight page-store reads of a tick in flight. Slots are taken, offered
+    // to the pick and closed in order. A read-modify-write slot keeps its
+    // tick busy until it closes.
+    reg  [7:0]  trans_valid;
+    reg  [7:0]  trans_dead;
+    reg  [7:0]  trans_modify;
+    reg  [7:0]  trans_got_qty;
+    reg  [7:0]  trans_got_count;
+    reg  [7:0]  trans_error;
+    reg  [4:0]  trans_side   [0:7];
+    reg  [14:0] trans_rank   [0:7];
+    reg  [35:0] trans_delta  [0:7];
+    reg  [16:0] trans_change [0:7];
+    reg  [31:0] trans_qty    [0:7];
+    reg  [15:0] trans_count  [0:7];
+    reg  [3:0]  trans_tail;
+    reg  [3:0]  trans_next;
+    reg  [3:0]  trans_head;
+    reg  [3:0]  trans_used;
+
+    // Pointers carry a wrap bit, so a full table is not taken for an empty one.
+    wire [2:0]  tail_slot = trans_tail[2:0];
+    wire [2:0]  next_slot = trans_next[2:0];
+    wire [2:0]  head_slot = trans_head[2:0];
+
+    // ========================================================================
+    // Page-store request queue
+    // ========================================================================
+    // The two words of a tick travel as one pair, quantity on lane 0 and
+    // count on lane 1. fifo_count is in words.
+    localparam PAIR_W = 1 + 20 + 32 + 16 + 3;
+
+    reg  [PAIR_W-1:0] pair_data [0:7];
+    reg  [2:0]        pair_front;
+    reg  [2:0]        pair_back;
+    reg  [3:0]        pair_used;
+    // Read by the testbench only.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [4:0]        fifo_count = {pair_used, 1'b0};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // ========================================================================
+    // Overflow list
+    // ========================================================================
+    wire        list_ready;
+    wire        list_done_valid;
+    wire [4:0]  list_done_side;
+    wire        list_done_pop;
+    wire        list_done_found;
+    wire        list_done_created;
+    wire        list_done_removed;
+    wire        list_done_rejected;
+    wire [31:0] list_done_price;
+    wire [31:0] list_done_qty;
+    wire [15:0] list_done_count;
+    wire        list_fault;
+    wire [3:0]  list_fault_engine;
+
+    // Demoted levels wait in LUT RAM, one per side.
+    localparam DEMOTE_W = 32 + 32 + 16 + 17;
+    reg  [DEMOTE_W-1:0] demote_memory [0:SIDES-1];
+
+    // ========================================================================
+    // Pick
+    // ========================================================================
+    // Each source prepares its next item in an offer register one cycle
+    // ahead, from the state of that cycle. The pick checks the offers
+    // against the state of its own cycle, so every read address starts at a
+    // register. An offer whose side was picked or written in the cycle it
+    // was formed is withheld for a cycle, because its fields may be stale.
+    reg         r_valid;
+    reg         r_claim;
+    reg         d_valid;
+    reg         d_claim;
+    reg         w_valid;
+    reg         w_claim;
+
+    // Room for the item and the three ahead of it, whether or not they
+    // push a pair or open a transaction.
+    wire       pair_room  = pair_used <= 4'd4;
+    wire       trans_room = trans_used <= 4'd4;
+    wire       list_free  = list_ready & ~(r_valid & r_claim) & ~(d_valid & d_claim) &
+                            ~(w_valid & w_claim);
+
+    // request offer: the oldest pending ring entry
+    reg              offer_valid;
+    reg              offer_blocked;
+    reg  [4:0]       offer_side;
+    reg  [REQ_W-1:0] offer_entry;
+    wire [1:0]       offer_kind   = offer_entry[REQ_W-1 -: 2];
+    wire             offer_inside = offer_entry[16];
+    wire             offer_refill = offer_kind == KIND_REFILL;
+
+    // transaction offer: the next transaction in order
+    reg         trans_offer_valid;
+    reg  [2:0]  trans_offer_slot;
+    reg  [4:0]  trans_offer_side;
+    reg  [14:0] trans_offer_rank;
+    reg         trans_offer_modify;
+    reg         trans_offer_blocked;
+    reg         trans_offer_dead;
+
+    // demote offer
+    reg                 demote_offer_valid;
+    reg  [4:0]          demote_offer_side;
+    reg  [DEMOTE_W-1:0] demote_offer_entry;
+
+    // top-up offer
+    reg         topup_offer_valid;
+    reg  [4:0]  topup_offer_side;
+    reg  [14:0] topup_offer_rank;
+    reg         topup_offer_list;
+
+    // The offers were formed against the side state of this cycle, less the
+    // item picked in the last one, which is now in the read stage.
+    wire just_picked_request = r_valid & (r_side == offer_side);
+    wire just_picked_trans   = r_valid & (r_side == trans_offer_side);
+    wire just_picked_demote  = r_valid & (r_side == demote_offer_side);
+    wire just_picked_topup   = r_valid & (r_side == topup_offer_side);
+
+    // answers and completions
+    wire trans_candidate = trans_offer_valid & pair_room &
+                           (trans_offer_dead | (~trans_offer_blocked & ~just_picked_trans));
+
+    // overflow-list answers
+    wire list_candidate = list_done_valid & ~side_busy[list_done_side];
+
+    // demotes
+    wire demote_candidate = demote_offer_valid & ~just_picked_demote &
+                            (demote_offer_entry[16] | list_free) & pair_room;
+
+    // top-ups
+    wire topup_candidate = topup_offer_valid & ~just_picked_topup &
+                           (~topup_offer_list | list_free) & pair_room & trans_room;
+
+    // requests
+    wire request_candidate = offer_valid & ~offer_blocked & ~just_picked_request &
+                             (offer_inside | list_free | offer_refill) & pair_room & trans_room;
+
+    // A waiting engine's refill goes ahead of an answer of its own side,
+    // because the answer fills the tail of the queue and the refill takes
+    // its head.
+    wire refill_first = request_candidate & offer_refill & ~trans_offer_modify &
+                        (trans_offer_side == offer_side);
+
+    wire take_trans   = trans_candidate & ~refill_first;
+    wire take_list    = ~take_trans & list_candidate;
+    wire take_demote  = ~take_trans & ~take_list & demote_candidate;
+    wire take_topup   = ~take_trans & ~take_list & ~take_demote & topup_candidate;
+    wire take_request = ~take_trans & ~take_list & ~take_demote & ~take_topup & request_candidate;
+    wire take_any     = take_trans | take_list | take_demote | take_topup | take_request;
+
+    reg  [2:0]  pick_type;
+    reg  [4:0]  pick_side;
+    reg  [14:0] pick_rank;
     always @(*) begin
-        engine_pick  = 4'd0;
-        engine_found = 1'b0;
-        for (k = ENGINES - 1; k >= 0; k = k - 1)
-            if (engine_candidate[k]) begin
-                engine_pick  = k[3:0];
-                engine_found = 1'b1;
-            end
-        for (k = ENGINES - 1; k >= 0; k = k - 1)
-            if (engine_candidate[k] && k[3:0] >= engine_pointer)
-                engine_pick = k[3:0];
-        service_pick  = 5'd0;
-        service_found = 1'b0;
-        for (k = SIDES - 1; k >= 0; k = k - 1)
-            if (service_candidate[k]) begin
-                service_pick  = k[4:0];
-                service_found = 1'b1;
-            end
-        for (k = SIDES - 1; k >= 0; k = k - 1)
-            if (service_candidate[k] && k[4:0] >= service_pointer)
-                service_pick = k[4:0];
+        if (take_trans) begin
+            pick_type = trans_offer_modify ? ITEM_COMPLETE : ITEM_ANSWER;
+            pick_side = trans_offer_side;
+            pick_rank = trans_offer_rank;
+        end else if (take_list) begin
+            pick_type = ITEM_LIST;
+            pick_side = list_done_side;
+            pick_rank = 15'd0;
+        end else if (take_demote) begin
+            pick_type = ITEM_DEMOTE;
+            pick_side = demote_offer_side;
+            pick_rank = demote_offer_entry[14:0];
+        end else if (take_topup) begin
+            pick_type = ITEM_TOPUP;
+            pick_side = topup_offer_side;
+            pick_rank = topup_offer_rank;
+        end else begin
+            pick_type = ITEM_REQUEST;
+            pick_side = offer_side;
+            pick_rank = offer_refill ? head_rank[offer_side] : offer_entry[14:0];
+        end
     end
 
-    wire       take_done    = fifo_room & done_candidate;
-    wire       take_list    = fifo_room & ~take_done & list_candidate;
-    wire       take_engine  = fifo_room & ~take_done & ~take_list & engine_found &
-                              (~service_found | ~service_turn);
-    wire       take_service = fifo_room & ~take_done & ~take_list & ~take_engine & service_found;
-    wire       take_any     = take_done | take_list | take_engine | take_service;
-
-    // fields of the engine request
-    wire [1:0]  engine_kind   = mgr_kind[2 * engine_pick +: 2];
-    wire        engine_ask    = mgr_side[engine_pick];
-    wire [31:0] engine_price  = mgr_price[32 * engine_pick +: 32];
-    wire [32:0] engine_qty    = mgr_qty[33 * engine_pick +: 33];
-    wire [1:0]  engine_count  = mgr_count[2 * engine_pick +: 2];
-    wire [15:0] engine_levels = mgr_level_count[16 * engine_pick +: 16];
-
-    wire [4:0]  pick_side = take_done   ? next_side :
-                            take_list   ? list_done_side :
-                            take_engine ? {engine_pick, engine_ask} : service_pick;
-
-    wire [31:0] pick_base       = base[pick_side];
-    wire [31:0] pick_occupied   = occupied[pick_side];
-    wire [11:0] pick_covered      = covered[pick_side];
-    wire [10:0] pick_front0     = front_page0[pick_side];
-    wire        pick_front_any  = front_valid0[pick_side];
-    wire        pick_front_full = front_valid1[pick_side];
-    wire        pick_front_wait = front_wait0[pick_side];
-    wire        pick_demote     = demote_valid[pick_side];
-    wire [4:0]  pick_demote_grp = demote_group[pick_side];
-    wire [2:0]  pick_queue      = queue_length[pick_side];
-    wire [10:0] pick_outside    = outside[pick_side];
-    wire        pick_list_busy  = list_busy[pick_side];
-    wire        pick_list_any   = list_any[pick_side];
-    wire        pick_list_near  = list_near[pick_side];
-
-    wire [16:0] engine_place = locate(engine_ask, engine_price, pick_base);
-
-    // service work of the picked side, in order of need
-    wire [31:0] beyond_cover = pick_occupied & ({32{1'b1}} << pick_covered[10:6]);
-    wire        can_prefetch = ~pick_front_full & ~pick_covered[11] & (beyond_cover != 32'd0);
-    wire        can_fill     = (pick_queue != 3'd4) & ~pick_list_busy &
-                               (pick_list_near | (pick_front_any & ~pick_front_wait) |
-                                (~pick_front_any & (pick_occupied == 32'd0) & pick_list_any));
-    // A side waits for its overflow list before anything moves between its
-    // queue and the list.
-    wire [1:0]  service_work = pick_list_busy ? WORK_NONE :
-                               pick_demote  ? WORK_DEMOTE :
-                               can_fill     ? WORK_FILL :
-                               can_prefetch ? WORK_PREFETCH : WORK_NONE;
-    wire [4:0]  search_group = lowest32(beyond_cover);
-
-    wire [4:0]  pick_group = take_done   ? trans_rank[trans_next][14:10] :
-                             take_engine ? engine_place[14:10] :
-                             (service_work == WORK_DEMOTE) ? pick_demote_grp :
-                             (service_work == WORK_FILL)   ? pick_front0[10:6] : search_group;
-
-    assign row_read_side      = pick_side;
-    assign group_read_address = {pick_side, pick_group};
+    assign queue_read_address = pick_side;
+    assign mask_read_address  = {pick_side, pick_rank[14:4]};
+    assign page_read_address  = {pick_side, pick_rank[14:10]};
 
     // ========================================================================
-    // Stage 1 registers
+    // Read stage
     // ========================================================================
-    reg  [3:0]  s1_engine;
-    reg  [1:0]  s1_kind;
-    reg  [31:0] s1_price;
-    reg  [32:0] s1_qty;
-    reg  [1:0]  s1_count;
-    reg  [15:0] s1_levels;
-    reg  [16:0] s1_place;
-    reg  [2:0]  s1_trans;
-    reg  [1:0]  s1_work;
-    reg  [4:0]  s1_search;
-    reg  [31:0] s1_base;
-    reg  [31:0] s1_occupied;
-    reg  [11:0] s1_covered;
-    reg  [10:0] s1_front_page0;
-    reg  [10:0] s1_front_page1;
-    reg         s1_front_valid0;
-    reg         s1_front_valid1;
-    reg         s1_front_wait0;
-    reg         s1_front_wait1;
-    reg         s1_demote;
-    reg         s1_list_busy;
-    reg         s1_list_any;
-    reg         s1_list_near;
-    reg         s1_fresh;
-    reg  [10:0] s1_outside;
+    reg         r_live;
+    reg  [2:0]  r_type;
+    reg  [2:0]  r_ring;
+    reg  [4:0]  r_side;
+    reg  [14:0] r_rank;
+    reg  [1:0]  r_kind;
+    reg  [31:0] r_price;
+    reg  [35:0] r_qty;
+    reg  [15:0] r_count;
+    reg  [16:0] r_change;
+    reg         r_inside;
+    reg         r_near;
+    reg  [31:0] r_word_qty;
+    reg  [15:0] r_word_count;
+    reg         r_error;
+    reg         r_dead;
+    reg         r_pop;
+    reg         r_found;
+    reg         r_created;
+    reg         r_removed;
+    reg         r_rejected;
+    reg         r_head_valid;
 
     always @(posedge clk) begin
         if (rst) begin
-            s1_valid         <= 1'b0;
-            s1_kill          <= 1'b0;
-            engine_pointer   <= 4'd0;
-            service_pointer  <= 5'd0;
-            service_turn     <= 1'b0;
-            list_done_issued <= 1'b0;
-            trans_next       <= 3'd0;
-            engine_in_stage1 <= {ENGINES{1'b0}};
+            r_valid <= 1'b0;
         end else begin
-            s1_valid         <= take_any;
-            s1_kill          <= clear_side[pick_side];
-            engine_in_stage1 <= take_engine ? ({{(ENGINES-1){1'b0}}, 1'b1} << engine_pick)
-                                            : {ENGINES{1'b0}};
-            if (take_done)
-                trans_next <= trans_next + 3'd1;
-            if (take_list)
-                list_done_issued <= 1'b1;
-            else if (list_take)
-                list_done_issued <= 1'b0;
-            if (take_engine) begin
-                engine_pointer <= (engine_pick == ENGINES - 1) ? 4'd0 : engine_pick + 4'd1;
-                service_turn   <= 1'b1;
-            end
-            if (take_service) begin
-                service_pointer <= (service_pick == SIDES - 1) ? 5'd0 : service_pick + 5'd1;
-                service_turn    <= 1'b0;
-            end
+            r_valid <= take_any;
         end
-
-        s1_from          <= take_done ? FROM_DONE : take_list ? FROM_LIST :
-                            take_engine ? FROM_ENGINE : FROM_SERVICE;
-        s1_side          <= pick_side;
-        s1_engine        <= engine_pick;
-        s1_kind          <= engine_kind;
-        s1_price         <= take_done ? price_of(next_side[0], trans_rank[trans_next], pick_base)
-                                      : engine_price;
-        s1_qty           <= engine_qty;
-        s1_count         <= engine_count;
-        s1_levels        <= engine_levels;
-        s1_place         <= engine_place;
-        s1_trans         <= trans_next;
-        s1_work          <= service_work;
-        s1_search        <= search_group;
-        s1_base          <= pick_base;
-        s1_occupied      <= pick_occupied;
-        s1_covered       <= pick_covered;
-        s1_front_page0   <= pick_front0;
-        s1_front_page1   <= front_page1[pick_side];
-        s1_front_valid0  <= pick_front_any;
-        s1_front_valid1  <= pick_front_full;
-        s1_front_wait0   <= pick_front_wait;
-        s1_front_wait1   <= front_wait1[pick_side];
-        s1_demote        <= pick_demote;
-        s1_list_busy     <= pick_list_busy;
-        s1_list_any      <= pick_list_any;
-        s1_list_near     <= pick_list_near;
-        s1_fresh         <= row_fresh[pick_side];
-        s1_outside       <= pick_outside;
+        r_live       <= ~clear_side[pick_side];
+        r_type       <= pick_type;
+        r_ring       <= offer_index;
+        r_head_valid <= take_topup | head_valid[offer_side];
+        r_side       <= pick_side;
+        r_rank       <= pick_rank;
+        r_kind       <= take_request ? offer_kind : KIND_DEEP;
+        r_claim      <= (take_demote & ~demote_offer_entry[16]) |
+                        (take_topup & topup_offer_list) |
+                        (take_request & ~offer_inside & ~offer_refill);
+        r_word_qty   <= trans_qty[trans_offer_slot];
+        r_word_count <= trans_count[trans_offer_slot];
+        r_error      <= trans_error[trans_offer_slot];
+        r_dead       <= trans_dead[trans_offer_slot];
+        r_change     <= take_trans ? trans_change[trans_offer_slot]
+                                   : {{15{offer_entry[18]}}, offer_entry[18:17]};
+        r_pop        <= list_done_pop;
+        r_found      <= list_done_found;
+        r_created    <= list_done_created;
+        r_removed    <= list_done_removed;
+        r_rejected   <= list_done_rejected;
+        if (take_list) begin
+            r_price  <= list_done_price;
+            r_qty    <= {4'd0, list_done_qty};
+            r_count  <= list_done_count;
+            r_inside <= 1'b0;
+            r_near   <= 1'b0;
+        end else if (take_demote) begin
+            r_price  <= demote_offer_entry[96:65];
+            r_qty    <= {4'd0, demote_offer_entry[64:33]};
+            r_count  <= demote_offer_entry[32:17];
+            r_inside <= demote_offer_entry[16];
+            r_near   <= demote_offer_entry[15];
+        end else if (take_trans) begin
+            r_price  <= 32'd0;
+            r_qty    <= trans_delta[trans_offer_slot];
+            r_count  <= 16'd0;
+            r_inside <= 1'b1;
+            r_near   <= 1'b0;
+        end else begin
+            r_price  <= offer_entry[97:66];
+            r_qty    <= {{3{offer_entry[65]}}, offer_entry[65:33]};
+            r_count  <= offer_entry[32:17];
+            r_inside <= offer_entry[16];
+            r_near   <= offer_entry[15];
+        end
     end
 
-    // ========================================================================
-    // Stage 1: decide and commit
-    // ========================================================================
-    wire        ask = s1_side[0];
-    wire [ROW_W-1:0] row = s1_fresh ? {ROW_W{1'b0}} : row_read;
+    // Stale words read under a clear summary bit count as zero.
+    wire [31:0] r_group     = group_summary[r_side];
+    wire [31:0] r_base      = base[r_side];
+    wire        r_group_bit = r_group[r_rank[14:10]];
+    wire        r_page_bit  = r_group_bit & page_read[r_rank[9:4]];
+    wire [63:0] r_page      = r_group_bit ? page_read : 64'd0;
+    wire [15:0] r_mask      = r_page_bit ? mask_read : 16'd0;
+    wire [31:0] r_tick_price = r_base + {17'd0, r_side[0] ? r_rank : ~r_rank};
+    wire        r_ranked    = (r_type == ITEM_ANSWER) | (r_type == ITEM_COMPLETE) |
+                              (r_type == ITEM_TOPUP) |
+                              ((r_type == ITEM_REQUEST) & (r_kind == KIND_REFILL));
 
-    wire [3:0]   queue_valid;
-    wire [3:0]   queue_wait;
-    wire [3:0]   queue_list;
-    wire [127:0] queue_price;
-    wire [127:0] queue_qty;
-    wire [63:0]  queue_count;
+    // Queue compare and level arithmetic, on the row as it leaves the block
+    // RAM. The decide stage works from these registered results.
+    wire             r_live_row = row_live[r_side];
+    wire [ROW_W-1:0] r_row      = r_live_row ? queue_read : {ROW_W{1'b0}};
+    wire [3:0]       r_equal;
+    wire [3:0]       r_better;
+    wire [54:0]      r_change_of [0:3];
+
     generate
-        for (g = 0; g < 4; g = g + 1) begin : queue_fields
-            assign queue_valid[g]           = row[ENTRY_W * g + 82];
-            assign queue_wait[g]            = row[ENTRY_W * g + 81];
-            assign queue_list[g]            = row[ENTRY_W * g + 80];
-            assign queue_price[32 * g +: 32] = row[ENTRY_W * g + 48 +: 32];
-            assign queue_qty[32 * g +: 32]   = row[ENTRY_W * g + 16 +: 32];
-            assign queue_count[16 * g +: 16] = row[ENTRY_W * g +: 16];
+        for (g = 0; g < 4; g = g + 1) begin : read_compare
+            wire        valid = r_live_row & queue_read[ENTRY_W * g + 81];
+            wire [31:0] price = queue_read[ENTRY_W * g + 48 +: 32];
+
+            assign r_equal[g]     = valid & (price == r_price);
+            assign r_better[g]    = valid & better(r_side[0], price, r_price);
+            assign r_change_of[g] = level_sum(queue_read[ENTRY_W * g + 16 +: 32],
+                                              queue_read[ENTRY_W * g +: 16], r_qty, r_change);
         end
     endgenerate
 
-    wire [31:0] demote_price = row[4 * ENTRY_W + 48 +: 32];
-    wire [31:0] demote_qty   = row[4 * ENTRY_W + 16 +: 32];
-    wire [15:0] demote_count = row[4 * ENTRY_W +: 16];
-    wire [15:0] front_mask0  = row[4 * ENTRY_W + 80 +: 16];
-    wire [15:0] front_mask1  = row[4 * ENTRY_W + 96 +: 16];
+    wire [16:0] r_last_place  = place(r_side[0], queue_read[3 * ENTRY_W + 48 +: 32], r_base);
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [16:0] r_first_place = place(r_side[0], queue_read[48 +: 32], r_base);
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [49:0] r_completed   = level_check(level_sum(r_word_qty, r_word_count, r_qty, r_change));
 
-    wire [2:0]  queue_used = queue_valid[3] ? 3'd4 : queue_valid[2] ? 3'd3 :
-                             queue_valid[1] ? 3'd2 : queue_valid[0] ? 3'd1 : 3'd0;
+    // open read-modify-write of the item's tick
+    reg       r_busy;
+    reg [2:0] r_busy_slot;
+    integer t;
+    always @(*) begin
+        r_busy      = 1'b0;
+        r_busy_slot = 3'd0;
+        for (t = 0; t < 8; t = t + 1)
+            if (trans_valid[t] & trans_modify[t] & ~trans_dead[t] &
+                (trans_side[t] == r_side) & (trans_rank[t] == r_rank)) begin
+                r_busy      = 1'b1;
+                r_busy_slot = t[2:0];
+            end
+    end
+
+    // ========================================================================
+    // Decide stage
+    // ========================================================================
+    reg              d_live;
+    reg  [2:0]       d_type;
+    reg  [2:0]       d_ring;
+    reg  [4:0]       d_side;
+    reg  [14:0]      d_rank;
+    reg  [1:0]       d_kind;
+    reg  [31:0]      d_price;
+    reg  [35:0]      d_qty;
+    reg  [15:0]      d_count;
+    reg  [16:0]      d_change;
+    reg              d_inside;
+    reg              d_near;
+    reg  [31:0]      d_word_qty;
+    reg  [15:0]      d_word_count;
+    reg              d_error;
+    reg              d_dead;
+    reg              d_pop;
+    reg              d_found;
+    reg              d_created;
+    reg              d_removed;
+    reg              d_rejected;
+    reg  [ROW_W-1:0] d_row;
+    reg  [3:0]       d_equal;
+    reg  [3:0]       d_better;
+    reg  [54:0]      d_change_of0;
+    reg  [54:0]      d_change_of1;
+    reg  [54:0]      d_change_of2;
+    reg  [54:0]      d_change_of3;
+    reg  [16:0]      d_last_place;
+    reg              d_first_in;
+    reg  [49:0]      d_completed;
+    reg  [15:0]      d_mask;
+    reg  [63:0]      d_page;
+    reg  [31:0]      d_group;
+    reg              d_busy;
+    reg  [2:0]       d_busy_slot;
+    reg              d_head_valid;
+    reg              d_ladder_any;
+    reg              d_list_any;
+    reg              d_list_near;
+    reg              d_waiting;
+    reg              d_full;
+
+    always @(posedge clk) begin
+        if (rst)
+            d_valid <= 1'b0;
+        else
+            d_valid <= r_valid;
+        d_live       <= r_live & ~clear_side[r_side];
+        d_claim      <= r_claim;
+        d_type       <= r_type;
+        d_ring       <= r_ring;
+        d_side       <= r_side;
+        d_rank       <= r_rank;
+        d_kind       <= r_kind;
+        d_price      <= r_ranked ? r_tick_price : r_price;
+        d_qty        <= r_qty;
+        d_count      <= r_count;
+        d_change     <= r_change;
+        d_inside     <= r_inside;
+        d_near       <= r_near;
+        d_word_qty   <= r_word_qty;
+        d_word_count <= r_word_count;
+        d_error      <= r_error;
+        d_dead       <= r_dead;
+        d_pop        <= r_pop;
+        d_found      <= r_found;
+        d_created    <= r_created;
+        d_removed    <= r_removed;
+        d_rejected   <= r_rejected;
+        d_row        <= r_row;
+        d_equal      <= r_equal;
+        d_better     <= r_better;
+        d_change_of0 <= r_change_of[0];
+        d_change_of1 <= r_change_of[1];
+        d_change_of2 <= r_change_of[2];
+        d_change_of3 <= r_change_of[3];
+        d_last_place <= r_last_place;
+        d_first_in   <= r_first_place[16];
+        d_completed  <= r_completed;
+        d_mask       <= r_mask;
+        d_page       <= r_page;
+        d_group      <= r_group;
+        d_busy       <= r_busy;
+        d_busy_slot  <= r_busy_slot;
+        d_head_valid <= r_head_valid;
+        d_ladder_any <= ladder_any[r_side];
+        d_list_any   <= list_any[r_side];
+        d_list_near  <= list_near[r_side];
+        d_waiting    <= waiting[r_side];
+        d_full       <= outside[r_side] == OUTSIDE_LIMIT;
+    end
+
 
     // ------------------------------------------------------------------------
     // Queue compare
     // ------------------------------------------------------------------------
-    wire [3:0] match;
-    wire [3:0] ahead;
+    wire [3:0]  q_valid;
+    wire [3:0]  q_landing;
+    wire [31:0] q_price [0:3];
+    wire [31:0] q_qty   [0:3];
+    wire [15:0] q_count [0:3];
+    wire [3:0]  q_equal  = d_equal;
+    wire [3:0]  q_better = d_better;
+    wire [49:0] q_change [0:3];
+
+    assign q_change[0] = level_check(d_change_of0);
+    assign q_change[1] = level_check(d_change_of1);
+    assign q_change[2] = level_check(d_change_of2);
+    assign q_change[3] = level_check(d_change_of3);
+
     generate
-        for (g = 0; g < 4; g = g + 1) begin : queue_compare
-            assign match[g] = queue_valid[g] & ~queue_list[g] &
-                              (queue_price[32 * g +: 32] == s1_price);
-            assign ahead[g] = ~queue_valid[g] | better(ask, s1_price, queue_price[32 * g +: 32]);
+        for (g = 0; g < 4; g = g + 1) begin : queue_fields
+            assign q_valid[g]   = d_row[ENTRY_W * g + 81];
+            assign q_landing[g] = d_row[ENTRY_W * g + 80];
+            assign q_price[g]   = d_row[ENTRY_W * g + 48 +: 32];
+            assign q_qty[g]     = d_row[ENTRY_W * g + 16 +: 32];
+            assign q_count[g]   = d_row[ENTRY_W * g +: 16];
         end
     endgenerate
 
-    wire [1:0] match_index  = match[3] ? 2'd3 : match[2] ? 2'd2 : match[1] ? 2'd1 : 2'd0;
-    wire [2:0] insert_index = ahead[0] ? 3'd0 : ahead[1] ? 3'd1 : ahead[2] ? 3'd2 :
-                              ahead[3] ? 3'd3 : 3'd4;
-    wire       demote_match = s1_demote & (demote_price == s1_price);
-    wire       in_range     = (insert_index < queue_used) |
-                              (s1_demote & better(ask, s1_price, demote_price));
-    wire       deeper_empty = (s1_occupied == 32'd0) & ~s1_list_any & ~s1_list_busy & ~s1_demote;
+    wire [2:0] used  = q_valid[3] ? 3'd4 : q_valid[2] ? 3'd3 : q_valid[1] ? 3'd2 :
+                       q_valid[0] ? 3'd1 : 3'd0;
+    wire [2:0] slot  = q_better[3] ? 3'd4 : q_better[2] ? 3'd3 : q_better[1] ? 3'd2 :
+                       q_better[0] ? 3'd1 : 3'd0;
+    wire [1:0] match = lowest4(q_equal);
+    wire       hit   = q_equal != 4'd0;
 
-    wire [31:0] matched_qty   = queue_qty[32 * match_index +: 32];
-    wire [15:0] matched_count = queue_count[16 * match_index +: 16];
+    // Ladder reads return in order, so an answer fills the first landing
+    // entry. An overflow-list landing is always the last entry, and no
+    // ladder level is taken while it waits.
+    wire [1:0]  landed       = lowest4(q_landing);
+    wire        landed_hit   = q_landing != 4'd0;
+    wire [49:0] matched      = q_change[match];
+    wire [49:0] completed    = d_completed;
+    wire        new_bad      = (d_change != 17'd1) | d_qty[35];
+    wire        deeper_empty = ~d_ladder_any & ~d_list_any;
+    wire        frontier_ok  = slot < used;
+    wire        is_spill     = d_kind == KIND_SPILL;
+    wire        queue_domain = deeper_empty | ((used == 3'd0) ? is_spill : frontier_ok);
+    wire [15:0] new_count    = is_spill ? d_count : 16'd1;
 
-    // ------------------------------------------------------------------------
-    // Level arithmetic, shared by queue hits and completions
-    // ------------------------------------------------------------------------
-    reg  [31:0]        base_qty;
-    reg  [15:0]        base_count;
-    reg  signed [32:0] change_qty;
-    reg  [1:0]         change_count;
-
-    always @(*) begin
-        if (s1_from == FROM_DONE) begin
-            base_qty     = (trans_type[s1_trans] == TRANS_LADDER) ? trans_word1[s1_trans]
-                                                                  : trans_word0[s1_trans];
-            base_count   = (trans_type[s1_trans] == TRANS_LADDER) ? trans_word2[s1_trans][15:0]
-                                                                  : trans_word1[s1_trans][15:0];
-            change_qty   = trans_delta[s1_trans];
-            change_count = trans_count[s1_trans];
-        end else begin
-            base_qty     = matched_qty;
-            base_count   = matched_count;
-            change_qty   = s1_qty;
-            change_count = s1_count;
-        end
-    end
-
-    wire signed [33:0] sum_qty   = $signed({2'b00, base_qty}) + $signed({change_qty[32], change_qty});
-    wire        [15:0] sum_count = base_count + {{15{change_count[1]}}, change_count[0]};
-    wire               sum_bad   = sum_qty[33] | sum_qty[32] |
-                                   ((change_count == COUNT_PLUS) & (base_count == 16'hFFFF)) |
-                                   ((sum_count == 16'd0) ? (sum_qty != 34'd0) : (sum_qty == 34'd0));
-    wire               new_bad   = (change_count != COUNT_PLUS) | change_qty[32] |
-                                   (change_qty[31:0] == 32'd0);
+    // window position of the worst entry and of the best one
+    wire [16:0] last_place   = d_last_place;
+    wire        first_inside = d_first_in;
 
     // ------------------------------------------------------------------------
-    // Target of a ladder access
+    // Tick mask and summaries
     // ------------------------------------------------------------------------
-    wire [2:0]  done_type  = trans_type[s1_trans];
-    wire [14:0] done_rank  = trans_rank[s1_trans];
-    wire [16:0] demote_place = locate(ask, demote_price, s1_base);
-    wire        head_within  = (queue_price[31:0] >= s1_base) &
-                               ({1'b0, queue_price[31:0]} < {1'b0, s1_base} + 33'd32768);
-    wire [3:0]  fill_tick  = lowest16(front_mask0);
-    wire [15:0] done_mask  = ask ? trans_word0[s1_trans][15:0] : reverse16(trans_word0[s1_trans][15:0]);
+    wire [15:0] tick_bit   = 16'd1 << d_rank[3:0];
+    wire [63:0] page_bit   = 64'd1 << d_rank[9:4];
+    wire [31:0] group_bit  = 32'd1 << d_rank[14:10];
+    wire        tick_set   = (d_mask & tick_bit) != 16'd0;
 
-    wire [63:0] prefetch_candidates = (s1_occupied[s1_search] ? group_read : 64'd0) &
-                                      ((s1_search == s1_covered[10:6]) ? ({64{1'b1}} << s1_covered[5:0])
-                                                                     : {64{1'b1}});
-    wire [10:0] prefetch_page = {s1_search, lowest64(prefetch_candidates)};
-
-    reg  [14:0] target_rank;
-    always @(*) begin
-        case (s1_from)
-            FROM_DONE:    target_rank = done_rank;
-            FROM_ENGINE:  target_rank = s1_place[14:0];
-            default:      target_rank = (s1_work == WORK_DEMOTE)   ? demote_place[14:0] :
-                                        (s1_work == WORK_PREFETCH) ? {prefetch_page, 4'd0} :
-                                        {s1_front_page0, fill_tick};
-        endcase
-    end
-
-    wire [10:0] target_page = target_rank[14:4];
-    wire [3:0]  target_tick = target_rank[3:0];
-    wire [15:0] target_bit  = 16'd1 << target_tick;
-    wire [63:0] page_bit    = 64'd1 << target_page[5:0];
-    wire        group_live  = s1_occupied[target_page[10:6]];
-    wire [63:0] group_word  = group_live ? group_read : 64'd0;
-    wire        page_live   = group_word[target_page[5:0]];
-
-    wire        front_hit0  = s1_front_valid0 & (s1_front_page0 == target_page);
-    wire        front_hit1  = s1_front_valid1 & (s1_front_page1 == target_page);
-    wire        front_hit   = front_hit0 | front_hit1;
-    wire        front_wait  = front_hit0 ? s1_front_wait0 : s1_front_wait1;
-    wire [15:0] front_mask  = front_hit0 ? front_mask0 : front_mask1;
-    wire        front_exists = |(front_mask & target_bit);
-
-    // ------------------------------------------------------------------------
-    // Page locks
-    // ------------------------------------------------------------------------
-    reg locked;
-    reg victim_locked;
-    integer t;
-    always @(*) begin
-        locked        = 1'b0;
-        victim_locked = 1'b0;
-        for (t = 0; t < TRANSACTIONS; t = t + 1) begin
-            if (trans_valid[t] & ~trans_dead[t] & (trans_side[t] == s1_side) &
-                (trans_rank[t][14:4] == target_page))
-                locked = 1'b1;
-            if (trans_valid[t] & ~trans_dead[t] & (trans_side[t] == s1_side) &
-                (trans_rank[t][14:4] == s1_front_page1))
-                victim_locked = 1'b1;
-        end
-    end
-
-    wire trans_full = trans_valid[trans_tail];
+    wire [15:0] mask_added   = d_mask | tick_bit;
+    wire [63:0] page_added   = d_page | page_bit;
+    wire [31:0] group_added  = d_group | group_bit;
+    wire [15:0] mask_removed = d_mask & ~tick_bit;
+    wire [63:0] page_removed = (mask_removed == 16'd0) ? (d_page & ~page_bit) : d_page;
+    wire [31:0] group_removed = (page_removed == 64'd0) ? (d_group & ~group_bit) : d_group;
 
     // ------------------------------------------------------------------------
     // Decision
     // ------------------------------------------------------------------------
-    // queue edits
-    localparam [1:0] EDIT_NONE   = 2'd0;
-    localparam [1:0] EDIT_INSERT = 2'd1;
-    localparam [1:0] EDIT_REMOVE = 2'd2;
-    localparam [1:0] EDIT_UPDATE = 2'd3;
+    reg                drop;
+    reg  [1:0]         edit;
+    reg  [1:0]         edit_index;
+    reg  [2:0]         edit_slot;
+    reg                edit_append;
+    reg  [ENTRY_W-1:0] edit_entry;
+    reg  [1:0]         mark;
+    reg                push;
+    reg                push_write;
+    reg  [31:0]        push_qty;
+    reg  [15:0]        push_count;
+    reg                open;
+    reg                open_modify;
+    reg                close;
+    reg                merge;
+    reg                ladder_add;
+    reg                ladder_remove;
+    reg                head_take;
+    reg                demote_set;
+    reg  [DEMOTE_W-1:0] demote_value;
+    reg                demote_clear;
+    reg                list_command;
+    reg  [1:0]         list_op;
+    reg                list_done;
+    reg                wait_set;
+    reg                wait_clear;
+    reg                answer;
+    reg                answer_empty;
+    reg  [31:0]        answer_price;
+    reg  [31:0]        answer_qty;
+    reg  [15:0]        answer_count;
+    reg                raise_error;
+    reg                raise_stale;
+    reg                outside_up;
+    reg                outside_down;
 
-    // frontier edits
-    localparam [2:0] FRONT_NONE   = 3'd0;
-    localparam [2:0] FRONT_SET    = 3'd1;
-    localparam [2:0] FRONT_CLEAR  = 3'd2;
-    localparam [2:0] FRONT_JOIN   = 3'd3;
-    localparam [2:0] FRONT_APPEND = 3'd4;
-    localparam [2:0] FRONT_LOAD   = 3'd5;
+    wire take_next = d_head_valid & ~d_busy & ~d_list_near;
 
-    reg         retry;
-    reg         consume;
-    reg  [1:0]  edit;
-    reg  [2:0]  edit_index;
-    reg  [82:0] edit_entry;
-    reg         edit_demote;
-    reg         restore_demote;
-    reg  [2:0]  front_edit;
-    reg  [15:0] front_value;
-    reg         front_slot;
-    reg         summary_set;
-    reg         summary_clear;
-    reg         set_covered;
-    reg  [11:0] covered_value;
-    reg         allocate;
-    reg  [2:0]  allocate_type;
-    reg  [1:0]  allocate_need;
-    reg         answer;
-    reg         answer_empty;
-    reg  [31:0] answer_price;
-    reg  [31:0] answer_qty;
-    reg  [15:0] answer_count;
-    reg         raise_error;
-    reg         outside_up;
-    reg         outside_down;
-    reg         list_start;
-    reg  [1:0]  list_op;
-    reg         list_near_level;
-    reg  [31:0] list_price;
-    reg  [32:0] list_qty;
-    reg  [15:0] list_levels;
-    reg         list_release;
-    reg         work_clear;
-
-    reg  [2:0]  request_used;
-    reg  [3:0]  push_write;
-    reg  [83:0] push_address;
-    reg  [127:0] push_data;
-    reg  [31:0] push_tag;
-
-    wire        list_ready;
-    wire        list_done_pop;
-    wire        list_done_found;
-    wire [31:0] list_done_price;
-    wire [31:0] list_done_qty;
-    wire [15:0] list_done_count;
-
-    wire [2:0]  tag_slot = trans_tail;
-
-    // a new level, or an updated one, in the queue entry format
-    function [82:0] level_entry;
-        input        waiting;
-        input        from_list;
-        input [31:0] price;
-        input [31:0] qty;
-        input [15:0] count;
-        begin
-            level_entry = {1'b1, waiting, from_list, price, qty, count};
-        end
-    endfunction
-
-    // Requests are staged in order, up to four per item.
-    task push_request;
-        input        write;
-        input [20:0] address;
-        input [31:0] data;
-        input [7:0]  tag;
-        begin
-            push_write[request_used[1:0]]            = write;
-            push_address[21 * request_used[1:0] +: 21] = address;
-            push_data[32 * request_used[1:0] +: 32]    = data;
-            push_tag[8 * request_used[1:0] +: 8]       = tag;
-            request_used = request_used + 3'd1;
-        end
-    endtask
-
-    // a level written into a page whose summary bit is clear
-    task new_page_level;
-        input [31:0] qty;
-        input [15:0] count;
-        begin
-            push_request(1'b1, mask_address(s1_side, target_page),
-                         {16'd0, ask ? target_bit : reverse16(target_bit)}, 8'd0);
-            push_request(1'b1, level_address(s1_side, target_rank, 1'b0), qty, 8'd0);
-            push_request(1'b1, level_address(s1_side, target_rank, 1'b1), {16'd0, count}, 8'd0);
-            summary_set = 1'b1;
-            if ({1'b0, target_page} < s1_covered) begin
-                if (s1_front_valid1 && target_page > s1_front_page1) begin
-                    set_covered   = 1'b1;
-                    covered_value = {1'b0, target_page};
-                end else if (s1_front_valid1) begin
-                    // the worse frontier page goes back to its mask word
-                    push_request(1'b1, mask_address(s1_side, s1_front_page1),
-                                 {16'd0, ask ? front_mask1 : reverse16(front_mask1)}, 8'd0);
-                    set_covered   = 1'b1;
-                    covered_value = {1'b0, s1_front_page1};
-                    front_edit  = FRONT_JOIN;
-                    front_value = target_bit;
-                end else begin
-                    front_edit  = FRONT_JOIN;
-                    front_value = target_bit;
-                end
-            end
-        end
-    endtask
+    // A waiting side that is left with nothing answers refill_empty.
+    wire side_empty = d_waiting & (used == 3'd0) & ~d_list_any;
 
     always @(*) begin
-        retry           = 1'b0;
-        consume         = 1'b0;
-        edit            = EDIT_NONE;
-        edit_index      = 3'd0;
-        edit_entry      = 83'd0;
-        edit_demote     = 1'b0;
-        restore_demote  = 1'b0;
-        front_edit      = FRONT_NONE;
-        front_value     = 16'd0;
-        front_slot      = front_hit1 & ~front_hit0;
-        summary_set     = 1'b0;
-        summary_clear   = 1'b0;
-        set_covered       = 1'b0;
-        covered_value     = 12'd0;
-        allocate        = 1'b0;
-        allocate_type   = TRANS_FILL;
-        allocate_need   = 2'd0;
-        answer          = 1'b0;
-        answer_empty    = 1'b0;
-        answer_price    = queue_price[31:0];
-        answer_qty      = queue_qty[31:0];
-        answer_count    = queue_count[15:0];
-        raise_error     = 1'b0;
-        outside_up      = 1'b0;
-        outside_down    = 1'b0;
-        list_start      = 1'b0;
-        list_op         = LIST_INSERT;
-        list_near_level = s1_place[15];
-        list_price      = s1_price;
-        list_qty        = s1_qty;
-        list_levels     = s1_levels;
-        list_release    = 1'b0;
-        work_clear      = 1'b0;
-        request_used    = 3'd0;
-        push_write      = 4'd0;
-        push_address    = 84'd0;
-        push_data       = 128'd0;
-        push_tag        = 32'd0;
+        drop          = 1'b0;
+        edit          = EDIT_NONE;
+        edit_index    = 2'd0;
+        edit_slot     = used;
+        edit_append   = 1'b0;
+        edit_entry    = {2'b11, d_price, 48'd0};
+        mark          = MARK_NONE;
+        push          = 1'b0;
+        push_write    = 1'b0;
+        push_qty      = d_qty[31:0];
+        push_count    = new_count;
+        open          = 1'b0;
+        open_modify   = 1'b0;
+        close         = 1'b0;
+        merge         = 1'b0;
+        ladder_add    = 1'b0;
+        ladder_remove = 1'b0;
+        head_take     = 1'b0;
+        demote_set    = 1'b0;
+        demote_value  = {q_price[3], q_qty[3], q_count[3], last_place};
+        demote_clear  = 1'b0;
+        list_command  = 1'b0;
+        list_op       = LIST_INSERT;
+        list_done     = 1'b0;
+        wait_set      = 1'b0;
+        wait_clear    = 1'b0;
+        answer        = 1'b0;
+        answer_empty  = 1'b0;
+        answer_price  = q_price[0];
+        answer_qty    = q_qty[0];
+        answer_count  = q_count[0];
+        raise_error   = 1'b0;
+        raise_stale   = 1'b0;
+        outside_up    = 1'b0;
+        outside_down  = 1'b0;
 
-        case (s1_from)
+        case (d_type)
             // ----------------------------------------------------------------
-            // Completed page-store reads
+            // Words of a landing entry
             // ----------------------------------------------------------------
-            FROM_DONE: begin
-                raise_error  = trans_error[s1_trans] & ~trans_dead[s1_trans];
-                if (!trans_dead[s1_trans])
-                    case (done_type)
-                        TRANS_FILL: begin
-                            edit       = (|match) ? EDIT_UPDATE : EDIT_NONE;
-                            edit_index = match[3] ? 3'd3 : match[2] ? 3'd2 :
-                                         match[1] ? 3'd1 : 3'd0;
-                            edit_entry = level_entry(1'b0, 1'b0,
-                                                     price_of(ask, done_rank, s1_base),
-                                                     trans_word0[s1_trans],
-                                                     trans_word1[s1_trans][15:0]);
+            ITEM_ANSWER: begin
+                close = 1'b1;
+                if (!d_dead) begin
+                    raise_error = d_error;
+                    if (landed_hit) begin
+                        if (d_waiting && landed == 2'd0) begin
+                            edit         = EDIT_REMOVE;
+                            answer       = 1'b1;
+                            answer_price = d_price;
+                            answer_qty   = d_word_qty;
+                            answer_count = d_word_count;
+                            wait_clear   = 1'b1;
+                        end else begin
+                            edit       = EDIT_UPDATE;
+                            edit_index = landed;
+                            edit_entry = {2'b10, d_price, d_word_qty, d_word_count};
                         end
-                        TRANS_MASK: begin
-                            front_edit  = FRONT_LOAD;
-                            front_value = ask ? trans_word0[s1_trans][15:0]
-                                              : reverse16(trans_word0[s1_trans][15:0]);
-                        end
-                        TRANS_FRONT:
-                            if (sum_bad) begin
-                                raise_error = 1'b1;
-                            end else if (sum_count == 16'd0) begin
-                                front_edit  = FRONT_CLEAR;
-                                front_value = front_mask & ~target_bit;
-                                summary_clear = (front_mask & ~target_bit) == 16'd0;
-                            end else begin
-                                push_request(1'b1, level_address(s1_side, done_rank, 1'b0),
-                                             sum_qty[31:0], 8'd0);
-                                push_request(1'b1, level_address(s1_side, done_rank, 1'b1),
-                                             {16'd0, sum_count}, 8'd0);
-                            end
-                        TRANS_LADDER:
-                            if (|(done_mask & target_bit)) begin
-                                if (sum_bad) begin
-                                    raise_error = 1'b1;
-                                end else if (sum_count == 16'd0) begin
-                                    push_request(1'b1, mask_address(s1_side, target_page),
-                                                 {16'd0, ask ? (done_mask & ~target_bit)
-                                                             : reverse16(done_mask & ~target_bit)}, 8'd0);
-                                    summary_clear = (done_mask & ~target_bit) == 16'd0;
-                                end else begin
-                                    push_request(1'b1, level_address(s1_side, done_rank, 1'b0),
-                                                 sum_qty[31:0], 8'd0);
-                                    push_request(1'b1, level_address(s1_side, done_rank, 1'b1),
-                                                 {16'd0, sum_count}, 8'd0);
-                                end
-                            end else if (new_bad) begin
-                                raise_error = 1'b1;
-                            end else begin
-                                push_request(1'b1, mask_address(s1_side, target_page),
-                                             {16'd0, ask ? (done_mask | target_bit)
-                                                         : reverse16(done_mask | target_bit)}, 8'd0);
-                                push_request(1'b1, level_address(s1_side, done_rank, 1'b0),
-                                             change_qty[31:0], 8'd0);
-                                push_request(1'b1, level_address(s1_side, done_rank, 1'b1),
-                                             32'd1, 8'd0);
-                            end
-                        default:
-                            push_request(1'b1, mask_address(s1_side, target_page),
-                                         {16'd0, ask ? (done_mask | target_bit)
-                                                     : reverse16(done_mask | target_bit)}, 8'd0);
-                    endcase
-            end
-
-            // ----------------------------------------------------------------
-            // Overflow list finished
-            // ----------------------------------------------------------------
-            FROM_LIST: begin
-                list_release   = 1'b1;
-                outside_up     = list_done_created;
-                outside_down   = list_done_removed;
-                if (list_done_pop) begin
-                    edit       = list_done_found ? EDIT_UPDATE : EDIT_REMOVE;
-                    edit_index = queue_list[0] ? 3'd0 : queue_list[1] ? 3'd1 :
-                                 queue_list[2] ? 3'd2 : 3'd3;
-                    edit_entry = level_entry(1'b0, 1'b0, list_done_price, list_done_qty,
-                                             list_done_count);
+                    end
                 end
             end
+
+            // ----------------------------------------------------------------
+            // Words of a ladder read-modify-write
+            // ----------------------------------------------------------------
+            ITEM_COMPLETE: begin
+                close = 1'b1;
+                if (!d_dead) begin
+                    if (d_error || completed[49]) begin
+                        raise_error = 1'b1;
+                    end else if (completed[48]) begin
+                        mark          = MARK_CLEAR;
+                        ladder_remove = 1'b1;
+                        if (side_empty && group_removed == 32'd0) begin
+                            answer       = 1'b1;
+                            answer_empty = 1'b1;
+                            wait_clear   = 1'b1;
+                        end
+                    end else begin
+                        push       = 1'b1;
+                        push_write = 1'b1;
+                        push_qty   = completed[31:0];
+                        push_count = completed[47:32];
+                    end
+                end
+            end
+
+            // ----------------------------------------------------------------
+            // Overflow-list answer
+            // ----------------------------------------------------------------
+            ITEM_LIST: begin
+                list_done = 1'b1;
+                if (d_pop) begin
+                    if (used != 3'd0) begin
+                        if (!d_found) begin
+                            edit        = EDIT_REMOVE;
+                            edit_index  = used[1:0] - 2'd1;
+                        end else if (d_waiting && used == 3'd1) begin
+                            edit         = EDIT_REMOVE;
+                            answer       = 1'b1;
+                            answer_price = d_price;
+                            answer_qty   = d_qty[31:0];
+                            answer_count = d_count;
+                            wait_clear   = 1'b1;
+                            outside_down = 1'b1;
+                        end else begin
+                            edit       = EDIT_UPDATE;
+                            edit_index = used[1:0] - 2'd1;
+                            edit_entry = {2'b10, d_price, d_qty[31:0], d_count};
+                        end
+                    end
+                end else begin
+                    outside_up   = d_created;
+                    outside_down = d_removed;
+                    raise_stale  = d_rejected;
+                    if (side_empty && !d_ladder_any) begin
+                        answer       = 1'b1;
+                        answer_empty = 1'b1;
+                        wait_clear   = 1'b1;
+                    end
+                end
+            end
+
+            // ----------------------------------------------------------------
+            // Level pushed out of a full queue
+            // ----------------------------------------------------------------
+            ITEM_DEMOTE: begin
+                demote_clear = 1'b1;
+                if (d_inside) begin
+                    mark       = MARK_SET;
+                    ladder_add = 1'b1;
+                    push       = 1'b1;
+                    push_write = 1'b1;
+                    push_count = d_count;
+                end else begin
+                    list_command = 1'b1;
+                    list_op      = LIST_INSERT;
+                end
+            end
+
+            // ----------------------------------------------------------------
+            // Top-up of a short queue
+            // ----------------------------------------------------------------
+            ITEM_TOPUP:
+                if (used == 3'd4) begin
+                    drop = 1'b1;
+                end else if (d_list_near || (!d_ladder_any && d_list_any)) begin
+                    list_command = 1'b1;
+                    list_op      = LIST_POP;
+                    edit         = EDIT_INSERT;
+                    edit_entry   = {2'b11, 80'd0};
+                end else if (d_head_valid && !d_busy) begin
+                    mark      = MARK_CLEAR;
+                    head_take = 1'b1;
+                    open      = 1'b1;
+                    push      = 1'b1;
+                    edit      = EDIT_INSERT;
+                end else begin
+                    drop = 1'b1;
+                end
 
             // ----------------------------------------------------------------
             // Engine requests
             // ----------------------------------------------------------------
-            FROM_ENGINE:
-                if (s1_kind == KIND_SPILL) begin
-                    if (s1_list_busy || (queue_valid[3] && (queue_wait[3] || s1_demote))) begin
-                        retry = 1'b1;
-                    end else begin
-                        consume     = 1'b1;
-                        outside_up  = ~s1_place[16];
-                        edit        = EDIT_INSERT;
-                        edit_index  = 3'd0;
-                        edit_entry  = level_entry(1'b0, 1'b0, s1_price, s1_qty[31:0], s1_levels);
-                        edit_demote = queue_valid[3];
-                    end
-                end else if (s1_kind == KIND_DEEP) begin
-                    if (s1_list_busy || demote_match) begin
-                        retry = 1'b1;
-                    end else if (|match) begin
-                        if (queue_wait[match_index]) begin
-                            retry = 1'b1;
-                        end else begin
-                            consume    = 1'b1;
-                            edit_index = {1'b0, match_index};
-                            if (sum_bad) begin
-                                raise_error = 1'b1;
-                            end else if (sum_count == 16'd0) begin
-                                outside_down = ~s1_place[16];
-                                edit         = EDIT_REMOVE;
-                            end else begin
-                                edit       = EDIT_UPDATE;
-                                edit_entry = level_entry(1'b0, 1'b0, s1_price, sum_qty[31:0], sum_count);
-                            end
-                        end
-                    end else if (in_range || (queue_used != 3'd4 && deeper_empty)) begin
-                        if (queue_valid[3] && (queue_wait[3] || s1_demote)) begin
-                            retry = 1'b1;
-                        end else begin
-                            consume = 1'b1;
-                            if (new_bad) begin
-                                raise_error = 1'b1;
-                            end else begin
-                                outside_up  = ~s1_place[16];
-                                edit        = EDIT_INSERT;
-                                edit_index  = insert_index;
-                                edit_entry  = level_entry(1'b0, 1'b0, s1_price, s1_qty[31:0], 16'd1);
-                                edit_demote = queue_valid[3];
-                            end
-                        end
-                    end else if (!s1_place[16]) begin
-                        if (!list_ready) begin
-                            retry = 1'b1;
-                        end else begin
-                            consume    = 1'b1;
-                            list_start = 1'b1;
-                            list_op    = LIST_DEEP;
-                        end
-                    end else if (locked) begin
-                        retry = 1'b1;
-                    end else if (front_hit) begin
-                        if (front_wait) begin
-                            retry = 1'b1;
-                        end else if (front_exists) begin
-                            if (trans_full) begin
-                                retry = 1'b1;
-                            end else begin
-                                consume       = 1'b1;
-                                allocate      = 1'b1;
-                                allocate_type = TRANS_FRONT;
-                                allocate_need = 2'd2;
-                                push_request(1'b0, level_address(s1_side, target_rank, 1'b0), 32'd0,
-                                             {1'b0, tag_slot, 2'd0, 2'd0});
-                                push_request(1'b0, level_address(s1_side, target_rank, 1'b1), 32'd0,
-                                             {1'b0, tag_slot, 2'd1, 2'd0});
+            default:
+                if (d_kind == KIND_REFILL) begin
+                    if (used != 3'd0) begin
+                        if (q_landing[0]) begin
+                            wait_set = 1'b1;
+                            if (used != 3'd4 && take_next) begin
+                                mark      = MARK_CLEAR;
+                                head_take = 1'b1;
+                                open      = 1'b1;
+                                push      = 1'b1;
+                                edit      = EDIT_INSERT;
                             end
                         end else begin
-                            consume = 1'b1;
-                            if (new_bad) begin
-                                raise_error = 1'b1;
-                            end else begin
-                                front_edit  = FRONT_SET;
-                                front_value = front_mask | target_bit;
-                                push_request(1'b1, level_address(s1_side, target_rank, 1'b0),
-                                             s1_qty[31:0], 8'd0);
-                                push_request(1'b1, level_address(s1_side, target_rank, 1'b1),
-                                             32'd1, 8'd0);
-                            end
-                        end
-                    end else if (!page_live) begin
-                        if ({1'b0, target_page} < s1_covered && s1_front_valid1 &&
-                            target_page < s1_front_page1 && (s1_front_wait1 || victim_locked)) begin
-                            retry = 1'b1;
-                        end else begin
-                            consume = 1'b1;
-                            if (new_bad)
-                                raise_error = 1'b1;
-                            else
-                                new_page_level(s1_qty[31:0], 16'd1);
-                        end
-                    end else if (trans_full) begin
-                        retry = 1'b1;
-                    end else begin
-                        consume       = 1'b1;
-                        allocate      = 1'b1;
-                        allocate_type = TRANS_LADDER;
-                        allocate_need = 2'd3;
-                        push_request(1'b0, mask_address(s1_side, target_page), 32'd0,
-                                     {1'b0, tag_slot, 2'd0, 2'd0});
-                        push_request(1'b0, level_address(s1_side, target_rank, 1'b0), 32'd0,
-                                     {1'b0, tag_slot, 2'd1, 2'd0});
-                        push_request(1'b0, level_address(s1_side, target_rank, 1'b1), 32'd0,
-                                     {1'b0, tag_slot, 2'd2, 2'd0});
-                    end
-                end else begin
-                    // refill request
-                    if (queue_valid[0]) begin
-                        if (queue_wait[0]) begin
-                            retry = 1'b1;
-                        end else begin
-                            consume      = 1'b1;
                             answer       = 1'b1;
-                            outside_down = ~head_within;
+                            outside_down = ~first_inside;
                             edit         = EDIT_REMOVE;
+                            if (take_next) begin
+                                mark        = MARK_CLEAR;
+                                head_take   = 1'b1;
+                                open        = 1'b1;
+                                push        = 1'b1;
+                                edit_append = 1'b1;
+                            end
                         end
                     end else if (!deeper_empty) begin
-                        retry = 1'b1;
+                        wait_set = 1'b1;
+                        if (take_next) begin
+                            mark      = MARK_CLEAR;
+                            head_take = 1'b1;
+                            open      = 1'b1;
+                            push      = 1'b1;
+                            edit      = EDIT_INSERT;
+                        end
                     end else begin
-                        consume      = 1'b1;
                         answer       = 1'b1;
                         answer_empty = 1'b1;
                     end
+                end else if (queue_domain) begin
+                    if (hit) begin
+                        if (q_landing[match]) begin
+                            drop = 1'b1;
+                        end else if (is_spill || matched[49]) begin
+                            raise_error = 1'b1;
+                        end else if (matched[48]) begin
+                            edit         = EDIT_REMOVE;
+                            edit_index   = match;
+                            outside_down = ~d_inside;
+                        end else begin
+                            edit       = EDIT_UPDATE;
+                            edit_index = match;
+                            edit_entry = {2'b10, d_price, matched[31:0], matched[47:32]};
+                        end
+                    end else if (!is_spill && new_bad) begin
+                        raise_error = 1'b1;
+                    end else if (!d_inside && d_full) begin
+                        raise_stale = 1'b1;
+                    end else if (used == 3'd4 && slot == 3'd4) begin
+                        demote_set   = 1'b1;
+                        demote_value = {d_price, d_qty[31:0], new_count, d_inside, d_near, d_rank};
+                        outside_up   = ~d_inside;
+                    end else if (used == 3'd4 && q_landing[3]) begin
+                        drop = 1'b1;
+                    end else begin
+                        edit       = EDIT_INSERT;
+                        edit_slot  = slot;
+                        edit_entry = {2'b10, d_price, d_qty[31:0], new_count};
+                        demote_set = used == 3'd4;
+                        outside_up = ~d_inside;
+                    end
+                end else if (d_inside) begin
+                    if (!tick_set) begin
+                        if (!is_spill && new_bad) begin
+                            raise_error = 1'b1;
+                        end else begin
+                            mark       = MARK_SET;
+                            ladder_add = 1'b1;
+                            push       = 1'b1;
+                            push_write = 1'b1;
+                        end
+                    end else if (is_spill) begin
+                        raise_error = 1'b1;
+                    end else if (d_busy) begin
+                        merge = 1'b1;
+                    end else begin
+                        open        = 1'b1;
+                        open_modify = 1'b1;
+                        push        = 1'b1;
+                    end
+                end else if (is_spill) begin
+                    if (d_full) begin
+                        raise_stale = 1'b1;
+                    end else begin
+                        list_command = 1'b1;
+                        list_op      = LIST_INSERT;
+                        outside_up   = 1'b1;
+                    end
+                end else begin
+                    list_command = 1'b1;
+                    list_op      = LIST_DEEP;
                 end
-
-            // ----------------------------------------------------------------
-            // Service of one side
-            // ----------------------------------------------------------------
-            default:
-                case (s1_work)
-                    WORK_DEMOTE:
-                        if (queue_used != 3'd4) begin
-                            restore_demote = 1'b1;
-                            edit           = EDIT_INSERT;
-                            edit_index     = queue_used;
-                            edit_entry     = level_entry(1'b0, 1'b0, demote_price, demote_qty,
-                                                         demote_count);
-                        end else if (!demote_place[16]) begin
-                            if (!list_ready) begin
-                                retry = 1'b1;
-                            end else begin
-                                restore_demote  = 1'b1;
-                                list_start      = 1'b1;
-                                list_op         = LIST_INSERT;
-                                list_near_level = demote_place[15];
-                                list_price      = demote_price;
-                                list_qty        = {1'b0, demote_qty};
-                                list_levels     = demote_count;
-                            end
-                        end else if (locked) begin
-                            retry = 1'b1;
-                        end else if (front_hit) begin
-                            if (front_wait) begin
-                                retry = 1'b1;
-                            end else begin
-                                restore_demote = 1'b1;
-                                front_edit     = FRONT_SET;
-                                front_value    = front_mask | target_bit;
-                                push_request(1'b1, level_address(s1_side, target_rank, 1'b0),
-                                             demote_qty, 8'd0);
-                                push_request(1'b1, level_address(s1_side, target_rank, 1'b1),
-                                             {16'd0, demote_count}, 8'd0);
-                            end
-                        end else if (!page_live) begin
-                            if ({1'b0, target_page} < s1_covered && s1_front_valid1 &&
-                                target_page < s1_front_page1 && (s1_front_wait1 || victim_locked)) begin
-                                retry = 1'b1;
-                            end else begin
-                                restore_demote = 1'b1;
-                                new_page_level(demote_qty, demote_count);
-                            end
-                        end else if (trans_full) begin
-                            retry = 1'b1;
-                        end else begin
-                            restore_demote = 1'b1;
-                            allocate       = 1'b1;
-                            allocate_type  = TRANS_DEMOTE;
-                            allocate_need  = 2'd1;
-                            push_request(1'b0, mask_address(s1_side, target_page), 32'd0,
-                                         {1'b0, tag_slot, 2'd0, 2'd0});
-                            push_request(1'b1, level_address(s1_side, target_rank, 1'b0),
-                                         demote_qty, 8'd0);
-                            push_request(1'b1, level_address(s1_side, target_rank, 1'b1),
-                                         {16'd0, demote_count}, 8'd0);
-                        end
-
-                    WORK_FILL:
-                        if (s1_list_near || !s1_front_valid0) begin
-                            if (!list_ready) begin
-                                retry = 1'b1;
-                            end else begin
-                                list_start = 1'b1;
-                                list_op    = LIST_POP;
-                                edit       = EDIT_INSERT;
-                                edit_index = queue_used;
-                                edit_entry = {3'b111, 80'd0};
-                            end
-                        end else if (locked || trans_full) begin
-                            retry = 1'b1;
-                        end else begin
-                            allocate      = 1'b1;
-                            allocate_type = TRANS_FILL;
-                            allocate_need = 2'd2;
-                            edit          = EDIT_INSERT;
-                            edit_index    = queue_used;
-                            edit_entry    = level_entry(1'b1, 1'b0, price_of(ask, target_rank, s1_base),
-                                                        32'd0, 16'd0);
-                            front_edit    = FRONT_CLEAR;
-                            front_slot    = 1'b0;
-                            front_value   = front_mask0 & ~target_bit;
-                            summary_clear = (front_mask0 & ~target_bit) == 16'd0;
-                            push_request(1'b0, level_address(s1_side, target_rank, 1'b0), 32'd0,
-                                         {1'b0, tag_slot, 2'd0, 2'd0});
-                            push_request(1'b0, level_address(s1_side, target_rank, 1'b1), 32'd0,
-                                         {1'b0, tag_slot, 2'd1, 2'd0});
-                        end
-
-                    WORK_PREFETCH:
-                        if (prefetch_candidates == 64'd0) begin
-                            set_covered   = 1'b1;
-                            covered_value = {1'b0, s1_search, 6'd0} + 12'd64;
-                        end else if (trans_full || locked) begin
-                            retry = 1'b1;
-                        end else begin
-                            allocate      = 1'b1;
-                            allocate_type = TRANS_MASK;
-                            allocate_need = 2'd1;
-                            front_edit    = FRONT_APPEND;
-                            set_covered   = 1'b1;
-                            covered_value = {1'b0, target_page} + 12'd1;
-                            push_request(1'b0, mask_address(s1_side, target_page), 32'd0,
-                                         {1'b0, tag_slot, 2'd0, 2'd0});
-                        end
-
-                    default:
-                        work_clear = 1'b1;
-                endcase
         endcase
     end
 
-    // ========================================================================
-    // Request queue toward the page store
-    // ========================================================================
-    // Sixteen entries in four banks, so that the up to four requests of one
-    // item go into four different banks in one cycle and the two lanes read
-    // two different banks. An item is taken into stage 1 only while eight
-    // entries are free, which leaves room for it and for the item ahead of
-    // it, so stage 1 never waits on the queue.
-    localparam REQUEST_W = 62;
+    // one-hot selects of the row edit
+    reg [3:0] keep;
+    reg [3:0] take_later;
+    reg [3:0] take_earlier;
+    reg [3:0] take_new;
+    integer q;
+    always @(*) begin
+        keep         = 4'b1111;
+        take_later   = 4'b0000;
+        take_earlier = 4'b0000;
+        take_new     = 4'b0000;
+        for (q = 0; q < 4; q = q + 1)
+            case (edit)
+                EDIT_UPDATE:
+                    if (q[1:0] == edit_index) begin
+                        keep[q]     = 1'b0;
+                        take_new[q] = 1'b1;
+                    end
+                EDIT_REMOVE:
+                    if (q[1:0] >= edit_index) begin
+                        keep[q] = 1'b0;
+                        if (edit_append && q[2:0] == used - 3'd1)
+                            take_new[q] = 1'b1;
+                        else
+                            take_later[q] = 1'b1;
+                    end
+                EDIT_INSERT:
+                    if (q[2:0] == edit_slot) begin
+                        keep[q]     = 1'b0;
+                        take_new[q] = 1'b1;
+                    end else if (q[2:0] > edit_slot) begin
+                        keep[q]         = 1'b0;
+                        take_earlier[q] = 1'b1;
+                    end
+                default: ;
+            endcase
+    end
 
-    reg  [3:0] fifo_write;
-    reg  [3:0] fifo_read;
-    reg  [4:0] fifo_count;
-    reg        fifo_room;
+    // ========================================================================
+    // Write stage
+    // ========================================================================
+    reg         w_drop;
+    reg  [2:0]  w_type;
+    reg  [2:0]  w_ring;
+    reg  [ROW_W-1:0]   w_row_before;
+    reg  [3:0]         w_keep;
+    reg  [3:0]         w_later;
+    reg  [3:0]         w_earlier;
+    reg  [3:0]         w_new;
+    reg  [ENTRY_W-1:0] w_edit_entry;
+    reg  [31:0] w_group;
+    reg         w_group_write;
+    reg  [4:0]  w_lowest;
+    reg         w_ladder_was;
+    reg         w_push;
+    reg         w_push_write;
+    reg  [31:0] w_push_qty;
+    reg  [15:0] w_push_count;
+    reg         w_open;
+    reg         w_open_modify;
+    reg  [35:0] w_delta;
+    reg  [16:0] w_change;
+    reg         w_close;
+    reg         w_merge;
+    reg  [2:0]  w_merge_slot;
+    reg         w_ladder_add;
+    reg         w_ladder_remove;
+    reg         w_head_take;
+    reg         w_demote_set;
+    reg  [DEMOTE_W-1:0] w_demote_value;
+    reg         w_demote_clear;
+    reg         w_list_command;
+    reg  [1:0]  w_list_op;
+    reg  [31:0] w_list_price;
+    reg  [32:0] w_list_qty;
+    reg  [1:0]  w_list_change;
+    reg  [15:0] w_list_count;
+    reg         w_list_near;
+    reg         w_list_full;
+    reg         w_list_done;
+    reg         w_wait_set;
+    reg         w_wait_clear;
+    reg         w_answer;
+    reg         w_answer_empty;
+    reg  [31:0] w_answer_price;
+    reg  [31:0] w_answer_qty;
+    reg  [15:0] w_answer_count;
+    reg         w_raise_error;
+    reg         w_raise_stale;
+    reg         w_outside_up;
+    reg         w_outside_down;
 
-    wire        list_done_created;
-    wire        list_done_removed;
-    wire        list_error;
-    wire [3:0]  list_fault_engine;
+    always @(posedge clk) begin
+        if (rst)
+            w_valid <= 1'b0;
+        else
+            w_valid <= d_valid;
+        w_live          <= d_valid & d_live & ~clear_side[d_side];
+        w_claim         <= d_claim;
+        w_drop          <= drop;
+        w_type          <= d_type;
+        w_ring          <= d_ring;
+        w_side          <= d_side;
+        w_rank          <= d_rank;
+        w_row_write     <= ~drop & (edit != EDIT_NONE);
+        w_row_before    <= d_row;
+        w_keep          <= keep;
+        w_later         <= take_later;
+        w_earlier       <= take_earlier;
+        w_new           <= take_new;
+        w_edit_entry    <= edit_entry;
+        w_mark_write    <= ~drop & (mark != MARK_NONE);
+        w_mask          <= (mark == MARK_SET) ? mask_added : mask_removed;
+        w_page          <= (mark == MARK_SET) ? page_added : page_removed;
+        w_group         <= (mark == MARK_SET) ? group_added : group_removed;
+        w_group_write   <= ~drop & (mark != MARK_NONE);
+        w_lowest        <= lowest32((mark == MARK_SET) ? group_added : group_removed);
+        w_ladder_was    <= d_ladder_any;
+        w_push          <= ~drop & push;
+        w_push_write    <= push_write;
+        w_push_qty      <= push_qty;
+        w_push_count    <= push_count;
+        w_open          <= ~drop & open;
+        w_open_modify   <= open_modify;
+        w_delta         <= d_qty;
+        w_change        <= d_change;
+        w_close         <= close;
+        w_merge         <= ~drop & merge;
+        w_merge_slot    <= d_busy_slot;
+        w_ladder_add    <= ~drop & ladder_add;
+        w_ladder_remove <= ~drop & ladder_remove;
+        w_head_take     <= ~drop & head_take;
+        w_demote_set    <= ~drop & demote_set;
+        w_demote_value  <= demote_value;
+        w_demote_clear  <= ~drop & demote_clear;
+        w_list_command  <= ~drop & list_command;
+        w_list_op       <= list_op;
+        w_list_price    <= d_price;
+        w_list_qty      <= d_qty[32:0];
+        w_list_change   <= {d_change[16], d_change[0]};
+        w_list_count    <= (d_type == ITEM_DEMOTE) ? d_count : new_count;
+        w_list_near     <= d_near;
+        w_list_full     <= d_full;
+        w_list_done     <= list_done;
+        w_wait_set      <= ~drop & wait_set;
+        w_wait_clear    <= ~drop & wait_clear;
+        w_answer        <= ~drop & answer;
+        w_answer_empty  <= answer_empty;
+        w_answer_price  <= answer_price;
+        w_answer_qty    <= answer_qty;
+        w_answer_count  <= answer_count;
+        w_raise_error   <= ~drop & raise_error;
+        w_raise_stale   <= ~drop & raise_stale;
+        w_outside_up    <= ~drop & outside_up;
+        w_outside_down  <= ~drop & outside_down;
+    end
+
+    // An item of a side cleared in its own write cycle still writes. The
+    // clear overrides every per-side register it touches, and a transaction
+    // opened in that cycle is opened dead. Only the engine outputs wait on
+    // the clear.
+    assign w_act    = w_valid & w_live;
+    assign w_effect = w_act & ~clear_side[w_side];
+
+    // ------------------------------------------------------------------------
+    // Queue row after the edit
+    // ------------------------------------------------------------------------
+    // Each entry keeps its word, takes its neighbour's or takes the new
+    // one, by one-hot selects set in the decide stage. An entry with no
+    // select empties.
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : row_edit
+            wire [ENTRY_W-1:0] later;
+            wire [ENTRY_W-1:0] earlier;
+
+            if (g == 3) begin : tail
+                assign later = {ENTRY_W{1'b0}};
+            end else begin : inner_later
+                assign later = w_row_before[ENTRY_W * (g + 1) +: ENTRY_W];
+            end
+
+            if (g == 0) begin : head
+                assign earlier = {ENTRY_W{1'b0}};
+            end else begin : inner_earlier
+                assign earlier = w_row_before[ENTRY_W * (g - 1) +: ENTRY_W];
+            end
+
+            always @(*)
+                w_row[ENTRY_W * g +: ENTRY_W] =
+                    ({ENTRY_W{w_keep[g]}}    & w_row_before[ENTRY_W * g +: ENTRY_W]) |
+                    ({ENTRY_W{w_later[g]}}   & later) |
+                    ({ENTRY_W{w_earlier[g]}} & earlier) |
+                    ({ENTRY_W{w_new[g]}}     & w_edit_entry);
+        end
+    endgenerate
+
+    assign w_used = w_row[3 * ENTRY_W + 81] ? 3'd4 : w_row[2 * ENTRY_W + 81] ? 3'd3 :
+                    w_row[ENTRY_W + 81] ? 3'd2 : w_row[81] ? 3'd1 : 3'd0;
+
+    wire [3:0] w_engine = w_side[4:1];
+
+    always @(posedge clk)
+        if (w_act & w_demote_set)
+            demote_memory[w_side] <= w_demote_value;
+
+    // ------------------------------------------------------------------------
+    // Head search
+    // ------------------------------------------------------------------------
+    // A write stage that empties the head offers its side at once. Five
+    // steps follow, one search in flight per step: the page summary read, its
+    // word registered, the tick mask read, its lowest bit registered, and
+    // the head write. Each block-RAM word is registered before it is
+    // encoded, because the block RAM's clock-to-out leaves too little of
+    // the cycle. A ladder level added to the side by a write stage during
+    // the search is merged into its result, and a level removed voids it,
+    // so the side is searched again.
+    reg  [4:1]  search_valid;
+    reg  [4:0]  search_side  [1:4];
+    reg  [4:0]  search_group [1:4];
+    reg  [5:0]  search_page  [3:4];
+    reg  [3:0]  search_tick;
+    reg  [63:0] search_word;
+    reg  [4:1]  search_void;
+    reg  [4:1]  search_merge;
+    reg  [14:0] search_rank  [1:4];
+
+    wire [SIDES-1:0] search_mine;
+    reg  [SIDES-1:0] search_running;
+    integer m;
+    integer n;
+    always @(*) begin
+        search_running = {SIDES{1'b0}};
+        for (m = 1; m <= 4; m = m + 1)
+            if (search_valid[m])
+                search_running = search_running | ({{(SIDES-1){1'b0}}, 1'b1} << search_side[m]);
+    end
+
+    wire [SIDES-1:0] search_wanted = ~head_valid & ladder_any & ~search_running & ~clear_side;
+
+    reg              search_offer_valid;
+    reg  [4:0]       search_offer_side;
+    wire [4:0]       search_side0  = search_offer_side;
+    wire             search_start  = search_offer_valid & search_wanted[search_side0];
+    wire [4:0]       search_group0 = lowest_group[search_side0];
+    wire [5:0]       search_page2  = lowest64(search_word);
+
+    assign search_mine = search_start ? ({{(SIDES-1){1'b0}}, 1'b1} << search_side0)
+                                      : {SIDES{1'b0}};
+
+    assign page_search_address = {search_side0, search_group0};
+    assign mask_search_address = {search_side[2], search_group[2], search_page2};
+
+    // ladder changes of the write stage
+    wire       w_adds    = w_act & w_ladder_add;
+    wire       w_drops_head = w_act & head_valid[w_side] &
+                              (w_head_take | (w_ladder_remove & (head_rank[w_side] == w_rank)));
+    wire       w_removes = w_act & w_ladder_remove;
+    wire       w_on0     = search_start & (w_side == search_side0);
+    wire [4:1] w_on;
+    wire [14:0] merged [1:4];
+    generate
+        for (g = 1; g <= 4; g = g + 1) begin : search_step
+            assign w_on[g]   = search_valid[g] & (w_side == search_side[g]);
+            assign merged[g] = (search_merge[g] & (search_rank[g] < w_rank)) ? search_rank[g]
+                                                                             : w_rank;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst) begin
+            search_valid       <= 4'd0;
+            search_offer_valid <= 1'b0;
+        end else begin
+            search_valid[1]    <= search_start;
+            for (n = 2; n <= 4; n = n + 1)
+                search_valid[n] <= search_valid[n-1] & ~clear_side[search_side[n-1]];
+            search_offer_valid <= w_drops_head | ((search_wanted & ~search_mine) != {SIDES{1'b0}});
+        end
+        search_offer_side <= w_drops_head ? w_side
+                                          : lowest32({{(32-SIDES){1'b0}}, search_wanted & ~search_mine});
+
+        search_side[1]  <= search_side0;
+        search_group[1] <= search_group0;
+        search_void[1]  <= w_removes & w_on0;
+        search_merge[1] <= w_adds & w_on0;
+        search_rank[1]  <= w_rank;
+        for (n = 2; n <= 4; n = n + 1) begin
+            search_side[n]  <= search_side[n-1];
+            search_group[n] <= search_group[n-1];
+            search_void[n]  <= search_void[n-1] | (w_removes & w_on[n-1]);
+            search_merge[n] <= search_merge[n-1] | (w_adds & w_on[n-1]);
+            search_rank[n]  <= (w_adds & w_on[n-1]) ? merged[n-1] : search_rank[n-1];
+        end
+        search_word    <= page_found;
+        search_page[3] <= search_page2;
+        search_page[4] <= search_page[3];
+        search_tick    <= lowest16(mask_found);
+    end
+
+    wire [14:0] search_found = {search_group[4], search_page[4], search_tick};
+    wire        search_done  = search_valid[4] & ~clear_side[search_side[4]] & ~search_void[4] &
+                               ~(w_removes & w_on[4]);
+    wire        final_merge  = search_merge[4] | (w_adds & w_on[4]);
+    wire [14:0] final_rank   = (w_adds & w_on[4]) ? merged[4] : search_rank[4];
+    wire [14:0] search_rank_out = (final_merge & (final_rank < search_found)) ? final_rank
+                                                                              : search_found;
+
+
+    // ------------------------------------------------------------------------
+    // Per-side registers
+    // ------------------------------------------------------------------------
+    wire [14:0] w_head = head_rank[w_side];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            for (s = 0; s < SIDES; s = s + 1) begin
+                base[s]          <= ladder_base[32 * s +: 32];
+                group_summary[s] <= 32'd0;
+                queue_used[s]    <= 3'd0;
+                outside[s]       <= {OUTSIDE_W{1'b0}};
+            end
+            head_valid   <= {SIDES{1'b0}};
+            ladder_any   <= {SIDES{1'b0}};
+            row_live     <= {SIDES{1'b0}};
+            waiting      <= {SIDES{1'b0}};
+            demote_valid <= {SIDES{1'b0}};
+            list_busy    <= {SIDES{1'b0}};
+        end else begin
+            if (search_done) begin
+                head_valid[search_side[4]] <= 1'b1;
+                head_rank[search_side[4]] <= search_rank_out;
+            end
+
+            if (w_act) begin
+                if (w_row_write) begin
+                    row_live[w_side]   <= 1'b1;
+                    queue_used[w_side] <= w_used;
+                end
+                if (w_group_write) begin
+                    group_summary[w_side] <= w_group;
+                    lowest_group[w_side]  <= w_lowest;
+                    ladder_any[w_side]    <= w_group != 32'd0;
+                end
+
+                if (w_ladder_add) begin
+                    if (head_valid[w_side]) begin
+                        if (w_rank < w_head)
+                            head_rank[w_side] <= w_rank;
+                    end else if (!w_ladder_was) begin
+                        head_valid[w_side] <= 1'b1;
+                        head_rank[w_side]  <= w_rank;
+                    end
+                end
+                if ((w_ladder_remove & (w_head == w_rank)) | w_head_take)
+                    head_valid[w_side] <= 1'b0;
+
+                if (w_demote_set) begin
+                    demote_valid[w_side] <= 1'b1;
+                end
+                if (w_demote_clear)
+                    demote_valid[w_side] <= 1'b0;
+
+                if (w_list_command)
+                    list_busy[w_side] <= 1'b1;
+                if (w_list_done)
+                    list_busy[w_side] <= 1'b0;
+
+                if (w_wait_set)
+                    waiting[w_side] <= 1'b1;
+                if (w_wait_clear)
+                    waiting[w_side] <= 1'b0;
+
+                if (w_outside_up & ~w_outside_down)
+                    outside[w_side] <= outside[w_side] + 1'b1;
+                else if (w_outside_down & ~w_outside_up)
+                    outside[w_side] <= outside[w_side] - 1'b1;
+            end
+
+            for (s = 0; s < SIDES; s = s + 1)
+                if (clear_side[s]) begin
+                    base[s]          <= ladder_base[32 * s +: 32];
+                    group_summary[s] <= 32'd0;
+                    queue_used[s]    <= 3'd0;
+                    outside[s]       <= {OUTSIDE_W{1'b0}};
+                    head_valid[s]    <= 1'b0;
+                    ladder_any[s]    <= 1'b0;
+                    row_live[s]      <= 1'b0;
+                    waiting[s]       <= 1'b0;
+                    demote_valid[s]  <= 1'b0;
+                    list_busy[s]     <= 1'b0;
+                end
+        end
+    end
+
+    // A side is locked from its pick to the end of its write stage.
+    always @(posedge clk) begin
+        if (rst) begin
+            side_busy <= {SIDES{1'b0}};
+        end else begin
+            for (s = 0; s < SIDES; s = s + 1)
+                side_busy[s] <= (side_busy[s] & ~(w_valid & (w_side == s[4:0]))) |
+                                (take_any & (pick_side == s[4:0]));
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Request ring bookkeeping
+    // ------------------------------------------------------------------------
+    wire w_request = w_valid & w_live & (w_type == ITEM_REQUEST);
+    wire w_retry   = w_request & w_drop;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ring_pending   <= 8'd0;
+            ring_issued    <= 8'd0;
+            ring_front     <= 3'd0;
+            ring_back      <= 3'd0;
+            ring_used      <= 4'd0;
+            intake_pointer <= 4'd0;
+            mgr_ready      <= {ENGINES{1'b0}};
+        end else begin
+            mgr_ready <= intake_take ? ({{(ENGINES-1){1'b0}}, 1'b1} << intake_engine)
+                                     : {ENGINES{1'b0}};
+            if (intake_take) begin
+                intake_pointer          <= (intake_engine == ENGINES - 1) ? 4'd0
+                                                                          : intake_engine + 4'd1;
+                ring_pending[ring_back] <= 1'b1;
+                ring_side[ring_back]    <= intake_side;
+                ring_engine[ring_back]  <= intake_engine;
+                ring_back               <= ring_back + 3'd1;
+            end
+
+            if (take_request) begin
+                ring_pending[offer_index] <= 1'b0;
+                ring_issued[offer_index]  <= 1'b1;
+            end
+
+            if (w_request) begin
+                ring_issued[w_ring] <= 1'b0;
+                if (w_drop)
+                    ring_pending[w_ring] <= 1'b1;
+            end
+
+            for (s = 0; s < 8; s = s + 1)
+                if (clear[ring_engine[s]]) begin
+                    ring_pending[s] <= 1'b0;
+                    ring_issued[s]  <= 1'b0;
+                end
+
+            if (ring_used != 4'd0 && !ring_pending[ring_front] && !ring_issued[ring_front]) begin
+                ring_front <= ring_front + 3'd1;
+                ring_used  <= ring_used + {3'd0, intake_take} - 4'd1;
+            end else begin
+                ring_used  <= ring_used + {3'd0, intake_take};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pick offers
+    // ------------------------------------------------------------------------
+    // A side that a write stage or the head search may change in this
+    // cycle is not offered a top-up, because its head may move. A side picked in this
+    // cycle is busy in the next, where the pick checks it again.
+    wire [SIDES-1:0] w_ends  = w_valid ? ({{(SIDES-1){1'b0}}, 1'b1} << w_side) : {SIDES{1'b0}};
+    wire [SIDES-1:0] w_acts  = w_act ? w_ends : {SIDES{1'b0}};
+    wire [SIDES-1:0] touched = w_ends |
+        (search_valid[4] ? ({{(SIDES-1){1'b0}}, 1'b1} << search_side[4]) : {SIDES{1'b0}});
+
+    // side state of the next cycle, apart from this cycle's pick
+    wire [SIDES-1:0] busy_next   = side_busy & ~w_ends;
+    wire [SIDES-1:0] demote_next = (demote_valid & ~(w_acts & {SIDES{w_demote_clear}})) |
+                                   (w_acts & {SIDES{w_demote_set}});
+    wire [SIDES-1:0] list_next   = (list_busy & ~(w_acts & {SIDES{w_list_done}})) |
+                                   (w_acts & {SIDES{w_list_command}});
+    wire [SIDES-1:0] blocked     = busy_next | demote_next | list_next;
+
+    wire [7:0] entry_blocked;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : ring_block
+            assign entry_blocked[g] = blocked[ring_side[g]];
+        end
+    endgenerate
+
+    // A waiting demote never changes, so its offer needs no such check.
+    wire [SIDES-1:0] demote_wanted = demote_valid & ~busy_next;
+    wire [4:0]       demote_side   = lowest32({{(32-SIDES){1'b0}}, demote_wanted});
+    wire [SIDES-1:0] topup_wanted  = work & ~blocked & ~touched;
+    wire [4:0]       topup_side    = lowest32({{(32-SIDES){1'b0}}, topup_wanted});
+
+    wire [2:0]  trans_after = next_slot + 3'd1;
+    wire        got_next    = trans_got_qty[next_slot] & trans_got_count[next_slot];
+    wire        got_after   = trans_got_qty[trans_after] & trans_got_count[trans_after];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            offer_valid        <= 1'b0;
+            trans_offer_valid  <= 1'b0;
+            demote_offer_valid <= 1'b0;
+            topup_offer_valid  <= 1'b0;
+        end else begin
+            // The newest intake is offered at once when nothing older waits.
+            // A retried request is older than the offer, so it withholds it.
+            if (take_request) begin
+                offer_valid   <= ~w_retry & (later_any | intake_take);
+                offer_blocked <= later_any ? entry_blocked[ring_second] : blocked[intake_side];
+                offer_index   <= later_any ? ring_second : ring_back;
+                offer_side    <= later_any ? ring_side[ring_second] : intake_side;
+                offer_entry   <= later_any ? ring_data[ring_second] : intake_entry;
+            end else begin
+                offer_valid   <= ~w_retry & (ring_any | intake_take);
+                offer_blocked <= ring_any ? entry_blocked[ring_oldest] : blocked[intake_side];
+                offer_index   <= ring_any ? ring_oldest : ring_back;
+                offer_side    <= ring_any ? ring_side[ring_oldest] : intake_side;
+                offer_entry   <= ring_any ? ring_data[ring_oldest] : intake_entry;
+            end
+
+            // offered once both words are in
+            if (take_trans) begin
+                trans_offer_valid   <= (trans_next + 4'd1 != trans_tail) & got_after;
+                trans_offer_slot    <= trans_after;
+                trans_offer_side    <= trans_side[trans_after];
+                trans_offer_rank    <= trans_rank[trans_after];
+                trans_offer_modify  <= trans_modify[trans_after];
+                trans_offer_blocked <= busy_next[trans_side[trans_after]];
+                trans_offer_dead    <= trans_dead[trans_after];
+            end else begin
+                trans_offer_valid   <= (trans_next != trans_tail) & got_next;
+                trans_offer_slot    <= next_slot;
+                trans_offer_side    <= trans_side[next_slot];
+                trans_offer_rank    <= trans_rank[next_slot];
+                trans_offer_modify  <= trans_modify[next_slot];
+                trans_offer_blocked <= busy_next[trans_side[next_slot]];
+                trans_offer_dead    <= trans_dead[next_slot];
+            end
+
+            demote_offer_valid <= demote_wanted != {SIDES{1'b0}};
+            demote_offer_side  <= demote_side;
+            demote_offer_entry <= demote_memory[demote_side];
+
+            topup_offer_valid  <= topup_wanted != {SIDES{1'b0}};
+            topup_offer_side   <= topup_side;
+            topup_offer_rank   <= head_rank[topup_side];
+            topup_offer_list   <= list_source[topup_side];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Transaction table bookkeeping
+    // ------------------------------------------------------------------------
+    wire       lane0_mine = ps_rsp_valid[0] & ~ps_rsp_tag[7];
+    wire       lane1_mine = ps_rsp_valid[1] & ~ps_rsp_tag[15];
+    wire [2:0] lane0_slot = ps_rsp_tag[3:1];
+    wire [2:0] lane1_slot = ps_rsp_tag[11:9];
+
+    // The manager's words come back in request order, each quantity word
+    // followed by its count word, so a cycle carries at most one of each.
+    wire        qty_on0     = lane0_mine & ~ps_rsp_tag[0];
+    wire        qty_on1     = lane1_mine & ~ps_rsp_tag[8];
+    wire        count_on0   = lane0_mine & ps_rsp_tag[0];
+    wire        count_on1   = lane1_mine & ps_rsp_tag[8];
+    wire        qty_in      = qty_on0 | qty_on1;
+    wire        count_in    = count_on0 | count_on1;
+    wire [2:0]  qty_slot    = qty_on0 ? lane0_slot : lane1_slot;
+    wire [2:0]  count_slot  = count_on0 ? lane0_slot : lane1_slot;
+    wire        word_error  = (lane0_mine & ps_rsp_error[0]) | (lane1_mine & ps_rsp_error[1]);
+    wire [2:0]  error_slot  = (lane0_mine & ps_rsp_error[0]) ? lane0_slot : lane1_slot;
+
+    always @(posedge clk) begin
+        if (qty_in)
+            trans_qty[qty_slot] <= qty_on0 ? ps_rsp_data[31:0] : ps_rsp_data[63:32];
+        if (count_in)
+            trans_count[count_slot] <= count_on0 ? ps_rsp_data[15:0] : ps_rsp_data[47:32];
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            trans_valid <= 8'd0;
+            trans_tail  <= 4'd0;
+            trans_next  <= 4'd0;
+            trans_head  <= 4'd0;
+            trans_used  <= 4'd0;
+        end else begin
+            for (s = 0; s < 8; s = s + 1) begin
+                if (qty_in && qty_slot == s[2:0])
+                    trans_got_qty[s] <= 1'b1;
+                if (count_in && count_slot == s[2:0])
+                    trans_got_count[s] <= 1'b1;
+                if (word_error && error_slot == s[2:0])
+                    trans_error[s] <= 1'b1;
+                if (clear[trans_side[s][4:1]])
+                    trans_dead[s] <= 1'b1;
+            end
+
+            if (take_trans)
+                trans_next <= trans_next + 4'd1;
+
+            if (w_valid & w_close) begin
+                trans_valid[head_slot] <= 1'b0;
+                trans_head              <= trans_head + 4'd1;
+            end
+
+            if (w_act & w_merge) begin
+                trans_delta[w_merge_slot]  <= trans_delta[w_merge_slot] + w_delta;
+                trans_change[w_merge_slot] <= trans_change[w_merge_slot] + w_change;
+            end
+
+            if (w_act & w_open) begin
+                trans_valid[tail_slot]     <= 1'b1;
+                trans_dead[tail_slot]      <= clear_side[w_side];
+                trans_modify[tail_slot]    <= w_open_modify;
+                trans_got_qty[tail_slot]   <= 1'b0;
+                trans_got_count[tail_slot] <= 1'b0;
+                trans_error[tail_slot]     <= 1'b0;
+                trans_side[tail_slot]      <= w_side;
+                trans_rank[tail_slot]      <= w_rank;
+                trans_delta[tail_slot]     <= w_delta;
+                trans_change[tail_slot]    <= w_change;
+                trans_tail                  <= trans_tail + 4'd1;
+            end
+
+            trans_used <= trans_used + {3'd0, w_act & w_open} - {3'd0, w_valid & w_close};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Page-store request queue
+    // ------------------------------------------------------------------------
+    wire [14:0] w_tick = w_side[0] ? w_rank : ~w_rank;
+
+    always @(posedge clk)
+        if (w_act & w_push)
+            pair_data[pair_back] <= {w_push_write, w_side, w_tick, w_push_qty, w_push_count,
+                                     tail_slot};
+
+    wire [PAIR_W-1:0] pair_head = pair_data[pair_front];
+    wire              pair_any  = pair_used != 4'd0;
 
     wire        list_request;
     wire        list_write;
@@ -1161,71 +1809,43 @@ module spill_manager #(
     wire [31:0] list_wdata;
     wire [7:0]  list_tag;
 
-    wire live   = s1_valid & ~s1_kill & ~clear_side[s1_side];
-    wire commit = live & ~retry;
-    wire [2:0] pushed = commit ? request_used : 3'd0;
+    // The overflow list and the pairs share the port, alternating when both
+    // have work.
+    reg  list_turn;
+    wire list_owns  = list_request & (~pair_any | list_turn);
+    wire port_taken = ps_req_ready[0];
+    wire list_taken = list_owns & port_taken;
+    wire pair_taken = pair_any & ~list_owns & port_taken;
 
-    wire [REQUEST_W-1:0] bank_out [0:3];
+    wire [2:0] pair_slot = pair_head[2:0];
 
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : request_bank
-            reg  [REQUEST_W-1:0] entry [0:3];
-            wire [1:0] place     = g[1:0] - fifo_write[1:0];
-            wire [1:0] step      = g[1:0] - fifo_read[1:0];
-            // only the carry of these sums is used
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [2:0] write_end = {1'b0, fifo_write[1:0]} + {1'b0, place};
-            wire [2:0] read_end  = {1'b0, fifo_read[1:0]} + {1'b0, step};
-            /* verilator lint_on UNUSEDSIGNAL */
-            wire [1:0] write_row = fifo_write[3:2] + {1'b0, write_end[2]};
-            wire [1:0] read_row  = fifo_read[3:2] + {1'b0, read_end[2]};
-
-            always @(posedge clk)
-                if ({1'b0, place} < pushed)
-                    entry[write_row] <= {push_write[place], push_address[21 * place +: 21],
-                                         push_data[32 * place +: 32], push_tag[8 * place +: 8]};
-
-            assign bank_out[g] = entry[read_row];
-        end
-    endgenerate
-
-    wire [1:0]           lane1_bank = fifo_read[1:0] + 2'd1;
-    wire [REQUEST_W-1:0] head0 = bank_out[fifo_read[1:0]];
-    wire [REQUEST_W-1:0] head1 = bank_out[lane1_bank];
-    wire                 fifo_any = fifo_count != 5'd0;
-
-    wire lane0_valid = fifo_any | list_request;
-    wire lane1_valid = (fifo_count >= 5'd2) & ps_req_ready[0];
-    wire lane0_taken = lane0_valid & ps_req_ready[0];
-    wire lane1_taken = lane1_valid & ps_req_ready[1];
-    wire list_taken  = lane0_taken & ~fifo_any;
-
-    wire [1:0] fifo_taken = {1'b0, lane0_taken & fifo_any} + {1'b0, lane1_taken};
-    wire [4:0] fifo_next  = fifo_count + {2'd0, pushed} - {3'd0, fifo_taken};
-
-    assign ps_req_valid = {lane1_valid, lane0_valid};
-    assign ps_req_write = {head1[61], fifo_any ? head0[61] : list_write};
-    assign ps_req_addr  = {head1[60:40], fifo_any ? head0[60:40] : list_address};
-    assign ps_req_wdata = {head1[39:8], fifo_any ? head0[39:8] : list_wdata};
-    assign ps_req_tag   = {head1[7:0], fifo_any ? head0[7:0] : list_tag};
+    assign ps_req_valid = {pair_any & ~list_owns & ps_req_ready[0], list_owns | pair_any};
+    assign ps_req_write = {pair_head[PAIR_W-1], list_owns ? list_write : pair_head[PAIR_W-1]};
+    assign ps_req_addr  = {pair_head[PAIR_W-2 -: 20], 1'b1,
+                           list_owns ? list_address : {pair_head[PAIR_W-2 -: 20], 1'b0}};
+    assign ps_req_wdata = {16'd0, pair_head[18:3], list_owns ? list_wdata : pair_head[50:19]};
+    assign ps_req_tag   = {4'd0, pair_slot, 1'b1, list_owns ? list_tag : {4'd0, pair_slot, 1'b0}};
 
     always @(posedge clk) begin
         if (rst) begin
-            fifo_write <= 4'd0;
-            fifo_read  <= 4'd0;
-            fifo_count <= 5'd0;
-            fifo_room  <= 1'b1;
+            pair_front <= 3'd0;
+            pair_back  <= 3'd0;
+            pair_used  <= 4'd0;
+            list_turn  <= 1'b0;
         end else begin
-            fifo_write <= fifo_write + {1'b0, pushed};
-            fifo_read  <= fifo_read + {2'd0, fifo_taken};
-            fifo_count <= fifo_next;
-            fifo_room  <= fifo_next <= 5'd8;
+            if (w_act & w_push)
+                pair_back <= pair_back + 3'd1;
+            if (pair_taken)
+                pair_front <= pair_front + 3'd1;
+            pair_used <= pair_used + {3'd0, w_act & w_push} - {3'd0, pair_taken};
+            if (list_request & pair_any & port_taken)
+                list_turn <= ~list_owns;
         end
     end
 
-    // ========================================================================
-    // Overflow lists
-    // ========================================================================
+    // ------------------------------------------------------------------------
+    // Overflow list
+    // ------------------------------------------------------------------------
     spill_overflow #(
         .SIDES (SIDES),
         .LIMIT (OVERFLOW)
@@ -1233,26 +1853,28 @@ module spill_manager #(
         .clk             (clk),
         .rst             (rst),
         .clear_side      (clear_side),
-        .cmd_valid       (commit & list_start),
+        .cmd_valid       (w_act & w_list_command),
         .cmd_ready       (list_ready),
-        .cmd_op          (list_op),
-        .cmd_side        (s1_side),
-        .cmd_near        (list_near_level),
-        .cmd_price       (list_price),
-        .cmd_qty         (list_qty),
-        .cmd_count       (s1_count),
-        .cmd_level_count (list_levels),
+        .cmd_op          (w_list_op),
+        .cmd_side        (w_side),
+        .cmd_near        (w_list_near),
+        .cmd_price       (w_list_price),
+        .cmd_qty         (w_list_qty),
+        .cmd_count       (w_list_change),
+        .cmd_level_count (w_list_count),
+        .cmd_full        (w_list_full),
         .done_valid      (list_done_valid),
-        .done_take       (list_take),
+        .done_take       (take_list),
         .done_side       (list_done_side),
         .done_pop        (list_done_pop),
         .done_found      (list_done_found),
         .done_created    (list_done_created),
         .done_removed    (list_done_removed),
+        .done_rejected   (list_done_rejected),
         .done_price      (list_done_price),
         .done_qty        (list_done_qty),
         .done_count      (list_done_count),
-        .fault_error     (list_error),
+        .fault_error     (list_fault),
         .fault_engine    (list_fault_engine),
         .any_level       (list_any),
         .near_level      (list_near),
@@ -1268,306 +1890,24 @@ module spill_manager #(
     );
 
     // ========================================================================
-    // Commit of stage 1
+    // Engine outputs
     // ========================================================================
-    // queue after the edit
-    reg [4*ENTRY_W-1:0] queue_after;
-    reg [79:0]          queue_dropped;
-    wire [4*ENTRY_W-1:0] queue_down = {row[3 * ENTRY_W - 1:0], {ENTRY_W{1'b0}}};
-    wire [4*ENTRY_W-1:0] queue_up   = {{ENTRY_W{1'b0}}, row[4 * ENTRY_W - 1:ENTRY_W]};
-
-    integer q;
+    // The answers and error flags leave from the write-stage registers, held
+    // off for an engine in its clear cycle.
     always @(*) begin
-        queue_after   = row[4 * ENTRY_W - 1:0];
-        queue_dropped = row[3 * ENTRY_W +: 80];
-        for (q = 0; q < 4; q = q + 1)
-            case (edit)
-                EDIT_INSERT:
-                    if (q[2:0] == edit_index)
-                        queue_after[ENTRY_W * q +: ENTRY_W] = edit_entry;
-                    else if (q[2:0] > edit_index)
-                        queue_after[ENTRY_W * q +: ENTRY_W] = queue_down[ENTRY_W * q +: ENTRY_W];
-                EDIT_REMOVE:
-                    if (q[2:0] >= edit_index)
-                        queue_after[ENTRY_W * q +: ENTRY_W] = queue_up[ENTRY_W * q +: ENTRY_W];
-                EDIT_UPDATE:
-                    if (q[2:0] == edit_index)
-                        queue_after[ENTRY_W * q +: ENTRY_W] = edit_entry;
-                default: ;
-            endcase
-    end
-
-    // frontier after the edit; slot 0 is always the better page
-    reg        front_after_valid0;
-    reg        front_after_valid1;
-    reg        front_after_wait0;
-    reg        front_after_wait1;
-    reg [10:0] front_after_page0;
-    reg [10:0] front_after_page1;
-    reg [15:0] front_after_mask0;
-    reg [15:0] front_after_mask1;
-    always @(*) begin
-        front_after_valid0 = s1_front_valid0;
-        front_after_valid1 = s1_front_valid1;
-        front_after_wait0  = s1_front_wait0;
-        front_after_wait1  = s1_front_wait1;
-        front_after_page0  = s1_front_page0;
-        front_after_page1  = s1_front_page1;
-        front_after_mask0  = front_mask0;
-        front_after_mask1  = front_mask1;
-        case (front_edit)
-            FRONT_SET:
-                if (front_slot) front_after_mask1 = front_value;
-                else            front_after_mask0 = front_value;
-            FRONT_CLEAR:
-                if (front_value != 16'd0) begin
-                    if (front_slot) front_after_mask1 = front_value;
-                    else            front_after_mask0 = front_value;
-                end else if (front_slot) begin
-                    front_after_valid1 = 1'b0;
-                end else begin
-                    front_after_valid0 = s1_front_valid1;
-                    front_after_wait0  = s1_front_wait1;
-                    front_after_page0  = s1_front_page1;
-                    front_after_mask0  = front_mask1;
-                    front_after_valid1 = 1'b0;
-                end
-            FRONT_JOIN:
-                if (!s1_front_valid0 || target_page < s1_front_page0) begin
-                    front_after_valid0 = 1'b1;
-                    front_after_wait0  = 1'b0;
-                    front_after_page0  = target_page;
-                    front_after_mask0  = front_value;
-                    front_after_valid1 = s1_front_valid0;
-                    front_after_wait1  = s1_front_wait0;
-                    front_after_page1  = s1_front_page0;
-                    front_after_mask1  = front_mask0;
-                end else begin
-                    front_after_valid1 = 1'b1;
-                    front_after_wait1  = 1'b0;
-                    front_after_page1  = target_page;
-                    front_after_mask1  = front_value;
-                end
-            FRONT_APPEND:
-                if (!s1_front_valid0) begin
-                    front_after_valid0 = 1'b1;
-                    front_after_wait0  = 1'b1;
-                    front_after_page0  = target_page;
-                    front_after_mask0  = 16'd0;
-                end else begin
-                    front_after_valid1 = 1'b1;
-                    front_after_wait1  = 1'b1;
-                    front_after_page1  = target_page;
-                    front_after_mask1  = 16'd0;
-                end
-            FRONT_LOAD:
-                if (s1_front_valid0 && s1_front_wait0 && s1_front_page0 == target_page) begin
-                    front_after_wait0 = 1'b0;
-                    front_after_mask0 = front_value;
-                end else begin
-                    front_after_wait1 = 1'b0;
-                    front_after_mask1 = front_value;
-                end
-            default: ;
-        endcase
-    end
-
-    wire [2:0] queue_after_used = queue_after[3 * ENTRY_W + 82] ? 3'd4 :
-                                  queue_after[2 * ENTRY_W + 82] ? 3'd3 :
-                                  queue_after[ENTRY_W + 82]     ? 3'd2 :
-                                  queue_after[82]               ? 3'd1 : 3'd0;
-
-    // A side asks for service only while its queue, demoted level or
-    // frontier still has something to do, so a sweep spends few items on it.
-    wire work_after = (queue_after_used != 3'd4) | edit_demote | (s1_demote & ~restore_demote) |
-                      ~front_after_valid1 | (s1_from == FROM_LIST);
-
-    wire [79:0] demote_after = edit_demote ? queue_dropped[79:0] : row[4 * ENTRY_W +: 80];
-    // The low bits of the offset only carry into the group.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [14:0] dropped_offset = queue_dropped[62:48] - s1_base[14:0];
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [4:0]  dropped_group  = ask ? dropped_offset[14:10] : ~dropped_offset[14:10];
-
-    wire [63:0] group_after = summary_set ? (group_word | page_bit) : (group_word & ~page_bit);
-
-    assign row_write           = commit;
-    assign row_write_side      = s1_side;
-    assign row_write_data      = {front_after_mask1, front_after_mask0, demote_after, queue_after};
-    assign group_write         = commit & (summary_set | summary_clear);
-    assign group_write_address = {s1_side, target_page[10:6]};
-    assign group_write_data    = group_after;
-
-    integer s;
-    always @(posedge clk) begin
-        if (rst) begin
-            for (s = 0; s < SIDES; s = s + 1) begin
-                base[s]         <= ladder_base[32 * s +: 32];
-                occupied[s]     <= 32'd0;
-                covered[s]        <= 12'd0;
-                queue_length[s] <= 3'd0;
-                outside[s]      <= 11'd0;
-            end
-            front_valid0 <= {SIDES{1'b0}};
-            front_valid1 <= {SIDES{1'b0}};
-            front_wait0  <= {SIDES{1'b0}};
-            front_wait1  <= {SIDES{1'b0}};
-            demote_valid <= {SIDES{1'b0}};
-            work         <= {SIDES{1'b0}};
-            list_busy    <= {SIDES{1'b0}};
-            row_fresh    <= {SIDES{1'b1}};
-        end else begin
-            if (commit) begin
-                row_fresh[s1_side]    <= 1'b0;
-                queue_length[s1_side] <= queue_after_used;
-
-                front_valid0[s1_side] <= front_after_valid0;
-                front_valid1[s1_side] <= front_after_valid1;
-                front_wait0[s1_side]  <= front_after_wait0;
-                front_wait1[s1_side]  <= front_after_wait1;
-                front_page0[s1_side]  <= front_after_page0;
-                front_page1[s1_side]  <= front_after_page1;
-
-                if (edit_demote) begin
-                    demote_valid[s1_side] <= 1'b1;
-                    demote_group[s1_side] <= dropped_group;
-                end
-                if (restore_demote)
-                    demote_valid[s1_side] <= 1'b0;
-
-                if (summary_set | summary_clear)
-                    occupied[s1_side][target_page[10:6]] <= group_after != 64'd0;
-                if (outside_up & ~outside_down)
-                    outside[s1_side] <= s1_outside + 11'd1;
-                else if (outside_down & ~outside_up)
-                    outside[s1_side] <= s1_outside - 11'd1;
-
-                if (set_covered)
-                    covered[s1_side] <= covered_value;
-
-                if (list_start)
-                    list_busy[s1_side] <= 1'b1;
-                if (list_release)
-                    list_busy[s1_side] <= 1'b0;
-
-                work[s1_side] <= ~work_clear & work_after;
-            end
-
-            for (s = 0; s < SIDES; s = s + 1)
-                if (clear_side[s]) begin
-                    base[s]         <= ladder_base[32 * s +: 32];
-                    occupied[s]     <= 32'd0;
-                    covered[s]        <= 12'd0;
-                    queue_length[s] <= 3'd0;
-                    outside[s]      <= 11'd0;
-                    front_valid0[s] <= 1'b0;
-                    front_valid1[s] <= 1'b0;
-                    front_wait0[s]  <= 1'b0;
-                    front_wait1[s]  <= 1'b0;
-                    demote_valid[s] <= 1'b0;
-                    work[s]         <= 1'b0;
-                    list_busy[s]    <= 1'b0;
-                    row_fresh[s]    <= 1'b1;
-                end
-        end
-    end
-
-    // ========================================================================
-    // Transaction table
-    // ========================================================================
-    wire lane0_mine = ps_rsp_valid[0] & ~ps_rsp_tag[7];
-    wire lane1_mine = ps_rsp_valid[1] & ~ps_rsp_tag[15];
-    wire [2:0] lane0_slot = ps_rsp_tag[6:4];
-    wire [2:0] lane1_slot = ps_rsp_tag[14:12];
-
-    wire free_now = s1_valid & (s1_from == FROM_DONE) & ~retry;
-
-    integer slot;
-    always @(posedge clk) begin
-        if (rst) begin
-            trans_valid  <= {TRANSACTIONS{1'b0}};
-            trans_dead   <= {TRANSACTIONS{1'b0}};
-            trans_issued <= {TRANSACTIONS{1'b0}};
-            trans_head  <= 3'd0;
-            trans_tail  <= 3'd0;
-        end else begin
-            for (slot = 0; slot < TRANSACTIONS; slot = slot + 1) begin
-                if (lane0_mine && lane0_slot == slot[2:0]) begin
-                    case (ps_rsp_tag[3:2])
-                        2'd0:    trans_word0[slot] <= ps_rsp_data[31:0];
-                        2'd1:    trans_word1[slot] <= ps_rsp_data[31:0];
-                        default: trans_word2[slot] <= ps_rsp_data[31:0];
-                    endcase
-                    if (ps_rsp_error[0])
-                        trans_error[slot] <= 1'b1;
-                end
-                if (lane1_mine && lane1_slot == slot[2:0]) begin
-                    case (ps_rsp_tag[11:10])
-                        2'd0:    trans_word0[slot] <= ps_rsp_data[63:32];
-                        2'd1:    trans_word1[slot] <= ps_rsp_data[63:32];
-                        default: trans_word2[slot] <= ps_rsp_data[63:32];
-                    endcase
-                    if (ps_rsp_error[1])
-                        trans_error[slot] <= 1'b1;
-                end
-                trans_got[slot] <= trans_got[slot] + {1'b0, lane0_mine && lane0_slot == slot[2:0]}
-                                             + {1'b0, lane1_mine && lane1_slot == slot[2:0]};
-                if (clear_side[trans_side[slot]])
-                    trans_dead[slot] <= 1'b1;
-            end
-
-            if (take_done)
-                trans_issued[trans_next] <= 1'b1;
-
-            if (free_now) begin
-                trans_valid[trans_head]  <= 1'b0;
-                trans_issued[trans_head] <= 1'b0;
-                trans_head               <= trans_head + 3'd1;
-            end
-
-            if (commit & allocate) begin
-                trans_valid[trans_tail] <= 1'b1;
-                trans_dead[trans_tail]  <= 1'b0;
-                trans_error[trans_tail] <= 1'b0;
-                trans_got[trans_tail]   <= 2'd0;
-                trans_need[trans_tail]  <= allocate_need;
-                trans_type[trans_tail]  <= allocate_type;
-                trans_side[trans_tail]  <= s1_side;
-                trans_rank[trans_tail]  <= target_rank;
-                trans_delta[trans_tail] <= s1_qty;
-                trans_count[trans_tail] <= s1_count;
-                trans_tail              <= trans_tail + 3'd1;
-            end
-        end
-    end
-
-    // ========================================================================
-    // Engine-facing outputs
-    // ========================================================================
-    integer e;
-    always @(posedge clk) begin
-        if (rst) begin
-            mgr_ready    <= {ENGINES{1'b0}};
-            refill_valid <= {ENGINES{1'b0}};
-            stale        <= {ENGINES{1'b0}};
-            deep_error   <= {ENGINES{1'b0}};
-        end else begin
-            for (e = 0; e < ENGINES; e = e + 1) begin
-                mgr_ready[e]    <= commit & consume & (s1_from == FROM_ENGINE) & (s1_engine == e[3:0]);
-                refill_valid[e] <= commit & answer & (s1_engine == e[3:0]);
-                stale[e]        <= commit & outside_up & ~outside_down & (s1_outside == OVERFLOW[10:0]) &
-                                   (s1_side[4:1] == e[3:0]);
-                deep_error[e]   <= ((commit & raise_error & (s1_side[4:1] == e[3:0])) |
-                                    (list_error & (list_fault_engine == e[3:0]))) & ~clear[e];
-            end
-        end
-        if (commit & answer) begin
-            refill_side  <= ask;
-            refill_empty <= answer_empty;
-            refill_price <= answer_price;
-            refill_qty   <= answer_qty;
-            refill_count <= answer_count;
-        end
+        refill_valid = {ENGINES{1'b0}};
+        stale        = {ENGINES{1'b0}};
+        deep_error   = {ENGINES{1'b0}};
+        refill_valid[w_engine] = w_effect & w_answer;
+        stale[w_engine]        = w_effect & w_raise_stale;
+        deep_error[w_engine]   = w_effect & w_raise_error;
+        deep_error[list_fault_engine] = deep_error[list_fault_engine] | list_fault;
+        deep_error   = deep_error & ~clear;
+        refill_side  = w_side[0];
+        refill_empty = w_answer_empty;
+        refill_price = w_answer_price;
+        refill_qty   = w_answer_qty;
+        refill_count = w_answer_count;
     end
 
 endmodule

@@ -19,6 +19,7 @@ module spill_overflow #(
     input  wire signed [32:0] cmd_qty,
     input  wire [1:0]         cmd_count,
     input  wire [15:0]        cmd_level_count,
+    input  wire               cmd_full,
 
     output reg                done_valid,
     input  wire               done_take,
@@ -27,6 +28,7 @@ module spill_overflow #(
     output reg                done_found,
     output reg                done_created,
     output reg                done_removed,
+    output reg                done_rejected,
     output reg  [31:0]        done_price,
     output reg  [31:0]        done_qty,
     output reg  [15:0]        done_count,
@@ -91,6 +93,7 @@ module spill_overflow #(
     reg  signed [32:0] qty;
     reg  [1:0]         count;
     reg  [15:0]        level_count;
+    reg                full;
     reg  [10:0]        total;
     reg  [10:0]        total_near;
     reg  [11:0]        index;
@@ -138,9 +141,8 @@ module spill_overflow #(
     wire        [15:0] updated_count = entry_count + {{15{count[1]}}, count[0]};
     wire               update_bad    = updated_qty[33] | updated_qty[32] |
                                        ((count == COUNT_PLUS) & (entry_count == 16'hFFFF)) |
-                                       ((updated_count == 16'd0) ? (updated_qty != 34'd0)
-                                                                 : (updated_qty == 34'd0));
-    wire               create_bad    = (count != COUNT_PLUS) | qty[32] | (qty[31:0] == 32'd0);
+                                       ((updated_count == 16'd0) & (updated_qty != 34'd0));
+    wire               create_bad    = (count != COUNT_PLUS) | qty[32];
 
     wire cleared = clear_side[side];
 
@@ -206,8 +208,10 @@ module spill_overflow #(
                         total       <= length[cmd_side];
                         total_near  <= near_length[cmd_side];
                         index       <= {1'b0, length[cmd_side]} - 12'd1;
+                        full         <= cmd_full;
                         done_created <= 1'b0;
                         done_removed <= 1'b0;
+                        done_rejected <= 1'b0;
                         case (cmd_op)
                             OP_INSERT: state <= S_INSERT;
                             OP_DEEP:   state <= S_SEARCH;
@@ -219,8 +223,8 @@ module spill_overflow #(
                 // Insert, walking down from the best entry
                 // ------------------------------------------------------------
                 S_INSERT:
-                    // The manager counts every deep level outside the window
-                    // and reports the overflow, so a full list only drops.
+                    // The manager keeps the count of out-of-window levels
+                    // within the limit, so this drop never happens.
                     if (total == LIMIT[10:0]) begin
                         state <= S_DONE;
                     end else if (index[11]) begin
@@ -244,9 +248,12 @@ module spill_overflow #(
                 S_SEARCH:
                     if (index[11]) begin
                         if (create_bad) begin
-                            fault_error <= 1'b1;
+                            fault_error  <= 1'b1;
                             fault_engine <= side[4:1];
-                            state       <= S_DONE;
+                            state        <= S_DONE;
+                        end else if (full) begin
+                            done_rejected <= 1'b1;
+                            state         <= S_DONE;
                         end else begin
                             op           <= OP_INSERT;
                             level_count  <= 16'd1;
