@@ -52,7 +52,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Clock crossings bounded in the routed delays | every crossing | every pair of `constraints/crossings.tsv` within its bound on all four seeds | 705015c, `make timing-seedN` |
 | Bitstream | packs | 1,962,495 bytes from seed 1 | 705015c, ecppack |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | `make pins`, `make pins-selftest` |
-| CI | under 20 minutes, green | 327 s, 14 passed, 0 failed, 5 of 5 planted faults caught | 95b3fb0, `.ci/run` from a fresh clone with an empty HOME |
+| CI | under 20 minutes, green | 387 s, 14 passed, 0 failed, 5 of 5 planted faults caught | 24e805b, `.ci/run` from a fresh clone with an empty HOME |
 | Top-level testbench, hand-off image | passes | 14,023 passed, 0 failed (2.0 ms simulated) | ace1c9c, `make -C tb smoke` |
 | Long top-level run | passes | 90,640 passed, 0 failed (6.23 ms simulated, 308 s) | ace1c9c, `make -C tb long` |
 | Line coverage of the hand-off RTL | 90 % | 94.0 % (1,309 of 1,393 lines) | 5b12afa, `make -C tb coverage` |
@@ -83,13 +83,19 @@ Every missed target, failing test and unbuilt part, with its reason.
    the rest of release one routed at 67.7 MHz on the book clock and 120.0 MHz
    on the sram clock (52d0ecc), limited by paths across unit boundaries,
    which have since been registered (84b0d64, f2df476).
-2. **Spill and refill manager.** The RTL on main is still the old design:
-   27.6 and 28.7 MHz out of context against 111.1 MHz and 18,430 LUT4
-   against 2,000 (6b904f8). The specification now holds a redesign with the
-   tick masks on chip and one item per side in flight (specification section
-   10.4, model `model/spill.m`), which is being built. The unit testbench's
-   new cases fail on the old design (16,842 passed, 24 failed at bd7f4d3),
-   ten of them because the old design never lets the case's collision occur.
+2. **Spill and refill manager.** The rebuilt manager (specification section
+   10.4, model `model/spill.m`) is 13,173 LUT4, 635 carry cells and 98 EBR
+   out of context against the buyer's 2,000 LUTs, and reaches 53 to 58 MHz
+   against 111.1 MHz (24e805b). About 6,800 LUT4 are fixed and about 350
+   come with each side. Its worst paths run from a block-RAM output (4.3 ns
+   clock-to-out) through a priority encoder into the next block-RAM address
+   of the head search. Its unit testbench gives 16,855 passed and 10 failed,
+   and every failure is a case whose collision was not reached with this
+   design's timing (`tick_back_to_back`, `page_moves`,
+   `landing_deep_operation`, the three head-search cases and
+   `transactions_full`). The line-rate sweep and both deep-to-deep modify
+   runs pass; the 2.5-times sweep beside flooded engines lags by up to 1,886
+   cycles.
 3. **Spill manager drain rate.** By the redesign's own arithmetic a side's
    backlog drains at 1.41 times the line rate for a sweep and 1.07 times for
    deep-to-deep modifies, against the 2.5 times of specification section 9.1.
