@@ -286,8 +286,9 @@ better price without a match is inserted by shifting the tail down one place,
 and the level pushed out of the tenth slot is spilled to the manager. A price
 worse than a full side goes to the manager. An engine starts an operation only
 when the previous one is written, so there is no forwarding inside it. It
-sustains one operation every three book cycles. While a refill for a side is
-in flight, that side takes no operation.
+sustains one operation every three book cycles. While a refill is in
+flight, the engine takes no operation on either side, because its ready
+output is registered before the next operation's side is known.
 
 4.5 Deep Levels
 ---------------
@@ -962,7 +963,10 @@ An operation is compared in its first cycle, selected in its second and
 written in its third, and the next operation is taken after the write, so the
 engine takes one operation every three cycles. An update whose order count
 reaches zero removes the level. A side that was full and loses a level asks
-for a refill and takes no operation until the answer arrives. The copy
+for a refill, and the engine takes no operation until the answer arrives.
+``op_ready`` comes from a register, decided a cycle ahead from the engine's
+next state, and an operation offered in the cycle of a ``clear`` is applied
+to the emptied book (the handle manager never offers one then). The copy
 rotates each side through its first slot, bids then asks, one level a cycle,
 and ten rotations leave every side as it was. ``error`` is raised for a
 modify, execute or delete of a price that is not in the book, a level whose

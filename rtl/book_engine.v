@@ -411,11 +411,6 @@ module book_engine #(
         end
     end
 
-    // error is decided in the select stage and raised during the write, a
-    // cycle early, which pays for the register on its way to the handle
-    // manager. A clear in the write cycle drops it there.
-    wire bad_ahead = last_order ? ~emptied : (saturated | sum_bad);
-
     always @(posedge clk) begin
         stage_compare <= accept;
         refill_wait   <= refill_wait_next;
@@ -427,7 +422,8 @@ module book_engine #(
         end else begin
             stage_select <= stage_compare;
             stage_write  <= stage_select;
-            error        <= stage_select & ((action == ACT_ERROR) | (any_match & bad_ahead));
+            error        <= stage_write & ((action_q == ACT_ERROR) |
+                                           ((action_q == ACT_MATCH) & level_bad));
         end
     end
 

@@ -299,8 +299,9 @@ module book_path #(
     wire [127:0]         table_req_wdata;
     wire [15:0]          table_req_tag;
 
-    // Fault pulses on their way to the handle manager. An engine raises
-    // error during its write cycle, and a clear in that cycle cancels it.
+    // Fault pulses on their way to the handle manager. An error that meets
+    // its engine's clear is dropped, as the engine itself drops one whose
+    // write cycle meets the clear.
     reg  [ENGINES-1:0]   error_seen;
     reg  [ENGINES-1:0]   deep_fault;
 
