@@ -167,10 +167,10 @@ reference model hold it.
         side, and a top-up then read a level that
         no longer existed.
    33   The manager drains a one-side backlog at    high      None in this release. The arithmetic is in  known issues
-        1.41 times the line rate (sweep) and 1.07             section 9.4, the 40 µs limit stands, and
-        times (deep-to-deep modifies), not the 2.5            both cases are listed as missed.
-        times that the gap timeout's derivation
-        assumes, so a sweep through a 7.0 µs gap
+        1.41 times the line rate (sweep) and 1.07             section 9.4 with the built loop of nine
+        times (deep-to-deep modifies), not the 2.5            cycles a level (1.25 times, 62.4 µs), the
+        times that the gap timeout's derivation               40 µs limit stands, and both cases are
+        assumes, so a sweep through a 7.0 µs gap              listed as missed.
         lags by 51.7 µs.
    34   An answer that took the side just before    high      A refill request goes ahead of an answer    planned
         the next refill request held the engine               of its own side (section 10.4.3).

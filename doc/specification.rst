@@ -907,8 +907,8 @@ gap on the leading feed time out and be declared lost, so the affected books
 turn suspect.
 
 The spill manager falls short of that sizing on one side (section 10.4.6). A
-sweep of one book's top through a 7.0 µs gap drains at 0.41 times the line
-rate, in 17.1 µs, and lags by 26.6 + 1 + 7.0 + 17.1 = 51.7 µs. A stream of
+sweep of one book's top through a 7.0 µs gap drains at 0.25 times the line
+rate, in 27.8 µs, and lags by 26.6 + 1 + 7.0 + 27.8 = 62.4 µs. A stream of
 deep-to-deep modifies on one side drains at 0.07 times the line rate, and
 its lag exceeds the limit after any gap longer than 0.8 µs. The 40 µs limit
 stands, and these two cases are listed as missed.
@@ -1148,8 +1148,9 @@ transaction waits while the transaction table is full.
 
 A separate head search finds the best ladder level of a side whose ladder head
 is invalid and whose group summary is not zero. It reads the group summary,
-then the page summary copy and then the tick mask copy, and writes the head
-three cycles after it starts. The head register has one write port, which
+then the page summary copy and then the tick mask copy, registering each
+block-RAM word before it is encoded, and writes the head five cycles after it
+starts. The head register has one write port, which
 takes the better of the search result and any level added in the same cycle.
 
 10.4.4 Transactions
@@ -1158,8 +1159,9 @@ takes the better of the search result and any level added in the same cycle.
 A page-store read of a tick opens a transaction, which holds the side, the
 rank and, for a read-modify-write, the engine's quantity and count change.
 The table has eight entries. Responses return in request order, and a
-transaction closes when its item passes the write stage, or when its answer
-arrives for a side cleared since the read. A read-modify-write transaction
+transaction closes when its item passes the write stage. The answer of a
+side cleared since the read passes the pipeline in order as an item that
+writes nothing and only closes its transaction. A read-modify-write transaction
 also marks its tick busy until it closes. A deep operation on a busy tick
 adds its change to that transaction instead of reading the tick again, so no
 read of a tick is issued before the write of an earlier change to it (review
@@ -1263,20 +1265,46 @@ published as live.
 
 A sweep of the top costs a side two items a level: the refill, which also
 takes the next ladder level, and its answer. The engine's loop per level is
-its own operation (three cycles), the refill item (four) and one cycle of
-hand-over, eight cycles against the 11.27 of the line rate, and the answer
-fits between two refills because a waiting refill goes first. A run of deep
-operations on one ladder level costs one item each, because each adds its
-change to the open transaction, and one completion at the end. A deep-to-deep
-modify that keeps both levels costs two requests and two completions, sixteen
-cycles against the 17.1 cycles of the modify line rate, and one that creates
-one level and empties another costs three items, twelve cycles.
+its own operation (three cycles), the refill item (four) and two cycles of
+hand-over through the request ring and the refill bus, nine cycles against
+the 11.27 of the line rate, and the answer fits between two refills because
+a waiting refill goes first. A run of deep operations on one ladder level
+costs one item each, because each adds its change to the open transaction,
+and one completion at the end. A deep-to-deep modify that keeps both levels
+costs two requests and two completions, sixteen cycles against the 17.1
+cycles of the modify line rate, and one that creates one level and empties
+another costs three items, twelve cycles.
 
 The manager therefore holds the line rate of every stream on one side, but a
-side's backlog drains at 11.27 / 8 = 1.41 times the line rate for a sweep and
+side's backlog drains at 11.27 / 9 = 1.25 times the line rate for a sweep and
 17.1 / 16 = 1.07 times for deep-to-deep modifies, against the 2.5 times of
 section 9.1 and the 1.5 times that section 9.4 assumes. Across sides the
 pipeline takes one item a cycle. Section 9.4 gives the effect on the lag.
+
+10.4.7 Details
+~~~~~~~~~~~~~~
+
+The details below are fixed by the RTL where the rules above leave a choice.
+
+.. table:: Spill manager details
+
+   ==========================  ==================================================
+   Item                        Behaviour
+   ==========================  ==================================================
+   request intake              one engine a cycle, round robin, into an
+                               eight-entry ring; ``mgr_ready`` follows one cycle
+                               after the capture
+   request order               the pick offers the oldest pending entry, and a
+                               dropped request is pending again
+   answer                      fills the first landing entry of its side's queue
+   ladder base                 latched at reset and at each clear of the engine
+   page-store parity error     raises ``deep_error``; an answer still fills its
+                               entry, and a completion writes nothing
+   overflow list               one sequential list engine for all sides; an item
+                               that needs it waits at pick
+   merged change               36-bit quantity and 17-bit count change per
+                               transaction
+   ==========================  ==================================================
 
 10.5 Publisher Port
 -------------------

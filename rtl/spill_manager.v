@@ -451,10 +451,17 @@ module spill_manager #(
     reg         w_valid;
     reg         w_claim;
 
-    // Room for the item and the three ahead of it, whether or not they
-    // push a pair or open a transaction.
-    wire       pair_room  = pair_used <= 4'd4;
-    wire       trans_room = trans_used <= 4'd4;
+    // Room for the item and the ones ahead of it. Both flags are registered
+    // from the counts of the next cycle, once for a pick in this cycle and
+    // once without, and the read stage's valid bit selects between them.
+    reg        pair_room_picked;
+    reg        pair_room_idle;
+    reg        trans_room_picked;
+    reg        trans_room_idle;
+    reg        r_opens;
+    reg        d_opens;
+    wire       pair_room  = r_valid ? pair_room_picked : pair_room_idle;
+    wire       trans_room = (r_valid & r_opens) ? trans_room_picked : trans_room_idle;
     wire       list_free  = list_ready & ~(r_valid & r_claim) & ~(d_valid & d_claim) &
                             ~(w_valid & w_claim);
 
@@ -850,9 +857,15 @@ module spill_manager #(
     wire [15:0] mask_added   = d_mask | tick_bit;
     wire [63:0] page_added   = d_page | page_bit;
     wire [31:0] group_added  = d_group | group_bit;
-    wire [15:0] mask_removed = d_mask & ~tick_bit;
-    wire [63:0] page_removed = (mask_removed == 16'd0) ? (d_page & ~page_bit) : d_page;
-    wire [31:0] group_removed = (page_removed == 64'd0) ? (d_group & ~group_bit) : d_group;
+    // The three emptiness tests of a removal run side by side.
+    wire        mask_rest_empty  = (d_mask & ~tick_bit) == 16'd0;
+    wire        page_rest_empty  = (d_page & ~page_bit) == 64'd0;
+    wire        group_rest_empty = (d_group & ~group_bit) == 32'd0;
+    wire [15:0] mask_removed  = d_mask & ~tick_bit;
+    wire [63:0] page_removed  = mask_rest_empty ? (d_page & ~page_bit) : d_page;
+    wire [31:0] group_removed = (mask_rest_empty & page_rest_empty) ? (d_group & ~group_bit)
+                                                                     : d_group;
+    wire        ladder_emptied = mask_rest_empty & page_rest_empty & group_rest_empty;
 
     // ------------------------------------------------------------------------
     // Decision
@@ -971,7 +984,7 @@ module spill_manager #(
                     end else if (completed[48]) begin
                         mark          = MARK_CLEAR;
                         ladder_remove = 1'b1;
-                        if (side_empty && group_removed == 32'd0) begin
+                        if (side_empty && ladder_emptied) begin
                             answer       = 1'b1;
                             answer_empty = 1'b1;
                             wait_clear   = 1'b1;
@@ -1217,7 +1230,7 @@ module spill_manager #(
     reg  [ENTRY_W-1:0] w_edit_entry;
     reg  [31:0] w_group;
     reg         w_group_write;
-    reg  [4:0]  w_lowest;
+    wire [4:0]  w_lowest = lowest32(w_group);
     reg         w_ladder_was;
     reg         w_push;
     reg         w_push_write;
@@ -1281,7 +1294,6 @@ module spill_manager #(
         w_page          <= (mark == MARK_SET) ? page_added : page_removed;
         w_group         <= (mark == MARK_SET) ? group_added : group_removed;
         w_group_write   <= ~drop & (mark != MARK_NONE);
-        w_lowest        <= lowest32((mark == MARK_SET) ? group_added : group_removed);
         w_ladder_was    <= d_ladder_any;
         w_push          <= ~drop & push;
         w_push_write    <= push_write;
@@ -1624,6 +1636,33 @@ module spill_manager #(
     end
 
     // ------------------------------------------------------------------------
+    // Room of the next cycle
+    // ------------------------------------------------------------------------
+    wire [3:0] pair_used_next  = pair_used + {3'd0, w_act & w_push} - {3'd0, pair_taken};
+    wire [3:0] trans_used_next = trans_used + {3'd0, w_act & w_open} - {3'd0, w_valid & w_close};
+    wire [4:0] pair_ahead      = {1'b0, pair_used_next} + {4'd0, r_valid} + {4'd0, d_valid};
+    wire [4:0] trans_ahead     = {1'b0, trans_used_next} + {4'd0, r_valid & r_opens} +
+                                 {4'd0, d_valid & d_opens};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pair_room_picked  <= 1'b0;
+            pair_room_idle    <= 1'b0;
+            trans_room_picked <= 1'b0;
+            trans_room_idle   <= 1'b0;
+            r_opens           <= 1'b0;
+            d_opens           <= 1'b0;
+        end else begin
+            pair_room_picked  <= pair_ahead <= 5'd6;
+            pair_room_idle    <= pair_ahead <= 5'd7;
+            trans_room_picked <= trans_ahead <= 5'd6;
+            trans_room_idle   <= trans_ahead <= 5'd7;
+            r_opens           <= take_topup | take_request;
+            d_opens           <= r_valid & r_opens;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Pick offers
     // ------------------------------------------------------------------------
     // A side that a write stage or the head search may change in this
@@ -1650,9 +1689,11 @@ module spill_manager #(
     endgenerate
 
     // A waiting demote never changes, so its offer needs no such check.
-    wire [SIDES-1:0] demote_wanted = demote_valid & ~busy_next;
+    // Both offers leave out a side whose write stage ends in this cycle, one
+    // cycle longer than needed, to keep the decode off this path.
+    wire [SIDES-1:0] demote_wanted = demote_valid & ~side_busy;
     wire [4:0]       demote_side   = lowest32({{(32-SIDES){1'b0}}, demote_wanted});
-    wire [SIDES-1:0] topup_wanted  = work & ~blocked & ~touched;
+    wire [SIDES-1:0] topup_wanted  = work & ~side_busy & ~demote_valid & ~list_busy & ~touched;
     wire [4:0]       topup_side    = lowest32({{(32-SIDES){1'b0}}, topup_wanted});
 
     wire [2:0]  trans_after = next_slot + 3'd1;

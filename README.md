@@ -84,25 +84,25 @@ Every missed target, failing test and unbuilt part, with its reason.
    on the sram clock (52d0ecc), limited by paths across unit boundaries,
    which have since been registered (84b0d64, f2df476).
 2. **Spill and refill manager.** The rebuilt manager (specification section
-   10.4, model `model/spill.m`) is 13,173 LUT4, 635 carry cells and 98 EBR
-   out of context against the buyer's 2,000 LUTs, and reaches 53 to 58 MHz
-   against 111.1 MHz (24e805b). About 6,800 LUT4 are fixed and about 350
-   come with each side. Its worst paths run from a block-RAM output (4.3 ns
-   clock-to-out) through a priority encoder into the next block-RAM address
-   of the head search. Its unit testbench gives 16,855 passed and 10 failed,
-   and every failure is a case whose collision was not reached with this
-   design's timing (`tick_back_to_back`, `page_moves`,
-   `landing_deep_operation`, the three head-search cases and
-   `transactions_full`). The line-rate sweep and both deep-to-deep modify
-   runs pass; the 2.5-times sweep beside flooded engines lags by up to 1,886
-   cycles.
-3. **Spill manager drain rate.** By the redesign's own arithmetic a side's
-   backlog drains at 1.41 times the line rate for a sweep and 1.07 times for
-   deep-to-deep modifies, against the 2.5 times of specification section 9.1.
-   A sweep through a 7.0 µs gap would lag by 51.7 µs and deep-to-deep
-   modifies after any gap longer than 0.8 µs exceed 40 µs (section 9.4,
-   review finding 33). An insert into a long overflow list holds every engine
-   (finding 40).
+   10.4, model `model/spill.m`) is 13,182 LUT4, 643 carry cells and 98 EBR
+   out of context against the buyer's 2,000 LUTs, and reaches 64.9 and 64.5
+   MHz on two seeds against 111.1 MHz. Its worst paths run through the
+   twenty-side priority encoders and multiplexers of the pick offers and
+   from block-RAM outputs (4.3 ns clock-to-out). The overflow list takes
+   about 1,445 LUT4, the intake's ten window subtractions about 1,124. Its
+   unit testbench gives 16,856 passed and 9 failed; every failure is a case
+   whose collision the testbench did not see reached, eight of them because
+   the testbench counts the build messages of a case when it looks for the
+   nth message at a price. The line-rate sweep and both deep-to-deep modify
+   runs pass; the 2.5-times sweep beside flooded engines lags by up to about
+   1,400 cycles, which no check bounds.
+3. **Spill manager drain rate.** A side's backlog drains at 1.25 times the
+   line rate for a sweep (nine cycles a level in the engine and manager loop)
+   and 1.07 times for deep-to-deep modifies, against the 2.5 times of
+   specification section 9.1. A sweep through a 7.0 µs gap would lag by
+   62.4 µs, and deep-to-deep modifies after any gap longer than 0.8 µs
+   exceed 40 µs (section 9.4, review finding 33). An insert into a long
+   overflow list holds every engine (finding 40).
 4. **Review finding 24.** A gap lost while both feeds hold the next numbers
    uncommitted waits for the leading frame's FCS, as rules 17 and 20 of the
    specification require. A unit probe at line rate with A 83 cycles ahead
