@@ -54,11 +54,12 @@ reference model hold it.
         lost level 89 or 90. A sweep ran at 6.2               operation while its refill is in flight.    1 to 20 cycles, copies during refills);
         million messages a second against 7.4.                The manager answers refills from a          spill manager unit testbench sweep;
                                                               sorted four-level queue.                    feed case ``sparse_sweep``
-   7    The page-store budget counted 4 accesses    high      Recounted at 12, 88 % of a 166.67 MHz       not built yet as a rate run: planned as a
-        for a deep-to-deep modify, which needs                bank at 2.5 times the modify rate (95 %     Verilator run of deep-to-deep modifies at
-        12, so the plan's peak was 100 to 150 %               with the deselect cycle of finding 19).     line rate with the page-store occupancy
-        of the bank.                                          The handle manager holds back while the
-                                                              page-store queue is full.
+   7    The page-store budget counted 4 accesses    high      Tick masks moved on chip, so a              spill manager unit runs
+        for a deep-to-deep modify, which needs 12,            deep-to-deep modify needs at most 8         rate_modifies_create_empty and
+        so the plan's peak was 100 to 150 % of the            accesses and 4 turns, 88 % of a 166.67 MHz  rate_modifies_both_stay at the modify line
+        bank.                                                 bank at 2.5 times the modify rate (section  rate: 4.00 and 7.99 accesses a message,
+                                                              9.2). The handle manager holds back while   bank 17.4 % and 30.5 % busy (1e8f9a3)
+                                                              the page-store queue is full.
    8    With the assumed figures no sram edge met   high      Both SRAMs return their clock to a PCLK     I/O timing budget, SRAM sections; SRAM
         setup and hold for page-store read data,              pin of their own banks, which clocks the    unit testbench with board delays; routed
         and the order table's feedback clock was              read data into a small FIFO. The budget     report of both returned-clock domains
@@ -138,10 +139,10 @@ reference model hold it.
         has just written, and a session change                block wait until its frees issue, so a      second failed before the fix
         restarts the sweep from handle 0.                     free never undoes an add. A session change
                                                               now continues the lap (section 5.4).
-   27   Page-store reads issued before the writes   high      An address-keyed forwarding table or        not fixed; the spill manager is being
-        of the previous message need forwarding:              merged same-word accesses, and a model of   redesigned (known issue); planned unit
-        two deep executes on a level with count 2             that pipeline.                              cases on one tick and one page
-        both read 2, and a move between ticks of
+   27   Page-store reads issued before the writes   high      Tick masks on chip, one item per side in    spill model (variant busy_tick_read_again
+        of the previous message need forwarding:              flight, and a deep operation on a busy      caught); unit case tick_back_to_back
+        two deep executes on a level with count 2             tick adds its change to the open            passes its book checks but reports its
+        both read 2, and a move between ticks of              transaction (section 10.4).                 collision as not reached
         one page sets the old tick's mask bit
         again.
    28   The read-to-write turn of the SRAM bus      medium    A deselect cycle at every turn of the data  SRAM unit testbench counts every
@@ -158,12 +159,12 @@ reference model hold it.
         the timeout, and rule 12 holds a gap with             loss differs and is listed with the
         both feeds up where the model loses it at             model's limits.
         once.
-   31   A completion that empties the ladder        high      Removing the head's level makes the head    planned
-        head's level left the head valid, so the              invalid (section 10.4.5 rule 10).
-        next top-up read the level's stale words
-        back into the queue and the book.
-   32   A clear during a head search let the        high      A clear voids the head search and the       planned
-        search write an old head into the empty               items of its sides (rule 13).
+   31   A completion that empties the ladder        high      Removing the head's level makes the head    spill model (variant head_not_cleared
+        head's level left the head valid, so the              invalid (section 10.4.5 rule 10).           caught); unit case
+        next top-up read the level's stale words                                                          head_search_head_removal, collision not
+        back into the queue and the book.                                                                 reached
+   32   A clear during a head search let the        high      A clear voids the head search and the       no test: the spill model has no clears and
+        search write an old head into the empty               items of its sides (rule 13).               no unit case clears during a search
         side, and a top-up then read a level that
         no longer existed.
    33   The manager drains a one-side backlog at    high      None in this release. The arithmetic is in  known issues
@@ -172,30 +173,30 @@ reference model hold it.
         times that the gap timeout's derivation               40 µs limit stands, and both cases are
         assumes, so a sweep through a 7.0 µs gap              listed as missed.
         lags by 51.7 µs.
-   34   An answer that took the side just before    high      A refill request goes ahead of an answer    planned
-        the next refill request held the engine               of its own side (section 10.4.3).
+   34   An answer that took the side just before    high      A refill request goes ahead of an answer    unit run rate_sweep: 2,000 levels at line
+        the next refill request held the engine               of its own side (section 10.4.3).           rate, lag peak 1 cycle
         for up to four cycles, 12 to 13 cycles a
         level against 11.27 for a sweep at some
         read latencies.
-   35   Back-to-back deep operations on one tick    medium    A deep operation on a busy tick adds its    planned
-        were dropped on the busy tick and                     change to the open transaction (rules 4
-        re-offered, 12 to 16 cycles a message                 and 12).
+   35   Back-to-back deep operations on one tick    medium    A deep operation on a busy tick adds its    spill model (variant merge_sampled_at_pick
+        were dropped on the busy tick and                     change to the open transaction (rules 4     caught); unit runs at the modify line
+        re-offered, 12 to 16 cycles a message                 and 12).                                    rate, lag peak 4 cycles
         against 11.27, holding every engine behind
         the single request FIFO.
-   36   With eight transactions open the whole      medium    Only an item that would open a transaction  planned
-        pipeline waited for room, and only                    waits for room (section 10.4.3).
-        pipeline items close transactions, so it
-        deadlocked.
-   37   An answer ignored after a clear never       medium    An answer of a cleared side closes its      planned
-        closed its transaction, so its tick stayed            transaction (section 10.4.4).
-        busy and a later request on it was
+   36   With eight transactions open the whole      medium    Only an item that would open a transaction  spill model (variant answers_wait_for_room
+        pipeline waited for room, and only                    waits for room (section 10.4.3).            caught); unit case transactions_full, ten
+        pipeline items close transactions, so it                                                          words in flight at most, so full table not
+        deadlocked.                                                                                       reached
+   37   An answer ignored after a clear never       medium    An answer of a cleared side passes as an    unit case clear_open_transactions passes
+        closed its transaction, so its tick stayed            item that only closes its transaction
+        busy and a later request on it was                    (section 10.4.4).
         re-offered forever.
-   38   A deep level of zero quantity with orders   medium    Rule 12 allows zero quantity with orders    planned
+   38   A deep level of zero quantity with orders   medium    Rule 12 allows zero quantity with orders    unit case deep_errors passes
         raised deep_error, though a modify to                 and rule 4 asks only for one order.
         quantity 0 keeps the order, so a lossless
         feed turned a book stale.
-   39   The overflow-list limit counted only the    medium    Rule 14 counts out-of-window levels over    planned
-        list, so the stale point moved with the               queue and list, so a demote always finds
+   39   The overflow-list limit counted only the    medium    Rule 14 counts out-of-window levels over    unit case overflow_full passes (1,024
+        list, so the stale point moved with the               queue and list, so a demote always finds    levels live, the next one stale)
         queue's fill and differed from the book               room.
         model's, and a demote into a full list
         never finished.
@@ -204,11 +205,11 @@ reference model hold it.
         reads, and the side holds the single                  stall is listed as a known issue.
         request FIFO meanwhile, so a window that
         holds nothing stalls every engine.
-   41   A head search result and an add in the      low       The head register has one write port that   planned
-        same cycle had no defined order, so a                 takes the better of both (section 10.4.3).
+   41   A head search result and an add in the      low       The head register has one write port that   spill model cover: add merged into a
+        same cycle had no defined order, so a                 takes the better of both (section 10.4.3).  running search
         better added level could be left behind
         the head.
-   42   Rule 8 read as taking the next ladder       low       Rule 8 tops up from the best source only.   planned
+   42   Rule 8 read as taking the next ladder       low       Rule 8 tops up from the best source only.   specification only
         level on a refill would take it ahead of
         an overflow-list level better than the
         window.
@@ -230,10 +231,9 @@ gap-buffer-full rule.
 3. Open Points
 ==============
 
-Finding 7 is held by the specification only, because the spill and refill
-manager that carries the page-store load does not yet run at speed. Finding 9 is
-fixed in the plan but not in the measured design. Findings 19 to 23 and the
-pointer engine were reviewed again by a reviewer who had no part in them, who
-found findings 24 to 30. Findings 24, 27 and 28 are not fixed in this release and
-stand in the known issues. Finding 25 did not reproduce and finding 26 was
-fixed in part.
+Finding 9 is fixed in the plan but not in the measured design. Finding 24 is
+what rules 17 and 20 require, and its 46.7 µs worst case stands in the known
+issues. Findings 33 and 40 have no fix in this release and stand in the known
+issues too. Finding 32 is fixed in the specification and the RTL but no test
+or model reaches it. Findings 25 to 31 and 34 to 39 are fixed, some with their
+collision not yet reached by a unit case, as the table says.
