@@ -42,9 +42,12 @@ sim: $(BUILD)/sim/obj_dir/spill_tb
 # ----------------------------------------------------------------------------
 # A copy of the manager writes the tick mask of a new bid page without the
 # bit reversal. The testbench must report failures on it.
+# A copy of the manager ranks bid prices like ask prices, so the bid ladder
+# runs the wrong way. The run must fail more checks than the unchanged
+# design, whose count is read from the log of an earlier sim run.
 planted:
 	mkdir -p $(BUILD)/planted
-	sed 's/{16'\''d0, ask ? target_bit : reverse16(target_bit)}/{16'\''d0, target_bit}/' \
+	sed 's/ask ? offset\[14:0\] : ~offset\[14:0\]/offset[14:0]/' \
 	    $(RTL)/spill_manager.v > $(BUILD)/planted/spill_manager.v
 	@if cmp -s $(RTL)/spill_manager.v $(BUILD)/planted/spill_manager.v; then \
 	    echo "planted: pattern not found in $(RTL)/spill_manager.v, no bug planted" >&2; \
@@ -54,7 +57,9 @@ planted:
 	    $(BUILD)/planted/spill_manager.v $(RTL)/spill_overflow.v
 	timeout 1800 $(BUILD)/planted/obj_dir/spill_tb > $(BUILD)/planted/spill_tb.log 2>&1; \
 	grep -E "^[0-9]+ passed" $(BUILD)/planted/spill_tb.log; \
-	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(BUILD)/planted/spill_tb.log
+	base=$$(sed -n 's/^[0-9]* passed, \([0-9]*\) failed$$/\1/p' $(BUILD)/sim/spill_tb.log); \
+	plant=$$(sed -n 's/^[0-9]* passed, \([0-9]*\) failed$$/\1/p' $(BUILD)/planted/spill_tb.log); \
+	test -n "$$base" -a -n "$$plant" && test "$$plant" -gt "$$base"
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing at a third above the book clock

@@ -968,6 +968,9 @@ module spill_tb;
             ask_level(e, ranks[i], 100 + ranks[i] + extra, counts[i]);
         settle();
         compare(e, {case_name, ", built"});
+
+        // the cases count their own requests from here, not the build's
+        taken.delete();
     endtask
 
     // ------------------------------------------------------------------------
