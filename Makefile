@@ -152,8 +152,12 @@ pnr: $(SYNTH_DEP)
 	$(MAKE) pnr-seed$(SEED)
 
 # The static placer is used because it is faster here and gives less wire.
-# Router settings stay at their defaults. The floorplan script holds the SRAM
-# read-data capture flops beside their pins.
+# Release one is placed with the heap placer and routed with router2, because
+# router1 stalled on its congestion (runs/release1-pnr). The floorplan script
+# holds the SRAM read-data capture flops beside their pins.
+PLACER ?= static
+ROUTER ?= router1
+
 pnr-seed%:
 	$(STAGE) pnr-seed$* --timeout 10800 --tool nextpnr-ecp5 \
 	    --in $(NETLIST) --in $(LPF) --in flow/clocks.py --in flow/floorplan.py \
@@ -162,7 +166,7 @@ pnr-seed%:
 	    --out $(PNR_DIR)/placed.json --log $(PNR_DIR)/log -- \
 	    env CLOCKS_TSV=$(PNR_DIR)/clocks.tsv \
 	    nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) \
-	        --placer static --seed $* --threads $(PNR_THREADS) \
+	        --placer $(PLACER) --router $(ROUTER) --seed $* --threads $(PNR_THREADS) \
 	        --pre-place flow/floorplan.py \
 	        --report $(PNR_DIR)/report.json --detailed-timing-report \
 	        --sdf $(PNR_DIR)/routed.sdf --post-route flow/clocks.py \

@@ -86,14 +86,15 @@ Every missed target, failing test and unbuilt part, with its reason.
 2. **Spill and refill manager.** The rebuilt manager (specification section
    10.4, model `model/spill.m`) is 13,182 LUT4, 643 carry cells and 98 EBR
    out of context against the buyer's 2,000 LUTs, and reaches 64.9 and 64.5
-   MHz on two seeds against 111.1 MHz. Its worst paths run through the
+   MHz on two seeds against 111.1 MHz (1e8f9a3). Its worst paths run through the
    twenty-side priority encoders and multiplexers of the pick offers and
    from block-RAM outputs (4.3 ns clock-to-out). The overflow list takes
    about 1,445 LUT4, the intake's ten window subtractions about 1,124. Its
-   unit testbench gives 16,856 passed and 9 failed; every failure is a case
-   whose collision the testbench did not see reached, eight of them because
-   the testbench counts the build messages of a case when it looks for the
-   nth message at a price. The line-rate sweep and both deep-to-deep modify
+   unit testbench gave 16,856 passed and 9 failed; every failure is a case
+   whose collision the testbench did not see reached. After the testbench
+   stopped counting each case's build messages (a01cd54) it gives 16,861
+   passed and 4 failed, the collisions of `tick_back_to_back` and
+   `page_moves`. The line-rate sweep and both deep-to-deep modify
    runs pass; the 2.5-times sweep beside flooded engines lags by up to about
    1,400 cycles, which no check bounds.
 3. **Spill manager drain rate.** A side's backlog drains at 1.25 times the

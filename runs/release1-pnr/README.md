@@ -54,7 +54,61 @@ from about 18,000 LUT4 towards the plan's 2,000. The handle manager (4,018
 LUT4) and the book register block (2,471) are also over their figures. Only
 then can the book path be placed with room to route at 83.33 MHz.
 
+## Second round: rebuilt manager and registered boundaries
+
+The spill manager was rebuilt (specification section 10.4) and the rest of
+the book path was first placed and routed with a stand-in in its place, a
+few lines that accept every channel and answer every refill empty, so that
+the other units could be timed at full size. The stand-in is not committed,
+so those two runs cannot be rebuilt from the repository. Every run below is
+seed 1 with the capture-flop floorplan.
+
+| Run | Synthesis | Packed logic cells | clk_book | clk_sram | Outcome |
+|---|---|---|---|---|---|
+| stand-in manager, 52d0ecc, static placer, router1 | 45,095 LUT4, 5,745 carry cells, 42 EBR | 61,486 (73 %) | 67.68 MHz routed | 119.95 MHz routed | routed in about 20 minutes; every other clock met |
+| stand-in manager, 7a596b5 (registered boundaries), static placer, router1 | about 45,500 LUT4 | 62,052 (74 %) | 56.95 MHz placed | 113.66 MHz placed | router stalled at about 200,000 of 253,813 arcs for 30 minutes, stopped |
+| same, router2 | | | | | overuse fell to about 6,000 wires by iteration 6 and stayed there to iteration 16, stopped |
+| same, unit regions, static placer | | | | | strict legalisation did not finish in 15 minutes, stopped |
+| same, unit regions, heap placer | | | | | no legal place for a carry cell, failed |
+| rebuilt manager (b833c82a) on 8093066, router1 | 62,465 LUT4, 6,342 carry cells, 627 LUT RAM, 140 EBR | 80,908 (96 %) | -- | -- | router stalled, stopped |
+| same, router2 | | | | | overuse about 40,000 wires at iteration 10, stopped |
+
+On the first stand-in run the book clock failed on a path inside engine 3:
+the copy grant flop fed `rotating` (grant and not done), which the placer
+put 52 columns away near the publisher because the grant also left the
+engine, and the path went on through the level RAM read address, the LUT
+RAM and the `sum_bad` carry chain (14.77 ns, 12.40 ns of it routing). The
+sram clock failed from the order-table controller's `second` flop through
+the handle manager's request logic, which Yosys had merged with the request
+sampling, into the request queue's clock enables (8.34 ns against 6.0). The
+other paths over 12 ns ran between the publisher and the engines and into
+the handle manager's LUT RAM. Those boundaries now leave a flop on each side
+(84b0d64, 983025e, f2df476), and the engine, publisher, handle manager,
+decoder and book registers meet 111.1 MHz alone (`runs/book-units-ooc`).
+
+With the boundaries registered the placement estimate of the stand-in run
+improved from 51.79 to 56.95 MHz on the book clock and from 90.16 to 113.66
+MHz on the sram clock, but neither router finished. The router2 congestion
+map at iteration 5 put the overuse in the left middle of the device (columns
+17 to 24, rows 30 to 46, beside the order-table banks), on nets of the
+engines (5,382), the arbiter (4,785), the book registers (2,753), the handle
+manager (2,431) and the parsers' record buses (1,646). The arbiter and the
+parsers belong beside the PHYs on the right, but the placer pulls them
+towards the handle manager. Region constraints per unit, as the plan's
+floorplan asks, could not be legalised by either placer.
+
+The rebuilt manager is 13,182 LUT4 alone against the buyer's 2,000, so
+release one packs to 96 % of the logic cells and does not route.
+
+Placement of the routed stand-in run at 52d0ecc (red the handle manager, the
+engines in the other strong colours, brown the publisher, maroon the arbiter,
+mint the book registers, grey the rest):
+
+![placement with the stand-in manager](placement-stand-in.png)
+
 ## Not checked
 
-No routed timing, hold or crossing figures exist for release one, and no
-bitstream was packed. Release two (eleven engines) was not attempted.
+No routed timing, hold or crossing figures exist for release one with a
+spill manager, and no bitstream was packed. Hold and the crossings were not
+checked on the routed stand-in run. Release two (eleven engines) was not
+attempted.
