@@ -36,7 +36,7 @@ Other targets, run outside CI:
 | `make pnr SEED=n` then `make timing SEED=n` | full place and route of one seed and its timing check |
 | `make release` | every result from committed files: the CI set, four seeds, timing on all four, bitstream, long, four-state, netlist and coverage runs, models |
 | `make ooc UNIT=m FREQ=f` | one module placed and routed out of context |
-| `make pnr SEED=n BUILD=build/r1 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10"` | release one, the hand-off image plus the book path, in its own folder |
+| `make pnr SEED=n BUILD=build/r1 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10" PLACER=heap ROUTER=router2` | release one, the hand-off image plus the book path, in its own folder |
 
 `build/` holds every output and is not committed.
 

@@ -70,6 +70,7 @@ seed 1 with the capture-flop floorplan.
 | same, router2 | | | | | overuse fell to about 6,000 wires by iteration 6 and stayed there to iteration 16, stopped |
 | same, unit regions, static placer | | | | | strict legalisation did not finish in 15 minutes, stopped |
 | same, unit regions, heap placer | | | | | no legal place for a carry cell, failed |
+| same, heap placer, router2, no regions | | 62,052 (74 %) | 58.84 MHz routed | 91.13 MHz routed | routed; every other clock met, clk_tx 129.13 MHz |
 | rebuilt manager (b833c82a) on 8093066, router1 | 62,465 LUT4, 6,342 carry cells, 627 LUT RAM, 140 EBR | 80,908 (96 %) | -- | -- | router stalled, stopped |
 | same, router2 | | | | | overuse about 40,000 wires at iteration 10, stopped |
 
@@ -96,6 +97,17 @@ manager (2,431) and the parsers' record buses (1,646). The arbiter and the
 parsers belong beside the PHYs on the right, but the placer pulls them
 towards the handle manager. Region constraints per unit, as the plan's
 floorplan asks, could not be legalised by either placer.
+
+The heap placer spreads the design more (405,000 against 343,000 units of
+wire after placement) and with router2 the stand-in run routed. Its worst
+paths are now reset nets crossing the device. On the sram clock `rst_sram`
+leaves the reset block at the top right, is ORed with `rst_book` into the
+order-table controller's `rst_any` at column 26, and that net reaches the
+controller's flops at the bottom left (10.97 ns, 10.11 ns of it routing). On
+the book clock the same `rst_any` logic, which Yosys shared with a register
+slice of the book path, reaches the slice's state at the top right (16.99
+ns, 15.70 ns routing). Each unit needs its own registered copy of its
+domain's reset near its flops.
 
 The rebuilt manager is 13,182 LUT4 alone against the buyer's 2,000, so
 release one packs to 96 % of the logic cells and does not route.
