@@ -55,8 +55,8 @@ made them. Runs that decided something have a record under `runs/`.
 | CI | under 20 minutes, green | 387 s, 14 passed, 0 failed, 5 of 5 planted faults caught | 24e805b, `.ci/run` from a fresh clone with an empty HOME |
 | Top-level testbench, hand-off image | passes | 14,023 passed, 0 failed (2.0 ms simulated) | ace1c9c, `make -C tb smoke` |
 | Long top-level run | passes | 90,640 passed, 0 failed (6.23 ms simulated, 308 s) | ace1c9c, `make -C tb long` |
-| Line coverage of the hand-off RTL | 90 % | 94.0 % (1,309 of 1,393 lines) | 5b12afa, `make -C tb coverage` |
-| Four-state run (Icarus) | no unknown control output after reset | 1,697 passed, 0 failed | 5b12afa, `make -C tb icarus` |
+| Line coverage of the hand-off RTL | 90 % | 94.5 % (1,317 of 1,394 lines) | 269b6e6, `make -C tb coverage` |
+| Four-state run (Icarus) | no unknown control output after reset | 1,697 passed, 0 failed | 269b6e6, `make -C tb icarus` |
 | Netlist smoke run | passes | 14,059 passed, 0 failed | a973454 with the memory model of 3e064c7, `make -C tb netlist` |
 | Murphi models | each under 5 minutes, no error | arbiter 58 s, recovery 61 s, handle pipeline 164 s, spill manager 125 s, all pass; 19 broken variants caught | bd7f4d3, `make -C model all selftest` |
 | C++ book model | unit tests | 52 passed and the planted wrong expectation fails | c9031a6, `make -C cmodel test` |
