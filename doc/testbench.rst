@@ -372,9 +372,7 @@ three.
                                           below
    icarus      1697    0       0.39 ms    269b6e6             passes, no unknown
                                                               output
-   netlist     14059   0       2.00 ms    a973454 with the    passes
-                                          DP16KD model of
-                                          3e064c7
+   netlist     14023   0       2.00 ms    e326c6a             passes
    coverage    14023   0       2.00 ms    269b6e6             94.5 % of 1,394 RTL
                                                               lines
    long        90640   0       6.23 ms    7a8151c with the    passes, 308 s wall

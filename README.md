@@ -57,7 +57,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Long top-level run | passes | 90,640 passed, 0 failed (6.23 ms simulated, 308 s) | ace1c9c, `make -C tb long` |
 | Line coverage of the hand-off RTL | 90 % | 94.5 % (1,317 of 1,394 lines) | 269b6e6, `make -C tb coverage` |
 | Four-state run (Icarus) | no unknown control output after reset | 1,697 passed, 0 failed | 269b6e6, `make -C tb icarus` |
-| Netlist smoke run | passes | 14,059 passed, 0 failed | a973454 with the memory model of 3e064c7, `make -C tb netlist` |
+| Netlist smoke run | passes | 14,023 passed, 0 failed | e326c6a, `make -C tb netlist` |
 | Murphi models | each under 5 minutes, no error | arbiter 58 s, recovery 61 s, handle pipeline 164 s, spill manager 125 s, all pass; 19 broken variants caught | bd7f4d3, `make -C model all selftest` |
 | C++ book model | unit tests | 52 passed and the planted wrong expectation fails | c9031a6, `make -C cmodel test` |
 | Book engine out of context | 111.1 MHz | 119.0 and 119.7 MHz | cd9c577, `runs/engine-ooc` |
