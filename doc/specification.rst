@@ -619,7 +619,8 @@ words ``65,536 s + 2 t`` (quantity) and ``65,536 s + 2 t + 1`` (order count).
    tick masks             80      two copies of 20 sides x 2,048 pages x 16
                                   bits (88 with eleven engines)
    page summaries         8       two copies of 20 sides x 32 groups x 64 bits
-   manager queues         10      one 328-bit queue row per side
+   manager queues         13      one 328-bit queue row and one demoted level per
+                                  side
    publisher              12      frame buffer and header templates
    register port          12      snapshot FIFO, capture ring, transmit frames
    =====================  ======  =============================================
@@ -1071,8 +1072,8 @@ on lane 1.
 
 The state of each side is listed below. A word of a lower memory is valid only
 while the bit above it is set, and a word read under a clear bit counts as
-zero, so clearing a side clears only its group summary, its queue and its
-registers.
+zero, so clearing a side clears only a valid bit per side for its group
+summary, queue and counts.
 
 .. table:: Per-side state of the spill manager
 
@@ -1085,10 +1086,13 @@ registers.
                                     set when rank ``16 p + t`` holds a level
    page summary      EBR            32 words of 64 bits, bit *p* of group *g* set
                                     when page ``64 g + p`` has a set mask bit
-   group summary     registers      32 bits, bit *g* set when group *g* has a set
+   group summary     LUT RAM        32 bits, bit *g* set when group *g* has a set
                                     page bit
-   ladder head       registers      valid and rank of the best ladder level
+   ladder head       LUT RAM        valid and rank of the best ladder level, one
+                                    copy per writer and a bit that names the
+                                    newer
    refill waiting    register       a refill request waits for the queue head
+   demoted level     EBR            the level pushed out of a full queue
    ================  =============  ===============================================
 
 A rank is the distance of a tick from the best end of the window, so rank 0

@@ -178,6 +178,16 @@ module spill_manager #(
         end
     endfunction
 
+    // One-hot code of a side
+    function [SIDES-1:0] side_bit;
+        input [4:0] side;
+        integer i;
+        begin
+            for (i = 0; i < SIDES; i = i + 1)
+                side_bit[i] = side == i[4:0];
+        end
+    endfunction
+
     genvar g;
     integer s;
 
@@ -194,10 +204,10 @@ module spill_manager #(
     // ========================================================================
     reg  [31:0]          base          [0:SIDES-1];
     reg  [31:0]          group_summary [0:SIDES-1];
-    reg  [14:0]          head_rank     [0:SIDES-1];
     reg  [4:0]           lowest_group  [0:SIDES-1];
     reg  [2:0]           queue_used    [0:SIDES-1];
     reg  [OUTSIDE_W-1:0] outside       [0:SIDES-1];
+    reg  [SIDES-1:0]     outside_live;
     reg  [SIDES-1:0]     head_valid;
     reg  [SIDES-1:0]     ladder_any;
     reg  [SIDES-1:0]     row_live;
@@ -208,6 +218,16 @@ module spill_manager #(
 
     wire [SIDES-1:0]     list_any;
     wire [SIDES-1:0]     list_near;
+
+    // Ladder heads, set by the search or by the write stage
+    reg  [14:0]          head_searched [0:SIDES-1];
+    reg  [14:0]          head_written  [0:SIDES-1];
+    reg  [SIDES-1:0]     head_by_write;
+
+    // head written by the search in this cycle
+    wire                 search_done;
+    wire [4:0]           search_done_side;
+    wire [14:0]          search_rank_out;
 
     // A side pops its overflow list for a top-up while the list holds a
     // level better than the window, or once the ladder is empty.
@@ -227,11 +247,16 @@ module spill_manager #(
     // registered read address. The pick stage drives the read addresses and
     // the write stage the write ports. The head search has its own copies of
     // the masks and summaries, written together with the pipeline's.
-    (* syn_ramstyle = "block_ram" *) reg [ROW_W-1:0] queue_memory [0:SIDES-1];
-    (* syn_ramstyle = "block_ram" *) reg [15:0]      mask_pick    [0:MASK_WORDS-1];
-    (* syn_ramstyle = "block_ram" *) reg [15:0]      mask_search  [0:MASK_WORDS-1];
-    (* syn_ramstyle = "block_ram" *) reg [63:0]      page_pick    [0:PAGE_WORDS-1];
-    (* syn_ramstyle = "block_ram" *) reg [63:0]      page_search  [0:PAGE_WORDS-1];
+    //
+    // The pick never reads a side in the cycle its write stage writes it, so
+    // the pipeline's memories carry no_rw_check. Without it Yosys adds a
+    // bypass register and multiplexer on every read bit. The search copies
+    // keep the bypass, because the search reads while a side is written.
+    (* syn_ramstyle = "block_ram", no_rw_check *) reg [ROW_W-1:0] queue_memory [0:SIDES-1];
+    (* syn_ramstyle = "block_ram", no_rw_check *) reg [15:0]      mask_pick    [0:MASK_WORDS-1];
+    (* syn_ramstyle = "block_ram" *)              reg [15:0]      mask_search  [0:MASK_WORDS-1];
+    (* syn_ramstyle = "block_ram", no_rw_check *) reg [63:0]      page_pick    [0:PAGE_WORDS-1];
+    (* syn_ramstyle = "block_ram" *)              reg [63:0]      page_search  [0:PAGE_WORDS-1];
 
     reg  [ROW_W-1:0] queue_read;
     reg  [15:0]      mask_read;
@@ -295,25 +320,19 @@ module spill_manager #(
     // ========================================================================
     // One engine a cycle, round robin, straight into the request ring with
     // its window position. mgr_ready follows one cycle after the capture.
-    reg  [3:0]  intake_pointer;
-    reg  [3:0]  intake_engine;
-    reg         intake_found;
-    integer     k;
+    // The grant is one-hot, the lowest wanted engine at or above the
+    // pointer or else the lowest wanted one, and the pointer is kept as a
+    // mask of the engines above the last grant.
+    reg  [ENGINES-1:0] intake_upper;
+    reg  [3:0]         intake_engine;
+    integer            k;
 
     wire [ENGINES-1:0] intake_wanted = mgr_valid & ~mgr_ready & ~clear;
-
-    always @(*) begin
-        intake_engine = 4'd0;
-        intake_found  = 1'b0;
-        for (k = ENGINES - 1; k >= 0; k = k - 1)
-            if (intake_wanted[k]) begin
-                intake_engine = k[3:0];
-                intake_found  = 1'b1;
-            end
-        for (k = ENGINES - 1; k >= 0; k = k - 1)
-            if (intake_wanted[k] && k[3:0] >= intake_pointer)
-                intake_engine = k[3:0];
-    end
+    wire [ENGINES-1:0] intake_above  = intake_wanted & intake_upper;
+    wire [ENGINES-1:0] intake_pool   = (intake_above != {ENGINES{1'b0}}) ? intake_above
+                                                                          : intake_wanted;
+    wire [ENGINES-1:0] intake_grant  = intake_pool & (~intake_pool + 1'b1);
+    wire               intake_found  = intake_wanted != {ENGINES{1'b0}};
 
     // Every channel is placed in its window in parallel, so that the
     // subtraction is off the arbiter path.
@@ -325,10 +344,38 @@ module spill_manager #(
         end
     endgenerate
 
-    wire [1:0]  intake_kind  = mgr_kind[2 * intake_engine +: 2];
-    wire [4:0]  intake_side  = {intake_engine, mgr_side[intake_engine]};
-    wire [15:0] intake_count = (intake_kind == KIND_SPILL) ? mgr_level_count[16 * intake_engine +: 16]
-                                                           : {14'd0, mgr_count[2 * intake_engine +: 2]};
+    // Channel of the granted engine, an AND-OR over the grant
+    reg  [1:0]  intake_kind;
+    reg         intake_ask;
+    reg  [31:0] intake_price;
+    reg  [32:0] intake_qty;
+    reg  [15:0] intake_levels;
+    reg  [1:0]  intake_orders;
+    reg  [16:0] intake_place;
+    always @(*) begin
+        intake_engine = 4'd0;
+        intake_kind   = 2'd0;
+        intake_ask    = 1'b0;
+        intake_price  = 32'd0;
+        intake_qty    = 33'd0;
+        intake_levels = 16'd0;
+        intake_orders = 2'd0;
+        intake_place  = 17'd0;
+        for (k = 0; k < ENGINES; k = k + 1)
+            if (intake_grant[k]) begin
+                intake_engine = intake_engine | k[3:0];
+                intake_kind   = intake_kind   | mgr_kind[2 * k +: 2];
+                intake_ask    = intake_ask    | mgr_side[k];
+                intake_price  = intake_price  | mgr_price[32 * k +: 32];
+                intake_qty    = intake_qty    | mgr_qty[33 * k +: 33];
+                intake_levels = intake_levels | mgr_level_count[16 * k +: 16];
+                intake_orders = intake_orders | mgr_count[2 * k +: 2];
+                intake_place  = intake_place  | channel_place[k];
+            end
+    end
+
+    wire [4:0]  intake_side  = {intake_engine, intake_ask};
+    wire [15:0] intake_count = (intake_kind == KIND_SPILL) ? intake_levels : {14'd0, intake_orders};
 
     // ========================================================================
     // Request ring
@@ -350,9 +397,8 @@ module spill_manager #(
     reg  [3:0]       ring_used;
 
     wire        intake_take  = intake_found & (ring_used != 4'd8);
-    wire [REQ_W-1:0] intake_entry = {intake_kind, mgr_price[32 * intake_engine +: 32],
-                                     mgr_qty[33 * intake_engine +: 33], intake_count,
-                                     channel_place[intake_engine]};
+    wire [REQ_W-1:0] intake_entry = {intake_kind, intake_price, intake_qty,
+                                     intake_count, intake_place};
 
     always @(posedge clk)
         if (intake_take)
@@ -385,8 +431,8 @@ module spill_manager #(
     reg  [7:0]  trans_error;
     reg  [4:0]  trans_side   [0:7];
     reg  [14:0] trans_rank   [0:7];
-    reg  [35:0] trans_delta  [0:7];
-    reg  [16:0] trans_change [0:7];
+    reg  [19:0] trans_tick   [0:7];
+    reg  [52:0] trans_sum    [0:7];
     reg  [31:0] trans_qty    [0:7];
     reg  [15:0] trans_count  [0:7];
     reg  [3:0]  trans_tail;
@@ -432,9 +478,10 @@ module spill_manager #(
     wire        list_fault;
     wire [3:0]  list_fault_engine;
 
-    // Demoted levels wait in LUT RAM, one per side.
+    // Demoted levels wait in block RAM, one per side. A side's word is
+    // never offered in the cycle it is written, so no bypass is needed.
     localparam DEMOTE_W = 32 + 32 + 16 + 17;
-    reg  [DEMOTE_W-1:0] demote_memory [0:SIDES-1];
+    (* syn_ramstyle = "block_ram", no_rw_check *) reg [DEMOTE_W-1:0] demote_memory [0:SIDES-1];
 
     // ========================================================================
     // Pick
@@ -491,7 +538,6 @@ module spill_manager #(
     // top-up offer
     reg         topup_offer_valid;
     reg  [4:0]  topup_offer_side;
-    reg  [14:0] topup_offer_rank;
     reg         topup_offer_list;
 
     // The offers were formed against the side state of this cycle, less the
@@ -536,6 +582,7 @@ module spill_manager #(
     reg  [2:0]  pick_type;
     reg  [4:0]  pick_side;
     reg  [14:0] pick_rank;
+    wire [14:0] pick_head;
     always @(*) begin
         if (take_trans) begin
             pick_type = trans_offer_modify ? ITEM_COMPLETE : ITEM_ANSWER;
@@ -552,13 +599,36 @@ module spill_manager #(
         end else if (take_topup) begin
             pick_type = ITEM_TOPUP;
             pick_side = topup_offer_side;
-            pick_rank = topup_offer_rank;
+            pick_rank = pick_head;
         end else begin
             pick_type = ITEM_REQUEST;
             pick_side = offer_side;
-            pick_rank = offer_refill ? head_rank[offer_side] : offer_entry[14:0];
+            pick_rank = offer_refill ? pick_head : offer_entry[14:0];
         end
     end
+
+    // Only a top-up or a refill reads the head at the pick. The side is
+    // chosen by topup_candidate, which settles ahead of the pick, to keep
+    // the head read off the path to the block RAM addresses.
+    // The source bits of both offers are looked up beforehand, because
+    // head_by_write is a register vector and its decode is slower than the
+    // LUT RAM reads.
+    wire [4:0] head_side   = topup_candidate ? topup_offer_side : offer_side;
+    wire       head_source = topup_candidate ? head_by_write[topup_offer_side]
+                                             : head_by_write[offer_side];
+
+    assign pick_head = head_source ? head_written[head_side] : head_searched[head_side];
+
+    // The write stage needs the head as it stands in its own cycle. It is
+    // read in the read stage, and a head that the search writes later is
+    // forwarded into the carried copy.
+    function [14:0] head_now;
+        input [4:0]  side;
+        input [14:0] carried;
+        begin
+            head_now = (search_done & (search_done_side == side)) ? search_rank_out : carried;
+        end
+    endfunction
 
     assign queue_read_address = pick_side;
     assign mask_read_address  = {pick_side, pick_rank[14:4]};
@@ -610,7 +680,7 @@ module spill_manager #(
         r_word_count <= trans_count[trans_offer_slot];
         r_error      <= trans_error[trans_offer_slot];
         r_dead       <= trans_dead[trans_offer_slot];
-        r_change     <= take_trans ? trans_change[trans_offer_slot]
+        r_change     <= take_trans ? trans_sum[trans_offer_slot][52:36]
                                    : {{15{offer_entry[18]}}, offer_entry[18:17]};
         r_pop        <= list_done_pop;
         r_found      <= list_done_found;
@@ -631,7 +701,7 @@ module spill_manager #(
             r_near   <= demote_offer_entry[15];
         end else if (take_trans) begin
             r_price  <= 32'd0;
-            r_qty    <= trans_delta[trans_offer_slot];
+            r_qty    <= trans_sum[trans_offer_slot][35:0];
             r_count  <= 16'd0;
             r_inside <= 1'b1;
             r_near   <= 1'b0;
@@ -645,8 +715,9 @@ module spill_manager #(
     end
 
     // Stale words read under a clear summary bit count as zero.
-    wire [31:0] r_group     = group_summary[r_side];
+    wire [31:0] r_group     = ladder_any[r_side] ? group_summary[r_side] : 32'd0;
     wire [31:0] r_base      = base[r_side];
+    wire [14:0] r_head      = head_by_write[r_side] ? head_written[r_side] : head_searched[r_side];
     wire        r_group_bit = r_group[r_rank[14:10]];
     wire        r_page_bit  = r_group_bit & page_read[r_rank[9:4]];
     wire [63:0] r_page      = r_group_bit ? page_read : 64'd0;
@@ -680,6 +751,7 @@ module spill_manager #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire [16:0] r_first_place = place(r_side[0], queue_read[48 +: 32], r_base);
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [OUTSIDE_W-1:0] r_outside = outside_live[r_side] ? outside[r_side] : {OUTSIDE_W{1'b0}};
     wire [49:0] r_completed   = level_check(level_sum(r_word_qty, r_word_count, r_qty, r_change));
 
     // open read-modify-write of the item's tick
@@ -737,10 +809,12 @@ module spill_manager #(
     reg              d_busy;
     reg  [2:0]       d_busy_slot;
     reg              d_head_valid;
+    reg  [14:0]      d_head;
     reg              d_ladder_any;
     reg              d_list_any;
     reg              d_list_near;
     reg              d_waiting;
+    reg  [OUTSIDE_W-1:0] d_outside;
     reg              d_full;
 
     always @(posedge clk) begin
@@ -786,11 +860,13 @@ module spill_manager #(
         d_busy       <= r_busy;
         d_busy_slot  <= r_busy_slot;
         d_head_valid <= r_head_valid;
+        d_head       <= head_now(r_side, r_head);
         d_ladder_any <= ladder_any[r_side];
         d_list_any   <= list_any[r_side];
         d_list_near  <= list_near[r_side];
         d_waiting    <= waiting[r_side];
-        d_full       <= outside[r_side] == OUTSIDE_LIMIT;
+        d_outside    <= r_outside;
+        d_full       <= r_outside == OUTSIDE_LIMIT;
     end
 
 
@@ -1232,6 +1308,7 @@ module spill_manager #(
     reg         w_group_write;
     wire [4:0]  w_lowest = lowest32(w_group);
     reg         w_ladder_was;
+    reg  [14:0] w_head;
     reg         w_push;
     reg         w_push_write;
     reg  [31:0] w_push_qty;
@@ -1269,6 +1346,7 @@ module spill_manager #(
     reg         w_raise_stale;
     reg         w_outside_up;
     reg         w_outside_down;
+    reg  [OUTSIDE_W-1:0] w_outside;
 
     always @(posedge clk) begin
         if (rst)
@@ -1295,6 +1373,7 @@ module spill_manager #(
         w_group         <= (mark == MARK_SET) ? group_added : group_removed;
         w_group_write   <= ~drop & (mark != MARK_NONE);
         w_ladder_was    <= d_ladder_any;
+        w_head          <= head_now(d_side, d_head);
         w_push          <= ~drop & push;
         w_push_write    <= push_write;
         w_push_qty      <= push_qty;
@@ -1332,6 +1411,7 @@ module spill_manager #(
         w_raise_stale   <= ~drop & raise_stale;
         w_outside_up    <= ~drop & outside_up;
         w_outside_down  <= ~drop & outside_down;
+        w_outside       <= d_outside;
     end
 
     // An item of a side cleared in its own write cycle still writes. The
@@ -1411,7 +1491,7 @@ module spill_manager #(
         search_running = {SIDES{1'b0}};
         for (m = 1; m <= 4; m = m + 1)
             if (search_valid[m])
-                search_running = search_running | ({{(SIDES-1){1'b0}}, 1'b1} << search_side[m]);
+                search_running = search_running | side_bit(search_side[m]);
     end
 
     wire [SIDES-1:0] search_wanted = ~head_valid & ladder_any & ~search_running & ~clear_side;
@@ -1423,7 +1503,7 @@ module spill_manager #(
     wire [4:0]       search_group0 = lowest_group[search_side0];
     wire [5:0]       search_page2  = lowest64(search_word);
 
-    assign search_mine = search_start ? ({{(SIDES-1){1'b0}}, 1'b1} << search_side0)
+    assign search_mine = search_start ? side_bit(search_side0)
                                       : {SIDES{1'b0}};
 
     assign page_search_address = {search_side0, search_group0};
@@ -1432,7 +1512,7 @@ module spill_manager #(
     // ladder changes of the write stage
     wire       w_adds    = w_act & w_ladder_add;
     wire       w_drops_head = w_act & head_valid[w_side] &
-                              (w_head_take | (w_ladder_remove & (head_rank[w_side] == w_rank)));
+                              (w_head_take | (w_ladder_remove & (w_head == w_rank)));
     wire       w_removes = w_act & w_ladder_remove;
     wire       w_on0     = search_start & (w_side == search_side0);
     wire [4:1] w_on;
@@ -1477,27 +1557,44 @@ module spill_manager #(
     end
 
     wire [14:0] search_found = {search_group[4], search_page[4], search_tick};
-    wire        search_done  = search_valid[4] & ~clear_side[search_side[4]] & ~search_void[4] &
-                               ~(w_removes & w_on[4]);
+    assign search_done_side = search_side[4];
+    assign search_done      = search_valid[4] & ~clear_side[search_side[4]] & ~search_void[4] &
+                              ~(w_removes & w_on[4]);
     wire        final_merge  = search_merge[4] | (w_adds & w_on[4]);
     wire [14:0] final_rank   = (w_adds & w_on[4]) ? merged[4] : search_rank[4];
-    wire [14:0] search_rank_out = (final_merge & (final_rank < search_found)) ? final_rank
-                                                                              : search_found;
+    assign search_rank_out  = (final_merge & (final_rank < search_found)) ? final_rank
+                                                                          : search_found;
 
+
+    // ------------------------------------------------------------------------
+    // Ladder heads
+    // ------------------------------------------------------------------------
+    // The search and the write stage can both set a head in one cycle, so
+    // each writes its own LUT RAM, and head_by_write marks the sides whose
+    // newest head came from the write stage.
+    wire head_set = w_act & w_ladder_add & (head_valid[w_side] ? (w_rank < w_head) : ~w_ladder_was);
+
+    always @(posedge clk) begin
+        if (~rst & search_done) begin
+            head_searched[search_done_side] <= search_rank_out;
+            head_by_write[search_done_side] <= 1'b0;
+        end
+        if (~rst & head_set) begin
+            head_written[w_side]  <= w_rank;
+            head_by_write[w_side] <= 1'b1;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Per-side registers
     // ------------------------------------------------------------------------
-    wire [14:0] w_head = head_rank[w_side];
-
     always @(posedge clk) begin
         if (rst) begin
             for (s = 0; s < SIDES; s = s + 1) begin
                 base[s]          <= ladder_base[32 * s +: 32];
-                group_summary[s] <= 32'd0;
                 queue_used[s]    <= 3'd0;
-                outside[s]       <= {OUTSIDE_W{1'b0}};
             end
+            outside_live <= {SIDES{1'b0}};
             head_valid   <= {SIDES{1'b0}};
             ladder_any   <= {SIDES{1'b0}};
             row_live     <= {SIDES{1'b0}};
@@ -1505,31 +1602,19 @@ module spill_manager #(
             demote_valid <= {SIDES{1'b0}};
             list_busy    <= {SIDES{1'b0}};
         end else begin
-            if (search_done) begin
+            if (search_done)
                 head_valid[search_side[4]] <= 1'b1;
-                head_rank[search_side[4]] <= search_rank_out;
-            end
 
             if (w_act) begin
                 if (w_row_write) begin
                     row_live[w_side]   <= 1'b1;
                     queue_used[w_side] <= w_used;
                 end
-                if (w_group_write) begin
-                    group_summary[w_side] <= w_group;
-                    lowest_group[w_side]  <= w_lowest;
-                    ladder_any[w_side]    <= w_group != 32'd0;
-                end
+                if (w_group_write)
+                    ladder_any[w_side] <= w_group != 32'd0;
 
-                if (w_ladder_add) begin
-                    if (head_valid[w_side]) begin
-                        if (w_rank < w_head)
-                            head_rank[w_side] <= w_rank;
-                    end else if (!w_ladder_was) begin
-                        head_valid[w_side] <= 1'b1;
-                        head_rank[w_side]  <= w_rank;
-                    end
-                end
+                if (w_ladder_add & ~head_valid[w_side] & ~w_ladder_was)
+                    head_valid[w_side] <= 1'b1;
                 if ((w_ladder_remove & (w_head == w_rank)) | w_head_take)
                     head_valid[w_side] <= 1'b0;
 
@@ -1549,18 +1634,15 @@ module spill_manager #(
                 if (w_wait_clear)
                     waiting[w_side] <= 1'b0;
 
-                if (w_outside_up & ~w_outside_down)
-                    outside[w_side] <= outside[w_side] + 1'b1;
-                else if (w_outside_down & ~w_outside_up)
-                    outside[w_side] <= outside[w_side] - 1'b1;
+                if (w_outside_up ^ w_outside_down)
+                    outside_live[w_side] <= 1'b1;
             end
 
             for (s = 0; s < SIDES; s = s + 1)
                 if (clear_side[s]) begin
                     base[s]          <= ladder_base[32 * s +: 32];
-                    group_summary[s] <= 32'd0;
                     queue_used[s]    <= 3'd0;
-                    outside[s]       <= {OUTSIDE_W{1'b0}};
+                    outside_live[s]  <= 1'b0;
                     head_valid[s]    <= 1'b0;
                     ladder_any[s]    <= 1'b0;
                     row_live[s]      <= 1'b0;
@@ -1569,6 +1651,20 @@ module spill_manager #(
                     list_busy[s]     <= 1'b0;
                 end
         end
+    end
+
+    // Group summaries and out-of-window counts are LUT RAM without a reset.
+    // A summary reads as zero while ladder_any is clear and a count while
+    // outside_live is clear, so a clear or reset needs no write.
+    wire [OUTSIDE_W-1:0] w_outside_next = w_outside_up ? w_outside + 1'b1 : w_outside - 1'b1;
+
+    always @(posedge clk) begin
+        if (~rst & w_act & w_group_write) begin
+            group_summary[w_side] <= w_group;
+            lowest_group[w_side]  <= w_lowest;
+        end
+        if (~rst & w_act & (w_outside_up ^ w_outside_down))
+            outside[w_side] <= w_outside_next;
     end
 
     // A side is locked from its pick to the end of its write stage.
@@ -1595,14 +1691,12 @@ module spill_manager #(
             ring_front     <= 3'd0;
             ring_back      <= 3'd0;
             ring_used      <= 4'd0;
-            intake_pointer <= 4'd0;
+            intake_upper   <= {ENGINES{1'b1}};
             mgr_ready      <= {ENGINES{1'b0}};
         end else begin
-            mgr_ready <= intake_take ? ({{(ENGINES-1){1'b0}}, 1'b1} << intake_engine)
-                                     : {ENGINES{1'b0}};
+            mgr_ready <= intake_take ? intake_grant : {ENGINES{1'b0}};
             if (intake_take) begin
-                intake_pointer          <= (intake_engine == ENGINES - 1) ? 4'd0
-                                                                          : intake_engine + 4'd1;
+                intake_upper            <= ~(intake_grant | (intake_grant - 1'b1));
                 ring_pending[ring_back] <= 1'b1;
                 ring_side[ring_back]    <= intake_side;
                 ring_engine[ring_back]  <= intake_engine;
@@ -1668,10 +1762,10 @@ module spill_manager #(
     // A side that a write stage or the head search may change in this
     // cycle is not offered a top-up, because its head may move. A side picked in this
     // cycle is busy in the next, where the pick checks it again.
-    wire [SIDES-1:0] w_ends  = w_valid ? ({{(SIDES-1){1'b0}}, 1'b1} << w_side) : {SIDES{1'b0}};
+    wire [SIDES-1:0] w_ends  = w_valid ? side_bit(w_side) : {SIDES{1'b0}};
     wire [SIDES-1:0] w_acts  = w_act ? w_ends : {SIDES{1'b0}};
     wire [SIDES-1:0] touched = w_ends |
-        (search_valid[4] ? ({{(SIDES-1){1'b0}}, 1'b1} << search_side[4]) : {SIDES{1'b0}});
+        (search_valid[4] ? side_bit(search_side[4]) : {SIDES{1'b0}});
 
     // side state of the next cycle, apart from this cycle's pick
     wire [SIDES-1:0] busy_next   = side_busy & ~w_ends;
@@ -1696,7 +1790,13 @@ module spill_manager #(
     wire [SIDES-1:0] topup_wanted  = work & ~side_busy & ~demote_valid & ~list_busy & ~touched;
     wire [4:0]       topup_side    = lowest32({{(32-SIDES){1'b0}}, topup_wanted});
 
+    // demote word from block RAM
+    always @(posedge clk)
+        demote_offer_entry <= demote_memory[demote_side];
+
     wire [2:0]  trans_after = next_slot + 3'd1;
+    wire [19:0] next_tick   = trans_tick[next_slot];
+    wire [19:0] after_tick  = trans_tick[trans_after];
     wire        got_next    = trans_got_qty[next_slot] & trans_got_count[next_slot];
     wire        got_after   = trans_got_qty[trans_after] & trans_got_count[trans_after];
 
@@ -1727,28 +1827,26 @@ module spill_manager #(
             if (take_trans) begin
                 trans_offer_valid   <= (trans_next + 4'd1 != trans_tail) & got_after;
                 trans_offer_slot    <= trans_after;
-                trans_offer_side    <= trans_side[trans_after];
-                trans_offer_rank    <= trans_rank[trans_after];
+                trans_offer_side    <= after_tick[19:15];
+                trans_offer_rank    <= after_tick[14:0];
                 trans_offer_modify  <= trans_modify[trans_after];
-                trans_offer_blocked <= busy_next[trans_side[trans_after]];
+                trans_offer_blocked <= busy_next[after_tick[19:15]];
                 trans_offer_dead    <= trans_dead[trans_after];
             end else begin
                 trans_offer_valid   <= (trans_next != trans_tail) & got_next;
                 trans_offer_slot    <= next_slot;
-                trans_offer_side    <= trans_side[next_slot];
-                trans_offer_rank    <= trans_rank[next_slot];
+                trans_offer_side    <= next_tick[19:15];
+                trans_offer_rank    <= next_tick[14:0];
                 trans_offer_modify  <= trans_modify[next_slot];
-                trans_offer_blocked <= busy_next[trans_side[next_slot]];
+                trans_offer_blocked <= busy_next[next_tick[19:15]];
                 trans_offer_dead    <= trans_dead[next_slot];
             end
 
             demote_offer_valid <= demote_wanted != {SIDES{1'b0}};
             demote_offer_side  <= demote_side;
-            demote_offer_entry <= demote_memory[demote_side];
 
             topup_offer_valid  <= topup_wanted != {SIDES{1'b0}};
             topup_offer_side   <= topup_side;
-            topup_offer_rank   <= head_rank[topup_side];
             topup_offer_list   <= list_source[topup_side];
         end
     end
@@ -1808,11 +1906,6 @@ module spill_manager #(
                 trans_head              <= trans_head + 4'd1;
             end
 
-            if (w_act & w_merge) begin
-                trans_delta[w_merge_slot]  <= trans_delta[w_merge_slot] + w_delta;
-                trans_change[w_merge_slot] <= trans_change[w_merge_slot] + w_change;
-            end
-
             if (w_act & w_open) begin
                 trans_valid[tail_slot]     <= 1'b1;
                 trans_dead[tail_slot]      <= clear_side[w_side];
@@ -1822,14 +1915,28 @@ module spill_manager #(
                 trans_error[tail_slot]     <= 1'b0;
                 trans_side[tail_slot]      <= w_side;
                 trans_rank[tail_slot]      <= w_rank;
-                trans_delta[tail_slot]     <= w_delta;
-                trans_change[tail_slot]    <= w_change;
                 trans_tail                  <= trans_tail + 4'd1;
             end
 
             trans_used <= trans_used + {3'd0, w_act & w_open} - {3'd0, w_valid & w_close};
         end
     end
+
+    // The offers read the side and rank from a LUT RAM copy, and the busy
+    // tick search from the registers.
+    always @(posedge clk)
+        if (~rst & w_act & w_open)
+            trans_tick[tail_slot] <= {w_side, w_rank};
+
+    // The changes of a transaction are LUT RAM with one write port, shared
+    // by the open and the merge, which never come from the same item.
+    wire [52:0] merge_sum = trans_sum[w_merge_slot];
+
+    always @(posedge clk)
+        if (~rst & w_act & (w_open | w_merge))
+            trans_sum[w_open ? tail_slot : w_merge_slot] <=
+                w_open ? {w_change, w_delta}
+                       : {merge_sum[52:36] + w_change, merge_sum[35:0] + w_delta};
 
     // ------------------------------------------------------------------------
     // Page-store request queue

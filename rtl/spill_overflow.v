@@ -78,8 +78,16 @@ module spill_overflow #(
     // ------------------------------------------------------------------------
     // Per-side lengths
     // ------------------------------------------------------------------------
-    reg [10:0] length      [0:SIDES-1];
-    reg [10:0] near_length [0:SIDES-1];
+    // LUT RAM without a reset. A length reads as zero while its any_level or
+    // near_level bit is clear, so a clear needs no write.
+    reg [21:0] length [0:SIDES-1];
+
+    wire [10:0] side_total = any_level[cmd_side]  ? length[cmd_side][10:0]  : 11'd0;
+    wire [10:0] side_near  = near_level[cmd_side] ? length[cmd_side][21:11] : 11'd0;
+
+    always @(posedge clk)
+        if (state == S_DONE)
+            length[side] <= {total_near, total};
 
     // ------------------------------------------------------------------------
     // Working state
@@ -123,16 +131,11 @@ module spill_overflow #(
     // ------------------------------------------------------------------------
     // Addresses
     // ------------------------------------------------------------------------
-    wire [20:0] side_base = LIST_BASE + {5'd0, side, 11'd0} + {6'd0, side, 10'd0};
-
-    function [20:0] entry_address;
-        input [20:0] base;
-        input [11:0] position;
-        input [1:0]  offset;
-        begin
-            entry_address = base + {8'd0, position, 1'b0} + {9'd0, position} + {19'd0, offset};
-        end
-    endfunction
+    // One address adder serves the reads and the writes.
+    wire [20:0] side_base     = LIST_BASE + {5'd0, side, 11'd0} + {6'd0, side, 10'd0};
+    wire [11:0] position      = (state == S_WRITE) ? write_index : index;
+    wire [20:0] entry_address = side_base + {8'd0, position, 1'b0} + {9'd0, position} +
+                                {19'd0, word};
 
     // ------------------------------------------------------------------------
     // Arithmetic of an update
@@ -183,10 +186,6 @@ module spill_overflow #(
             received    <= 2'd0;
             any_level   <= {SIDES{1'b0}};
             near_level  <= {SIDES{1'b0}};
-            for (s = 0; s < SIDES; s = s + 1) begin
-                length[s]      <= 11'd0;
-                near_length[s] <= 11'd0;
-            end
         end else begin
             outstanding <= outstanding + {2'd0, req_valid & req_taken & ~req_write}
                                        - {2'd0, lane0} - {2'd0, lane1};
@@ -205,9 +204,9 @@ module spill_overflow #(
                         qty         <= cmd_qty;
                         count       <= cmd_count;
                         level_count <= cmd_level_count;
-                        total       <= length[cmd_side];
-                        total_near  <= near_length[cmd_side];
-                        index       <= {1'b0, length[cmd_side]} - 12'd1;
+                        total       <= side_total;
+                        total_near  <= side_near;
+                        index       <= {1'b0, side_total} - 12'd1;
                         full         <= cmd_full;
                         done_created <= 1'b0;
                         done_removed <= 1'b0;
@@ -293,7 +292,7 @@ module spill_overflow #(
                     if (!req_valid) begin
                         req_valid <= 1'b1;
                         req_write <= 1'b0;
-                        req_addr  <= entry_address(side_base, index, word);
+                        req_addr  <= entry_address;
                     end else if (req_taken) begin
                         req_valid <= 1'b0;
                         if (word == 2'd2)
@@ -385,7 +384,7 @@ module spill_overflow #(
                     if (!req_valid) begin
                         req_valid <= 1'b1;
                         req_write <= 1'b1;
-                        req_addr  <= entry_address(side_base, write_index, word);
+                        req_addr  <= entry_address;
                         req_wdata <= (word == 2'd0) ? write_price :
                                      (word == 2'd1) ? write_qty : {16'd0, write_count};
                     end else if (req_taken) begin
@@ -408,8 +407,6 @@ module spill_overflow #(
                 // Result and write-back of the lengths
                 // ------------------------------------------------------------
                 S_DONE: begin
-                    length[side]      <= total;
-                    near_length[side] <= total_near;
                     any_level[side]   <= total != 11'd0;
                     near_level[side]  <= total_near != 11'd0;
                     done_valid        <= ~cleared;
@@ -433,8 +430,6 @@ module spill_overflow #(
 
             for (s = 0; s < SIDES; s = s + 1)
                 if (clear_side[s]) begin
-                    length[s]      <= 11'd0;
-                    near_length[s] <= 11'd0;
                     any_level[s]   <= 1'b0;
                     near_level[s]  <= 1'b0;
                 end

@@ -84,19 +84,22 @@ Every missed target, failing test and unbuilt part, with its reason.
    on the sram clock (52d0ecc), limited by paths across unit boundaries,
    which have since been registered (84b0d64, f2df476).
 2. **Spill and refill manager.** The rebuilt manager (specification section
-   10.4, model `model/spill.m`) is 13,182 LUT4, 643 carry cells and 98 EBR
-   out of context against the buyer's 2,000 LUTs, and reaches 64.9 and 64.5
-   MHz on two seeds against 111.1 MHz (1e8f9a3). Its worst paths run through the
-   twenty-side priority encoders and multiplexers of the pick offers and
-   from block-RAM outputs (4.3 ns clock-to-out). The overflow list takes
-   about 1,445 LUT4, the intake's ten window subtractions about 1,124. Its
-   unit testbench gave 16,856 passed and 9 failed; every failure is a case
-   whose collision the testbench did not see reached. After the testbench
-   stopped counting each case's build messages (a01cd54) it gives 16,861
-   passed and 4 failed, the collisions of `tick_back_to_back` and
-   `page_moves`. The line-rate sweep and both deep-to-deep modify
-   runs pass; the 2.5-times sweep beside flooded engines lags by up to about
-   1,400 cycles, which no check bounds.
+   10.4, model `model/spill.m`) is 8,761 LUT4, 633 carry cells, 158 LUT RAM
+   cells and 101 EBR out of context against the buyer's 2,000 LUTs, and
+   reaches 58.7 to 67.5 MHz on repeated runs against 111.1 MHz (62.6 MHz on
+   the committed files). About 5,000 LUT4 are fixed and about 180 come with
+   each side; the intake multiplexer and ring (about 1,300), the overflow
+   list (1,059), the two twenty-way reads of the ladder bases (about 850) and
+   the queue-row edit (about 800) are the largest parts. Its worst path runs
+   from the intake grant into the pick's blocking logic (16 ns). The
+   `no_rw_check` on its pipeline block RAMs rests on the pick never reading a
+   side in its write cycle, which an instrumented simulation showed (no
+   collision in either testbench, 437 with a planted fault) but nothing in
+   the repository checks. Its unit testbench gives 16,861 passed and 4
+   failed, the collisions of `tick_back_to_back` and `page_moves` not being
+   reached. The line-rate sweep and both deep-to-deep modify runs pass; the
+   2.5-times sweep beside flooded engines lags by up to about 1,400 cycles,
+   which no check bounds.
 3. **Spill manager drain rate.** A side's backlog drains at 1.25 times the
    line rate for a sweep (nine cycles a level in the engine and manager loop)
    and 1.07 times for deep-to-deep modifies, against the 2.5 times of
