@@ -68,21 +68,28 @@ made them. Runs that decided something have a record under `runs/`.
 | Book-path feed cases | every case | 26 of 26 pass, 12,158 checks | f2df476, `make -C tb/book short` |
 | Latency, isolated message | 1 µs | 610 to 642 ns (book-path ports plus measured MAC offsets) | f2df476, case `latency_isolated` |
 | Full-load lag | 40 µs | worst 26.6 µs with ten engines (`book_reset`), 25.2 µs in `load_ten`, 27.4 µs with eleven engines; the load cases keep every order in the top ten | f2df476, `make -C tb/book short` |
-| Release one size | about 54,000 LUTs | 63,445 LUT4, 6,155 carry cells, 768 LUT RAM cells, 46 EBR; 96 % of the LUT4 after packing | 6b904f8, `make synth SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10"` |
-| Release one closure | every clock met | not routed; after placement clk_book 21.9 MHz and clk_sram 54.8 MHz, 98 % of the logic cells | 6b904f8, `runs/release1-pnr` |
-| Release two | eleven engines closed | not built at full size | |
+| Release one size | about 54,000 LUTs (plan 64,000) | 57,755 LUT4, 6,318 carry cells, 676 LUT RAM cells, 143 EBR; 76,436 logic cells (91 %) after packing | 57527c3, `runs/release1-pnr` |
+| Release one closure | every clock met | not routed: with a 10,057-LUT4 manager (92 %) router2 overuse stayed near 50,000 wires, after placement clk_book 27.2 MHz and clk_sram 69.6 MHz. With a stand-in manager the rest routed at 58.8 MHz (book) and 91.1 MHz (sram), limited by reset nets across the device | f59cb1d and 7a596b5, `runs/release1-pnr` |
+| Release two size | about 57,200 LUTs (plan 68,200) | 61,795 LUT4, 6,722 carry cells, 700 LUT RAM cells, 151 EBR after synthesis, not placed | 57527c3, `make synth SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` |
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. **Release one does not close.** With the book path wired in
-   (`BOOK_PATH = 1`, ten engines) and the old spill manager the image packs
-   to 96 % of the device's LUT4 and 98 % of its logic cells (6b904f8) and
-   does not route (`runs/release1-pnr`). With a stand-in for the spill manager
-   the rest of release one routed at 67.7 MHz on the book clock and 120.0 MHz
-   on the sram clock (52d0ecc), limited by paths across unit boundaries,
-   which have since been registered (84b0d64, f2df476).
+1. **Release one does not close or route.** With the book path wired in
+   (`BOOK_PATH = 1`, ten engines) the image packs to 91 % of the logic cells
+   (57527c3), and at 92 % router2 stalled with about 50,000 overused wires
+   (f59cb1d, `runs/release1-pnr`). Three attempts missed: the spill manager rebuilt and
+   then cut from 18,430 to 8,761 LUT4, the unit boundaries registered so that
+   every book-domain unit meets 111.1 MHz alone, and the heap placer with
+   router2, which routes the rest of the design with a stand-in manager
+   (74 % of the logic cells) at 58.8 MHz on the book clock and 91.1 MHz on
+   the sram clock. The best routed figure is that stand-in run; its worst
+   paths are the order-table controller's reset, which crosses the device
+   from the reset block at the top right, so each unit needs a local
+   registered reset. Region constraints per unit, as the plan's floorplan
+   asks, could not be legalised by either placer. The manager's LUT count
+   (buyer 2,000) is the main cause of the fill.
 2. **Spill and refill manager.** The rebuilt manager (specification section
    10.4, model `model/spill.m`) is 8,761 LUT4, 633 carry cells, 158 LUT RAM
    cells and 101 EBR out of context against the buyer's 2,000 LUTs, and
@@ -113,7 +120,9 @@ Every missed target, failing test and unbuilt part, with its reason.
    released the next record 11.46 µs after A delivered it, which gives 26.6
    + 1 + 11.46 + 7.64 = 46.7 µs of lag against 40 µs in that case. A fix
    needs rules 17 and 20, both models and the arbiter changed together.
-5. **Release two** (eleven engines) is not built at full size.
+5. **Release two** (eleven engines) synthesizes to 61,795 LUT4 and 6,722
+   carry cells (57527c3) and was not placed, because release one does not
+   route.
 6. **Book engine area.** 3,743 LUT4 per engine (cd9c577) against the plan's
    4,200 but the buyer's 3,200.
 7. **Other units over their planning figures.** Order-table controller 2,674

@@ -73,6 +73,7 @@ seed 1 with the capture-flop floorplan.
 | same, heap placer, router2, no regions | | 62,052 (74 %) | 58.84 MHz routed | 91.13 MHz routed | routed; every other clock met, clk_tx 129.13 MHz |
 | rebuilt manager (b833c82a) on 8093066, router1 | 62,465 LUT4, 6,342 carry cells, 627 LUT RAM, 140 EBR | 80,908 (96 %) | -- | -- | router stalled, stopped |
 | same, router2 | | | | | overuse about 40,000 wires at iteration 10, stopped |
+| manager cut to 10,057 LUT4 (673b7393, not committed) on f59cb1d, heap placer, router2 | 59,129 LUT4, 6,176 carry cells, 689 LUT RAM, 140 EBR | 77,580 (92 %) | 27.23 MHz placed | 69.55 MHz placed | overuse about 50,000 wires at iterations 5 and 6, stopped |
 
 On the first stand-in run the book clock failed on a path inside engine 3:
 the copy grant flop fed `rotating` (grant and not done), which the placer
