@@ -174,4 +174,13 @@ Every missed target, failing test and unbuilt part, with its reason.
     still passes), a copy granted two cycles after a skipped replay record
     carries the previous sequence numbers, and a no-operation message's
     status update is overwritten in the same cycle by the engine status,
-    which by reasoning never fires (f2df476).
+    which by reasoning never fires (f2df476). The handle manager starts a
+    clear and status write once its own pipeline is drained without waiting
+    for the engines, so an engine error from the last operation before it,
+    raised four cycles after the operation was taken, can land after the
+    status write and leave the new book stale; no test reaches this.
+19. **Boundaries not yet registered.** The handle manager's operation outputs
+    to the engines and the publisher's `tx_valid` to port C still leave
+    logic, and each SRAM request slice loads on the controller's `req_ready`,
+    an enable of 186 flops with one sram cycle to reach them, which no
+    routed run has yet timed.
