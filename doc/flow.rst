@@ -86,9 +86,12 @@ the choice is to be revisited on the whole design at release.
 -------------------
 
 nextpnr-ecp5 runs with ``--85k --package CABGA756 --speed 8`` and the
-committed LPF. Placement uses ``--placer static``, which on this machine was
-faster than the default placer and gave less wire. The router keeps its
-defaults. No project target uses ``--timing-allow-fail`` or
+committed LPF. The hand-off image is placed with ``--placer static``, which on
+this machine was faster than the default placer and gave less wire, and
+routed with router1. Release one is placed with the heap placer and routed
+with router2 (``PLACER=heap ROUTER=router2``), because router1 stalled on its
+congestion and router2 routed the book path with a stand-in spill manager
+(``runs/release1-pnr``). No project target uses ``--timing-allow-fail`` or
 ``--lpf-allow-unconstrained``. A single ``make pnr`` uses three threads. The
 release places four seeds side by side with one thread each. The committed
 seed is 1 and the three others are 2, 3 and 4.
