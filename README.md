@@ -52,7 +52,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Clock crossings bounded in the routed delays | every crossing | every pair of `constraints/crossings.tsv` within its bound on all four seeds | 705015c, `make timing-seedN` |
 | Bitstream | packs | 1,962,495 bytes from seed 1 | 705015c, ecppack |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | `make pins`, `make pins-selftest` |
-| CI | under 20 minutes, green | 387 s, 14 passed, 0 failed, 5 of 5 planted faults caught | 24e805b, `.ci/run` from a fresh clone with an empty HOME |
+| CI | under 20 minutes, green | 442 s, 14 passed, 0 failed, 5 of 5 planted faults caught | 41d2400, `.ci/run` from a fresh clone with an empty HOME |
 | Top-level testbench, hand-off image | passes | 14,023 passed, 0 failed (2.0 ms simulated) | ace1c9c, `make -C tb smoke` |
 | Long top-level run | passes | 90,640 passed, 0 failed (6.23 ms simulated, 308 s) | ace1c9c, `make -C tb long` |
 | Line coverage of the hand-off RTL | 90 % | 94.5 % (1,317 of 1,394 lines) | 269b6e6, `make -C tb coverage` |
