@@ -69,7 +69,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Latency, isolated message | 1 µs | 610 to 642 ns (book-path ports plus measured MAC offsets) | f2df476, case `latency_isolated` |
 | Full-load lag | 40 µs | worst 26.6 µs with ten engines (`book_reset`), 25.2 µs in `load_ten`, 27.4 µs with eleven engines; the load cases keep every order in the top ten | f2df476, `make -C tb/book short` |
 | Release one size | about 54,000 LUTs (plan 64,000) | 57,755 LUT4, 6,318 carry cells, 676 LUT RAM cells, 143 EBR; 76,436 logic cells (91 %) after packing | 57527c3, `runs/release1-pnr` |
-| Release one closure | every clock met | not routed: with a 10,057-LUT4 manager (92 %) router2 overuse stayed near 50,000 wires, after placement clk_book 27.2 MHz and clk_sram 69.6 MHz. With a stand-in manager the rest routed at 58.8 MHz (book) and 91.1 MHz (sram), limited by reset nets across the device | f59cb1d and 7a596b5, `runs/release1-pnr` |
+| Release one closure | every clock met | not routed: router2 overuse stays near 45,000 wires; after placement clk_book 41.4 MHz, clk_sram 71.7 MHz, clk_tx 128.1 MHz. With a stand-in manager the rest routed at 58.8 MHz (book) and 91.1 MHz (sram), limited by reset nets across the device | 57527c3 and 7a596b5, `runs/release1-pnr` |
 | Release two size | about 57,200 LUTs (plan 68,200) | 61,795 LUT4, 6,722 carry cells, 700 LUT RAM cells, 151 EBR after synthesis, not placed | 57527c3, `make synth SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` |
 
 ## Known issues
@@ -78,8 +78,8 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 1. **Release one does not close or route.** With the book path wired in
    (`BOOK_PATH = 1`, ten engines) the image packs to 91 % of the logic cells
-   (57527c3), and at 92 % router2 stalled with about 50,000 overused wires
-   (f59cb1d, `runs/release1-pnr`). Three attempts missed: the spill manager rebuilt and
+   (57527c3), and router2 stalls with about 45,000 overused wires
+   (`runs/release1-pnr`). Three attempts missed: the spill manager rebuilt and
    then cut from 18,430 to 8,761 LUT4, the unit boundaries registered so that
    every book-domain unit meets 111.1 MHz alone, and the heap placer with
    router2, which routes the rest of the design with a stand-in manager

@@ -74,6 +74,7 @@ seed 1 with the capture-flop floorplan.
 | rebuilt manager (b833c82a) on 8093066, router1 | 62,465 LUT4, 6,342 carry cells, 627 LUT RAM, 140 EBR | 80,908 (96 %) | -- | -- | router stalled, stopped |
 | same, router2 | | | | | overuse about 40,000 wires at iteration 10, stopped |
 | manager cut to 10,057 LUT4 (673b7393, not committed) on f59cb1d, heap placer, router2 | 59,129 LUT4, 6,176 carry cells, 689 LUT RAM, 140 EBR | 77,580 (92 %) | 27.23 MHz placed | 69.55 MHz placed | overuse about 50,000 wires at iterations 5 and 6, stopped |
+| committed manager (8,761 LUT4), 57527c3, heap placer, router2 | 57,755 LUT4, 6,318 carry cells, 676 LUT RAM, 143 EBR | 76,436 (91 %) | 41.35 MHz placed | 71.72 MHz placed | overuse 44,705 to 46,653 wires at iterations 5 to 8, stopped; clk_tx 128.11 MHz placed |
 
 On the first stand-in run the book clock failed on a path inside engine 3:
 the copy grant flop fed `rotating` (grant and not done), which the placer
@@ -110,8 +111,11 @@ slice of the book path, reaches the slice's state at the top right (16.99
 ns, 15.70 ns routing). Each unit needs its own registered copy of its
 domain's reset near its flops.
 
-The rebuilt manager is 13,182 LUT4 alone against the buyer's 2,000, so
-release one packs to 96 % of the logic cells and does not route.
+The rebuilt manager was 13,182 LUT4 alone against the buyer's 2,000, so
+release one packed to 96 % of the logic cells. Cut to 8,761 LUT4 it still
+leaves release one at 91 %, where router2 settles near 45,000 overused
+wires instead of the stand-in run's 6,000 at the same iteration, so the
+image does not route. Below about 80 % the same flow routes.
 
 Placement of the routed stand-in run at 52d0ecc (red the handle manager, the
 engines in the other strong colours, brown the publisher, maroon the arbiter,
