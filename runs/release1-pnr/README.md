@@ -115,7 +115,7 @@ The rebuilt manager was 13,182 LUT4 alone against the buyer's 2,000, so
 release one packed to 96 % of the logic cells. Cut to 8,761 LUT4 it still
 leaves release one at 91 %, where router2 settles near 45,000 overused
 wires instead of the stand-in run's 6,000 at the same iteration, so the
-image does not route. Below about 80 % the same flow routes.
+image does not route. At 74 % (the stand-in run) the same flow routed.
 
 Placement of the routed stand-in run at 52d0ecc (red the handle manager, the
 engines in the other strong colours, brown the publisher, maroon the arbiter,
