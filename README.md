@@ -49,7 +49,7 @@ made them. Runs that decided something have a record under `runs/`.
 |---|---|---|---|
 | Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | met on all four seeds, release timing passes, worst hold slack 0.359 ns | 705015c, again at 95b3fb0 and 7e8bfaf, `runs/handoff-pnr` |
 | Hand-off image size | | 9,922 LUT4 after packing (12 %), 7,784 FF, 15 EBR, 219 pins | 7e8bfaf, `runs/handoff-pnr` |
-| Clock crossings bounded in the routed delays | every crossing | every pair of `constraints/crossings.tsv` within its bound on all four seeds | 705015c, `make timing-seedN` |
+| Clock crossings bounded in the routed delays | every crossing | every pair of `constraints/crossings.tsv` within its bound on all four seeds | 705015c and 7e8bfaf, `make timing-seedN` |
 | Bitstream | packs | 1,962,495 bytes from seed 1 | 705015c, ecppack |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | `make pins`, `make pins-selftest` |
 | CI | under 20 minutes, green | 442 s, 14 passed, 0 failed, 5 of 5 planted faults caught | 41d2400, `.ci/run` from a fresh clone with an empty HOME |
@@ -60,9 +60,12 @@ made them. Runs that decided something have a record under `runs/`.
 | Netlist smoke run | passes | 14,023 passed, 0 failed | e326c6a, `make -C tb netlist` |
 | Murphi models | each under 5 minutes, no error | arbiter 58 s, recovery 61 s, handle pipeline 164 s, spill manager 125 s, all pass; 19 broken variants caught | bd7f4d3, `make -C model all selftest` |
 | C++ book model | unit tests | 52 passed and the planted wrong expectation fails | c9031a6, `make -C cmodel test` |
-| Book engine out of context | 111.1 MHz | 119.0 and 119.7 MHz | cd9c577, `runs/engine-ooc` |
-| Book engine size | plan 4,200 LUTs, buyer 3,200 | 3,743 LUT4 and 24 LUT RAM cells | cd9c577, `runs/engine-ooc` |
-| Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,135,677 checks pass | cd9c577, `make -C tb/unit/engine test` |
+| Book engine out of context | 111.1 MHz | 113.06 MHz on one seed (106.64 MHz before the boundary registers) | 983025e, `make ooc UNIT=book_engine FREQ=111.1` |
+| Book engine size | plan 4,200 LUTs, buyer 3,200 | 2,969 LUT4 without carry cells, 1,208 FF (3,743 with carry cells at cd9c577, `runs/engine-ooc`) | 983025e, same run |
+| Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,138,960 checks pass | 983025e, `make -C tb/unit/engine test` |
+| Spill manager out of context | 111.1 MHz | 62.6 MHz (58.7 to 67.5 MHz on repeated runs of nearly the same logic) | 57527c3, `make ooc UNIT=spill_manager FREQ=111.1` |
+| Spill manager size | buyer 2,000 LUTs, 8 EBR | 8,761 LUT4, 633 carry cells, 158 LUT RAM cells, 101 EBR (tick masks and summaries on chip) | 57527c3, `flow/synth.tcl` with SYNTH_TOP=spill_manager |
+| Spill manager unit testbench | passes | 16,861 passed, 4 failed (collisions of two cases not reached); line-rate sweep of 2,000 levels with a lag peak of 1 cycle; deep-to-deep modifies at the modify line rate with 4.00 and 7.99 page-store accesses a message and a lag peak of 4 cycles | 57527c3, `make -C tb/unit/spill sim` |
 | Parsers and arbiter out of context | 111.1 MHz | 125.7, 120.4, 119.4 and 121.9 MHz on four seeds | 7a8151c, `runs/arbiter-ooc` |
 | Handle manager, decoder, book registers out of context | 111.1 MHz | 122.5 / 124.6, 185.9 / 173.0 and 162.5 / 177.8 MHz on two seeds | f2df476, `runs/book-units-ooc` |
 | Book-path feed cases | every case | 26 of 26 pass, 12,158 checks | f2df476, `make -C tb/book short` |
