@@ -126,8 +126,11 @@ Every missed target, failing test and unbuilt part, with its reason.
 5. **Release two** (eleven engines) synthesizes to 61,795 LUT4 and 6,722
    carry cells (57527c3) and was not placed, because release one does not
    route.
-6. **Book engine area.** 3,743 LUT4 per engine (cd9c577) against the plan's
-   4,200 but the buyer's 3,200.
+6. **Book engine area and margin.** 2,969 LUT4 without carry cells per
+   engine (983025e; 3,743 with them at cd9c577) against the plan's 4,200 but
+   the buyer's 3,200. After the boundary registers the engine was timed out
+   of context on one seed only (113.06 MHz), and before them it had fallen
+   to 106.64 MHz.
 7. **Other units over their planning figures.** Order-table controller 2,674
    LUT4 (plan 1,500); handle manager 3,612 LUT4 and 273 carry cells with the
    decoder's 352 LUT4 (f2df476, plan 2,500 for both); parsers and arbiter
@@ -148,9 +151,10 @@ Every missed target, failing test and unbuilt part, with its reason.
     generation; the handle pipeline model has no double errors, sweep traffic
     or read latency above five cycles, and its liveness check asks only that
     the head message moves on; the spill model has one side, four ranks, no
-    overflow list, no clears and no second side sharing the pipeline. The arbitration model withdraws the records of a
-    frame cut by a link loss, while the specification and RTL commit them, and
-    only the withdrawing variant is model-checked.
+    overflow list, no clears and no second side sharing the pipeline. The
+    arbitration model withdraws the records of a frame cut by a link loss,
+    while the specification and RTL commit them, and only the withdrawing
+    variant is model-checked.
 13. **Timing analysis limits.** nextpnr treats the global clock network as
     zero delay and gets related-clock hold wrong, so hold is checked by the
     project's own analysis of the routed SDF with no skew allowance. The I/O
