@@ -627,32 +627,23 @@ module spill_tb;
     // ------------------------------------------------------------------------
     // Sparse deep book swept at line rate
     // ------------------------------------------------------------------------
-    // With busy set, six other engines take random messages paced at 1.5
-    // times the line rate beside the sweep, 2.5 times in all. With flood
-    // set they take them as fast as they can.
-    task automatic sweep(int levels, bit busy, bit flood = 1'b0);
-        int unsigned prices[$];
+    // Removes the top level of side s of engine 0 once every 11.27 cycles
+    // until every deep level has come up by refill. The expected refills are
+    // the side's levels below the top ten, best first. With busy set, six
+    // other engines take random messages beside it, paced at 1.5 times the
+    // line rate (2.5 times in all), or as fast as they can with flood set.
+    task automatic sweep_top(int s, bit busy, bit flood, output int unsigned levels,
+                             output longint cycles, output real busy_share);
         int unsigned ranks[$];
         longint      start;
         real         due;
         longint      busy0, slots0;
 
-        // build: levels 16 ticks apart, added in random order
-        for (int k = 0; k < levels; k++)
-            prices.push_back(100_008 + 16 * k);
-        prices.shuffle();
-        foreach (prices[i])
-            enqueue(0, 0, prices[i], $urandom_range(1, 900), 1);
-        settle();
-        compare(0, "sparse build");
-
-        // expected refills: every level below the top ten, best first
-        ranked(0, 0, ranks);
+        ranked(0, s, ranks);
         expect_refill.delete();
         for (int j = SLOTS; j < ranks.size(); j++)
             expect_refill.push_back(ranks[j]);
 
-        // sweep: one removal of the top level every 11.27 cycles
         lag_peak[0]       = 0;
         refill_peak_sweep = 0;
         watch_refills     = 1;
@@ -662,7 +653,7 @@ module spill_tb;
         start             = now + 4;
         due               = real'(start);
         for (int k = 0; k < ranks.size(); k++) begin
-            enqueue(0, 0, ranks[k], -level_at(0, 0, ranks[k]).qty, -1, 1'b1, longint'(due));
+            enqueue(0, s, ranks[k], -level_at(0, s, ranks[k]).qty, -1, 1'b1, longint'(due));
             due += INTERVAL;
         end
         if (busy) begin
@@ -680,16 +671,36 @@ module spill_tb;
         settle();
         sweep_on      = 0;
         watch_refills = 0;
+
+        levels     = ranks.size();
+        cycles     = now - start;
+        busy_share = 100.0 * real'(store.busy_slots - busy0) / real'(store.slots - slots0);
+    endtask
+
+    task automatic sweep(int levels, bit busy, bit flood = 1'b0);
+        int unsigned prices[$];
+        int unsigned swept;
+        longint      cycles;
+        real         busy_share;
+
+        // build: levels 16 ticks apart, added in random order
+        for (int k = 0; k < levels; k++)
+            prices.push_back(100_008 + 16 * k);
+        prices.shuffle();
+        foreach (prices[i])
+            enqueue(0, 0, prices[i], $urandom_range(1, 900), 1);
+        settle();
+        compare(0, "sparse build");
+
+        sweep_top(0, busy, flood, swept, cycles, busy_share);
         check(expect_refill.size() == 0,
               $sformatf("sweep left %0d expected refills", expect_refill.size()));
         if (!flood)
             check(lag_peak[0] < 12,
                   $sformatf("sweep lag reached %0d cycles", lag_peak[0]));
         $display("INFO sweep of %0d levels%s: %0d cycles, lag peak %0d cycles, refill latency peak %0d cycles, page-store busy %0.1f %%",
-                 ranks.size(), flood ? " beside flooded engines" : busy ? " beside engines at 1.5x line rate" : "",
-                 now - start, lag_peak[0],
-                 refill_peak_sweep,
-                 100.0 * real'(store.busy_slots - busy0) / real'(store.slots - slots0));
+                 swept, flood ? " beside flooded engines" : busy ? " beside engines at 1.5x line rate" : "",
+                 cycles, lag_peak[0], refill_peak_sweep, busy_share);
         compare(0, "sweep");
     endtask
 
@@ -1374,12 +1385,10 @@ module spill_tb;
     // Section 10.4.6: sweep of a sparse ask ladder at the line rate
     // ------------------------------------------------------------------------
     task automatic rate_sweep(int levels);
-        int unsigned ranks[$];
         int          order[$];
-        longint      start;
-        real         due;
-        longint      busy0;
-        longint      slots0;
+        int unsigned swept;
+        longint      cycles;
+        real         busy_share;
         case_start(0, "rate_sweep");
 
         for (int k = 0; k < levels; k++)
@@ -1390,32 +1399,12 @@ module spill_tb;
         settle();
         compare(0, "rate_sweep, built");
 
-        ranked(0, 1, ranks);
-        expect_refill.delete();
-        for (int j = SLOTS; j < ranks.size(); j++)
-            expect_refill.push_back(ranks[j]);
-
-        lag_peak[0]       = 0;
-        refill_peak_sweep = 0;
-        watch_refills     = 1;
-        sweep_on          = 1;
-        busy0             = store.busy_slots;
-        slots0            = store.slots;
-        start             = now + 4;
-        due               = real'(start);
-        for (int k = 0; k < ranks.size(); k++) begin
-            enqueue(0, 1, ranks[k], -level_at(0, 1, ranks[k]).qty, -1, 1'b1, longint'(due));
-            due += INTERVAL;
-        end
-        settle();
-        sweep_on      = 0;
-        watch_refills = 0;
+        sweep_top(1, 1'b0, 1'b0, swept, cycles, busy_share);
         check(expect_refill.size() == 0,
               $sformatf("rate_sweep: %0d expected refills not seen", expect_refill.size()));
         check(lag_peak[0] < 12, $sformatf("rate_sweep: lag reached %0d cycles", lag_peak[0]));
         $display("INFO rate_sweep of %0d asks: %0d cycles, lag peak %0d cycles, refill latency peak %0d cycles, page-store busy %0.1f %%",
-                 ranks.size(), now - start, lag_peak[0], refill_peak_sweep,
-                 100.0 * real'(store.busy_slots - busy0) / real'(store.slots - slots0));
+                 swept, cycles, lag_peak[0], refill_peak_sweep, busy_share);
         case_end();
     endtask
 
