@@ -424,9 +424,13 @@ below.
 =========
 
 Each clock domain has its own reset, asserted asynchronously and released on
-its own clock by a two-flop synchronizer. Both sides of every dual-clock FIFO
-and handshake are reset whenever either domain is, so that no pointer is
-compared with a stale one. What each reset does alone is listed below.
+its own clock by a two-flop synchronizer. In the book and sram domains every
+unit resets from its own registered copy of that reset, which follows it by
+two book cycles (four sram cycles) in both directions, so every flop of the
+two domains enters and leaves reset on the same edge. Both sides of every
+dual-clock FIFO and handshake are reset whenever either domain is, so that no
+pointer is compared with a stale one. What each reset does alone is listed
+below.
 
 .. table:: Reset of one domain
 

@@ -363,6 +363,15 @@ The sources and synchronizers are listed below.
    qspi         chip select high                         none, see below
    ===========  =======================================  ========================
 
+The book and sram resets leave reset_gen from one flop each, and every unit
+of those domains takes its own copy through two book flops (four sram flops)
+placed beside it. A single reset net reached from the reset block at the top
+right to the order-table controller at the bottom left in 10.1 ns of routing
+on the routed stand-in run of release one (runs/release1-pnr), more than an
+sram period, and the copies split that distance into registered steps. Because every copy has the same depth, the two domains still enter
+and leave reset on one edge, and the sram release stays on the first sram
+cycle of a book cycle.
+
 reset_gen runs on ref. It stretches each RESET pulse to 16 ref cycles and
 watches a toggle from every receive domain and from book. A receive domain
 whose toggle has not changed for 25 ref cycles (1 µs) is held in reset until

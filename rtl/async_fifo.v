@@ -88,7 +88,7 @@ module async_fifo #(
             full_flag    <= 1'b0;
         end else begin
             wr_bin       <= wr_bin_new;
-            wr_gray      <= to_gray(wr_bin_new);
+            wr_gray      <= to_gray(wr_bin);
             rd_gray_meta <= rd_gray;
             rd_gray_sync <= rd_gray_meta;
             rd_bin_seen  <= from_gray(rd_gray_sync);
@@ -96,8 +96,11 @@ module async_fifo #(
                             (wr_bin_new[P-1:0] == rd_bin_seen[P-1:0]);
         end
 
-    // The RAM is written one cycle after the pointer moves, which is still
-    // two read cycles before the pointer can reach the read side.
+    // The RAM is written one cycle after the pointer moves, and the Gray
+    // pointer that the read side sees follows the binary one by that same
+    // cycle. A write clock that stops between the two edges would otherwise
+    // publish a word whose RAM write never happens (a receive clock lost in
+    // mid-frame).
     always @(posedge wr_clk) begin
         ram_write      <= wr_accept;
         ram_write_addr <= wr_bin[P-1:0];

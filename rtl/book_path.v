@@ -53,18 +53,49 @@ module book_path #(
 );
 
     // ========================================================================
-    // Synchronous reset
+    // Local resets
     // ========================================================================
-    // The decoder, handle manager, engines, spill manager and publisher
-    // reset synchronously. They take their own copy of rst, one cycle
-    // later, because a net that is used both ways cannot be timed as one.
-    reg rst_sync;
+    // Every unit takes its own registered copy of the book reset, placed
+    // beside it, so that no reset net has to cross the device in one cycle.
+    // All copies have two stages, so every unit enters and leaves reset on
+    // the same edge. Units that reset asynchronously and units that reset
+    // synchronously never share a copy.
+    wire               rst_regs;
+    wire [1:0]         rst_parser;
+    wire               rst_arbiter;
+    wire               rst_decoder;
+    wire               rst_faults;
+    wire               rst_handle;
+    wire [ENGINES-1:0] rst_engine;
+    wire               rst_spill;
+    wire [3:0]         rst_slice;
+    wire               rst_ring;
+    wire [1:0]         rst_lane;
+    wire               rst_publish;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            rst_sync <= 1'b1;
-        else
-            rst_sync <= 1'b0;
+    reset_copy regs_reset     (.clk(clk), .rst_in(rst), .rst_out(rst_regs));
+    reset_copy parser_a_reset (.clk(clk), .rst_in(rst), .rst_out(rst_parser[0]));
+    reset_copy parser_b_reset (.clk(clk), .rst_in(rst), .rst_out(rst_parser[1]));
+    reset_copy arbiter_reset  (.clk(clk), .rst_in(rst), .rst_out(rst_arbiter));
+    reset_copy decoder_reset  (.clk(clk), .rst_in(rst), .rst_out(rst_decoder));
+    reset_copy faults_reset   (.clk(clk), .rst_in(rst), .rst_out(rst_faults));
+    reset_copy handle_reset   (.clk(clk), .rst_in(rst), .rst_out(rst_handle));
+    reset_copy spill_reset    (.clk(clk), .rst_in(rst), .rst_out(rst_spill));
+    reset_copy ring_reset     (.clk(clk), .rst_in(rst), .rst_out(rst_ring));
+    reset_copy publish_reset  (.clk(clk), .rst_in(rst), .rst_out(rst_publish));
+
+    genvar r;
+    generate
+        for (r = 0; r < ENGINES; r = r + 1) begin : engine_reset
+            reset_copy copy (.clk(clk), .rst_in(rst), .rst_out(rst_engine[r]));
+        end
+        for (r = 0; r < 4; r = r + 1) begin : slice_reset
+            reset_copy copy (.clk(clk), .rst_in(rst), .rst_out(rst_slice[r]));
+        end
+        for (r = 0; r < 2; r = r + 1) begin : lane_reset
+            reset_copy copy (.clk(clk), .rst_in(rst), .rst_out(rst_lane[r]));
+        end
+    endgenerate
 
     // ========================================================================
     // Registers
@@ -97,7 +128,7 @@ module book_path #(
 
     book_regs #(.ENGINES(ENGINES)) registers (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (rst_regs),
         .reg_strobe    (reg_strobe),
         .reg_write     (reg_write),
         .reg_addr      (reg_addr),
@@ -160,7 +191,7 @@ module book_path #(
     /* verilator lint_off PINCONNECTEMPTY */
     feed_parser #(.FEED(0)) parser_a (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (rst_parser[0]),
         .rx_word          (a_rx_word),
         .rx_valid         (a_rx_valid),
         .rx_reset_active  (feed_down[0]),
@@ -181,7 +212,7 @@ module book_path #(
 
     feed_parser #(.FEED(1)) parser_b (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (rst_parser[1]),
         .rx_word          (b_rx_word),
         .rx_valid         (b_rx_valid),
         .rx_reset_active  (feed_down[1]),
@@ -203,7 +234,7 @@ module book_path #(
 
     feed_arbiter arbiter (
         .clk               (clk),
-        .rst               (rst),
+        .rst               (rst_arbiter),
         .enable            (enable),
         .gap_timeout       (gap_timeout),
         .a_rec_valid       (a_rec_valid),
@@ -247,7 +278,7 @@ module book_path #(
 
     msg_decoder #(.ENGINES(ENGINES)) decoder (
         .clk            (clk),
-        .rst            (rst_sync),
+        .rst            (rst_decoder),
         .reg_strobe     (reg_strobe),
         .reg_write      (reg_write),
         .reg_addr       (reg_addr),
@@ -306,15 +337,15 @@ module book_path #(
     reg  [ENGINES-1:0]   deep_fault;
 
     always @(posedge clk) begin
-        error_seen <= rst_sync ? {ENGINES{1'b0}} : engine_error & ~engine_clear;
-        deep_fault <= rst_sync ? {ENGINES{1'b0}} : deep_stale | deep_error;
+        error_seen <= rst_faults ? {ENGINES{1'b0}} : engine_error & ~engine_clear;
+        deep_fault <= rst_faults ? {ENGINES{1'b0}} : deep_stale | deep_error;
     end
 
     // The spill manager has no page-store room output yet, so the handle
     // manager is held back only by the engines' op_ready.
     handle_manager #(.ENGINES(ENGINES)) manager (
         .clk           (clk),
-        .rst           (rst_sync),
+        .rst           (rst_handle),
         .rec_valid     (msg_valid),
         .rec_ready     (msg_ready),
         .rec_engine    (msg_engine),
@@ -402,7 +433,7 @@ module book_path #(
         for (e = 0; e < ENGINES; e = e + 1) begin : engine
             book_engine book (
                 .clk             (clk),
-                .rst             (rst_sync),
+                .rst             (rst_engine[e]),
                 .clear           (engine_clear[e]),
                 .op_valid        (op_valid[e]),
                 .op_ready        (op_ready[e]),
@@ -449,7 +480,7 @@ module book_path #(
 
     spill_manager #(.ENGINES(ENGINES)) spill (
         .clk             (clk),
-        .rst             (rst_sync),
+        .rst             (rst_spill),
         .clear           (engine_clear),
         .ladder_base     (ladder_base),
         .mgr_valid       (mgr_valid),
@@ -541,35 +572,35 @@ module book_path #(
             end
 
             (* keep *)
-            always @(posedge clk or posedge rst)
-                if (rst)
+            always @(posedge clk or posedge rst_slice[e])
+                if (rst_slice[e])
                     main_valid <= 2'b00;
                 else
                     main_valid <= main_next;
 
             (* keep *)
-            always @(posedge clk or posedge rst)
-                if (rst)
+            always @(posedge clk or posedge rst_slice[e])
+                if (rst_slice[e])
                     port_valid <= 2'b00;
                 else
                     port_valid <= main_next;
 
-            always @(posedge clk or posedge rst)
-                if (rst)
+            always @(posedge clk or posedge rst_slice[e])
+                if (rst_slice[e])
                     spare_valid <= 2'b00;
                 else
                     spare_valid <= spare_next;
 
             (* keep *)
-            always @(posedge clk or posedge rst)
-                if (rst)
+            always @(posedge clk or posedge rst_slice[e])
+                if (rst_slice[e])
                     room <= 1'b0;
                 else
                     room <= ~(|spare_next);
 
             (* keep *)
-            always @(posedge clk or posedge rst)
-                if (rst)
+            always @(posedge clk or posedge rst_slice[e])
+                if (rst_slice[e])
                     room_port <= 1'b0;
                 else
                     room_port <= ~(|spare_next);
@@ -630,8 +661,8 @@ module book_path #(
         {{(SLICE_W - PAGE_W - 1){1'b0}}, ring_owns,
          ring_owns ? slice_out_data[2*SLICE_W +: PAGE_W] : slice_out_data[SLICE_W +: PAGE_W]};
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge rst_ring)
+        if (rst_ring)
             ring_turn <= 1'b0;
         else if (spill_want & ring_want & slice_room[3])
             ring_turn <= ~ring_owns;
@@ -654,8 +685,8 @@ module book_path #(
             reg [3:0]  head;
             reg [3:0]  tail;
 
-            always @(posedge clk or posedge rst)
-                if (rst) begin
+            always @(posedge clk or posedge rst_lane[e])
+                if (rst_lane[e]) begin
                     owner <= 16'd0;
                     head  <= 4'd0;
                     tail  <= 4'd0;
@@ -689,7 +720,7 @@ module book_path #(
     // ========================================================================
     publisher #(.ENGINES(ENGINES)) publish (
         .clk           (clk),
-        .rst           (rst_sync),
+        .rst           (rst_publish),
         .reg_strobe    (reg_strobe),
         .reg_write     (reg_write),
         .reg_addr      (reg_addr),

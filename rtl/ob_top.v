@@ -76,8 +76,9 @@ module ob_top #(
     wire       clk_tx90;
     wire       pll_lock;
 
+    wire       rst_book_root;
+    wire       rst_sram_root;
     wire       rst_book;
-    wire       rst_sram;
     wire       rst_tx;
     // Port C's receive reset is read only by the testbench
     /* verilator lint_off UNUSEDSIGNAL */
@@ -111,12 +112,23 @@ module ob_top #(
         .reset_mask        (reset_mask),
         .phy_reset         (phy_reset),
         .rx_clock_activity (rx_clock_activity),
-        .rst_book          (rst_book),
-        .rst_sram          (rst_sram),
+        .rst_book          (rst_book_root),
+        .rst_sram          (rst_sram_root),
         .rst_tx            (rst_tx),
         .rst_rx_request    (rst_rx_request),
         .rx_clock_running  (rx_clock_running),
         .phy_rst_n         (phy_rst_n)
+    );
+
+    // Every unit of the book and sram domains takes its own registered copy
+    // of the domain reset, two book cycles (four sram cycles) after the reset
+    // block, so that no reset net crosses the device within one cycle. The
+    // SRAM controllers and the book path make theirs inside, and this copy
+    // serves the other units of this level.
+    reset_copy #(.STAGES(2)) book_reset (
+        .clk     (clk_book),
+        .rst_in  (rst_book_root),
+        .rst_out (rst_book)
     );
 
     // ========================================================================
@@ -401,9 +413,9 @@ module ob_top #(
 
     sram_ctrl #(.DATA_W(64), .ADDR_W(20), .ECC(1)) order_table (
         .clk_sram      (clk_sram),
-        .rst_sram      (rst_sram),
+        .rst_sram      (rst_sram_root),
         .clk_book      (clk_book),
-        .rst_book      (rst_book),
+        .rst_book      (rst_book_root),
         .sram_clk      (sram_o_clk),
         .sram_fb_out   (sram_o_fb_out),
         .sram_fb_in    (sram_o_fb_in),
@@ -436,9 +448,9 @@ module ob_top #(
 
     sram_ctrl #(.DATA_W(32), .ADDR_W(21), .ECC(0)) page_store (
         .clk_sram      (clk_sram),
-        .rst_sram      (rst_sram),
+        .rst_sram      (rst_sram_root),
         .clk_book      (clk_book),
-        .rst_book      (rst_book),
+        .rst_book      (rst_book_root),
         .sram_clk      (sram_p_clk),
         .sram_fb_out   (sram_p_fb_out),
         .sram_fb_in    (sram_p_fb_in),
@@ -476,7 +488,7 @@ module ob_top #(
         if (BOOK_PATH != 0) begin : book
             book_path #(.ENGINES(ENGINES)) path (
                 .clk               (clk_book),
-                .rst               (rst_book),
+                .rst               (rst_book_root),
                 .reg_strobe        (book_strobe),
                 .reg_write         (reg_write),
                 .reg_addr          (book_addr),

@@ -11,13 +11,9 @@ module sram_core #(
     parameter RETURN_LAG     = 4
 ) (
     input                       clk_sram,
-    // rst_sram clears registers asynchronously and also gates req_ready and
-    // the command register, which must drop in the same cycle.
-    /* verilator lint_off SYNCASYNCNET */
-    input                       rst_sram,
-    /* verilator lint_on SYNCASYNCNET */
+    input                       rst_sram_in,
     input                       clk_book,
-    input                       rst_book,
+    input                       rst_book_in,
 
     // returned clock side
     input                       rd_clk,
@@ -73,6 +69,31 @@ module sram_core #(
     localparam RAW_AT = 3 + RETURN_LAG - FORWARD_INVERT - FB_INVERT;
     localparam PAD    = (5 + RETURN_LAG + FORWARD_INVERT + FB_INVERT) % 2;
     localparam DEC_AT = RAW_AT + PAD + 2;
+
+    // ------------------------------------------------------------------------
+    // Local resets
+    // ------------------------------------------------------------------------
+    // The controller takes its own registered copies of both domain resets,
+    // placed beside it, because the resets arrive from the far side of the
+    // device. Four sram stages match the two book stages of every other copy.
+    // rst_sram clears registers asynchronously and also gates req_ready and
+    // the command register, which must drop in the same cycle.
+    /* verilator lint_off SYNCASYNCNET */
+    wire rst_sram;
+    /* verilator lint_on SYNCASYNCNET */
+    wire rst_book;
+
+    reset_copy #(.STAGES(4)) sram_reset (
+        .clk     (clk_sram),
+        .rst_in  (rst_sram_in),
+        .rst_out (rst_sram)
+    );
+
+    reset_copy #(.STAGES(2)) book_reset (
+        .clk     (clk_book),
+        .rst_in  (rst_book_in),
+        .rst_out (rst_book)
+    );
 
     wire rst_any = rst_sram | rst_book;
 

@@ -12,11 +12,7 @@ module sram_ctrl #(
     parameter RETURN_LAG     = 4
 ) (
     input                       clk_sram,
-    // rst_sram clears registers asynchronously and also gates req_ready and
-    // the command register, which must drop in the same cycle.
-    /* verilator lint_off SYNCASYNCNET */
     input                       rst_sram,
-    /* verilator lint_on SYNCASYNCNET */
     input                       clk_book,
     input                       rst_book,
 
@@ -82,9 +78,9 @@ module sram_ctrl #(
         .RETURN_LAG     (RETURN_LAG)
     ) core (
         .clk_sram     (clk_sram),
-        .rst_sram     (rst_sram),
+        .rst_sram_in  (rst_sram),
         .clk_book     (clk_book),
-        .rst_book     (rst_book),
+        .rst_book_in  (rst_book),
         .rd_clk       (rd_clk),
         .rd_word      (rd_word),
         .fb_run       (fb_run),

@@ -103,9 +103,17 @@ module ob_top_tb;
     wire       clk_sram  = `PROBE(clk_sram);
     wire       clk_tx    = `PROBE(clk_tx);
     wire       rst_book  = `PROBE(rst_book);
-    wire       rst_sram  = `PROBE(rst_sram);
+    wire       rst_sram_root = `PROBE(rst_sram_root);
     wire       rst_tx    = `PROBE(rst_tx);
     wire [2:0] rst_rx    = `PROBE(rst_rx);
+
+    // Each SRAM controller resets from its own copy of the sram reset, four
+    // sram cycles behind the reset block, and this copy follows them.
+    reg  [3:0] sram_reset_copy = 4'hF;
+    wire       rst_sram        = sram_reset_copy[3];
+
+    always @(posedge clk_sram)
+        sram_reset_copy <= {sram_reset_copy[2:0], rst_sram_root};
 
     // ------------------------------------------------------------------------
     // Models

@@ -38,6 +38,10 @@ const int      SLOTS         = 20;
 const int      ORDER_WORDS   = 1 << 20;
 const int      PAGE_WORDS    = 1 << 21;
 const uint64_t RESET_NS      = 640;
+// Every unit resets from its own copy of the book reset, two cycles behind
+// the pin, and the units around the book path do the same, so the bench
+// treats its own side as in reset for that much longer.
+const uint64_t RESET_LAG_NS  = 2 * CYCLE_NS;
 const uint64_t RX_RESET_NS   = 740;
 const uint64_t CLEAR_LIMIT   = 1200000;
 const int      TX_FIFO_WORDS = 2048;
@@ -878,6 +882,7 @@ void Bench::drive_inputs() {
     Vtb_book_top& t = *top_;
     uint64_t ns = now();
     t.rst = ns < reset_until_;
+    bool env_reset = ns < reset_until_ + RESET_LAG_NS;
     // the tx-domain sample lands every five cycles, three cycles old
     if (cycle_ % 5 == 0)
         t.time_sample = ns >= 36 ? ns - 36 : 0;
@@ -891,7 +896,7 @@ void Bench::drive_inputs() {
         bool in_reset = ns < feed.reset_until || lost_clock;
         bool valid = false;
         uint32_t word = 0;
-        if (!t.rst && !feed.queue.empty() && feed.queue.front().avail <= ns) {
+        if (!env_reset && !feed.queue.empty() && feed.queue.front().avail <= ns) {
             RxWord w = feed.queue.front();
             feed.queue.pop_front();
             valid = true;
@@ -914,7 +919,7 @@ void Bench::drive_inputs() {
 
     // register bus
     t.reg_strobe = 0;
-    if (!t.rst && !host_busy_ && !host_.empty()) {
+    if (!env_reset && !host_busy_ && !host_.empty()) {
         const Host& h = host_.front();
         t.reg_strobe = 1;
         t.reg_write = h.write;
@@ -945,7 +950,7 @@ void Bench::drive_inputs() {
         uint32_t ready = 3;
         if (options.stall > 0.0 && std::uniform_real_distribution<double>(0, 1)(stall_random_) < options.stall)
             ready = 0;
-        if (t.rst)
+        if (env_reset)
             ready = 0;
         if (p == 0) {
             t.ot_req_ready = ready;
@@ -966,7 +971,7 @@ void Bench::drive_inputs() {
         }
     }
 
-    t.tx_ready = !t.rst && wire_.fifo.size() < size_t(TX_FIFO_WORDS - 4);
+    t.tx_ready = !env_reset && wire_.fifo.size() < size_t(TX_FIFO_WORDS - 4);
 }
 
 void Bench::sram_cycle(SramPort& port, bool order_table) {
@@ -1156,7 +1161,7 @@ void Bench::sample_outputs() {
         host_.pop_front();
         host_busy_ = false;
     }
-    if (!t.rst) {
+    if (now() >= reset_until_ + RESET_LAG_NS) {
         sram_cycle(ot_, true);
         sram_cycle(ps_, false);
         tx_cycle();
@@ -1178,7 +1183,7 @@ void Bench::tick() {
     if (trace_ && now() >= trace_from_ns)
         trace_->dump(now() * 1000 + 6000);
 #endif
-    if (!top_->rst)
+    if (now() >= reset_until_ + RESET_LAG_NS)
         probe_cycle();
     ++cycle_;
 }
@@ -1451,7 +1456,7 @@ void Bench::run() {
 
     for (;;) {
         // configuration and table clear after a reset
-        if (waiting_clear_ && now() >= reset_until_) {
+        if (waiting_clear_ && now() >= reset_until_ + RESET_LAG_NS) {
             if (clear_start_ == 0)
                 clear_start_ = cycle_;
             if (clear_start_ == cycle_)

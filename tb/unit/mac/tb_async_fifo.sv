@@ -14,7 +14,8 @@ module tb_async_fifo;
     real rd_half = 6000.0;
     reg  wr_clk = 1'b0;
     reg  rd_clk = 1'b0;
-    always #(wr_half) wr_clk = ~wr_clk;
+    reg  wr_stopped = 1'b0;
+    always #(wr_half) wr_clk = ~wr_clk & ~wr_stopped;
     always #(rd_half) rd_clk = ~rd_clk;
 
     reg             arst = 1'b1;
@@ -63,13 +64,15 @@ module tb_async_fifo;
     always @(posedge wr_clk) begin
         if (wr_reset && !wr_full)
             fail("write side accepts during reset");
-        if (!wr_reset && wr_level < written - taken)
+        // Up to two words have left the RAM for the read side's registers
+        // and no longer count on the write side.
+        if (!wr_reset && wr_level + 2 < written - taken)
             fail("wr_level below the words held");
         if (wr_want && !wr_full) begin
             expected[written] = wr_data;
             written = written + 1;
         end
-        if (written - taken > DEPTH)
+        if (written - taken > DEPTH + 2)
             fail("more words accepted than the FIFO holds");
         #1;
         wr_want = ($random & 32'h7FFF) % 100 < wr_rate;
@@ -148,6 +151,26 @@ module tb_async_fifo;
                 #(($random & 32'hFFF));
                 arst = 1'b1;
                 #(1000 + ($random & 32'h3FFF));
+                arst = 1'b0;
+            end
+
+            // The write clock stops just after an accepted write and the
+            // reset follows, as when a receive clock is lost in mid-frame.
+            // Every word the read side shows in the gap must be one that
+            // was written.
+            $display("round %0d: write clock stopped after a write", round);
+            wr_rate = 80; rd_rate = 60;
+            repeat (20) begin
+                run_for(1000 + ($random & 32'h3FF));
+                @(posedge wr_clk);
+                while (!(wr_want && !wr_full))
+                    @(posedge wr_clk);
+                #1 wr_stopped = 1'b1;
+                run_for(1000);
+                arst = 1'b1;
+                run_for(500);
+                wr_stopped = 1'b0;
+                run_for(500);
                 arst = 1'b0;
             end
 

@@ -271,11 +271,15 @@ module tb_mac_rx;
         wait_idle;
         send_frame(60, 0, -1, 7);
         wait_idle;
-        // 32 words: 20 + status, then 10 data words and the status of a cut frame
+        // 32 RAM words, of which data may fill 30: the first frame's 20 data
+        // words and status, two of them already read ahead out of the RAM,
+        // then 11 data words and the status of a cut frame
         check_frame(base_got, base_sent, 16'h0001);
         check_frame(base_got + 1, base_sent + 1, 16'h0005);
-        if (got_len[base_got + 1] != 20)
+        if (got_len[base_got + 1] != 22) begin
+            $display("cut frame holds %0d bytes", got_len[base_got + 1]);
             fail("cut point");
+        end
         if (got_count != base_got + 3)
             fail("frames after the full FIFO");
         check_frame(base_got + 2, base_sent + 6, 16'h0401);

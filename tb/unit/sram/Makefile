@@ -3,7 +3,7 @@
 # ============================================================================
 ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/sram
-RTL   := $(ROOT)/rtl/sram_ctrl.v $(ROOT)/rtl/sram_core.v $(ROOT)/rtl/sram_test.v \
+RTL   := $(ROOT)/rtl/sram_ctrl.v $(ROOT)/rtl/sram_core.v $(ROOT)/rtl/sram_test.v $(ROOT)/rtl/reset_copy.v \
          $(ROOT)/rtl/secded.v
 PRIMS := $(ROOT)/sim/ecp5_prims.v
 TB    := tb_sram_ctrl.v sram_model.v
@@ -86,11 +86,11 @@ plant: $(BUILD)/sim/tb_order
 ooc:
 	mkdir -p $(BUILD)/ooc
 	yosys -q -l $(BUILD)/ooc/order_synth.log -p "read_verilog $(ROOT)/rtl/sram_core.v \
-	    $(ROOT)/rtl/sram_test.v $(ROOT)/rtl/secded.v; \
+	    $(ROOT)/rtl/sram_test.v $(ROOT)/rtl/secded.v $(ROOT)/rtl/reset_copy.v; \
 	    chparam -set DATA_W 64 -set ADDR_W 20 -set ECC 1 sram_core; \
 	    synth_ecp5 -top sram_core -json $(BUILD)/ooc/order.json; stat"
 	yosys -q -l $(BUILD)/ooc/page_synth.log -p "read_verilog $(ROOT)/rtl/sram_core.v \
-	    $(ROOT)/rtl/sram_test.v $(ROOT)/rtl/secded.v; \
+	    $(ROOT)/rtl/sram_test.v $(ROOT)/rtl/secded.v $(ROOT)/rtl/reset_copy.v; \
 	    chparam -set DATA_W 32 -set ADDR_W 21 -set ECC 0 sram_core; \
 	    synth_ecp5 -top sram_core -json $(BUILD)/ooc/page.json; stat"
 	-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --threads 1 --seed 1 \

@@ -792,6 +792,9 @@ module tb_sram_ctrl;
             if (i == 0)
                 @(posedge clk_sram);
             rst_sram <= 1'b0;
+
+            // the controller's own copy of the reset ends four sram edges later
+            repeat (4) @(posedge clk_sram);
             #1;
             if (req_ready !== 2'b11)
                 fail("ready after sram reset");
@@ -813,6 +816,9 @@ module tb_sram_ctrl;
         idle(4);
         rst_sram <= 1'b0;
         rst_book <= 1'b0;
+
+        // first book cycle after the controller's copies of the resets end
+        repeat (2) @(posedge clk_book);
         write_register(4'h0, 20'h00040);
         write_register(4'h3, 32'd2);
         read_register(4'h4, read_back);

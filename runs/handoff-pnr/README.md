@@ -132,6 +132,30 @@ timing target of each: all four pass, with clk_sram at 191.90, 191.46,
 180.18 and 199.92 MHz, clk_book at 118.81, 121.68, 116.89 and 114.97 MHz,
 9,922 LUT4 after packing and a worst hold slack of 0.359 ns.
 
+## Re-run with local reset copies and the FIFO pointer fix
+
+Every unit of the book and sram domains now resets from its own registered
+copy of the domain reset, two book cycles (four sram cycles) behind the reset
+block, because a single reset net crossed the device in 10.1 ns on the
+routed stand-in run of release one (runs/release1-pnr). The first synthesis
+merged the copies back into one flop chain, because `keep` on the register
+does not stop Yosys's opt_merge; `keep` on the process does, and the netlist
+now holds a separate chain per unit. The dual-clock FIFO also publishes its
+Gray write pointer one cycle later, in the cycle its RAM write lands, after
+the smoke run showed a looped frame cut by a lost receive clock carrying a
+stale FIFO word. The four seeds were placed, routed and checked again with
+`make -j4 pnr-seed1 pnr-seed2 pnr-seed3 pnr-seed4 PNR_THREADS=1`.
+
+| Seed | clk_book (MHz) | clk_sram (MHz) | clk_tx (MHz) | Worst hold slack (ns) | Timing check |
+|---|---|---|---|---|---|
+| 1 | 115.62 | 188.79 | 147.51 | 0.359 | pass |
+| 2 | 100.31 | 208.72 | 155.57 | 0.359 | pass |
+| 3 | 109.31 | 206.91 | 132.26 | 0.359 | pass |
+| 4 | 115.05 | 210.88 | 141.10 | 0.359 | pass |
+
+The release rule passes and the image packs to 9,909 LUT4. The worst path
+from book into sram is 3.61 ns against the 5.80 ns bound (seed 3).
+
 ## Not checked
 
 The read-data ring from each returned clock into sram is LUT RAM read four
