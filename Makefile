@@ -221,7 +221,7 @@ release:
 # =============================================================================
 UNIT      ?=
 FREQ      ?=
-OOC_DIR   := $(BUILD)/ooc/$(UNIT)
+OOC_DIR   := $(BUILD)/ooc/$(UNIT)/seed$(SEED)
 
 ooc:
 	@test -n "$(UNIT)" -a -n "$(FREQ)" || \
@@ -238,7 +238,7 @@ ooc:
 	    --in $(OOC_DIR)/$(UNIT).json \
 	    --out $(OOC_DIR)/report.json --log $(OOC_DIR)/log -- \
 	    nextpnr-ecp5 $(DEVICE) --out-of-context --json $(OOC_DIR)/$(UNIT).json \
-	        --freq $(FREQ) --placer static --threads 3 \
+	        --freq $(FREQ) --placer static --seed $(SEED) --threads 3 \
 	        --report $(OOC_DIR)/report.json; \
 	status=$$?; \
 	$(PYTHON) tools/check_timing.py fmax --log $(OOC_DIR)/log; \

@@ -118,7 +118,6 @@ module book_engine #(
 
     always @(posedge clk)
         if (accept) begin
-            side_q  <= op_side;
             price_q <= op_price;
             delta_q <= op_qty_delta;
             count_q <= op_count;
@@ -128,40 +127,47 @@ module book_engine #(
     // ------------------------------------------------------------------------
     // Compare stage
     // ------------------------------------------------------------------------
-    // Every slot of both sides is compared, each in its own side's sense,
-    // and the other side's flags are forced to zero. The better vectors run
-    // from 0s to 1s along a side because the slots are sorted, so the shift
-    // enables need no priority encoder.
-    reg  [2*SLOTS-1:0] match_q;
-    reg  [2*SLOTS-1:0] better_q;
-    reg  [2*SLOTS-1:0] better_equal_q;
-    wire [2*SLOTS-1:0] matching;
-    reg                full_q;
+    // An operation touches one side only, so ten comparators serve both
+    // sides through a view of side_q's slots. A bid is better above the
+    // slot's price and an ask below it, so one magnitude compare and an
+    // equality cover both. The better vectors run from 0s to 1s along a
+    // side because the slots are sorted, so no priority encoder is needed.
+    wire [31:0] view_price   [0:SLOTS-1];
+    wire        view_valid   [0:SLOTS-1];
+    wire [3:0]  view_pointer [0:SLOTS-1];
+
+    reg  [SLOTS-1:0] match_q;
+    reg  [SLOTS-1:0] better_q;
+    reg  [SLOTS-1:0] better_equal_q;
+    wire [SLOTS-1:0] matching;
 
     genvar k;
     generate
-        for (k = 0; k < 2 * SLOTS; k = k + 1) begin : compare
-            localparam [0:0] SIDE = (k >= SLOTS) ? 1'b1 : 1'b0;
+        for (k = 0; k < SLOTS; k = k + 1) begin : compare
+            assign view_price[k]   = side_q ? slot_price[SLOTS + k]   : slot_price[k];
+            assign view_valid[k]   = side_q ? slot_valid[SLOTS + k]   : slot_valid[k];
+            assign view_pointer[k] = side_q ? slot_pointer[SLOTS + k] : slot_pointer[k];
 
-            wire own    = side_q == SIDE;
-            wire equal  = slot_valid[k] & (price_q == slot_price[k]);
-            wire better = ~slot_valid[k] |
-                          (SIDE ? (price_q < slot_price[k]) : (price_q > slot_price[k]));
+            wire above  = price_q > view_price[k];
+            wire same   = price_q == view_price[k];
+            wire better = ~view_valid[k] | (side_q ? ~(above | same) : above);
 
-            assign matching[k] = own & equal;
+            assign matching[k] = view_valid[k] & same;
 
             always @(posedge clk)
                 if (stage_compare) begin
                     match_q[k]        <= matching[k];
-                    better_q[k]       <= own & better & ~equal;
-                    better_equal_q[k] <= own & (better | equal);
+                    better_q[k]       <= better & ~matching[k];
+                    better_equal_q[k] <= better | matching[k];
                 end
         end
     endgenerate
 
+    reg full_q;
+
     always @(posedge clk)
         if (stage_compare)
-            full_q <= side_q ? slot_valid[2 * SLOTS - 1] : slot_valid[SLOTS - 1];
+            full_q <= view_valid[SLOTS - 1];
 
     // Matched pointer
     // The pointer of the matched slot is picked here and registered, so the
@@ -171,15 +177,18 @@ module book_engine #(
 
     always @(*) begin
         matched_pointer = 4'd0;
-        for (m = 0; m < 2 * SLOTS; m = m + 1)
+        for (m = 0; m < SLOTS; m = m + 1)
             if (matching[m])
-                matched_pointer = matched_pointer | slot_pointer[m];
+                matched_pointer = matched_pointer | view_pointer[m];
     end
 
     // ------------------------------------------------------------------------
     // Select stage
     // ------------------------------------------------------------------------
-    wire [47:0] side_word     = side_q ? level_read[1] : level_read[0];
+    // The word read for an operation without a match is forced to zero,
+    // so that the sum and count below also give an inserted level's word.
+    reg         blank_q;
+    wire [47:0] side_word     = blank_q ? 48'd0 : side_q ? level_read[1] : level_read[0];
     wire [31:0] matched_qty   = side_word[47:16];
     wire [15:0] matched_count = side_word[15:0];
 
@@ -196,6 +205,7 @@ module book_engine #(
         if (stage_compare)
             level_pointer <= matched_pointer;
         read_matched <= stage_compare | (stage_select & any_match);
+        blank_q      <= stage_compare & ~(|matching);
     end
 
     // No level may go negative or past 32 bits, and a remove must take the
@@ -207,7 +217,13 @@ module book_engine #(
     wire               new_bad = delta_q[32];
 
     wire last_order = (count_q == COUNT_MINUS) & (matched_count == 16'd1);
-    wire emptied    = {1'b0, matched_qty} == taken;
+
+    // emptied reaches op_ready in the same cycle, so each memory's word is
+    // compared on its own and the side is picked after the compare.
+    wire emptied_bid = {1'b0, level_read[0][47:16]} == taken;
+    wire emptied_ask = {1'b0, level_read[1][47:16]} == taken;
+    wire emptied     = side_q ? emptied_ask : emptied_bid;
+
     wire saturated  = (count_q == COUNT_PLUS) & (matched_count == 16'hFFFF);
     wire sum_bad    = qty_sum[33] | qty_sum[32];
 
@@ -239,13 +255,8 @@ module book_engine #(
             emptied_q   <= emptied;
             saturated_q <= saturated;
             sum_bad_q   <= sum_bad;
-            if (any_match) begin
-                new_qty_q   <= qty_sum[31:0];
-                new_count_q <= matched_count + {{15{count_q[1]}}, count_q[0]};
-            end else begin
-                new_qty_q   <= delta_q[31:0];
-                new_count_q <= 16'd1;
-            end
+            new_qty_q   <= qty_sum[31:0];
+            new_count_q <= matched_count + {{15{count_q[1]}}, count_q[0]};
         end
 
     // ------------------------------------------------------------------------
@@ -261,15 +272,15 @@ module book_engine #(
 
     // The copy rotates one side up by one slot a cycle, last slot taking the
     // first, and reads the first slot. Ten rotations restore the side.
-    reg       copy_side;
     reg [3:0] copy_step;
     reg       rotating;
 
-    // A refill and an operation never meet on one side, so each side has
-    // one shared bus for the level it writes.
-    wire [31:0] new_price [0:1];
-    wire [31:0] new_qty   [0:1];
-    wire [15:0] new_count [0:1];
+    // A refill is answered only while no operation is in flight, so both
+    // sides share one bus for the level they write.
+    wire        take_refill = refill_write;
+    wire [31:0] new_price   = take_refill ? refill_price : price_q;
+    wire [31:0] new_qty     = take_refill ? refill_qty   : new_qty_q;
+    wire [15:0] new_count   = take_refill ? refill_count : new_count_q;
 
     // ------------------------------------------------------------------------
     // Level memory
@@ -291,19 +302,15 @@ module book_engine #(
 
             reg [47:0] level_word [0:15];
 
-            wire       take_refill   = refill_write & (refill_side == n);
-            wire       write         = take_refill | ((write_insert | write_update) & (side_q == n));
+            wire       write         = (take_refill & (refill_side == n)) |
+                                       ((write_insert | write_update) & (side_q == n));
             wire [3:0] other_address = rotating ? slot_pointer[FIRST] : slot_pointer[LAST];
             wire [3:0] read_address  = read_matched ? level_pointer : other_address;
             wire [3:0] write_address = (read_matched & ~take_refill) ? level_pointer : slot_pointer[LAST];
 
-            assign new_price[n] = take_refill ? refill_price : price_q;
-            assign new_qty[n]   = take_refill ? refill_qty   : new_qty_q;
-            assign new_count[n] = take_refill ? refill_count : new_count_q;
-
             always @(posedge clk)
                 if (write)
-                    level_word[write_address] <= {new_qty[n], new_count[n]};
+                    level_word[write_address] <= {new_qty, new_count};
 
             assign level_read[n] = level_word[read_address];
 
@@ -321,58 +328,75 @@ module book_engine #(
     // ------------------------------------------------------------------------
     // Slots
     // ------------------------------------------------------------------------
+    // Only the slots of side_q move, for an operation or a copy, so the
+    // next level of each position is built once from the side view and
+    // loaded by the slot of that side. A refill loads the new level, which
+    // does not depend on the view, so refill_side need not match side_q.
+    wire [SLOTS-1:0] move;
+    wire [31:0]      price_next   [0:SLOTS-1];
+    wire             valid_next   [0:SLOTS-1];
+    wire [3:0]       pointer_next [0:SLOTS-1];
+
+    genvar i;
+    generate
+        for (i = 0; i < SLOTS; i = i + 1) begin : position
+            localparam integer NEXT     = (i == SLOTS - 1) ? 0 : i + 1;
+            localparam integer PREVIOUS = (i == 0) ? 0 : i - 1;
+
+            wire remove        = write_remove & better_equal_q[i];
+            wire insert        = write_insert & better_q[i];
+            wire take_next     = rotating | remove;
+            wire take_previous = insert && (i != 0) && better_q[PREVIOUS];
+
+            // On a remove the last slot empties and takes the removed
+            // level's pointer, instead of taking the first slot.
+            wire wrap = (i == SLOTS - 1) && !rotating;
+
+            assign move[i] = take_next | insert;
+
+            assign price_next[i] = take_next     ? view_price[NEXT] :
+                                   take_previous ? view_price[PREVIOUS] : new_price;
+
+            assign valid_next[i] = take_next     ? (~wrap & view_valid[NEXT]) :
+                                   take_previous ? view_valid[PREVIOUS] : 1'b1;
+
+            // The new level of an insert takes the pointer pushed out of
+            // the last slot.
+            assign pointer_next[i] = take_next     ? (wrap ? level_pointer : view_pointer[NEXT]) :
+                                     take_previous ? view_pointer[PREVIOUS] : view_pointer[SLOTS - 1];
+        end
+    endgenerate
+
     genvar j;
     generate
         for (j = 0; j < 2 * SLOTS; j = j + 1) begin : slot
             localparam integer POSITION = j % SLOTS;
             localparam [0:0]   SIDE     = (j >= SLOTS) ? 1'b1 : 1'b0;
-            localparam integer FIRST    = (j >= SLOTS) ? SLOTS : 0;
-            localparam integer LAST     = FIRST + SLOTS - 1;
-            localparam integer NEXT     = (POSITION == SLOTS - 1) ? FIRST : j + 1;
-            localparam integer PREVIOUS = (POSITION == 0) ? j : j - 1;
 
             reg [31:0] price_r;
             reg        valid_r;
             reg [3:0]  pointer_r;
 
-            wire remove  = write_remove & better_equal_q[j];
-            wire insert  = write_insert & better_q[j];
-            wire shifted = (POSITION != 0) && better_q[PREVIOUS];
-            wire refill  = (POSITION == SLOTS - 1) && refill_write && refill_side == SIDE;
-            wire rotate  = rotating & (copy_side == SIDE);
-
-            wire take_next     = rotate | remove;
-            wire take_previous = insert & shifted;
-            wire move          = take_next | take_previous | insert;
-            wire load          = move | refill;
-
-            // On a remove the last slot empties and takes the removed
-            // level's pointer, instead of taking the first slot.
-            wire       wrap         = (POSITION == SLOTS - 1) && !rotate;
-            wire       next_valid   = wrap ? 1'b0 : slot_valid[NEXT];
-            wire [3:0] next_pointer = wrap ? level_pointer : slot_pointer[NEXT];
+            wire shift  = (side_q == SIDE) & move[POSITION];
+            wire refill = (POSITION == SLOTS - 1) && refill_write && refill_side == SIDE;
+            wire load   = shift | refill;
 
             always @(posedge clk)
                 if (load)
-                    price_r <= take_next     ? slot_price[NEXT] :
-                               take_previous ? slot_price[PREVIOUS] : new_price[SIDE];
+                    price_r <= price_next[POSITION];
 
             always @(posedge clk) begin
                 if (rst | clear)
                     valid_r <= 1'b0;
                 else if (load)
-                    valid_r <= take_next     ? next_valid :
-                               take_previous ? slot_valid[PREVIOUS] : 1'b1;
+                    valid_r <= valid_next[POSITION];
             end
 
-            // The new level of an insert takes the pointer pushed out of
-            // the last slot.
             always @(posedge clk) begin
                 if (rst)
                     pointer_r <= POSITION[3:0];
-                else if (move)
-                    pointer_r <= take_next     ? next_pointer :
-                                 take_previous ? slot_pointer[PREVIOUS] : slot_pointer[LAST];
+                else if (shift)
+                    pointer_r <= pointer_next[POSITION];
             end
 
             assign slot_price[j]   = price_r;
@@ -433,7 +457,7 @@ module book_engine #(
     // A spill carries the level pushed out of the last slot. Its word is
     // read in the write cycle, where the memory still holds it, because the
     // insert overwrites that word only at the closing edge.
-    wire [31:0] last_price = side_q ? slot_price[2 * SLOTS - 1] : slot_price[SLOTS - 1];
+    wire [31:0] last_price = view_price[SLOTS - 1];
     wire [31:0] last_qty   = side_word[47:16];
     wire [15:0] last_count = side_word[15:0];
 
@@ -550,7 +574,7 @@ module book_engine #(
 
     wire copy_allowed = boundary & ~pipe_busy & ~(|refill_wait) & ~mgr_full & ~skid_valid;
     wire copy_start   = copy_pending & copy_allowed & ~granted;
-    wire copy_last    = rotating & (copy_step == SLOTS - 1) & copy_side;
+    wire copy_last    = rotating & (copy_step == SLOTS - 1) & side_q;
     wire granted_next = ~rst & ~clear & (copy_start | (granted & (rotating | request)));
     wire pending_next = ~rst & ~clear & request & ~granted & ~copy_start;
 
@@ -562,25 +586,31 @@ module book_engine #(
     always @(posedge clk)
         granted <= granted_next;
 
+    // A copy runs with the pipeline empty, so side_q names the side being
+    // copied, bids first.
+    always @(posedge clk)
+        if (accept)
+            side_q <= op_side;
+        else if (copy_start)
+            side_q <= 1'b0;
+        else if (rotating & (copy_step == SLOTS - 1))
+            side_q <= 1'b1;
+
     always @(posedge clk) begin
         copy_pending <= pending_next;
         if (rst | clear) begin
             rotating   <= 1'b0;
             copy_done  <= 1'b0;
             copy_valid <= 1'b0;
-            copy_side  <= 1'b0;
             copy_step  <= 4'd0;
         end else begin
             copy_valid <= rotating;
 
             if (copy_start) begin
                 rotating  <= 1'b1;
-                copy_side <= 1'b0;
                 copy_step <= 4'd0;
             end else if (rotating) begin
                 copy_step <= (copy_step == SLOTS - 1) ? 4'd0 : copy_step + 4'd1;
-                if (copy_step == SLOTS - 1)
-                    copy_side <= 1'b1;
                 if (copy_last) begin
                     rotating  <= 1'b0;
                     copy_done <= 1'b1;
@@ -610,9 +640,9 @@ module book_engine #(
                         ~(pending_next & (boundary_next | (stage_select & last_q)));
 
     always @(posedge clk) begin
-        copy_level[79:48] <= copy_side ? slot_price[SLOTS] : slot_price[0];
-        copy_level[47:0]  <= copy_side ? level_read[1]     : level_read[0];
-        if (!(copy_side ? slot_valid[SLOTS] : slot_valid[0]))
+        copy_level[79:48] <= view_price[0];
+        copy_level[47:0]  <= side_word;
+        if (!view_valid[0])
             copy_level <= 80'd0;
     end
 

@@ -47,28 +47,28 @@ made them. Runs that decided something have a record under `runs/`.
 
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
-| Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | met on all four seeds, release timing passes, clk_book 100.31 to 115.62 MHz, clk_sram 188.79 to 210.88 MHz, worst hold slack 0.359 ns | this commit (local reset copies, FIFO pointer fix), earlier 705015c, 95b3fb0, 7e8bfaf, `runs/handoff-pnr` |
-| Hand-off image size | | 9,909 LUT4 after packing (12 %), 15 EBR, 219 pins | this commit, `runs/handoff-pnr` |
-| Clock crossings bounded in the routed delays | every crossing | every pair of `constraints/crossings.tsv` within its bound on all four seeds | this commit, 705015c and 7e8bfaf, `make timing-seedN` |
+| Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | met on all four seeds, release timing passes, clk_book 100.31 to 115.62 MHz, clk_sram 188.79 to 210.88 MHz, worst hold slack 0.359 ns | c34e865 (local reset copies, FIFO pointer fix), earlier 705015c, 95b3fb0, 7e8bfaf, `runs/handoff-pnr` |
+| Hand-off image size | | 9,909 LUT4 after packing (12 %), 15 EBR, 219 pins | c34e865, `runs/handoff-pnr` |
+| Clock crossings bounded in the routed delays | every crossing | every pair of `constraints/crossings.tsv` within its bound on all four seeds | c34e865, 705015c and 7e8bfaf, `make timing-seedN` |
 | Bitstream | packs | 1,962,495 bytes from seed 1 | 705015c, ecppack |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | `make pins`, `make pins-selftest` |
 | CI | under 20 minutes, green | 442 s, 14 passed, 0 failed, 5 of 5 planted faults caught | 41d2400, `.ci/run` from a fresh clone with an empty HOME |
-| Top-level testbench, hand-off image | passes | 14,019 passed, 0 failed (2.0 ms simulated) | this commit, `make -C tb smoke` (14,023 at ace1c9c) |
+| Top-level testbench, hand-off image | passes | 14,019 passed, 0 failed (2.0 ms simulated) | c34e865, `make -C tb smoke` (14,023 at ace1c9c) |
 | Long top-level run | passes | 90,640 passed, 0 failed (6.23 ms simulated, 308 s) | ace1c9c, `make -C tb long` |
 | Line coverage of the hand-off RTL | 90 % | 94.5 % (1,317 of 1,394 lines) | 269b6e6, `make -C tb coverage` |
 | Four-state run (Icarus) | no unknown control output after reset | 1,697 passed, 0 failed | 269b6e6, `make -C tb icarus` |
 | Netlist smoke run | passes | 14,023 passed, 0 failed | e326c6a, `make -C tb netlist` |
 | Murphi models | each under 5 minutes, no error | arbiter 58 s, recovery 61 s, handle pipeline 164 s, spill manager 125 s, all pass; 19 broken variants caught | bd7f4d3, `make -C model all selftest` |
 | C++ book model | unit tests | 52 passed and the planted wrong expectation fails | c9031a6, `make -C cmodel test` |
-| Book engine out of context | 111.1 MHz | 113.06 MHz on one seed (106.64 MHz before the boundary registers) | 983025e, `make ooc UNIT=book_engine FREQ=111.1` |
-| Book engine size | plan 4,200 LUTs, buyer 3,200 | 2,969 LUT4 without carry cells, 1,208 FF (3,743 with carry cells at cd9c577, `runs/engine-ooc`) | 983025e, same run |
-| Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,138,960 checks pass | 983025e, `make -C tb/unit/engine test` |
+| Book engine out of context | 111.1 MHz | 115.49 MHz (seed 1) and 115.22 MHz (seed 2) | ENGINE_COMMIT, `make ooc UNIT=book_engine FREQ=111.1 SEED=n`, `runs/engine-ooc` |
+| Book engine size | plan 4,200 LUTs, buyer 3,200 | 1,916 LUT4, 202 carry cells, 24 LUT RAM cells, 1,178 FF, 2,416 logic cells (3,781 at f4517ab) | ENGINE_COMMIT, `flow/synth.tcl` with SYNTH_TOP=book_engine |
+| Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,138,960 checks pass | ENGINE_COMMIT, `make -C tb/unit/engine test` |
 | Spill manager out of context | 111.1 MHz | 62.6 MHz (58.7 to 67.5 MHz on repeated runs of nearly the same logic) | 57527c3, `make ooc UNIT=spill_manager FREQ=111.1` |
 | Spill manager size | buyer 2,000 LUTs, 8 EBR | 8,761 LUT4, 633 carry cells, 158 LUT RAM cells, 101 EBR (tick masks and summaries on chip) | 57527c3, `flow/synth.tcl` with SYNTH_TOP=spill_manager |
 | Spill manager unit testbench | passes | 16,861 passed, 4 failed (collisions of two cases not reached); line-rate sweep of 2,000 levels with a lag peak of 1 cycle; deep-to-deep modifies at the modify line rate with 4.00 and 7.99 page-store accesses a message and a lag peak of 4 cycles | 57527c3, `make -C tb/unit/spill sim` |
 | Parsers and arbiter out of context | 111.1 MHz | 125.7, 120.4, 119.4 and 121.9 MHz on four seeds | 7a8151c, `runs/arbiter-ooc` |
 | Handle manager, decoder, book registers out of context | 111.1 MHz | 122.5 / 124.6, 185.9 / 173.0 and 162.5 / 177.8 MHz on two seeds | f2df476, `runs/book-units-ooc` |
-| Book-path feed cases | every case | 26 of 26 pass, 12,158 checks | f2df476, `make -C tb/book short` |
+| Book-path feed cases | every case | 26 of 26 pass, 12,158 checks | ENGINE_COMMIT, `make -C tb/book short` |
 | Latency, isolated message | 1 µs | 610 to 642 ns (book-path ports plus measured MAC offsets) | f2df476, case `latency_isolated` |
 | Full-load lag | 40 µs | worst 26.6 µs with ten engines (`book_reset`), 25.2 µs in `load_ten`, 27.4 µs with eleven engines; the load cases keep every order in the top ten | f2df476, `make -C tb/book short` |
 | Release one size | about 54,000 LUTs (plan 64,000) | 57,755 LUT4, 6,318 carry cells, 676 LUT RAM cells, 143 EBR; 76,436 logic cells (91 %) after packing | 57527c3, `runs/release1-pnr` |
@@ -126,27 +126,22 @@ Every missed target, failing test and unbuilt part, with its reason.
 5. **Release two** (eleven engines) synthesizes to 61,795 LUT4 and 6,722
    carry cells (57527c3) and was not placed, because release one does not
    route.
-6. **Book engine area and margin.** 2,969 LUT4 without carry cells per
-   engine (983025e; 3,743 with them at cd9c577) against the plan's 4,200 but
-   the buyer's 3,200. After the boundary registers the engine was timed out
-   of context on one seed only (113.06 MHz), and before them it had fallen
-   to 106.64 MHz.
-7. **Other units over their planning figures.** Order-table controller 2,674
+6. **Other units over their planning figures.** Order-table controller 2,674
    LUT4 (plan 1,500); handle manager 3,612 LUT4 and 273 carry cells with the
    decoder's 352 LUT4 (f2df476, plan 2,500 for both); parsers and arbiter
    2,366 LUT4 and 564 carry cells (7a8151c, plan 3,000).
-8. **SRAM controllers out of context** reach 184.8 MHz (order table) and
+7. **SRAM controllers out of context** reach 184.8 MHz (order table) and
    199.9 MHz (page store) against the 222 MHz aim, limited by the memory-test
    engine.
-9. **`make release`** has not been run end to end.
-10. **Generation wrap.** Eight session changes, or eight subscription changes
+8. **`make release`** has not been run end to end.
+9. **Generation wrap.** Eight session changes, or eight subscription changes
     of one engine, within one sweep lap (8.3 to 33 ms) could revive an old
     order-table entry.
-11. **Gap buffer** holds 512 records per feed, 69 µs at line rate, against
+10. **Gap buffer** holds 512 records per feed, 69 µs at line rate, against
     the plan's 288 µs. The lag budget needs 7.45 µs. The C++ model sizes the
     buffer in message bytes (32,768) rather than in records, so the two
     differ on when a full buffer loses a gap.
-12. **Models cut down.** The arbitration model runs 2 + 2 messages; the
+11. **Models cut down.** The arbitration model runs 2 + 2 messages; the
     recovery model has no modify or execute, one order per book and a 1-bit
     generation; the handle pipeline model has no double errors, sweep traffic
     or read latency above five cycles, and its liveness check asks only that
@@ -155,28 +150,28 @@ Every missed target, failing test and unbuilt part, with its reason.
     arbitration model withdraws the records of a frame cut by a link loss,
     while the specification and RTL commit them, and only the withdrawing
     variant is model-checked.
-13. **Timing analysis limits.** nextpnr treats the global clock network as
+12. **Timing analysis limits.** nextpnr treats the global clock network as
     zero delay and gets related-clock hold wrong, so hold is checked by the
     project's own analysis of the routed SDF with no skew allowance. The I/O
     budgets rest on assumed clock-tree insertion (A1) and DELAYG step (A7)
     figures that no tool checks; the SRAM read budget has 0.10 ns of setup
     and hold slack with them. The read-data ring from each returned clock into
     sram is LUT RAM, which nextpnr does not time.
-14. **Register port read deadline.** A further read word in a burst must be
+13. **Register port read deadline.** A further read word in a burst must be
     ready 110 ns after its request (5.5 QSPI clocks); the unit testbench holds
     it to 100 ns and measured 95.1 ns, a thin margin. The QSPI input
     registers and output enable are fabric flops.
-15. **Publisher wait margin.** With every book dirty the worst wait is 24,090
+14. **Publisher wait margin.** With every book dirty the worst wait is 24,090
     ns against 24,160 (ten engines) and 26,502 against 26,576 (eleven), in
     the publisher's unit testbench.
-16. **Loopback at +100 ppm** fills the transmit FIFO over long runs, and
+15. **Loopback at +100 ppm** fills the transmit FIFO over long runs, and
     frames are then cut.
-17. **Frame in progress at a book reset.** The interface says a port C frame
+16. **Frame in progress at a book reset.** The interface says a port C frame
     cut by a book reset ends with a corrupted FCS. In the long run a frame
     whose FCS was already leaving ended good and was not counted in
     TX_FRAMES or TX_BYTES, and the interface does not say which frames count
     as in progress.
-18. **Unchecked corners of the handle manager.** The sweep's
+17. **Unchecked corners of the handle manager.** The sweep's
     staged-candidate term of `block_taken` is reached by no test (removing it
     still passes), a copy granted two cycles after a skipped replay record
     carries the previous sequence numbers, and a no-operation message's
@@ -186,7 +181,7 @@ Every missed target, failing test and unbuilt part, with its reason.
     for the engines, so an engine error from the last operation before it,
     raised four cycles after the operation was taken, can land after the
     status write and leave the new book stale; no test reaches this.
-19. **Boundaries not yet registered.** The handle manager's operation outputs
+18. **Boundaries not yet registered.** The handle manager's operation outputs
     to the engines and the publisher's `tx_valid` to port C still leave
     logic, and each SRAM request slice loads on the controller's `req_ready`,
     an enable of 186 flops with one sram cycle to reach them, which no

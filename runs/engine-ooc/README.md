@@ -64,11 +64,39 @@ of the engine):
 
 ![placement](placement.png)
 
+## Shared compare and per-position next values
+
+An operation touches one side, so the twenty comparators became ten that see
+the slots of the operation's side through a side multiplexer, with one
+magnitude compare and one equality serving both senses. Each of the ten
+positions now forms its next price, valid bit and pointer once from that side
+view, and a slot loads it under its own enable, which removed the per-slot
+three-way choice. Refills and operations share one write bus into the level
+memories, because a refill is answered only while no operation is in flight,
+and a word read without a match is forced to zero so that the same sum gives
+an inserted level's word. The first version of this change reached 111.06 MHz
+on seed 1, limited by `emptied`, which reaches `op_ready` in the same cycle;
+comparing each memory's word before the side is picked restored the margin.
+A version that moved the copy's read pointer ahead was slower (108.70 and
+104.83 MHz) and larger, and was dropped.
+
+| Version | LUT4 | CCU2C | LUT RAM | FF | Logic cells | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| registered boundaries, f4517ab | 2,961 | 362 | 24 | 1,208 | 3,781 | 113.06 MHz | 120.67 MHz |
+| shared compare, next values per position | 1,916 | 202 | 24 | 1,178 | 2,416 | 115.49 MHz | 115.22 MHz |
+
+Logic cells count a LUT4 as one, a carry cell as two and a LUT RAM cell as
+four. The worst path is unchanged: slot pointer, read address, LUT RAM,
+`emptied` and `ready_local` (8.66 ns on seed 1). The LUT4 count moves by
+about 4 % with edits that change nothing (1,916 to 1,990 for equivalent
+texts). The engine testbench gives the same 1,138,960 checks at exactly
+3.000 cycles an operation, and both planted faults are still caught.
+
 ## Open points
 
-The engine is 3,743 LUT4 (with carry) and 24 LUT RAM cells against the
-buyer's 3,200 and the plan's 4,200 per engine. The 6,984 LUT4 of the
-previous version are explained below. The slot array alone needs two LUT4 per stored bit (three sources per
+The engine is now 1,916 LUT4, 202 carry cells and 24 LUT RAM cells (2,416
+logic cells) against the buyer's 3,200 and the plan's 4,200 per engine. The
+6,984 LUT4 of an early version are explained below. The slot array alone needs two LUT4 per stored bit (three sources per
 bit: the neighbour above, the neighbour below and the new level), which is
 3,200 LUT4 for 1,600 bits, and the twenty comparators with their equality
 and count flags add about 1,100. The skid register and the per-slot
