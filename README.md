@@ -60,15 +60,15 @@ made them. Runs that decided something have a record under `runs/`.
 | Netlist smoke run | passes | 14,023 passed, 0 failed | e326c6a, `make -C tb netlist` |
 | Murphi models | each under 5 minutes, no error | arbiter 58 s, recovery 61 s, handle pipeline 164 s, spill manager 125 s, all pass; 19 broken variants caught | bd7f4d3, `make -C model all selftest` |
 | C++ book model | unit tests | 52 passed and the planted wrong expectation fails | c9031a6, `make -C cmodel test` |
-| Book engine out of context | 111.1 MHz | 115.49 MHz (seed 1) and 115.22 MHz (seed 2) | ENGINE_COMMIT, `make ooc UNIT=book_engine FREQ=111.1 SEED=n`, `runs/engine-ooc` |
-| Book engine size | plan 4,200 LUTs, buyer 3,200 | 1,916 LUT4, 202 carry cells, 24 LUT RAM cells, 1,178 FF, 2,416 logic cells (3,781 at f4517ab) | ENGINE_COMMIT, `flow/synth.tcl` with SYNTH_TOP=book_engine |
-| Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,138,960 checks pass | ENGINE_COMMIT, `make -C tb/unit/engine test` |
+| Book engine out of context | 111.1 MHz | 115.49 MHz (seed 1) and 115.22 MHz (seed 2) | d25cd67, `make ooc UNIT=book_engine FREQ=111.1 SEED=n`, `runs/engine-ooc` |
+| Book engine size | plan 4,200 LUTs, buyer 3,200 | 1,916 LUT4, 202 carry cells, 24 LUT RAM cells, 1,178 FF, 2,416 logic cells (3,781 at f4517ab) | d25cd67, `flow/synth.tcl` with SYNTH_TOP=book_engine |
+| Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,138,960 checks pass | d25cd67, `make -C tb/unit/engine test` |
 | Spill manager out of context | 111.1 MHz | 62.6 MHz (58.7 to 67.5 MHz on repeated runs of nearly the same logic) | 57527c3, `make ooc UNIT=spill_manager FREQ=111.1` |
 | Spill manager size | buyer 2,000 LUTs, 8 EBR | 8,761 LUT4, 633 carry cells, 158 LUT RAM cells, 101 EBR (tick masks and summaries on chip) | 57527c3, `flow/synth.tcl` with SYNTH_TOP=spill_manager |
 | Spill manager unit testbench | passes | 16,861 passed, 4 failed (collisions of two cases not reached); line-rate sweep of 2,000 levels with a lag peak of 1 cycle; deep-to-deep modifies at the modify line rate with 4.00 and 7.99 page-store accesses a message and a lag peak of 4 cycles | 57527c3, `make -C tb/unit/spill sim` |
 | Parsers and arbiter out of context | 111.1 MHz | 125.7, 120.4, 119.4 and 121.9 MHz on four seeds | 7a8151c, `runs/arbiter-ooc` |
 | Handle manager, decoder, book registers out of context | 111.1 MHz | 122.5 / 124.6, 185.9 / 173.0 and 162.5 / 177.8 MHz on two seeds | f2df476, `runs/book-units-ooc` |
-| Book-path feed cases | every case | 26 of 26 pass, 12,158 checks | ENGINE_COMMIT, `make -C tb/book short` |
+| Book-path feed cases | every case | 26 of 26 pass, 12,158 checks | d25cd67, `make -C tb/book short` |
 | Latency, isolated message | 1 µs | 610 to 642 ns (book-path ports plus measured MAC offsets) | f2df476, case `latency_isolated` |
 | Full-load lag | 40 µs | worst 26.6 µs with ten engines (`book_reset`), 25.2 µs in `load_ten`, 27.4 µs with eleven engines; the load cases keep every order in the top ten | f2df476, `make -C tb/book short` |
 | Release one size | about 54,000 LUTs (plan 64,000) | 57,755 LUT4, 6,318 carry cells, 676 LUT RAM cells, 143 EBR; 76,436 logic cells (91 %) after packing | 57527c3, `runs/release1-pnr` |
