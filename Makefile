@@ -158,6 +158,9 @@ pnr: $(SYNTH_DEP)
 PLACER ?= static
 ROUTER ?= router1
 
+# Further nextpnr options of one run, for example a router2 heatmap
+PNR_OPTIONS ?=
+
 pnr-seed%:
 	$(STAGE) pnr-seed$* --timeout 10800 --tool nextpnr-ecp5 \
 	    --in $(NETLIST) --in $(LPF) --in flow/clocks.py --in flow/floorplan.py \
@@ -167,7 +170,7 @@ pnr-seed%:
 	    env CLOCKS_TSV=$(PNR_DIR)/clocks.tsv \
 	    nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) \
 	        --placer $(PLACER) --router $(ROUTER) --seed $* --threads $(PNR_THREADS) \
-	        --pre-place flow/floorplan.py \
+	        --pre-place flow/floorplan.py $(PNR_OPTIONS) \
 	        --report $(PNR_DIR)/report.json --detailed-timing-report \
 	        --sdf $(PNR_DIR)/routed.sdf --post-route flow/clocks.py \
 	        --write $(PNR_DIR)/placed.json \

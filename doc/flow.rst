@@ -79,8 +79,23 @@ which holds the hardest paths of the design, placed out of context at
    ===========  ==========  =====  ==================  ==================
 
 The LUT4 count includes the carry LUTs. LUT4-only mapping was smaller and at
-least as fast on both seeds. Two seeds of one unit are a small sample, and
-the choice is to be revisited on the whole design at release.
+least as fast on both seeds. The choice was checked again on release one at
+f4517ab, synthesized with its hierarchy kept (``-noflatten``) both ways. Wide
+LUTs gave more LUT4s in every book-path unit, as listed below, so LUT4-only
+mapping stays.
+
+.. table:: Wide-LUT mapping of release one, LUT4s per unit at f4517ab
+
+   ==================  ==========  =========
+   Unit                LUT4 only   wide LUTs
+   ==================  ==========  =========
+   book_engine         2,947       3,261
+   spill_manager       7,801       7,880
+   handle_manager      3,604       4,357
+   book_regs           2,321       2,595
+   feed_arbiter        1,297       1,894
+   publisher           1,886       1,911
+   ==================  ==========  =========
 
 3.2 Place and route
 -------------------
@@ -91,7 +106,8 @@ this machine was faster than the default placer and gave less wire, and
 routed with router1. Release one is placed with the heap placer and routed
 with router2 (``PLACER=heap ROUTER=router2``), because router1 stalled on its
 congestion and router2 routed the book path with a stand-in spill manager
-(``runs/release1-pnr``). No project target uses ``--timing-allow-fail`` or
+(``runs/release1-pnr``). ``PNR_OPTIONS`` passes further nextpnr options to
+one run, for example ``--router2-heatmap``, and ``make ooc`` takes ``SEED``. No project target uses ``--timing-allow-fail`` or
 ``--lpf-allow-unconstrained``. A single ``make pnr`` uses three threads. The
 release places four seeds side by side with one thread each. The committed
 seed is 1 and the three others are 2, 3 and 4.
