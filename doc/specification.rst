@@ -614,7 +614,8 @@ words ``65,536 s + 2 t`` (quantity) and ``65,536 s + 2 t + 1`` (order count).
    =====================  ======  =============================================
    MAC FIFOs              12      receive and transmit frames of three ports
    gap buffer             16      records behind a gap
-   decoder, handles       4       bypass table spill, subscription mirror
+   decoder, handles       4       slot stamps of the handle manager (feed
+                                  sequence, session and arrival time)
    SRAM controllers       8       request and read-data queues
    tick masks             80      two copies of 20 sides x 2,048 pages x 16
                                   bits (88 with eleven engines)

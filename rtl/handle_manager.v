@@ -115,6 +115,7 @@ module handle_manager #(
     localparam [3:0]  LAST_ENGINE  = ENGINE_COUNT[3:0] - 4'd1;
     localparam [20:0] LAST_PAIR  = TABLE_SIZE - 21'd2;
     localparam [14:0] LAST_BLOCK = TABLE_SIZE[20:BLOCK_BITS] - 15'd1;
+    localparam [19:BLOCK_BITS] BLOCK_MASK = LAST_BLOCK[19-BLOCK_BITS:0];
     localparam [20:0] RING_BASE  = 21'd1572864;
 
     // ========================================================================
@@ -212,22 +213,21 @@ module handle_manager #(
     wire pick_snap   = ~rec_valid & snap_valid;
     wire pick_replay = ~rec_valid & ~snap_valid & replay_valid;
 
-    // A snapshot add is put in the ring record layout, so that snapshot
-    // adds and replayed records share one path into the slots.
-    wire         snap_range  = snap_handle[23:20] != 4'd0;
-    wire [127:0] snap_record = {snap_engine, 2'b00, snap_side, snap_range, 4'd0, snap_handle[19:0],
-                                32'd0, snap_price, 8'd0, snap_quantity};
-    wire [127:0] aux_record  = pick_snap ? snap_record : replay_record;
+    // A snapshot add takes the place of a ring record, so that snapshot adds
+    // and replayed records share one path into the slots. It has no sequence
+    // numbers of its own, and nothing reads them for it, so those fields come
+    // from the replay buffer alone.
+    wire        snap_range    = snap_handle[23:20] != 4'd0;
 
-    wire [3:0]  ring_engine   = aux_record[127:124];
-    wire [1:0]  ring_type     = aux_record[123:122];
-    wire        ring_side     = aux_record[121];
-    wire        ring_range    = aux_record[120];
-    wire [15:0] ring_inst_seq = {aux_record[119:116], aux_record[95:92], aux_record[31:24]};
-    wire [19:0] ring_handle   = aux_record[115:96];
-    wire [27:0] ring_offset   = aux_record[91:64];
-    wire [31:0] ring_price    = aux_record[63:32];
-    wire [23:0] ring_quantity = aux_record[23:0];
+    wire [3:0]  ring_engine   = pick_snap ? snap_engine       : replay_record[127:124];
+    wire [1:0]  ring_type     = pick_snap ? MSG_ADD           : replay_record[123:122];
+    wire        ring_side     = pick_snap ? snap_side         : replay_record[121];
+    wire        ring_range    = pick_snap ? snap_range        : replay_record[120];
+    wire [19:0] ring_handle   = pick_snap ? snap_handle[19:0] : replay_record[115:96];
+    wire [31:0] ring_price    = pick_snap ? snap_price        : replay_record[63:32];
+    wire [23:0] ring_quantity = pick_snap ? snap_quantity     : replay_record[23:0];
+    wire [15:0] ring_inst_seq = {replay_record[119:116], replay_record[95:92], replay_record[31:24]};
+    wire [27:0] ring_offset   = replay_record[91:64];
     wire [63:0] ring_sequence = ring_base_seq + {36'd0, ring_offset};
 
     // ------------------------------------------------------------------------
@@ -377,7 +377,8 @@ module handle_manager #(
     // ========================================================================
     // In-flight slots
     // ========================================================================
-    localparam PAYLOAD = 2 + 4 + 2 + 1 + 1 + 20 + 24 + 32 + 32 + 64 + 16 + 64;
+    localparam PAYLOAD = 2 + 4 + 2 + 1 + 1 + 20 + 24 + 32 + 32;
+    localparam STAMP   = 64 + 16 + 64;
 
     reg  [SLOTS-1:0]       slot_busy;
     reg  [SLOTS-1:0]       slot_have;
@@ -394,6 +395,13 @@ module handle_manager #(
     reg  [SLOT_BITS-1:0]   bypass_next;
     reg  [19:0]            slot_handle  [0:SLOTS-1];
     reg  [PAYLOAD-1:0]     slot_payload [0:SLOTS-1];
+
+    // The feed sequence, session and arrival time of a slot reach only the
+    // publisher view, so they are kept in block RAM and read as the head item
+    // is loaded. The head slot is busy then, so its word is never written in
+    // that cycle and the read-write collision check is waived.
+    (* ram_style = "block", no_rw_check *)
+    reg  [STAMP-1:0]       slot_stamp   [0:SLOTS-1];
     reg  [SLOT_BITS-1:0]   head;
     reg  [SLOT_BITS-1:0]   tail;
 
@@ -421,7 +429,6 @@ module handle_manager #(
     // replay extends from the engine's own count.
     reg  [RING_BITS:0]  ring_write;
     reg  [RING_BITS:0]  ring_read;
-    reg  [RING_BITS:0]  ring_count;
     reg                 ring_based;
     reg  [63:0]         ring_base;
     reg                 append_half;
@@ -473,7 +480,8 @@ module handle_manager #(
     reg  [31:0]         word2_buffer [0:1];
     reg  [31:0]         word3_buffer [0:1];
 
-    wire ring_empty  = ring_count == {(RING_BITS + 1){1'b0}};
+    wire [RING_BITS:0] ring_count = ring_write - ring_read;
+    wire ring_empty  = ring_write == ring_read;
     wire read_start  = replay_active & ~ring_empty & (replay_reserved < 2'd2) & ~quiesce;
     wire read_want   = ~append_want & (read_half | read_start);
     wire read_fire   = read_want & ps_pair;
@@ -484,13 +492,15 @@ module handle_manager #(
         full_q   <= ring_count[RING_BITS] & ~(read_fire & read_half);
     end
 
-    wire [20:0] append_address = RING_BASE + {{(19 - RING_BITS){1'b0}}, ring_write[RING_BITS-1:0], append_half, 1'b0};
-    wire [20:0] ring_address   = RING_BASE + {{(19 - RING_BITS){1'b0}}, ring_read[RING_BITS-1:0], read_half, 1'b0};
+    // The ring base is aligned to the ring's size, so the offset is ORed in
+    // and a pair, which starts on an even word, has bit 0 set in its second.
+    wire [20:0] append_address = RING_BASE | {{(19 - RING_BITS){1'b0}}, ring_write[RING_BITS-1:0], append_half, 1'b0};
+    wire [20:0] ring_address   = RING_BASE | {{(19 - RING_BITS){1'b0}}, ring_read[RING_BITS-1:0], read_half, 1'b0};
     wire [20:0] ps_address     = append_want ? append_address : ring_address;
 
     assign ps_req_valid = {2{append_want | read_want}};
     assign ps_req_write = {2{append_want}};
-    assign ps_req_addr  = {ps_address + 21'd1, ps_address};
+    assign ps_req_addr  = {ps_address[20:1], 1'b1, ps_address};
     assign ps_req_wdata = append_half ? {ring_word3, ring_word2} : {ring_word1, ring_word0};
     assign ps_req_tag   = {8'h81, 8'h80};
 
@@ -605,17 +615,15 @@ module handle_manager #(
                                                           (w_inst_seq == expect_seq);
 
     wire [63:0] new_entry  = {w_price, w_quantity, w_engine, w_side, generation[w_engine]};
-    wire [24:0] qty_change = {1'b0, w_quantity} - {1'b0, entry_qty};
 
     reg         d_ignore, d_fault, d_apply, d_owner_stale, d_scrub;
     reg  [31:0] d_inst_seq;
     reg         d_write;
     reg  [63:0] d_wdata;
     reg         d_op_a, d_op_b;
-    reg  [3:0]  d_a_engine;
-    reg  [31:0] d_a_price, d_b_price;
+    reg         price_from_entry;
     reg  [32:0] d_a_delta, d_b_delta;
-    reg  [1:0]  d_a_count, d_b_count;
+    reg  [1:0]  d_b_count;
 
     wire [63:0] write_value = d_scrub ? w_entry : d_wdata;
 
@@ -632,11 +640,19 @@ module handle_manager #(
     wire [63:0] e_wdata   = (w_double | is_delete | (is_execute & w_qty_equal)) ? FREE_ENTRY :
                             is_execute ? {entry_price, entry_qty - w_quantity, w_entry[7:0]} :
                                          new_entry;
-    wire [31:0] e_b_price = (is_execute | is_delete) ? entry_price : w_price;
-    wire [32:0] e_b_delta = is_delete                   ? -{9'd0, entry_qty} :
-                            is_execute                  ? -{9'd0, w_quantity} :
-                            (is_modify & w_price_equal) ? {{8{qty_change[24]}}, qty_change} :
-                                                          {9'd0, w_quantity};
+    wire        b_price_from_entry = is_execute | is_delete;
+
+    // Every quantity change of operation B is one difference, so a single
+    // subtractor serves all message types.
+    wire        from_entry = is_delete | (is_modify & w_price_equal);
+    wire [24:0] minuend    = (is_delete | is_execute) ? 25'd0 : {1'b0, w_quantity};
+    wire [24:0] subtrahend = from_entry ? {1'b0, entry_qty} :
+                             is_execute ? {1'b0, w_quantity} : 25'd0;
+    wire [24:0] qty_change = minuend - subtrahend;
+    wire [32:0] e_b_delta  = {{8{qty_change[24]}}, qty_change};
+
+    // operation A removes the whole entry
+    wire [24:0] entry_removed = -{1'b0, entry_qty};
     wire [1:0]  e_b_count = is_delete                   ? COUNT_MINUS :
                             is_execute                  ? (w_qty_equal ? COUNT_MINUS : COUNT_NONE) :
                             (is_modify & w_price_equal) ? COUNT_NONE : COUNT_PLUS;
@@ -708,7 +724,9 @@ module handle_manager #(
     wire commit_fire = (head_state == H_WRITE) & (~d_write | write_grant);
     wire has_ops     = d_op_a | d_op_b;
 
-    wire [3:0] op_engine    = d_op_a ? d_a_engine : w_engine;
+    // Operation A takes its engine and price straight from the entry, which
+    // stays loaded until the operation has been taken.
+    wire [3:0] op_engine    = d_op_a ? entry_engine : w_engine;
     wire       op_take      = |(op_valid & op_ready);
     wire       ops_finished = op_take & ~d_op_a;
 
@@ -735,10 +753,10 @@ module handle_manager #(
     assign op_valid = op_lanes;
 
     assign op_side      = d_op_a ? entry_side : w_side;
-    assign op_price     = d_op_a ? d_a_price : d_b_price;
+    assign op_price     = price_from_entry ? entry_price : w_price;
     assign op_qty_delta = d_op_a ? d_a_delta : d_b_delta;
-    assign op_count     = d_op_a ? d_a_count : d_b_count;
-    assign op_last      = ~d_op_a | (d_a_engine != w_engine);
+    assign op_count     = d_op_a ? COUNT_MINUS : d_b_count;
+    assign op_last      = ~d_op_a | (entry_engine != w_engine);
 
     // sequence numbers reach the publisher with the message's last operation
     wire        msg_meta   = d_apply & ((commit_fire & ~has_ops) | ops_finished);
@@ -761,9 +779,10 @@ module handle_manager #(
                     end
                 default:
                     if (op_take) begin
-                        if (d_op_a)
-                            d_op_a <= 1'b0;
-                        else
+                        if (d_op_a) begin
+                            d_op_a           <= 1'b0;
+                            price_from_entry <= b_price_from_entry;
+                        end else
                             head_state <= H_WAIT;
                     end
             endcase
@@ -771,7 +790,8 @@ module handle_manager #(
 
         if (head_state == H_WAIT && head_ready) begin
             {w_kind, w_engine, w_type, w_side, w_range, w_handle, w_quantity, w_price,
-             w_inst_seq, w_sequence, w_session, w_time} <= head_payload;
+             w_inst_seq} <= head_payload;
+            {w_sequence, w_session, w_time} <= slot_stamp[head];
             w_entry  <= head_entry;
 
             w_current      <= head_known && generation_hit[head_owner];
@@ -787,7 +807,10 @@ module handle_manager #(
 
         if (head_state == H_EVAL) begin
             d_ignore      <= e_ignore;
-            d_inst_seq    <= (w_kind == KIND_REPLAY) ? expect_seq : w_inst_seq;
+            // A replayed record is applied only when its low half matches the
+            // expected number, so only the high half is taken from that number.
+            d_inst_seq    <= {(w_kind == KIND_REPLAY) ? expect_seq[31:16] : w_inst_seq[31:16],
+                              w_inst_seq[15:0]};
             d_fault       <= e_fault;
             d_apply       <= e_apply;
             d_owner_stale <= e_owner_stale;
@@ -796,13 +819,13 @@ module handle_manager #(
             d_wdata       <= e_wdata;
             d_op_a        <= e_op_a;
             d_op_b        <= e_op_b;
-            d_a_engine    <= entry_engine;
-            d_a_price     <= entry_price;
-            d_a_delta     <= -{9'd0, entry_qty};
-            d_a_count     <= COUNT_MINUS;
-            d_b_price     <= e_b_price;
+            d_a_delta     <= {{8{entry_removed[24]}}, entry_removed};
             d_b_delta     <= e_b_delta;
             d_b_count     <= e_b_count;
+
+            // Both operations take their price from the entry or from the
+            // message, so one select flop replaces the price registers.
+            price_from_entry <= e_op_a | b_price_from_entry;
         end
     end
 
@@ -823,15 +846,25 @@ module handle_manager #(
     wire                 rsp_main1 = ot_rsp_valid[1] & ~ot_rsp_tag[15];
     wire                 bypassing = commit_fire & d_write;
     wire [SLOT_BITS-1:0] head_next = head + 1'b1;
-    wire                 next_match = slot_busy[head_next] && slot_handle[head_next] == w_handle;
+
+    // in-flight slots on the head item's handle
+    reg  [SLOTS-1:0]     handle_match;
+    integer              h;
+    always @(*)
+        for (h = 0; h < SLOTS; h = h + 1)
+            handle_match[h] = slot_busy[h] && slot_handle[h] == w_handle;
+
+    wire                 next_match = handle_match[head_next];
 
     always @(posedge clk) begin
         if (rsp_main0)
             lane0_entry[rsp_slot0] <= ot_rsp_data[63:0];
         if (rsp_main1)
             lane1_entry[rsp_slot1] <= ot_rsp_data[127:64];
+        // A commit writes on lane 0, and the table clear runs only while no
+        // item is in flight, so the lane carries the committed value.
         if (bypassing)
-            bypass_entry[bypass_next] <= write_value;
+            bypass_entry[bypass_next] <= ot_req_wdata[63:0];
     end
 
     integer s;
@@ -851,8 +884,8 @@ module handle_manager #(
             if (!slot_busy[tail]) begin
                 slot_handle[tail]  <= cand_index;
                 slot_payload[tail] <= {cand_kind, cand_engine, cand_type, cand_side, cand_range,
-                                       cand_index, cand_quantity, cand_price, cand_inst_seq,
-                                       cand_sequence, cand_session, cand_time};
+                                       cand_index, cand_quantity, cand_price, cand_inst_seq};
+                slot_stamp[tail]   <= {cand_sequence, cand_session, cand_time};
             end
 
             if (issue_fire) begin
@@ -896,7 +929,7 @@ module handle_manager #(
             if (bypassing) begin
                 bypass_next <= bypass_next + 1'b1;
                 for (s = 0; s < SLOTS; s = s + 1)
-                    if (slot_busy[s] && s[SLOT_BITS-1:0] != head && slot_handle[s] == w_handle) begin
+                    if (handle_match[s] && s[SLOT_BITS-1:0] != head) begin
                         slot_fwd[s]    <= 1'b1;
                         slot_source[s] <= bypass_next;
                     end
@@ -937,7 +970,8 @@ module handle_manager #(
     reg  [19:BLOCK_BITS]  sweep_stop;
     reg  [BLOCK_BITS:0]   sweep_issued;
     reg  [BLOCK_BITS:0]   sweep_answered;
-    reg  [BLOCK-1:0]      sweep_mark;
+    reg  [BLOCK_BITS:0]   mark_in;
+    reg  [BLOCK_BITS:0]   mark_out;
 
     assign clearing     = clear_run | clear_pending;
     assign sweep_window = sweep_state != SW_IDLE;
@@ -967,39 +1001,31 @@ module handle_manager #(
                 block_taken = 1'b1;
     end
 
-    // The lowest marked entry is searched in each half of the block on its
-    // own, to halve the carry chain in front of free_offset.
+    // Marked entries are kept as a list of offsets in the order of their
+    // answers. Sweep reads are issued and answered in offset order, so the
+    // list is sorted and its head is the lowest marked entry. Two answers can
+    // arrive in a cycle, so the list alternates between two tables.
     localparam HALF = BLOCK / 2;
 
-    wire [HALF-1:0] mark_lower   = sweep_mark[HALF-1:0];
-    wire [HALF-1:0] mark_upper   = sweep_mark[BLOCK-1:HALF];
-    wire [HALF-1:0] lowest_lower = mark_lower & (~mark_lower + 1'b1);
-    wire [HALF-1:0] lowest_upper = mark_upper & (~mark_upper + 1'b1);
+    reg  [BLOCK_BITS-1:0] mark_even [0:HALF-1];
+    reg  [BLOCK_BITS-1:0] mark_odd  [0:HALF-1];
 
-    reg  [BLOCK_BITS-2:0] index_lower;
-    reg  [BLOCK_BITS-2:0] index_upper;
-    integer m;
-    always @(*) begin
-        index_lower = {(BLOCK_BITS - 1){1'b0}};
-        index_upper = {(BLOCK_BITS - 1){1'b0}};
-        for (m = 0; m < HALF; m = m + 1) begin
-            if (lowest_lower[m])
-                index_lower = index_lower | m[BLOCK_BITS-2:0];
-            if (lowest_upper[m])
-                index_upper = index_upper | m[BLOCK_BITS-2:0];
-        end
-    end
-
-    wire                  lower_marked = |mark_lower;
-    wire [BLOCK_BITS-1:0] mark_index   = lower_marked ? {1'b0, index_lower} : {1'b1, index_upper};
+    wire [BLOCK_BITS-2:0] head_row   = mark_out[BLOCK_BITS-1:1];
+    wire [BLOCK_BITS-1:0] mark_index = mark_out[0] ? mark_odd[head_row] : mark_even[head_row];
+    wire                  marks_left = mark_in != mark_out;
 
     wire sweep_reading = (sweep_state == SW_READ) & ~sweep_issued[BLOCK_BITS];
     // the next entry to free is taken out of the marks a cycle ahead
     reg                   free_valid;
     reg  [BLOCK_BITS-1:0] free_offset;
-    wire                  free_take = (sweep_state == SW_WRITE) & ~free_valid & (|sweep_mark);
+    wire                  free_take = (sweep_state == SW_WRITE) & ~free_valid & marks_left;
     wire                  sweep_freeing = (sweep_state == SW_WRITE) & free_valid;
     wire [BLOCK_BITS-1:0] sweep_offset = sweep_issued[BLOCK_BITS-1:0];
+
+    // Both next counts are formed ahead, so that the lane grants, which come
+    // late in the cycle, only select between them.
+    wire [BLOCK_BITS:0]   issued_one   = sweep_issued + 1'b1;
+    wire [BLOCK_BITS:0]   issued_two   = sweep_issued + {{(BLOCK_BITS - 1){1'b0}}, 2'd2};
 
     // ========================================================================
     // Order-table lanes
@@ -1021,7 +1047,7 @@ module handle_manager #(
     wire sweep_any     = (sweep_reading | sweep_freeing) & sweep_lane1;
 
     wire [19:0] sweep_address = {sweep_block, sweep_freeing ? free_offset : sweep_offset};
-    wire [19:0] sweep_next    = {sweep_block, sweep_offset + 1'b1};
+    wire [19:0] sweep_next    = {sweep_block, issued_one[BLOCK_BITS-1:0]};
 
     reg  [1:0]   lane_valid;
     reg  [1:0]   lane_write;
@@ -1036,7 +1062,7 @@ module handle_manager #(
     wire [19:0] clear_a20     = clear_address[19:0];
     wire [7:0]  read_tag      = {{(8 - SLOT_BITS){1'b0}}, tail};
     wire [7:0]  sweep_tag     = {2'b10, sweep_offset};
-    wire [7:0]  sweep_tag2    = {2'b10, sweep_offset + 1'b1};
+    wire [7:0]  sweep_tag2    = {2'b10, issued_one[BLOCK_BITS-1:0]};
 
     always @(*) begin
         lane_valid = 2'b00;
@@ -1047,7 +1073,8 @@ module handle_manager #(
         if (clear_run) begin
             lane_valid = 2'b11;
             lane_write = 2'b11;
-            lane_addr  = {clear_a20 + 20'd1, clear_a20};
+            // the clear address is always even
+            lane_addr  = {clear_a20[19:1], 1'b1, clear_a20};
         end else begin
             if (want_write) begin
                 lane_valid[0]      = 1'b1;
@@ -1096,24 +1123,43 @@ module handle_manager #(
     wire sweep_fire2      = sweep_second & sweep_lane0_fire & lane1_ok;
 
     // answers to sweep reads
-    reg  [BLOCK-1:0] mark_set;
-    reg  [1:0]       answers;
+    reg  [1:0] lane_mark;
+    reg  [1:0] answers;
     integer l;
     always @(*) begin
-        mark_set = {BLOCK{1'b0}};
-        answers  = 2'd0;
+        lane_mark = 2'b00;
+        answers   = 2'd0;
         for (l = 0; l < 2; l = l + 1)
             if (ot_rsp_valid[l] && ot_rsp_tag[8 * l + 7]) begin
                 answers = answers + 2'd1;
                 if (ot_rsp_data[64 * l + 7 -: 4] != 4'hF && !ot_rsp_double[l] &&
                     ({1'b0, ot_rsp_data[64 * l + 7 -: 4]} >= ENGINE_COUNT ||
                      ot_rsp_data[64 * l +: 3] != generation[ot_rsp_data[64 * l + 7 -: 4]]))
-                    mark_set[ot_rsp_tag[8 * l +: BLOCK_BITS]] = 1'b1;
+                    lane_mark[l] = 1'b1;
             end
     end
 
-    wire                 sweep_last_block = {1'b0, sweep_base} == LAST_BLOCK;
-    wire [19:BLOCK_BITS] sweep_following  = sweep_last_block ? {(20 - BLOCK_BITS){1'b0}} : sweep_base + 1'b1;
+    // list append, lane 0 first
+    wire [BLOCK_BITS-1:0] lane0_offset = ot_rsp_tag[BLOCK_BITS-1:0];
+    wire [BLOCK_BITS-1:0] lane1_offset = ot_rsp_tag[8 +: BLOCK_BITS];
+    wire [BLOCK_BITS-1:0] first_mark   = lane_mark[0] ? lane0_offset : lane1_offset;
+    wire [BLOCK_BITS-2:0] tail_row     = mark_in[BLOCK_BITS-1:1];
+    wire                  one_mark     = lane_mark[0] ^ lane_mark[1];
+    wire                  two_marks    = lane_mark[0] & lane_mark[1];
+
+    always @(posedge clk) begin
+        if (!mark_in[0] && (one_mark || two_marks))
+            mark_even[tail_row] <= first_mark;
+        if (mark_in[0] && two_marks)
+            mark_even[tail_row + 1'b1] <= lane1_offset;
+        if (mark_in[0] && (one_mark || two_marks))
+            mark_odd[tail_row] <= first_mark;
+        if (!mark_in[0] && two_marks)
+            mark_odd[tail_row] <= lane1_offset;
+    end
+
+    // the table has a power-of-two number of blocks, so the lap wraps by a mask
+    wire [19:BLOCK_BITS] sweep_following = (sweep_base + 1'b1) & BLOCK_MASK;
     wire                 sweep_begin      = (sweep_state == SW_IDLE) & (sweep_request | sweep_restart) & ~clearing;
 
     always @(posedge clk) begin
@@ -1123,7 +1169,8 @@ module handle_manager #(
             sweep_state   <= SW_IDLE;
             sweep_base    <= {(20 - BLOCK_BITS){1'b0}};
             sweep_stop    <= {(20 - BLOCK_BITS){1'b0}};
-            sweep_mark    <= {BLOCK{1'b0}};
+            mark_in       <= {(BLOCK_BITS + 1){1'b0}};
+            mark_out      <= {(BLOCK_BITS + 1){1'b0}};
             free_valid    <= 1'b0;
         end else begin
             // table clear, two entries a cycle
@@ -1136,26 +1183,24 @@ module handle_manager #(
                     clear_run <= 1'b0;
             end
 
-            // A taken mark is cleared from the registered offset while its
-            // free is pending. The next take waits for that free and never
-            // sees the mark.
-            sweep_mark <= (sweep_mark | mark_set) &
-                          ~(free_valid ? {{(BLOCK - 1){1'b0}}, 1'b1} << free_offset : {BLOCK{1'b0}});
+            mark_in <= mark_in + {{(BLOCK_BITS - 1){1'b0}}, two_marks, one_mark};
             if (free_take) begin
+                mark_out    <= mark_out + 1'b1;
                 free_valid  <= 1'b1;
                 free_offset <= mark_index;
             end else if (sweep_freeing && sweep_fire)
                 free_valid <= 1'b0;
             sweep_answered <= sweep_answered + {{(BLOCK_BITS - 1){1'b0}}, answers};
 
-            // The block's counts and marks are cleared in every start cycle
-            // rather than at the move to SW_READ, so these 78 flops depend
+            // The block's counts and mark list are cleared in every start
+            // cycle rather than at the move to SW_READ, so these flops depend
             // on the state alone and not on block_taken. Nothing is issued
             // or answered while the state is SW_START.
             if (sweep_state == SW_START) begin
                 sweep_issued   <= {(BLOCK_BITS + 1){1'b0}};
                 sweep_answered <= {(BLOCK_BITS + 1){1'b0}};
-                sweep_mark     <= {BLOCK{1'b0}};
+                mark_in        <= {(BLOCK_BITS + 1){1'b0}};
+                mark_out       <= {(BLOCK_BITS + 1){1'b0}};
             end
 
             case (sweep_state)
@@ -1173,8 +1218,8 @@ module handle_manager #(
                     if (sweep_issued[BLOCK_BITS] || sweep_restart)
                         sweep_state <= SW_WAIT;
                     else
-                        sweep_issued <= sweep_issued + {{BLOCK_BITS{1'b0}}, sweep_fire} +
-                                        {{BLOCK_BITS{1'b0}}, sweep_fire2};
+                        sweep_issued <= sweep_fire2 ? issued_two :
+                                        sweep_fire  ? issued_one : sweep_issued;
                 SW_WAIT:
                     if (sweep_answered == sweep_issued)
                         sweep_state <= sweep_restart ? SW_START : SW_WRITE;
@@ -1182,7 +1227,7 @@ module handle_manager #(
                     if (sweep_restart) begin
                         sweep_state <= SW_START;
                         free_valid  <= 1'b0;
-                    end else if (!(|sweep_mark) && !free_valid) begin
+                    end else if (!marks_left && !free_valid) begin
                         sweep_base  <= sweep_following;
                         sweep_state <= (sweep_following == sweep_stop) ? SW_IDLE : SW_START;
                     end
@@ -1281,18 +1326,16 @@ module handle_manager #(
             set_bits[t] = recovery_set[t];
     end
 
-    reg [31:0] read_value;
-    always @(*) begin
-        read_value = 32'd0;
-        case (reg_addr)
-            RECOVERY_N_LO:   read_value = recovery_n[31:0];
-            RECOVERY_N_HI:   read_value = recovery_n[63:32];
-            RECOVERY_STATUS: read_value = {5'd0, set_bits, 14'd0, sweep_busy, recovery_busy};
-            default:
-                if (status_hit)
-                    read_value = {29'd0, gap_noted[status_index], pub_status[status_index]};
-        endcase
-    end
+    // read data, an AND-OR of the addressed register
+    wire read_n_lo  = reg_strobe & (reg_addr == RECOVERY_N_LO);
+    wire read_n_hi  = reg_strobe & (reg_addr == RECOVERY_N_HI);
+    wire read_state = reg_strobe & (reg_addr == RECOVERY_STATUS);
+    wire read_table = reg_strobe & status_hit;
+
+    wire [31:0] read_value = ({32{read_n_lo}}  & recovery_n[31:0]) |
+                             ({32{read_n_hi}}  & recovery_n[63:32]) |
+                             ({32{read_state}} & {5'd0, set_bits, 14'd0, sweep_busy, recovery_busy}) |
+                             ({32{read_table}} & {29'd0, gap_noted[status_index], pub_status[status_index]});
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1301,7 +1344,7 @@ module handle_manager #(
             recovery_n <= 64'd0;
         end else begin
             reg_ack   <= reg_strobe & own_hit;
-            reg_rdata <= (reg_strobe & own_hit) ? read_value : 32'd0;
+            reg_rdata <= read_value;
             if (reg_strobe && reg_write && reg_addr == RECOVERY_N_LO)
                 recovery_n[31:0] <= reg_wdata;
             if (reg_strobe && reg_write && reg_addr == RECOVERY_N_HI)
@@ -1452,7 +1495,6 @@ module handle_manager #(
             sweep_request   <= 1'b0;
             sweep_restart     <= 1'b0;
             ring_write      <= {(RING_BITS + 1){1'b0}};
-            ring_count      <= {(RING_BITS + 1){1'b0}};
             ring_read       <= {(RING_BITS + 1){1'b0}};
             ring_based      <= 1'b0;
             ring_base       <= 64'd0;
@@ -1498,8 +1540,6 @@ module handle_manager #(
             end
             if (read_fire && read_half)
                 ring_read <= ring_read + 1'b1;
-            ring_count <= ring_count + {{RING_BITS{1'b0}}, append_done} -
-                          {{RING_BITS{1'b0}}, read_fire & read_half};
 
             if (clear_run)
                 clear_pending <= 1'b0;
@@ -1523,7 +1563,6 @@ module handle_manager #(
                         replay_active   <= 1'b0;
                         recovery_set    <= {ENGINES{1'b0}};
                         ring_write      <= {(RING_BITS + 1){1'b0}};
-                        ring_count      <= {(RING_BITS + 1){1'b0}};
                         ring_read       <= {(RING_BITS + 1){1'b0}};
                         ring_based      <= 1'b0;
                         sweep_request   <= sweep_request | (table_used & ~sweep_window);
@@ -1535,7 +1574,6 @@ module handle_manager #(
                         recovery_active <= 1'b0;
                         replay_active   <= 1'b0;
                         ring_write      <= {(RING_BITS + 1){1'b0}};
-                        ring_count      <= {(RING_BITS + 1){1'b0}};
                         ring_read       <= {(RING_BITS + 1){1'b0}};
                         ring_based      <= 1'b0;
                     end
@@ -1550,7 +1588,6 @@ module handle_manager #(
                         replay_active   <= 1'b0;
                         recovery_set    <= ev_join;
                         ring_write      <= {(RING_BITS + 1){1'b0}};
-                        ring_count      <= {(RING_BITS + 1){1'b0}};
                         ring_read       <= {(RING_BITS + 1){1'b0}};
                         ring_based      <= 1'b0;
                         sweep_request   <= 1'b1;
@@ -1587,8 +1624,10 @@ module handle_manager #(
     // ========================================================================
     // Per-engine state
     // ========================================================================
-    wire commit_self   = commit_fire & ~d_ignore & (d_fault | (d_apply & (status[w_engine] == SUSPECT) &
-                                                               (w_kind == KIND_LIVE)));
+    // A commit's own status change is decided per engine, so that no
+    // engine mux lies on the path into the status flops.
+    wire commit_any    = commit_fire & ~d_ignore;
+    wire live_apply    = d_apply & (w_kind == KIND_LIVE);
     wire [1:0] self_to = d_fault ? STALE : LIVE;
     wire self_pub      = d_fault | ~has_ops;
     wire sequence_we   = commit_fire & d_apply;
@@ -1610,7 +1649,8 @@ module handle_manager #(
             engine_clear <= {ENGINES{1'b0}};
             touch        <= {ENGINES{1'b0}};
             for (k = 0; k < ENGINES; k = k + 1) begin
-                if (commit_self && w_engine == k[3:0]) begin
+                if (commit_any && w_engine == k[3:0] &&
+                    (d_fault || (live_apply && status[k] == SUSPECT))) begin
                     status[k] <= self_to;
                     if (self_pub)
                         pub_status[k] <= self_to;

@@ -52,6 +52,32 @@ colours its LUT RAM tables and buffers):
 
 ![placement](placement.png)
 
+## Area cut of the handle manager
+
+To help release one fit, the handle manager was cut without changing its
+pipeline, bypass table or stalls. The slot stamps (feed sequence, session and
+arrival time of each slot, read only for the publisher view) moved from LUT
+RAM into four block RAMs whose output register replaces the holding flops.
+The 64 sweep marks became a list of marked offsets in two LUT RAM tables,
+which works because sweep reads are issued and answered in offset order, so
+the list is sorted and its head is the lowest mark. Operation B's quantity
+change uses one subtractor, the operation output registers that always held
+equal values were merged, the bypass table's four handle compares are shared
+by its update and the next-head check, and the register read-back is an
+AND-OR.
+
+| Unit | LUT4 | CCU2C | FF | LUT RAM | EBR | Fmax, default seed / seed 2 |
+|---|---|---|---|---|---|---|
+| handle_manager, f4517ab | 3,574 | 273 | 2,118 | 206 | 0 | 122.50 / 124.61 MHz |
+| handle_manager, mark list | 2,899 | 233 | 1,828 | 178 | 4 | 129.72 / 121.55 MHz |
+
+The counts are from `flow/synth.tcl` with ENGINES 10 and the Fmax from
+`make ooc UNIT=handle_manager FREQ=111.1` on seeds 1 and 2. The unit
+testbench gives 1,215 passed, 0 failed, and its 14 planted faults are caught;
+the `sweep_frees_nothing` fault now clears a lane's mark instead of a bit of
+the removed mark vector. An intermediate version reached only 110.24 MHz on
+seed 2, so the margin of this unit varies by about 10 % between versions.
+
 ## Not checked
 
 The deepest remaining input path of the handle manager runs from the order
