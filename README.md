@@ -67,7 +67,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Spill manager size | buyer 2,000 LUTs, 8 EBR | 8,761 LUT4, 633 carry cells, 158 LUT RAM cells, 101 EBR (tick masks and summaries on chip) | 57527c3, `flow/synth.tcl` with SYNTH_TOP=spill_manager |
 | Spill manager unit testbench | passes | 16,861 passed, 4 failed (collisions of two cases not reached); line-rate sweep of 2,000 levels with a lag peak of 1 cycle; deep-to-deep modifies at the modify line rate with 4.00 and 7.99 page-store accesses a message and a lag peak of 4 cycles | 57527c3, `make -C tb/unit/spill sim` |
 | Parsers and arbiter out of context | 111.1 MHz | 125.7, 120.4, 119.4 and 121.9 MHz on four seeds | 7a8151c, `runs/arbiter-ooc` |
-| Handle manager out of context | 111.1 MHz | 129.72 / 121.55 MHz on seeds 1 and 2 (2,899 LUT4, 233 carry cells, 178 LUT RAM cells, 4 EBR) | HANDLE_COMMIT, `runs/book-units-ooc` |
+| Handle manager out of context | 111.1 MHz | 129.72 / 121.55 MHz on seeds 1 and 2 (2,899 LUT4, 233 carry cells, 178 LUT RAM cells, 4 EBR) | daa9fae, `runs/book-units-ooc` |
 | Decoder, book registers out of context | 111.1 MHz | 185.9 / 173.0 and 162.5 / 177.8 MHz on two seeds | f2df476, `runs/book-units-ooc` |
 | Book-path feed cases | every case | 26 of 26 pass, 12,158 checks | d25cd67, `make -C tb/book short` |
 | Latency, isolated message | 1 µs | 610 to 642 ns (book-path ports plus measured MAC offsets) | f2df476, case `latency_isolated` |
@@ -129,7 +129,7 @@ Every missed target, failing test and unbuilt part, with its reason.
    route.
 6. **Other units over their planning figures.** Order-table controller 2,674
    LUT4 (plan 1,500); handle manager 2,899 LUT4 and 233 carry cells with the
-   decoder's 345 LUT4 (HANDLE_COMMIT, plan 2,500 for both); parsers and
+   decoder's 345 LUT4 (daa9fae, plan 2,500 for both); parsers and
    arbiter 2,366 LUT4 and 564 carry cells (7a8151c, plan 3,000).
 7. **SRAM controllers out of context** reach 184.8 MHz (order table) and
    199.9 MHz (page store) against the 222 MHz aim, limited by the memory-test
