@@ -95,31 +95,37 @@ module book_regs #(
     wire        base_hit     = reg_addr[15:5] == A_LADDER_BASE[15:5] && base_offset < 2 * ENGINES;
     wire        seq_hit      = reg_addr[15:5] == A_SNAPSHOT_SEQ[15:5] && seq_offset < ENGINES;
     wire        count_hit    = reg_addr[15:3] == A_RECORDS_A[15:3] && reg_addr[2:0] != 3'd7;
+    wire        setup_hit    = reg_addr[15:3] == A_BOOK_CONTROL[15:3] && reg_addr[2:0] <= 3'd5 &&
+                               reg_addr[2:0] != 3'd1;
     wire        capture_hit  = reg_addr[15:11] == 5'b00010;
 
     // ========================================================================
     // Control registers
     // ========================================================================
-    reg  [31:0] control;
+    reg  [1:0]  control;
+    reg  [15:0] capture_instrument;
     reg  [9:0]  timeout;
 
     assign enable      = control[0];
     assign gap_timeout = {22'd0, timeout};
 
-    wire        capture_on         = control[1];
-    wire [15:0] capture_instrument = control[31:16];
+    wire        capture_on = control[1];
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            control <= 32'd0;
-            timeout <= TIMEOUT_RESET;
-            a_group <= 32'd0;
-            a_port  <= 16'd0;
-            b_group <= 32'd0;
-            b_port  <= 16'd0;
+            control            <= 2'd0;
+            capture_instrument <= 16'd0;
+            timeout            <= TIMEOUT_RESET;
+            a_group            <= 32'd0;
+            a_port             <= 16'd0;
+            b_group            <= 32'd0;
+            b_port             <= 16'd0;
         end else if (write_access) begin
             case (reg_addr)
-                A_BOOK_CONTROL: control <= reg_wdata & 32'hFFFF_0003;
+                A_BOOK_CONTROL: begin
+                    control            <= reg_wdata[1:0];
+                    capture_instrument <= reg_wdata[31:16];
+                end
                 A_GAP_TIMEOUT:  timeout <= (reg_wdata > {22'd0, TIMEOUT_MAX}) ?
                                            TIMEOUT_MAX : reg_wdata[9:0];
                 A_FEED_A_GROUP: a_group <= reg_wdata;
@@ -138,24 +144,19 @@ module book_regs #(
     // engine's number at once.
     reg  [31:0] base     [0:2*ENGINES-1];
     reg  [15:0] sub_copy [0:ENGINES-1];
-    reg  [31:0] seq_copy [0:ENGINES-1];
 
     integer i;
     always @(posedge clk or posedge rst)
         if (rst) begin
             for (i = 0; i < 2 * ENGINES; i = i + 1)
                 base[i] <= 32'd0;
-            for (i = 0; i < ENGINES; i = i + 1) begin
+            for (i = 0; i < ENGINES; i = i + 1)
                 sub_copy[i] <= 16'd0;
-                seq_copy[i] <= 32'd0;
-            end
         end else if (write_access) begin
             if (base_hit)
                 base[base_offset[4:0]] <= reg_wdata;
             if (sub_hit)
                 sub_copy[sub_offset[3:0]] <= reg_wdata[15:0];
-            if (seq_hit)
-                seq_copy[seq_offset[3:0]] <= reg_wdata;
         end
 
     genvar g;
@@ -166,6 +167,60 @@ module book_regs #(
             assign instrument[16*g +: 16]       = sub_copy[g];
         end
     endgenerate
+
+    // ------------------------------------------------------------------------
+    // Read-back copy
+    // ------------------------------------------------------------------------
+    // The writable registers other than GAP_TIMEOUT are read back from a
+    // block RAM copy indexed by the low address byte, so no wide multiplexer
+    // sits behind the read data. The RAM keeps its contents through a
+    // reset, so an entry reads as zero until it has been written again.
+    reg  [31:0]          copy_ram [0:255];
+    reg  [5:0]           setup_written;
+    reg  [2*ENGINES-1:0] base_written;
+    reg  [ENGINES-1:0]   seq_written;
+    reg  [31:0]          copy_word;
+
+    wire [31:0] base_written_all = {{(32-2*ENGINES){1'b0}}, base_written};
+    wire [15:0] seq_written_all  = {{(16-ENGINES){1'b0}}, seq_written};
+
+    wire copy_hit     = setup_hit | base_hit | seq_hit;
+    wire copy_written = setup_hit   ? setup_written[reg_addr[2:0]] :
+                        reg_addr[7] ? seq_written_all[seq_offset[3:0]] :
+                                      base_written_all[base_offset[4:0]];
+    wire copy_read    = reg_strobe & ~reg_write & copy_hit & copy_written;
+
+    // register contents as stored
+    reg  [31:0] copy_data;
+
+    always @(*)
+        case (reg_addr)
+            A_BOOK_CONTROL: copy_data = reg_wdata & 32'hFFFF_0003;
+            A_FEED_A_PORT,
+            A_FEED_B_PORT:  copy_data = {16'd0, reg_wdata[15:0]};
+            default:        copy_data = reg_wdata;
+        endcase
+
+    always @(posedge clk)
+        if (write_access && copy_hit)
+            copy_ram[reg_addr[7:0]] <= copy_data;
+
+    always @(posedge clk)
+        copy_word <= copy_read ? copy_ram[reg_addr[7:0]] : 32'd0;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            setup_written <= 6'd0;
+            base_written  <= {2*ENGINES{1'b0}};
+            seq_written   <= {ENGINES{1'b0}};
+        end else if (write_access) begin
+            if (setup_hit)
+                setup_written[reg_addr[2:0]] <= 1'b1;
+            if (base_hit)
+                base_written[base_offset[4:0]] <= 1'b1;
+            if (seq_hit)
+                seq_written[seq_offset[3:0]] <= 1'b1;
+        end
 
     // ------------------------------------------------------------------------
     // Counter clears
@@ -389,12 +444,7 @@ module book_regs #(
         read_value = 32'd0;
         case (reg_addr)
             A_CAPTURE_HEAD:   read_value = {21'd0, capture_next, 3'd0};
-            A_BOOK_CONTROL:   read_value = control;
             A_GAP_TIMEOUT:    read_value = {22'd0, timeout};
-            A_FEED_A_GROUP:   read_value = a_group;
-            A_FEED_A_PORT:    read_value = {16'd0, a_port};
-            A_FEED_B_GROUP:   read_value = b_group;
-            A_FEED_B_PORT:    read_value = {16'd0, b_port};
             A_SESSION:        read_value = {16'd0, session};
             A_EXPECTED_LO:    read_value = expected[31:0];
             A_EXPECTED_HI:    read_value = expected[63:32];
@@ -406,11 +456,7 @@ module book_regs #(
             A_GAPS_FILLED:    read_value = gaps_filled;
             A_GAPS_LOST:      read_value = gaps_lost;
             A_SNAPSHOT_DROPS: read_value = snap_drops;
-            default:
-                if (base_hit)
-                    read_value = base[base_offset[4:0]];
-                else if (seq_hit)
-                    read_value = seq_copy[seq_offset[3:0]];
+            default:          ;
         endcase
     end
 
@@ -423,6 +469,8 @@ module book_regs #(
             own_rdata <= (reg_strobe & ~reg_write) ? read_value : 32'd0;
         end
 
-    assign reg_rdata = own_rdata | capture_word;
+    // The copy's output register has no asynchronous reset, so its word is
+    // masked while rst is asserted, as own_rdata is cleared.
+    assign reg_rdata = own_rdata | capture_word | (copy_word & {32{~rst}});
 
 endmodule

@@ -55,6 +55,7 @@ module publisher #(
     localparam [7:0]  LAST_BEFORE_GRANT = 8'd6;
     localparam [7:0]  FIRST_LEVEL_WORD  = 8'd39;
     localparam [7:0]  SEND_WORD         = 8'd139;
+    localparam integer HEADER_WORDS     = 38;
 
     // Sum of the fixed IPv4 header words: 0x4500, total length 264, DF and
     // TTL 1 with protocol 17.
@@ -112,32 +113,37 @@ module publisher #(
         end
     end
 
-    reg        own_hit;
-    reg [31:0] read_value;
+    // The host registers are read back from a LUT RAM copy indexed by the
+    // low address bits, so only the counter needs a multiplexer. The RAM
+    // keeps its contents through a reset, so an entry reads as zero until
+    // it has been written again.
+    wire [3:0] host_index = reg_addr[3:0];
+    wire       host_hit   = reg_addr[15:4] == A_PUB_MAC_HI[15:4] &&
+                            host_index >= A_PUB_MAC_HI[3:0] && host_index <= A_CARD_MAC_LO[3:0];
+    wire       count_hit  = reg_addr == A_FRAMES_PUBLISHED;
+    wire       host_half  = reg_addr == A_PUB_MAC_HI || reg_addr == A_CARD_MAC_HI;
 
-    always @(*) begin
-        own_hit    = 1'b1;
-        read_value = 32'd0;
-        case (reg_addr)
-            A_PUB_MAC_HI:       read_value = {16'd0, pub_mac[47:32]};
-            A_PUB_MAC_LO:       read_value = pub_mac[31:0];
-            A_PUB_GROUP:        read_value = pub_group;
-            A_PUB_PORTS:        read_value = pub_ports;
-            A_CARD_IP:          read_value = card_ip;
-            A_CARD_MAC_HI:      read_value = {16'd0, card_mac[47:32]};
-            A_CARD_MAC_LO:      read_value = card_mac[31:0];
-            A_FRAMES_PUBLISHED: read_value = frames_published;
-            default:            own_hit    = 1'b0;
-        endcase
-    end
+    reg [31:0] host_copy [0:15];
+    reg [15:0] host_written;
+
+    always @(posedge clk)
+        if (write_access && host_hit)
+            host_copy[host_index] <= host_half ? {16'd0, reg_wdata[15:0]} : reg_wdata;
+
+    wire host_read  = reg_strobe & ~reg_write & host_hit & host_written[host_index];
+    wire count_read = reg_strobe & ~reg_write & count_hit;
 
     always @(posedge clk) begin
         if (rst) begin
-            reg_ack   <= 1'b0;
-            reg_rdata <= 32'd0;
+            host_written <= 16'd0;
+            reg_ack      <= 1'b0;
+            reg_rdata    <= 32'd0;
         end else begin
-            reg_ack   <= reg_strobe & own_hit;
-            reg_rdata <= (reg_strobe & own_hit & ~reg_write) ? read_value : 32'd0;
+            if (write_access && host_hit)
+                host_written[host_index] <= 1'b1;
+            reg_ack   <= reg_strobe & (host_hit | count_hit);
+            reg_rdata <= (host_read ? host_copy[host_index] : 32'd0) |
+                         (count_read ? frames_published : 32'd0);
         end
     end
 
@@ -145,8 +151,9 @@ module publisher #(
     // Engine selection
     // ========================================================================
     // The engines' flags are registered on arrival, so no path runs from an
-    // engine into the selection logic. The levels go through the select
-    // first and are then registered twice to stay in step with the flags.
+    // engine into the selection logic. The levels, status and instrument
+    // numbers are registered on arrival too, and then selected and
+    // registered once more to stay in step with the flags.
     reg  [ENGINES-1:0] engine_dirty;
     reg  [ENGINES-1:0] engine_grant;
     reg  [ENGINES-1:0] engine_valid;
@@ -190,29 +197,49 @@ module publisher #(
     end
 
     // picked engine's copy port
-    reg        grant_in;
-    reg        valid_in;
-    reg        done_in;
-    reg [79:0] level_mux;
-    reg [1:0]  status_mux;
-    reg [15:0] instrument_mux;
+    reg  [ENGINES-1:0] engine_select;
+
+    wire grant_in = |(engine_grant & engine_select);
+    wire valid_in = |(engine_valid & engine_select);
+    wire done_in  = |(engine_done & engine_select);
+
+    // Each engine's register is held clear unless that engine is picked, so
+    // the select is an OR of the registers. The clear uses the flip-flops'
+    // own reset input, which costs no LUT, where a multiplexer would cost
+    // about six LUTs per bit.
+    reg  [80*ENGINES-1:0] level_held;
+    reg  [16*ENGINES-1:0] instrument_held;
+    reg  [2*ENGINES-1:0]  status_held;
+
+    genvar g;
+    generate
+        for (g = 0; g < ENGINES; g = g + 1) begin : held
+            always @(posedge clk)
+                if (engine_select[g]) begin
+                    level_held[80*g +: 80]      <= copy_level[80*g +: 80];
+                    instrument_held[16*g +: 16] <= instrument[16*g +: 16];
+                    status_held[2*g +: 2]       <= book_status[2*g +: 2];
+                end else begin
+                    level_held[80*g +: 80]      <= 80'd0;
+                    instrument_held[16*g +: 16] <= 16'd0;
+                    status_held[2*g +: 2]       <= 2'd0;
+                end
+        end
+    endgenerate
+
+    reg [79:0] level_picked;
+    reg [15:0] instrument_picked;
+    reg [1:0]  status_picked;
 
     always @(*) begin
-        grant_in       = 1'b0;
-        valid_in       = 1'b0;
-        done_in        = 1'b0;
-        level_mux      = 80'd0;
-        status_mux     = 2'd0;
-        instrument_mux = 16'd0;
-        for (e = 0; e < ENGINES; e = e + 1)
-            if (engine == e[3:0]) begin
-                grant_in       = engine_grant[e];
-                valid_in       = engine_valid[e];
-                done_in        = engine_done[e];
-                level_mux      = copy_level[80*e +: 80];
-                status_mux     = book_status[2*e +: 2];
-                instrument_mux = instrument[16*e +: 16];
-            end
+        level_picked      = 80'd0;
+        instrument_picked = 16'd0;
+        status_picked     = 2'd0;
+        for (e = 0; e < ENGINES; e = e + 1) begin
+            level_picked      = level_picked | level_held[80*e +: 80];
+            instrument_picked = instrument_picked | instrument_held[16*e +: 16];
+            status_picked     = status_picked | status_held[2*e +: 2];
+        end
     end
 
     // ========================================================================
@@ -260,6 +287,7 @@ module publisher #(
             holdoff       <= 5'd0;
             owed          <= {ENGINES{1'b0}};
             engine        <= 4'd0;
+            engine_select <= {{(ENGINES-1){1'b0}}, 1'b1};
             last_engine   <= LAST_ENGINE[3:0];
             meta_engine   <= 4'd0;
             copy_req      <= {ENGINES{1'b0}};
@@ -287,12 +315,13 @@ module publisher #(
 
             // pick
             if (word_zero) begin
-                engine      <= pick;
-                last_engine <= pick;
-                meta_engine <= pick;
-                requesting  <= 1'b1;
-                copy_req    <= {{(ENGINES-1){1'b0}}, 1'b1} << pick;
-                owed[pick]  <= 1'b0;
+                engine        <= pick;
+                engine_select <= {{(ENGINES-1){1'b0}}, 1'b1} << pick;
+                last_engine   <= pick;
+                meta_engine   <= pick;
+                requesting    <= 1'b1;
+                copy_req      <= {{(ENGINES-1){1'b0}}, 1'b1} << pick;
+                owed[pick]    <= 1'b0;
             end
 
             // copy handshake
@@ -338,8 +367,6 @@ module publisher #(
             publish_time <= time_book;
 
     // engine fields, taken at the grant with the levels
-    reg [1:0]  status_q;
-    reg [15:0] instrument_q;
     reg [15:0] frame_instrument;
     reg [1:0]  frame_status;
     reg [15:0] frame_session;
@@ -348,11 +375,9 @@ module publisher #(
     reg [63:0] frame_arrival;
 
     always @(posedge clk) begin
-        status_q     <= status_mux;
-        instrument_q <= instrument_mux;
         if (requesting && !granted && grant_in) begin
-            frame_instrument <= instrument_q;
-            frame_status     <= status_q;
+            frame_instrument <= instrument_picked;
+            frame_status     <= status_picked;
             frame_session    <= meta_session;
             frame_feed_seq   <= meta_feed_seq;
             frame_inst_seq   <= meta_inst_seq;
@@ -363,30 +388,46 @@ module publisher #(
     // ------------------------------------------------------------------------
     // IPv4 header checksum
     // ------------------------------------------------------------------------
-    // Four registered steps from the snapshot, ready long before word 12.
-    reg [17:0] sum_low;
-    reg [17:0] sum_high;
-    reg [18:0] sum_all;
-    reg [16:0] sum_folded;
-    reg [15:0] ip_checksum;
+    // One word is added per cycle from the snapshot, and each end-around
+    // carry is taken into the next step. Two closing folds bring the sum
+    // into 1 to 0xFFFF, the folded sum of all six words. The result is
+    // ready eight cycles after the start, well before word 12.
+    reg [2:0]  sum_step;
+    reg [16:0] sum;
+    reg [15:0] sum_word;
 
-    always @(posedge clk) begin
-        sum_low     <= {2'd0, frame_src_ip[31:16]} + {2'd0, frame_src_ip[15:0]} +
-                       {2'd0, frame_dst_ip[31:16]};
-        sum_high    <= {2'd0, frame_dst_ip[15:0]} + {2'd0, frame_id} + {2'd0, IP_FIXED_SUM};
-        sum_all     <= {1'b0, sum_low} + {1'b0, sum_high};
-        sum_folded  <= {1'b0, sum_all[15:0]} + {14'd0, sum_all[18:16]};
-        ip_checksum <= ~(sum_folded[15:0] + {15'd0, sum_folded[16]});
-    end
+    always @(*)
+        case (sum_step)
+            3'd1:    sum_word = frame_src_ip[31:16];
+            3'd2:    sum_word = frame_src_ip[15:0];
+            3'd3:    sum_word = frame_dst_ip[31:16];
+            3'd4:    sum_word = frame_dst_ip[15:0];
+            3'd5:    sum_word = frame_id;
+            default: sum_word = 16'd0;
+        endcase
+
+    always @(posedge clk)
+        if (rst)
+            sum_step <= 3'd0;
+        else if (frame_start) begin
+            sum_step <= 3'd1;
+            sum      <= {1'b0, IP_FIXED_SUM};
+        end else if (sum_step != 3'd0) begin
+            sum_step <= sum_step + 3'd1;
+            sum      <= {1'b0, sum[15:0]} + {1'b0, sum_word} + {16'd0, sum[16]};
+        end
+
+    wire [15:0] ip_checksum = ~sum[15:0];
 
     // ========================================================================
     // Level buffer
     // ========================================================================
     // The copy delivers a level a cycle and the stream takes a word a cycle,
     // so the twenty levels wait here. All of them are written within 22
-    // cycles of the grant, and the first is read 32 words after it.
+    // cycles of the grant, and the first is read 32 words after it, so a
+    // read never meets a write and the block RAM needs no collision logic.
+    (* ram_style = "block", no_rw_check *)
     reg [79:0] level_ram [0:31];
-    reg [79:0] level_in;
     reg [79:0] level_aligned;
     reg        level_in_valid;
     reg [4:0]  copy_count;
@@ -396,8 +437,7 @@ module publisher #(
     reg [2:0]  part;
 
     always @(posedge clk) begin
-        level_in       <= level_mux;
-        level_aligned  <= level_in;
+        level_aligned  <= level_picked;
         level_in_valid <= requesting & granted & ~done_seen & valid_in;
 
         if (requesting && !granted && grant_in)
@@ -413,56 +453,85 @@ module publisher #(
     // ========================================================================
     // Word generation
     // ========================================================================
-    // Every case below is keyed on the word now held and gives the word
-    // after it, so the index adder stays off the path into tx_word.
+    // The header entries and level cases below are keyed on the word now
+    // held and give the word after it, so the index adder stays off the
+    // path into tx_word.
     wire last_header = word_index == FIRST_LEVEL_WORD - 8'd1;
     wire last_level  = word_index == SEND_WORD - 8'd1;
     wire level_start = last_header | ((word_index >= FIRST_LEVEL_WORD) & (part == 3'd4));
 
     wire [7:0] engine_byte = {4'd0, engine};
+
+    // word after each header word
+    wire [16*HEADER_WORDS-1:0] header_source;
+
+    assign header_source[16*0  +: 16] = frame_dst_mac[31:16];
+    assign header_source[16*1  +: 16] = frame_dst_mac[15:0];
+    assign header_source[16*2  +: 16] = frame_src_mac[47:32];
+    assign header_source[16*3  +: 16] = frame_src_mac[31:16];
+    assign header_source[16*4  +: 16] = frame_src_mac[15:0];
+    assign header_source[16*5  +: 16] = 16'h0800;
+    assign header_source[16*6  +: 16] = 16'h4500;
+    assign header_source[16*7  +: 16] = 16'd264;
+    assign header_source[16*8  +: 16] = frame_id;
+    assign header_source[16*9  +: 16] = 16'h4000;
+    assign header_source[16*10 +: 16] = 16'h0111;
+    assign header_source[16*11 +: 16] = ip_checksum;
+    assign header_source[16*12 +: 16] = frame_src_ip[31:16];
+    assign header_source[16*13 +: 16] = frame_src_ip[15:0];
+    assign header_source[16*14 +: 16] = frame_dst_ip[31:16];
+    assign header_source[16*15 +: 16] = frame_dst_ip[15:0];
+    assign header_source[16*16 +: 16] = frame_ports[31:16];
+    assign header_source[16*17 +: 16] = frame_ports[15:0];
+    assign header_source[16*18 +: 16] = 16'd244;
+    assign header_source[16*19 +: 16] = 16'd0;
+    assign header_source[16*20 +: 16] = frame_instrument;
+    assign header_source[16*21 +: 16] = {engine_byte, 6'd0, frame_status};
+    assign header_source[16*22 +: 16] = frame_session;
+    assign header_source[16*23 +: 16] = frame_id;
+    assign header_source[16*24 +: 16] = frame_feed_seq[63:48];
+    assign header_source[16*25 +: 16] = frame_feed_seq[47:32];
+    assign header_source[16*26 +: 16] = frame_feed_seq[31:16];
+    assign header_source[16*27 +: 16] = frame_feed_seq[15:0];
+    assign header_source[16*28 +: 16] = frame_inst_seq[31:16];
+    assign header_source[16*29 +: 16] = frame_inst_seq[15:0];
+    assign header_source[16*30 +: 16] = frame_arrival[63:48];
+    assign header_source[16*31 +: 16] = frame_arrival[47:32];
+    assign header_source[16*32 +: 16] = frame_arrival[31:16];
+    assign header_source[16*33 +: 16] = frame_arrival[15:0];
+    assign header_source[16*34 +: 16] = publish_time[63:48];
+    assign header_source[16*35 +: 16] = publish_time[47:32];
+    assign header_source[16*36 +: 16] = publish_time[31:16];
+    assign header_source[16*37 +: 16] = publish_time[15:0];
+
+    // Each header word is registered a cycle ahead and held clear unless it
+    // is the next word, so the word is an OR of the registers rather than
+    // a 38-way multiplexer. Every field is loaded at least a cycle before
+    // its word is due, except the first, which is taken directly.
+    wire                        advance = accept & ~frame_end;
+    wire [HEADER_WORDS-1:0]     word_is;
+    reg  [16*HEADER_WORDS-1:16] header_held;
+
+    assign word_is[0] = word_index == 8'd0;
+
+    generate
+        for (g = 1; g < HEADER_WORDS; g = g + 1) begin : header
+            assign word_is[g] = word_index == g;
+
+            always @(posedge clk)
+                if (!frame_start && (advance ? word_is[g-1] : word_is[g]))
+                    header_held[16*g +: 16] <= header_source[16*g +: 16];
+                else
+                    header_held[16*g +: 16] <= 16'd0;
+        end
+    endgenerate
+
     reg [15:0] header_word;
 
     always @(*) begin
-        case (word_index)
-            8'd0:    header_word = frame_dst_mac[31:16];
-            8'd1:    header_word = frame_dst_mac[15:0];
-            8'd2:    header_word = frame_src_mac[47:32];
-            8'd3:    header_word = frame_src_mac[31:16];
-            8'd4:    header_word = frame_src_mac[15:0];
-            8'd5:    header_word = 16'h0800;
-            8'd6:    header_word = 16'h4500;
-            8'd7:    header_word = 16'd264;
-            8'd8:    header_word = frame_id;
-            8'd9:   header_word = 16'h4000;
-            8'd10:   header_word = 16'h0111;
-            8'd11:   header_word = ip_checksum;
-            8'd12:   header_word = frame_src_ip[31:16];
-            8'd13:   header_word = frame_src_ip[15:0];
-            8'd14:   header_word = frame_dst_ip[31:16];
-            8'd15:   header_word = frame_dst_ip[15:0];
-            8'd16:   header_word = frame_ports[31:16];
-            8'd17:   header_word = frame_ports[15:0];
-            8'd18:   header_word = 16'd244;
-            8'd19:   header_word = 16'd0;
-            8'd20:   header_word = frame_instrument;
-            8'd21:   header_word = {engine_byte, 6'd0, frame_status};
-            8'd22:   header_word = frame_session;
-            8'd23:   header_word = frame_id;
-            8'd24:   header_word = frame_feed_seq[63:48];
-            8'd25:   header_word = frame_feed_seq[47:32];
-            8'd26:   header_word = frame_feed_seq[31:16];
-            8'd27:   header_word = frame_feed_seq[15:0];
-            8'd28:   header_word = frame_inst_seq[31:16];
-            8'd29:   header_word = frame_inst_seq[15:0];
-            8'd30:   header_word = frame_arrival[63:48];
-            8'd31:   header_word = frame_arrival[47:32];
-            8'd32:   header_word = frame_arrival[31:16];
-            8'd33:   header_word = frame_arrival[15:0];
-            8'd34:   header_word = publish_time[63:48];
-            8'd35:   header_word = publish_time[47:32];
-            8'd36:   header_word = publish_time[31:16];
-            default: header_word = publish_time[15:0];
-        endcase
+        header_word = word_is[0] ? header_source[15:0] : 16'd0;
+        for (e = 1; e < HEADER_WORDS; e = e + 1)
+            header_word = header_word | header_held[16*e +: 16];
     end
 
     reg [15:0] level_word;

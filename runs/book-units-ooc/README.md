@@ -78,6 +78,35 @@ the `sweep_frees_nothing` fault now clears a lane's mark instead of a bit of
 the removed mark vector. An intermediate version reached only 110.24 MHz on
 seed 2, so the margin of this unit varies by about 10 % between versions.
 
+## Area cut of the publisher and the book registers
+
+Synthesizing the two modules with parts removed showed where their cells
+went. In the book register block, reading back LADDER_BASE and SNAPSHOT_SEQ
+took about 800 LUT4 and the rest of the read multiplexer about 400. These
+registers, BOOK_CONTROL and the feed group and port registers are now read
+back from a block RAM copy, with a written-since-reset bit per entry so that
+an entry reads zero until it is written again, and the SNAPSHOT_SEQ flops,
+which only fed the read-back, are gone. In the publisher, selecting the
+engine's levels took about 570 LUT4 and the header word multiplexer about
+375. Each engine's level, instrument and status bus and each header word is
+now registered with the flop's synchronous clear and then ORed, the IPv4
+checksum is summed one word a cycle through one adder, the level buffer is a
+block RAM and the host registers are read back from LUT RAM.
+
+| Unit | LUT4 | CCU2C | FF | LUT RAM | EBR | Fmax, default seed / seed 2 |
+|---|---|---|---|---|---|---|
+| publisher, f4517ab | 1,911 | 113 | 1,267 | 40 | 0 | 125.64 MHz (seed 1) |
+| publisher, after | 1,105 | 75 | 2,494 | 8 | 3 | 136.95 / 129.89 MHz |
+| book_regs, f4517ab | 2,194 | 107 | 2,047 | 0 | 11 | 158.43 MHz (seed 1) |
+| book_regs, after | 1,421 | 113 | 1,763 | 0 | 12 | 165.62 / 168.75 MHz |
+
+The publisher's level buffer carries Yosys's `no_rw_check`, because every
+level of a copy is written before the first is read; no repository check
+watches for a read and a write meeting there. The publisher unit testbench
+(5,546 and 5,643 passed, 4 of 4 faults caught), the integration testbench,
+the register testbench and the book-path testbench give the same counts as
+before.
+
 ## Not checked
 
 The deepest remaining input path of the handle manager runs from the order
