@@ -69,7 +69,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Parsers and arbiter out of context | 111.1 MHz | 125.7, 120.4, 119.4 and 121.9 MHz on four seeds | 7a8151c, `runs/arbiter-ooc` |
 | Handle manager out of context | 111.1 MHz | 129.72 / 121.55 MHz on seeds 1 and 2 (2,899 LUT4, 233 carry cells, 178 LUT RAM cells, 4 EBR) | daa9fae, `runs/book-units-ooc` |
 | Decoder out of context | 111.1 MHz | 185.9 / 173.0 MHz on two seeds | f2df476, `runs/book-units-ooc` |
-| Publisher, book registers out of context | 111.1 MHz | 136.95 / 129.89 and 165.62 / 168.75 MHz on seeds 1 and 2 | PUB_COMMIT, `runs/book-units-ooc` |
+| Publisher, book registers out of context | 111.1 MHz | 136.95 / 129.89 and 165.62 / 168.75 MHz on seeds 1 and 2 | c28d7ae, `runs/book-units-ooc` |
 | Book-path feed cases | every case | 26 of 26 pass, 12,158 checks | d25cd67, `make -C tb/book short` |
 | Latency, isolated message | 1 µs | 610 to 642 ns (book-path ports plus measured MAC offsets) | f2df476, case `latency_isolated` |
 | Full-load lag | 40 µs | worst 26.6 µs with ten engines (`book_reset`), 25.2 µs in `load_ten`, 27.4 µs with eleven engines; the load cases keep every order in the top ten | f2df476, `make -C tb/book short` |
