@@ -620,8 +620,8 @@ words ``65,536 s + 2 t`` (quantity) and ``65,536 s + 2 t + 1`` (order count).
    tick masks             80      two copies of 20 sides x 2,048 pages x 16
                                   bits (88 with eleven engines)
    page summaries         8       two copies of 20 sides x 32 groups x 64 bits
-   manager queues         13      one 328-bit queue row and one demoted level per
-                                  side
+   manager queues         15      four 82-bit queue entries and one demoted level
+                                  per side
    publisher              12      frame buffer and header templates
    register port          12      snapshot FIFO, capture ring, transmit frames
    =====================  ======  =============================================

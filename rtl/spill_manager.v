@@ -129,9 +129,8 @@ module spill_manager #(
         end
     endfunction
 
-    // Window position of a price: {inside, better than the window, rank}.
-    // Rank 0 is the best tick of the side.
-    function [16:0] place;
+    // Window position of a price: {inside, better than the window, tick}.
+    function [16:0] span;
         input        ask;
         input [31:0] price;
         input [31:0] base;
@@ -140,9 +139,27 @@ module spill_manager #(
         begin
             offset = {1'b0, price} - {1'b0, base};
             beyond = offset[31:15] != 17'd0;
-            place  = {~offset[32] & ~beyond,
+            span   = {~offset[32] & ~beyond,
                       ask ? offset[32] : (~offset[32] & beyond),
-                      ask ? offset[14:0] : ~offset[14:0]};
+                      offset[14:0]};
+        end
+    endfunction
+
+    // Rank 0 is the best tick of the side.
+    function [16:0] ranked;
+        input        ask;
+        input [16:0] offset;
+        begin
+            ranked = {offset[16:15], ask ? offset[14:0] : ~offset[14:0]};
+        end
+    endfunction
+
+    function [16:0] place;
+        input        ask;
+        input [31:0] price;
+        input [31:0] base;
+        begin
+            place = ranked(ask, span(ask, price, base));
         end
     endfunction
 
@@ -185,6 +202,17 @@ module spill_manager #(
         begin
             for (i = 0; i < SIDES; i = i + 1)
                 side_bit[i] = side == i[4:0];
+        end
+    endfunction
+
+    // Bit of a side from a one-hot side code. The read stage registers its
+    // side in both codes, because an AND-OR over a one-hot code is smaller
+    // than a twenty-way select on the binary one.
+    function at_side;
+        input [SIDES-1:0] vector;
+        input [SIDES-1:0] hot;
+        begin
+            at_side = (vector & hot) != {SIDES{1'b0}};
         end
     endfunction
 
@@ -252,13 +280,12 @@ module spill_manager #(
     // the pipeline's memories carry no_rw_check. Without it Yosys adds a
     // bypass register and multiplexer on every read bit. The search copies
     // keep the bypass, because the search reads while a side is written.
-    (* syn_ramstyle = "block_ram", no_rw_check *) reg [ROW_W-1:0] queue_memory [0:SIDES-1];
     (* syn_ramstyle = "block_ram", no_rw_check *) reg [15:0]      mask_pick    [0:MASK_WORDS-1];
     (* syn_ramstyle = "block_ram" *)              reg [15:0]      mask_search  [0:MASK_WORDS-1];
     (* syn_ramstyle = "block_ram", no_rw_check *) reg [63:0]      page_pick    [0:PAGE_WORDS-1];
     (* syn_ramstyle = "block_ram" *)              reg [63:0]      page_search  [0:PAGE_WORDS-1];
 
-    reg  [ROW_W-1:0] queue_read;
+    wire [ROW_W-1:0] queue_read;
     reg  [15:0]      mask_read;
     reg  [63:0]      page_read;
     reg  [15:0]      mask_found;
@@ -273,6 +300,7 @@ module spill_manager #(
     reg              w_row_write;
     reg  [4:0]       w_side;
     reg  [ROW_W-1:0] w_row;
+    reg  [3:0]       w_keep;
     wire [2:0]       w_used;
     reg              w_mark_write;
     reg  [14:0]      w_rank;
@@ -285,11 +313,22 @@ module spill_manager #(
     wire [15:0] mask_write_address = {w_side, w_rank[14:4]};
     wire [9:0]  page_write_address = {w_side, w_rank[14:10]};
 
-    always @(posedge clk) begin
-        if (w_act & w_row_write)
-            queue_memory[w_side] <= w_row;
-        queue_read <= queue_memory[queue_read_address];
-    end
+    // Each queue entry has its own memory, so that an edit writes only the
+    // entries that change and a kept entry needs no path through the edit.
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : queue_entry
+            (* syn_ramstyle = "block_ram", no_rw_check *) reg [ENTRY_W-1:0] memory [0:SIDES-1];
+            reg [ENTRY_W-1:0] read;
+
+            always @(posedge clk) begin
+                if (w_act & w_row_write & ~w_keep[g])
+                    memory[w_side] <= w_row[ENTRY_W * g +: ENTRY_W];
+                read <= memory[queue_read_address];
+            end
+
+            assign queue_read[ENTRY_W * g +: ENTRY_W] = read;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (w_act & w_mark_write)
@@ -335,12 +374,13 @@ module spill_manager #(
     wire               intake_found  = intake_wanted != {ENGINES{1'b0}};
 
     // Every channel is placed in its window in parallel, so that the
-    // subtraction is off the arbiter path.
+    // subtraction is off the arbiter path. The bid ranks are inverted after
+    // the selection, once instead of per channel.
     wire [16:0] channel_place [0:ENGINES-1];
     generate
         for (g = 0; g < ENGINES; g = g + 1) begin : channel
-            assign channel_place[g] = place(mgr_side[g], mgr_price[32 * g +: 32],
-                                            base[2 * g + mgr_side[g]]);
+            assign channel_place[g] = span(mgr_side[g], mgr_price[32 * g +: 32],
+                                           base[2 * g + mgr_side[g]]);
         end
     endgenerate
 
@@ -351,7 +391,7 @@ module spill_manager #(
     reg  [32:0] intake_qty;
     reg  [15:0] intake_levels;
     reg  [1:0]  intake_orders;
-    reg  [16:0] intake_place;
+    reg  [16:0] intake_span;
     always @(*) begin
         intake_engine = 4'd0;
         intake_kind   = 2'd0;
@@ -360,7 +400,7 @@ module spill_manager #(
         intake_qty    = 33'd0;
         intake_levels = 16'd0;
         intake_orders = 2'd0;
-        intake_place  = 17'd0;
+        intake_span   = 17'd0;
         for (k = 0; k < ENGINES; k = k + 1)
             if (intake_grant[k]) begin
                 intake_engine = intake_engine | k[3:0];
@@ -370,11 +410,12 @@ module spill_manager #(
                 intake_qty    = intake_qty    | mgr_qty[33 * k +: 33];
                 intake_levels = intake_levels | mgr_level_count[16 * k +: 16];
                 intake_orders = intake_orders | mgr_count[2 * k +: 2];
-                intake_place  = intake_place  | channel_place[k];
+                intake_span   = intake_span   | channel_place[k];
             end
     end
 
     wire [4:0]  intake_side  = {intake_engine, intake_ask};
+    wire [16:0] intake_place = ranked(intake_ask, intake_span);
     wire [15:0] intake_count = (intake_kind == KIND_SPILL) ? intake_levels : {14'd0, intake_orders};
 
     // ========================================================================
@@ -389,7 +430,7 @@ module spill_manager #(
 
     reg  [REQ_W-1:0] ring_data [0:7];
     reg  [4:0]       ring_side [0:7];
-    reg  [3:0]       ring_engine [0:7];
+    reg  [ENGINES-1:0] ring_engine [0:7];
     reg  [7:0]       ring_pending;
     reg  [7:0]       ring_issued;
     reg  [2:0]       ring_front;
@@ -405,17 +446,18 @@ module spill_manager #(
             ring_data[ring_back] <= intake_entry;
 
     // The oldest pending entry, and the oldest but the one on offer, which
-    // is offered next when the pick takes the current offer.
+    // is offered next when the pick takes the current offer. The oldest is
+    // the first pending entry from the front on, or else the first one from
+    // the start of the ring.
     reg  [2:0]  offer_index;
-    wire [7:0]  ring_later  = ring_pending & ~(8'd1 << offer_index);
-    wire [7:0]  ring_turned = (ring_pending >> ring_front) |
-                              (ring_pending << (4'd8 - {1'b0, ring_front}));
-    wire [7:0]  later_turned = (ring_later >> ring_front) |
-                               (ring_later << (4'd8 - {1'b0, ring_front}));
-    wire [2:0]  ring_oldest = ring_front + lowest8(ring_turned);
-    wire [2:0]  ring_second = ring_front + lowest8(later_turned);
-    wire        ring_any    = ring_pending != 8'd0;
-    wire        later_any   = ring_later != 8'd0;
+    wire [7:0]  ring_later    = ring_pending & ~(8'd1 << offer_index);
+    wire [7:0]  from_front    = 8'hFF << ring_front;
+    wire [7:0]  pending_ahead = ring_pending & from_front;
+    wire [7:0]  later_ahead   = ring_later & from_front;
+    wire [2:0]  ring_oldest   = lowest8((pending_ahead != 8'd0) ? pending_ahead : ring_pending);
+    wire [2:0]  ring_second   = lowest8((later_ahead != 8'd0) ? later_ahead : ring_later);
+    wire        ring_any      = ring_pending != 8'd0;
+    wire        later_any     = ring_later != 8'd0;
 
     // ========================================================================
     // Transaction table
@@ -430,6 +472,7 @@ module spill_manager #(
     reg  [7:0]  trans_got_count;
     reg  [7:0]  trans_error;
     reg  [4:0]  trans_side   [0:7];
+    reg  [ENGINES-1:0] trans_engine [0:7];
     reg  [14:0] trans_rank   [0:7];
     reg  [19:0] trans_tick   [0:7];
     reg  [52:0] trans_sum    [0:7];
@@ -512,11 +555,11 @@ module spill_manager #(
     wire       list_free  = list_ready & ~(r_valid & r_claim) & ~(d_valid & d_claim) &
                             ~(w_valid & w_claim);
 
-    // request offer: the oldest pending ring entry
+    // request offer: the oldest pending ring entry, read from the ring
     reg              offer_valid;
-    reg              offer_blocked;
+    wire             offer_blocked;
     reg  [4:0]       offer_side;
-    reg  [REQ_W-1:0] offer_entry;
+    wire [REQ_W-1:0] offer_entry  = ring_data[offer_index];
     wire [1:0]       offer_kind   = offer_entry[REQ_W-1 -: 2];
     wire             offer_inside = offer_entry[16];
     wire             offer_refill = offer_kind == KIND_REFILL;
@@ -641,6 +684,7 @@ module spill_manager #(
     reg  [2:0]  r_type;
     reg  [2:0]  r_ring;
     reg  [4:0]  r_side;
+    reg  [SIDES-1:0] r_hot;
     reg  [14:0] r_rank;
     reg  [1:0]  r_kind;
     reg  [31:0] r_price;
@@ -671,6 +715,7 @@ module spill_manager #(
         r_ring       <= offer_index;
         r_head_valid <= take_topup | head_valid[offer_side];
         r_side       <= pick_side;
+        r_hot        <= side_bit(pick_side);
         r_rank       <= pick_rank;
         r_kind       <= take_request ? offer_kind : KIND_DEEP;
         r_claim      <= (take_demote & ~demote_offer_entry[16]) |
@@ -701,8 +746,9 @@ module spill_manager #(
             r_near   <= demote_offer_entry[15];
         end else if (take_trans) begin
             r_price  <= 32'd0;
-            r_qty    <= trans_sum[trans_offer_slot][35:0];
-            r_count  <= 16'd0;
+            r_qty    <= trans_offer_modify ? trans_sum[trans_offer_slot][35:0]
+                                           : {4'd0, trans_qty[trans_offer_slot]};
+            r_count  <= trans_count[trans_offer_slot];
             r_inside <= 1'b1;
             r_near   <= 1'b0;
         end else begin
@@ -714,10 +760,20 @@ module spill_manager #(
         end
     end
 
+    // Ladder base of the item's side
+    reg  [31:0] r_base;
+    integer     h;
+    always @(*) begin
+        r_base = 32'd0;
+        for (h = 0; h < SIDES; h = h + 1)
+            r_base = r_base | ({32{r_hot[h]}} & base[h]);
+    end
+
     // Stale words read under a clear summary bit count as zero.
-    wire [31:0] r_group     = ladder_any[r_side] ? group_summary[r_side] : 32'd0;
-    wire [31:0] r_base      = base[r_side];
-    wire [14:0] r_head      = head_by_write[r_side] ? head_written[r_side] : head_searched[r_side];
+    wire        r_ladder_any = at_side(ladder_any, r_hot);
+    wire [31:0] r_group      = r_ladder_any ? group_summary[r_side] : 32'd0;
+    wire [14:0] r_head       = at_side(head_by_write, r_hot) ? head_written[r_side]
+                                                             : head_searched[r_side];
     wire        r_group_bit = r_group[r_rank[14:10]];
     wire        r_page_bit  = r_group_bit & page_read[r_rank[9:4]];
     wire [63:0] r_page      = r_group_bit ? page_read : 64'd0;
@@ -729,7 +785,7 @@ module spill_manager #(
 
     // Queue compare and level arithmetic, on the row as it leaves the block
     // RAM. The decide stage works from these registered results.
-    wire             r_live_row = row_live[r_side];
+    wire             r_live_row = at_side(row_live, r_hot);
     wire [ROW_W-1:0] r_row      = r_live_row ? queue_read : {ROW_W{1'b0}};
     wire [3:0]       r_equal;
     wire [3:0]       r_better;
@@ -751,7 +807,8 @@ module spill_manager #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire [16:0] r_first_place = place(r_side[0], queue_read[48 +: 32], r_base);
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [OUTSIDE_W-1:0] r_outside = outside_live[r_side] ? outside[r_side] : {OUTSIDE_W{1'b0}};
+    wire [OUTSIDE_W-1:0] r_outside = at_side(outside_live, r_hot) ? outside[r_side]
+                                                                   : {OUTSIDE_W{1'b0}};
     wire [49:0] r_completed   = level_check(level_sum(r_word_qty, r_word_count, r_qty, r_change));
 
     // open read-modify-write of the item's tick
@@ -784,8 +841,6 @@ module spill_manager #(
     reg  [16:0]      d_change;
     reg              d_inside;
     reg              d_near;
-    reg  [31:0]      d_word_qty;
-    reg  [15:0]      d_word_count;
     reg              d_error;
     reg              d_dead;
     reg              d_pop;
@@ -794,6 +849,7 @@ module spill_manager #(
     reg              d_removed;
     reg              d_rejected;
     reg  [ROW_W-1:0] d_row;
+    reg              d_row_live;
     reg  [3:0]       d_equal;
     reg  [3:0]       d_better;
     reg  [54:0]      d_change_of0;
@@ -822,7 +878,7 @@ module spill_manager #(
             d_valid <= 1'b0;
         else
             d_valid <= r_valid;
-        d_live       <= r_live & ~clear_side[r_side];
+        d_live       <= r_live & ~at_side(clear_side, r_hot);
         d_claim      <= r_claim;
         d_type       <= r_type;
         d_ring       <= r_ring;
@@ -835,8 +891,6 @@ module spill_manager #(
         d_change     <= r_change;
         d_inside     <= r_inside;
         d_near       <= r_near;
-        d_word_qty   <= r_word_qty;
-        d_word_count <= r_word_count;
         d_error      <= r_error;
         d_dead       <= r_dead;
         d_pop        <= r_pop;
@@ -845,6 +899,7 @@ module spill_manager #(
         d_removed    <= r_removed;
         d_rejected   <= r_rejected;
         d_row        <= r_row;
+        d_row_live   <= r_live_row;
         d_equal      <= r_equal;
         d_better     <= r_better;
         d_change_of0 <= r_change_of[0];
@@ -861,10 +916,10 @@ module spill_manager #(
         d_busy_slot  <= r_busy_slot;
         d_head_valid <= r_head_valid;
         d_head       <= head_now(r_side, r_head);
-        d_ladder_any <= ladder_any[r_side];
-        d_list_any   <= list_any[r_side];
-        d_list_near  <= list_near[r_side];
-        d_waiting    <= waiting[r_side];
+        d_ladder_any <= r_ladder_any;
+        d_list_any   <= at_side(list_any, r_hot);
+        d_list_near  <= at_side(list_near, r_hot);
+        d_waiting    <= at_side(waiting, r_hot);
         d_outside    <= r_outside;
         d_full       <= r_outside == OUTSIDE_LIMIT;
     end
@@ -1037,13 +1092,13 @@ module spill_manager #(
                             edit         = EDIT_REMOVE;
                             answer       = 1'b1;
                             answer_price = d_price;
-                            answer_qty   = d_word_qty;
-                            answer_count = d_word_count;
+                            answer_qty   = d_qty[31:0];
+                            answer_count = d_count;
                             wait_clear   = 1'b1;
                         end else begin
                             edit       = EDIT_UPDATE;
                             edit_index = landed;
-                            edit_entry = {2'b10, d_price, d_word_qty, d_word_count};
+                            edit_entry = {2'b10, d_price, d_qty[31:0], d_count};
                         end
                     end
                 end
@@ -1299,7 +1354,6 @@ module spill_manager #(
     reg  [2:0]  w_type;
     reg  [2:0]  w_ring;
     reg  [ROW_W-1:0]   w_row_before;
-    reg  [3:0]         w_keep;
     reg  [3:0]         w_later;
     reg  [3:0]         w_earlier;
     reg  [3:0]         w_new;
@@ -1362,7 +1416,7 @@ module spill_manager #(
         w_rank          <= d_rank;
         w_row_write     <= ~drop & (edit != EDIT_NONE);
         w_row_before    <= d_row;
-        w_keep          <= keep;
+        w_keep          <= keep & {4{d_row_live}};
         w_later         <= take_later;
         w_earlier       <= take_earlier;
         w_new           <= take_new;
@@ -1426,7 +1480,11 @@ module spill_manager #(
     // ------------------------------------------------------------------------
     // Each entry keeps its word, takes its neighbour's or takes the new
     // one, by one-hot selects set in the decide stage. An entry with no
-    // select empties.
+    // select empties. A kept entry is not written, and every entry of a row
+    // read while it was marked empty is written, so that no stale word of a
+    // cleared side shows again.
+    wire [3:0] w_filled;
+
     generate
         for (g = 0; g < 4; g = g + 1) begin : row_edit
             wire [ENTRY_W-1:0] later;
@@ -1446,17 +1504,28 @@ module spill_manager #(
 
             always @(*)
                 w_row[ENTRY_W * g +: ENTRY_W] =
-                    ({ENTRY_W{w_keep[g]}}    & w_row_before[ENTRY_W * g +: ENTRY_W]) |
                     ({ENTRY_W{w_later[g]}}   & later) |
                     ({ENTRY_W{w_earlier[g]}} & earlier) |
                     ({ENTRY_W{w_new[g]}}     & w_edit_entry);
+
+            assign w_filled[g] = w_keep[g] ? w_row_before[ENTRY_W * g + 81]
+                                           : w_row[ENTRY_W * g + 81];
         end
     endgenerate
 
-    assign w_used = w_row[3 * ENTRY_W + 81] ? 3'd4 : w_row[2 * ENTRY_W + 81] ? 3'd3 :
-                    w_row[ENTRY_W + 81] ? 3'd2 : w_row[81] ? 3'd1 : 3'd0;
+    assign w_used = w_filled[3] ? 3'd4 : w_filled[2] ? 3'd3 : w_filled[1] ? 3'd2 :
+                    w_filled[0] ? 3'd1 : 3'd0;
 
     wire [3:0] w_engine = w_side[4:1];
+
+    // Ring entries and transactions keep their engine one-hot, so that a
+    // clear finds them with an AND-OR.
+    wire [ENGINES-1:0] w_engine_bit;
+    generate
+        for (g = 0; g < ENGINES; g = g + 1) begin : engine_of
+            assign w_engine_bit[g] = w_engine == g;
+        end
+    endgenerate
 
     always @(posedge clk)
         if (w_act & w_demote_set)
@@ -1699,7 +1768,7 @@ module spill_manager #(
                 intake_upper            <= ~(intake_grant | (intake_grant - 1'b1));
                 ring_pending[ring_back] <= 1'b1;
                 ring_side[ring_back]    <= intake_side;
-                ring_engine[ring_back]  <= intake_engine;
+                ring_engine[ring_back]  <= intake_grant;
                 ring_back               <= ring_back + 3'd1;
             end
 
@@ -1715,7 +1784,7 @@ module spill_manager #(
             end
 
             for (s = 0; s < 8; s = s + 1)
-                if (clear[ring_engine[s]]) begin
+                if ((clear & ring_engine[s]) != {ENGINES{1'b0}}) begin
                     ring_pending[s] <= 1'b0;
                     ring_issued[s]  <= 1'b0;
                 end
@@ -1763,24 +1832,25 @@ module spill_manager #(
     // cycle is not offered a top-up, because its head may move. A side picked in this
     // cycle is busy in the next, where the pick checks it again.
     wire [SIDES-1:0] w_ends  = w_valid ? side_bit(w_side) : {SIDES{1'b0}};
-    wire [SIDES-1:0] w_acts  = w_act ? w_ends : {SIDES{1'b0}};
     wire [SIDES-1:0] touched = w_ends |
         (search_valid[4] ? side_bit(search_side[4]) : {SIDES{1'b0}});
 
-    // side state of the next cycle, apart from this cycle's pick
-    wire [SIDES-1:0] busy_next   = side_busy & ~w_ends;
-    wire [SIDES-1:0] demote_next = (demote_valid & ~(w_acts & {SIDES{w_demote_clear}})) |
-                                   (w_acts & {SIDES{w_demote_set}});
-    wire [SIDES-1:0] list_next   = (list_busy & ~(w_acts & {SIDES{w_list_done}})) |
-                                   (w_acts & {SIDES{w_list_command}});
-    wire [SIDES-1:0] blocked     = busy_next | demote_next | list_next;
+    // busy state of the next cycle, apart from this cycle's pick
+    wire [SIDES-1:0] busy_next = side_busy & ~w_ends;
 
-    wire [7:0] entry_blocked;
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : ring_block
-            assign entry_blocked[g] = blocked[ring_side[g]];
-        end
-    endgenerate
+    // The request offer is checked against the side state of the pick
+    // cycle. A side cleared in the last cycle stays blocked for this one,
+    // because the offer may still hold a request that the clear dropped.
+    reg  [SIDES-1:0] clear_held;
+    wire [SIDES-1:0] blocked_now = side_busy | demote_valid | list_busy | clear_held;
+
+    always @(posedge clk)
+        if (rst)
+            clear_held <= {SIDES{1'b0}};
+        else
+            clear_held <= clear_side;
+
+    assign offer_blocked = blocked_now[offer_side];
 
     // A waiting demote never changes, so its offer needs no such check.
     // Both offers leave out a side whose write stage ends in this cycle, one
@@ -1810,17 +1880,13 @@ module spill_manager #(
             // The newest intake is offered at once when nothing older waits.
             // A retried request is older than the offer, so it withholds it.
             if (take_request) begin
-                offer_valid   <= ~w_retry & (later_any | intake_take);
-                offer_blocked <= later_any ? entry_blocked[ring_second] : blocked[intake_side];
-                offer_index   <= later_any ? ring_second : ring_back;
-                offer_side    <= later_any ? ring_side[ring_second] : intake_side;
-                offer_entry   <= later_any ? ring_data[ring_second] : intake_entry;
+                offer_valid <= ~w_retry & (later_any | intake_take);
+                offer_index <= later_any ? ring_second : ring_back;
+                offer_side  <= later_any ? ring_side[ring_second] : intake_side;
             end else begin
-                offer_valid   <= ~w_retry & (ring_any | intake_take);
-                offer_blocked <= ring_any ? entry_blocked[ring_oldest] : blocked[intake_side];
-                offer_index   <= ring_any ? ring_oldest : ring_back;
-                offer_side    <= ring_any ? ring_side[ring_oldest] : intake_side;
-                offer_entry   <= ring_any ? ring_data[ring_oldest] : intake_entry;
+                offer_valid <= ~w_retry & (ring_any | intake_take);
+                offer_index <= ring_any ? ring_oldest : ring_back;
+                offer_side  <= ring_any ? ring_side[ring_oldest] : intake_side;
             end
 
             // offered once both words are in
@@ -1894,7 +1960,7 @@ module spill_manager #(
                     trans_got_count[s] <= 1'b1;
                 if (word_error && error_slot == s[2:0])
                     trans_error[s] <= 1'b1;
-                if (clear[trans_side[s][4:1]])
+                if ((clear & trans_engine[s]) != {ENGINES{1'b0}})
                     trans_dead[s] <= 1'b1;
             end
 
@@ -1908,12 +1974,13 @@ module spill_manager #(
 
             if (w_act & w_open) begin
                 trans_valid[tail_slot]     <= 1'b1;
-                trans_dead[tail_slot]      <= clear_side[w_side];
+                trans_dead[tail_slot]      <= (clear & w_engine_bit) != {ENGINES{1'b0}};
                 trans_modify[tail_slot]    <= w_open_modify;
                 trans_got_qty[tail_slot]   <= 1'b0;
                 trans_got_count[tail_slot] <= 1'b0;
                 trans_error[tail_slot]     <= 1'b0;
                 trans_side[tail_slot]      <= w_side;
+                trans_engine[tail_slot]    <= w_engine_bit;
                 trans_rank[tail_slot]      <= w_rank;
                 trans_tail                  <= trans_tail + 4'd1;
             end

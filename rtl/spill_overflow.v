@@ -62,6 +62,12 @@ module spill_overflow #(
 
     localparam [20:0] LIST_BASE = 21'd1486848;
 
+    // The words of a write come from the command's level, from the entry
+    // just read, or from that entry with the change added.
+    localparam [1:0] FROM_LEVEL  = 2'd0;
+    localparam [1:0] FROM_ENTRY  = 2'd1;
+    localparam [1:0] FROM_UPDATE = 2'd2;
+
     localparam [3:0] S_IDLE      = 4'd0;
     localparam [3:0] S_READ      = 4'd1;
     localparam [3:0] S_WAIT      = 4'd2;
@@ -112,9 +118,7 @@ module spill_overflow #(
     reg  [31:0]        entry_price;
     reg  [31:0]        entry_qty;
     reg  [15:0]        entry_count;
-    reg  [31:0]        write_price;
-    reg  [31:0]        write_qty;
-    reg  [15:0]        write_count;
+    reg  [1:0]         write_source;
 
     wire ask = side[0];
 
@@ -149,25 +153,42 @@ module spill_overflow #(
 
     wire cleared = clear_side[side];
 
+    // No read is in flight during a write, so the entry words hold still.
+    reg [31:0] write_word;
+    always @(*)
+        case (word)
+            2'd0:
+                write_word = (write_source == FROM_LEVEL) ? price : entry_price;
+            2'd1:
+                write_word = (write_source == FROM_LEVEL)  ? qty[31:0] :
+                             (write_source == FROM_UPDATE) ? updated_qty[31:0] : entry_qty;
+            default:
+                write_word = {16'd0, (write_source == FROM_LEVEL)  ? level_count :
+                                     (write_source == FROM_UPDATE) ? updated_count : entry_count};
+        endcase
+
     // ------------------------------------------------------------------------
     // Responses
     // ------------------------------------------------------------------------
     wire lane0 = rsp_valid[0];
     wire lane1 = rsp_valid[1];
 
+    // Word of each lane, one-hot {count, quantity, price}. Lane 1 wins when
+    // both lanes carry the same word.
+    wire [2:0] word_on0 = ~lane0                  ? 3'b000 :
+                          (rsp_word[1:0] == 2'd0) ? 3'b001 :
+                          (rsp_word[1:0] == 2'd1) ? 3'b010 : 3'b100;
+    wire [2:0] word_on1 = ~lane1                  ? 3'b000 :
+                          (rsp_word[3:2] == 2'd0) ? 3'b001 :
+                          (rsp_word[3:2] == 2'd1) ? 3'b010 : 3'b100;
+
     always @(posedge clk) begin
-        if (lane0)
-            case (rsp_word[1:0])
-                2'd0:    entry_price <= rsp_data[31:0];
-                2'd1:    entry_qty   <= rsp_data[31:0];
-                default: entry_count <= rsp_data[15:0];
-            endcase
-        if (lane1)
-            case (rsp_word[3:2])
-                2'd0:    entry_price <= rsp_data[63:32];
-                2'd1:    entry_qty   <= rsp_data[63:32];
-                default: entry_count <= rsp_data[47:32];
-            endcase
+        if (word_on0[0] | word_on1[0])
+            entry_price <= word_on1[0] ? rsp_data[63:32] : rsp_data[31:0];
+        if (word_on0[1] | word_on1[1])
+            entry_qty   <= word_on1[1] ? rsp_data[63:32] : rsp_data[31:0];
+        if (word_on0[2] | word_on1[2])
+            entry_count <= word_on1[2] ? rsp_data[47:32] : rsp_data[15:0];
     end
 
     // ------------------------------------------------------------------------
@@ -228,9 +249,7 @@ module spill_overflow #(
                         state <= S_DONE;
                     end else if (index[11]) begin
                         write_index <= 12'd0;
-                        write_price <= price;
-                        write_qty   <= qty[31:0];
-                        write_count <= level_count;
+                        write_source <= FROM_LEVEL;
                         after_write <= S_FINISH;
                         word        <= 2'd0;
                         state       <= S_WRITE;
@@ -314,17 +333,13 @@ module spill_overflow #(
                         S_INSERT:
                             if (entry_better) begin
                                 write_index <= index + 12'd1;
-                                write_price <= entry_price;
-                                write_qty   <= entry_qty;
-                                write_count <= entry_count;
+                                write_source <= FROM_ENTRY;
                                 index       <= index - 12'd1;
                                 after_write <= S_INSERT;
                                 state       <= S_WRITE;
                             end else begin
                                 write_index <= index + 12'd1;
-                                write_price <= price;
-                                write_qty   <= qty[31:0];
-                                write_count <= level_count;
+                                write_source <= FROM_LEVEL;
                                 after_write <= S_FINISH;
                                 state       <= S_WRITE;
                             end
@@ -348,18 +363,14 @@ module spill_overflow #(
                                 state      <= (index + 12'd1 == {1'b0, total}) ? S_DONE : S_SHIFT;
                             end else begin
                                 write_index <= index;
-                                write_price <= entry_price;
-                                write_qty   <= updated_qty[31:0];
-                                write_count <= updated_count;
+                                write_source <= FROM_UPDATE;
                                 after_write <= S_DONE;
                                 state       <= S_WRITE;
                             end
 
                         S_SHIFT: begin
                             write_index <= index - 12'd1;
-                            write_price <= entry_price;
-                            write_qty   <= entry_qty;
-                            write_count <= entry_count;
+                            write_source <= FROM_ENTRY;
                             index       <= index + 12'd1;
                             after_write <= (index + 12'd1 == {1'b0, total} + 12'd1) ? S_DONE : S_SHIFT;
                             state       <= S_WRITE;
@@ -385,8 +396,7 @@ module spill_overflow #(
                         req_valid <= 1'b1;
                         req_write <= 1'b1;
                         req_addr  <= entry_address;
-                        req_wdata <= (word == 2'd0) ? write_price :
-                                     (word == 2'd1) ? write_qty : {16'd0, write_count};
+                        req_wdata <= write_word;
                     end else if (req_taken) begin
                         req_valid <= 1'b0;
                         if (word == 2'd2) begin

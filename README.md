@@ -63,9 +63,9 @@ made them. Runs that decided something have a record under `runs/`.
 | Book engine out of context | 111.1 MHz | 115.49 MHz (seed 1) and 115.22 MHz (seed 2) | d25cd67, `make ooc UNIT=book_engine FREQ=111.1 SEED=n`, `runs/engine-ooc` |
 | Book engine size | plan 4,200 LUTs, buyer 3,200 | 1,916 LUT4, 202 carry cells, 24 LUT RAM cells, 1,178 FF, 2,416 logic cells (3,781 at f4517ab) | d25cd67, `flow/synth.tcl` with SYNTH_TOP=book_engine |
 | Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,138,960 checks pass | d25cd67, `make -C tb/unit/engine test` |
-| Spill manager out of context | 111.1 MHz | 62.6 MHz (58.7 to 67.5 MHz on repeated runs of nearly the same logic) | 57527c3, `make ooc UNIT=spill_manager FREQ=111.1` |
-| Spill manager size | buyer 2,000 LUTs, 8 EBR | 8,761 LUT4, 633 carry cells, 158 LUT RAM cells, 101 EBR (tick masks and summaries on chip) | 57527c3, `flow/synth.tcl` with SYNTH_TOP=spill_manager |
-| Spill manager unit testbench | passes | 16,861 passed, 4 failed (collisions of two cases not reached); line-rate sweep of 2,000 levels with a lag peak of 1 cycle; deep-to-deep modifies at the modify line rate with 4.00 and 7.99 page-store accesses a message and a lag peak of 4 cycles | 57527c3, `make -C tb/unit/spill sim` |
+| Spill manager out of context | 111.1 MHz | 68.11 MHz (seed 1; 58.7 to 67.5 MHz on repeated runs at 57527c3) | SPILL_COMMIT, `make ooc UNIT=spill_manager FREQ=111.1` |
+| Spill manager size | buyer 2,000 LUTs, 8 EBR | 7,766 LUT4, 634 carry cells, 160 LUT RAM cells, 103 EBR (tick masks and summaries on chip) | SPILL_COMMIT, `flow/synth.tcl` with SYNTH_TOP=spill_manager |
+| Spill manager unit testbench | passes | 16,861 passed, 4 failed (collisions of two cases not reached); line-rate sweep of 2,000 levels with a lag peak of 1 cycle; deep-to-deep modifies at the modify line rate with 4.00 and 7.99 page-store accesses a message and a lag peak of 4 cycles | SPILL_COMMIT, `make -C tb/unit/spill sim` |
 | Parsers and arbiter out of context | 111.1 MHz | 125.7, 120.4, 119.4 and 121.9 MHz on four seeds | 7a8151c, `runs/arbiter-ooc` |
 | Handle manager out of context | 111.1 MHz | 129.72 / 121.55 MHz on seeds 1 and 2 (2,899 LUT4, 233 carry cells, 178 LUT RAM cells, 4 EBR) | daa9fae, `runs/book-units-ooc` |
 | Decoder out of context | 111.1 MHz | 185.9 / 173.0 MHz on two seeds | f2df476, `runs/book-units-ooc` |
@@ -96,14 +96,17 @@ Every missed target, failing test and unbuilt part, with its reason.
    asks, could not be legalised by either placer. The manager's LUT count
    (buyer 2,000) is the main cause of the fill.
 2. **Spill and refill manager.** The rebuilt manager (specification section
-   10.4, model `model/spill.m`) is 8,761 LUT4, 633 carry cells, 158 LUT RAM
-   cells and 101 EBR out of context against the buyer's 2,000 LUTs, and
-   reaches 58.7 to 67.5 MHz on repeated runs against 111.1 MHz (62.6 MHz on
-   the committed files). About 5,000 LUT4 are fixed and about 180 come with
-   each side; the intake multiplexer and ring (about 1,300), the overflow
-   list (1,059), the two twenty-way reads of the ladder bases (about 850) and
-   the queue-row edit (about 800) are the largest parts. Its worst path runs
-   from the intake grant into the pick's blocking logic (16 ns). The
+   10.4, model `model/spill.m`) is 7,766 LUT4, 634 carry cells, 160 LUT RAM
+   cells and 103 EBR out of context against the buyer's 2,000 LUTs, and
+   reaches 68.11 MHz against 111.1 MHz (SPILL_COMMIT). The ten-channel intake
+   with its window subtractions (about 1,300 LUT4 and 175 carry cells), the
+   overflow list (about 900), the queue-row edit (about 490) and the
+   twenty-way read of the ladder bases (about 480) are the largest parts. A
+   version that takes one item at a time instead of overlapping sides came
+   to 6,784 LUT4 with the list, but lost the overlap of sides that the
+   sweep beside engines at 1.5 times the line rate needs (lag 7,035 cycles),
+   so it was not taken. Its worst path runs from the pick into the mask RAM
+   address (15 ns). The
    `no_rw_check` on its pipeline block RAMs rests on the pick never reading a
    side in its write cycle, which an instrumented simulation showed (no
    collision in either testbench, 437 with a planted fault) but nothing in
