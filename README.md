@@ -63,9 +63,9 @@ made them. Runs that decided something have a record under `runs/`.
 | Book engine out of context | 111.1 MHz | 115.49 MHz (seed 1) and 115.22 MHz (seed 2) | d25cd67, `make ooc UNIT=book_engine FREQ=111.1 SEED=n`, `runs/engine-ooc` |
 | Book engine size | plan 4,200 LUTs, buyer 3,200 | 1,916 LUT4, 202 carry cells, 24 LUT RAM cells, 1,178 FF, 2,416 logic cells (3,781 at f4517ab) | d25cd67, `flow/synth.tcl` with SYNTH_TOP=book_engine |
 | Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,138,960 checks pass | d25cd67, `make -C tb/unit/engine test` |
-| Spill manager out of context | 111.1 MHz | 68.11 MHz (seed 1; 58.7 to 67.5 MHz on repeated runs at 57527c3) | SPILL_COMMIT, `make ooc UNIT=spill_manager FREQ=111.1` |
-| Spill manager size | buyer 2,000 LUTs, 8 EBR | 7,766 LUT4, 634 carry cells, 160 LUT RAM cells, 103 EBR (tick masks and summaries on chip) | SPILL_COMMIT, `flow/synth.tcl` with SYNTH_TOP=spill_manager |
-| Spill manager unit testbench | passes | 16,861 passed, 4 failed (collisions of two cases not reached); line-rate sweep of 2,000 levels with a lag peak of 1 cycle; deep-to-deep modifies at the modify line rate with 4.00 and 7.99 page-store accesses a message and a lag peak of 4 cycles | SPILL_COMMIT, `make -C tb/unit/spill sim` |
+| Spill manager out of context | 111.1 MHz | 68.11 MHz (seed 1; 58.7 to 67.5 MHz on repeated runs at 57527c3) | d9e9b99, `make ooc UNIT=spill_manager FREQ=111.1` |
+| Spill manager size | buyer 2,000 LUTs, 8 EBR | 7,766 LUT4, 634 carry cells, 160 LUT RAM cells, 103 EBR (tick masks and summaries on chip) | d9e9b99, `flow/synth.tcl` with SYNTH_TOP=spill_manager |
+| Spill manager unit testbench | passes | 16,861 passed, 4 failed (collisions of two cases not reached); line-rate sweep of 2,000 levels with a lag peak of 1 cycle; deep-to-deep modifies at the modify line rate with 4.00 and 7.99 page-store accesses a message and a lag peak of 4 cycles | d9e9b99, `make -C tb/unit/spill sim` |
 | Parsers and arbiter out of context | 111.1 MHz | 125.7, 120.4, 119.4 and 121.9 MHz on four seeds | 7a8151c, `runs/arbiter-ooc` |
 | Handle manager out of context | 111.1 MHz | 129.72 / 121.55 MHz on seeds 1 and 2 (2,899 LUT4, 233 carry cells, 178 LUT RAM cells, 4 EBR) | daa9fae, `runs/book-units-ooc` |
 | Decoder out of context | 111.1 MHz | 185.9 / 173.0 MHz on two seeds | f2df476, `runs/book-units-ooc` |
@@ -98,7 +98,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 2. **Spill and refill manager.** The rebuilt manager (specification section
    10.4, model `model/spill.m`) is 7,766 LUT4, 634 carry cells, 160 LUT RAM
    cells and 103 EBR out of context against the buyer's 2,000 LUTs, and
-   reaches 68.11 MHz against 111.1 MHz (SPILL_COMMIT). The ten-channel intake
+   reaches 68.11 MHz against 111.1 MHz (d9e9b99). The ten-channel intake
    with its window subtractions (about 1,300 LUT4 and 175 carry cells), the
    overflow list (about 900), the queue-row edit (about 490) and the
    twenty-way read of the ladder bases (about 480) are the largest parts. A
