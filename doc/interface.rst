@@ -361,6 +361,10 @@ to ``ENGINES - 1``.
    0x0887              FRAMES_PUBLISHED   RO      frames sent on port C
    ==================  =================  ======  ==================================
 
+FEED_A_GROUP to CARD_MAC_LO, LADDER_BASE, SNAPSHOT_SEQ and FRAMES_PUBLISHED
+read 0 after a reset of the book domain, until they are written or counted
+again.
+
 A snapshot add is three words written to SNAPSHOT: engine in bits 31:28,
 side in bit 24 and handle in bits 23:0, then the price, then the quantity in
 bits 23:0. Snapshot adds are applied only while their engine is recovering and

@@ -268,7 +268,9 @@ module book_engine #(
     wire write_remove = write_level & remove_q;
     wire write_insert = stage_write & (action_q == ACT_INSERT);
     wire write_deep   = stage_write & (action_q == ACT_DEEP);
-    wire refill_write = refill_valid & refill_wait[refill_side] & ~refill_empty;
+    // An answer that meets the engine's clear is dropped here, because the
+    // manager's output register cannot see the clear of its own cycle.
+    wire refill_write = refill_valid & refill_wait[refill_side] & ~refill_empty & ~clear;
 
     // The copy rotates one side up by one slot a cycle, last slot taking the
     // first, and reads the first slot. Ten rotations restore the side.

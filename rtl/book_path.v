@@ -338,7 +338,7 @@ module book_path #(
 
     always @(posedge clk) begin
         error_seen <= rst_faults ? {ENGINES{1'b0}} : engine_error & ~engine_clear;
-        deep_fault <= rst_faults ? {ENGINES{1'b0}} : deep_stale | deep_error;
+        deep_fault <= rst_faults ? {ENGINES{1'b0}} : (deep_stale | deep_error) & ~engine_clear;
     end
 
     // The spill manager has no page-store room output yet, so the handle

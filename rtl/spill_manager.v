@@ -205,6 +205,16 @@ module spill_manager #(
         end
     endfunction
 
+    // One-hot engine of a one-hot side
+    function [ENGINES-1:0] engine_of_side;
+        input [SIDES-1:0] hot;
+        integer e;
+        begin
+            for (e = 0; e < ENGINES; e = e + 1)
+                engine_of_side[e] = hot[2 * e] | hot[2 * e + 1];
+        end
+    endfunction
+
     // Bit of a side from a one-hot side code. The read stage registers its
     // side in both codes, because an AND-OR over a one-hot code is smaller
     // than a twenty-way select on the binary one.
@@ -307,7 +317,6 @@ module spill_manager #(
     reg  [15:0]      w_mask;
     reg  [63:0]      w_page;
     reg              w_live;
-    wire             w_effect;
     wire             w_act;
 
     wire [15:0] mask_write_address = {w_side, w_rank[14:4]};
@@ -872,12 +881,14 @@ module spill_manager #(
     reg              d_waiting;
     reg  [OUTSIDE_W-1:0] d_outside;
     reg              d_full;
+    reg  [ENGINES-1:0] d_engine_hot;
 
     always @(posedge clk) begin
         if (rst)
             d_valid <= 1'b0;
         else
             d_valid <= r_valid;
+        d_engine_hot <= engine_of_side(r_hot);
         d_live       <= r_live & ~at_side(clear_side, r_hot);
         d_claim      <= r_claim;
         d_type       <= r_type;
@@ -1391,7 +1402,6 @@ module spill_manager #(
     reg         w_list_done;
     reg         w_wait_set;
     reg         w_wait_clear;
-    reg         w_answer;
     reg         w_answer_empty;
     reg  [31:0] w_answer_price;
     reg  [31:0] w_answer_qty;
@@ -1456,7 +1466,6 @@ module spill_manager #(
         w_list_done     <= list_done;
         w_wait_set      <= ~drop & wait_set;
         w_wait_clear    <= ~drop & wait_clear;
-        w_answer        <= ~drop & answer;
         w_answer_empty  <= answer_empty;
         w_answer_price  <= answer_price;
         w_answer_qty    <= answer_qty;
@@ -1470,10 +1479,8 @@ module spill_manager #(
 
     // An item of a side cleared in its own write cycle still writes. The
     // clear overrides every per-side register it touches, and a transaction
-    // opened in that cycle is opened dead. Only the engine outputs wait on
-    // the clear.
-    assign w_act    = w_valid & w_live;
-    assign w_effect = w_act & ~clear_side[w_side];
+    // opened in that cycle is opened dead.
+    assign w_act = w_valid & w_live;
 
     // ------------------------------------------------------------------------
     // Queue row after the edit
@@ -2107,17 +2114,27 @@ module spill_manager #(
     // ========================================================================
     // Engine outputs
     // ========================================================================
-    // The answers and error flags leave from the write-stage registers, held
-    // off for an engine in its clear cycle.
+    // The answers and error flags leave from the write-stage registers. The
+    // answer's engine select is a register of its own, loaded with the write
+    // stage, so the path into the engines starts at a flop. An engine cleared
+    // in the write cycle ignores the answer itself, and the book path drops
+    // its error flags, so no clear reaches these outputs.
+    reg [ENGINES-1:0] answer_to;
+
+    always @(posedge clk)
+        if (rst)
+            answer_to <= {ENGINES{1'b0}};
+        else
+            answer_to <= d_engine_hot & {ENGINES{d_valid & d_live & ~(|(clear & d_engine_hot)) &
+                                                 ~drop & answer}};
+
     always @(*) begin
-        refill_valid = {ENGINES{1'b0}};
+        refill_valid = answer_to;
         stale        = {ENGINES{1'b0}};
         deep_error   = {ENGINES{1'b0}};
-        refill_valid[w_engine] = w_effect & w_answer;
-        stale[w_engine]        = w_effect & w_raise_stale;
-        deep_error[w_engine]   = w_effect & w_raise_error;
+        stale[w_engine]      = w_act & w_raise_stale;
+        deep_error[w_engine] = w_act & w_raise_error;
         deep_error[list_fault_engine] = deep_error[list_fault_engine] | list_fault;
-        deep_error   = deep_error & ~clear;
         refill_side  = w_side[0];
         refill_empty = w_answer_empty;
         refill_price = w_answer_price;
