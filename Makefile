@@ -152,9 +152,10 @@ pnr: $(SYNTH_DEP)
 	$(MAKE) pnr-seed$(SEED)
 
 # The static placer is used because it is faster here and gives less wire.
-# Release one is placed with the heap placer and routed with router2, because
-# router1 stalled on its congestion (runs/release1-pnr). The floorplan script
-# holds the SRAM read-data capture flops beside their pins.
+# Release one routes with the same placer and router1 at 74 % of the logic
+# cells, where the heap placer with router2 did not converge
+# (runs/release1-pnr). The floorplan script holds the SRAM read-data capture
+# flops beside their pins.
 PLACER ?= static
 ROUTER ?= router1
 

@@ -103,11 +103,14 @@ mapping stays.
 nextpnr-ecp5 runs with ``--85k --package CABGA756 --speed 8`` and the
 committed LPF. The hand-off image is placed with ``--placer static``, which on
 this machine was faster than the default placer and gave less wire, and
-routed with router1. Release one is placed with the heap placer and routed
-with router2 (``PLACER=heap ROUTER=router2``), because router1 stalled on its
-congestion and router2 routed the book path with a stand-in spill manager
+routed with router1. Release one uses the same settings. At 91 % of the logic
+cells neither router converged, and at 74 % router1 after the static placer
+routed it while router2 after the heap placer did not converge
 (``runs/release1-pnr``). ``PNR_OPTIONS`` passes further nextpnr options to
-one run, for example ``--router2-heatmap``, and ``make ooc`` takes ``SEED``. No project target uses ``--timing-allow-fail`` or
+one run, for example ``--router2-heatmap``, and ``make ooc`` takes ``SEED``.
+A run that misses a clock keeps its report, routed netlist and placement only
+with ``PNR_OPTIONS=--timing-allow-fail``, which the release run never uses;
+release one's records name every run that used it. No project target uses ``--timing-allow-fail`` or
 ``--lpf-allow-unconstrained``. A single ``make pnr`` uses three threads. The
 release places four seeds side by side with one thread each. The committed
 seed is 1 and the three others are 2, 3 and 4.

@@ -1309,6 +1309,10 @@ The details below are fixed by the RTL where the rules above leave a choice.
                                that needs it waits at pick
    merged change               36-bit quantity and 17-bit count change per
                                transaction
+   engine outputs              the answer's engine select is a register loaded
+                               with the write stage; an answer or error flag
+                               that meets its engine's clear is dropped by the
+                               engine or the book path
    ==========================  ==================================================
 
 10.5 Publisher Port

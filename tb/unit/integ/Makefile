@@ -61,8 +61,10 @@ path:
 # ----------------------------------------------------------------------------
 # Each copy of book_regs carries one fault and the testbench must fail on
 # it: the timeout clamp one too high, the capture ring losing feed B when
-# both feeds release together, and the snapshot reserved bits kept. The
-# copy of book_path drops the publisher's read data from the bus.
+# both feeds release together, the snapshot reserved bits kept, and the
+# written bits of the ladder bases and sequence numbers kept through a
+# reset. The copy of book_path drops the publisher's read data from the
+# bus.
 
 define plant
 	mkdir -p $(BUILD)/fault/$(1)
@@ -81,6 +83,7 @@ faults:
 	$(call plant,clamp_621,s/TIMEOUT_MAX   = 10'd620/TIMEOUT_MAX   = 10'd621/)
 	$(call plant,capture_b_lost,s/| (b_pending \& a_pending)//)
 	$(call plant,reserved_kept,s/snap_first \& 32'hF1FF_FFFF/snap_first/)
+	$(call plant,written_kept,s/base_written  <= {2\*ENGINES{1'b0}}/base_written  <= base_written/;s/seq_written   <= {ENGINES{1'b0}}/seq_written   <= seq_written/)
 	mkdir -p $(BUILD)/fault/publisher_unread
 	sed "s/ | publisher_rdata;/;/" $(RTL)/book_path.v > $(BUILD)/fault/publisher_unread/book_path.v
 	! cmp -s $(RTL)/book_path.v $(BUILD)/fault/publisher_unread/book_path.v

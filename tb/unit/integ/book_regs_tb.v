@@ -190,6 +190,86 @@ module book_regs_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Read-back table
+    // ------------------------------------------------------------------------
+    // Every writable register that the block RAM copy serves, and
+    // GAP_TIMEOUT, with two sets of non-zero values as they read back.
+    localparam COPIES = 6 + 3 * ENGINES;
+
+    reg [15:0] copy_address [0:COPIES-1];
+    reg [31:0] copy_reset   [0:COPIES-1];
+    reg [31:0] copy_first   [0:COPIES-1];
+    reg [31:0] copy_second  [0:COPIES-1];
+    integer    slot;
+
+    task fill_copies;
+        begin
+            for (slot = 0; slot < 6; slot = slot + 1) begin
+                copy_address[slot] = 16'h0800 + slot;
+                copy_reset[slot]   = 32'd0;
+            end
+            copy_reset[1]  = 32'd583;
+            copy_first[0]  = 32'h0042_0003;
+            copy_second[0] = 32'hA5A5_0002;
+            copy_first[1]  = 32'd100;
+            copy_second[1] = 32'd620;
+            copy_first[2]  = 32'hEF11_2233;
+            copy_second[2] = 32'hEF44_5566;
+            copy_first[3]  = 32'h0000_4E21;
+            copy_second[3] = 32'h0000_B1DE;
+            copy_first[4]  = 32'hEF11_2244;
+            copy_second[4] = 32'hEF44_5577;
+            copy_first[5]  = 32'h0000_4E22;
+            copy_second[5] = 32'h0000_B1DF;
+
+            // ladder bases
+            for (slot = 0; slot < 2 * ENGINES; slot = slot + 1) begin
+                copy_address[6 + slot] = 16'h0840 + slot;
+                copy_reset[6 + slot]   = 32'd0;
+                copy_first[6 + slot]   = 32'h0001_8000 + 32'h0101 * slot;
+                copy_second[6 + slot]  = 32'hFFFE_0000 - 32'h0033 * slot;
+            end
+
+            // instrument sequence numbers at N
+            for (slot = 0; slot < ENGINES; slot = slot + 1) begin
+                copy_address[6 + 2*ENGINES + slot] = 16'h08A0 + slot;
+                copy_reset[6 + 2*ENGINES + slot]   = 32'd0;
+                copy_first[6 + 2*ENGINES + slot]   = 32'h5000_0001 + slot;
+                copy_second[6 + 2*ENGINES + slot]  = 32'h0000_9000 + 32'h0010_0000 * slot;
+            end
+        end
+    endtask
+
+    // Reads go out one a cycle from the current falling edge, so the first
+    // one lands in the first cycle after a reset released at that edge.
+    // Mode 0 expects the reset values, 1 the first set and 2 the second.
+    integer burst_errors;
+
+    task read_burst(input [1:0] mode);
+        reg [31:0] wanted;
+        begin
+            burst_errors = 0;
+            reg_strobe   = 1'b1;
+            reg_write    = 1'b0;
+            reg_addr     = copy_address[0];
+            for (slot = 0; slot < COPIES; slot = slot + 1) begin
+                @(negedge clk);
+                wanted = (mode == 2'd0) ? copy_reset[slot] :
+                         (mode == 2'd1) ? copy_first[slot] : copy_second[slot];
+                if (reg_ack !== 1'b1 || reg_rdata !== wanted) begin
+                    burst_errors = burst_errors + 1;
+                    $display("     0x%04h read 0x%08h ack %b, expected 0x%08h",
+                             copy_address[slot], reg_rdata, reg_ack, wanted);
+                end
+                if (slot + 1 < COPIES)
+                    reg_addr = copy_address[slot + 1];
+                else
+                    reg_strobe = 1'b0;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
     integer k;
@@ -395,6 +475,56 @@ module book_regs_tb;
         expect_reg(16'h0801, 32'd583, "GAP_TIMEOUT after reset");
         expect_reg(16'h0401, 32'd0, "CAPTURE_HEAD after reset");
         expect_reg(16'h0888, 32'd0, "drop counter after reset");
+
+        // read-back copy across a reset in mid-run
+        fill_copies;
+        for (n = 0; n < COPIES; n = n + 1)
+            write_reg(copy_address[n], copy_first[n]);
+        @(negedge clk);
+        read_burst(2'd1);
+        check(burst_errors == 0, "first values read back");
+        check(snap_valid === 1'b1, "sequence entries queued before the reset");
+
+        // Writes are strobed through the reset and must be discarded, and
+        // the first read is strobed in the cycle the reset ends.
+        @(negedge clk);
+        rst        = 1'b1;
+        reg_strobe = 1'b1;
+        reg_write  = 1'b1;
+        reg_addr   = 16'h0847;
+        reg_wdata  = 32'h7777_7777;
+        @(negedge clk);
+        reg_addr   = 16'h08A3;
+        @(negedge clk);
+        reg_addr   = 16'h0800;
+        @(negedge clk);
+        rst        = 1'b0;
+        read_burst(2'd0);
+        check(burst_errors == 0, "reset values from the first cycle");
+        if (burst_errors != 0)
+            $display("     %0d of %0d registers kept a value through the reset",
+                     burst_errors, COPIES);
+        check(snap_valid === 1'b0, "snapshot FIFO empty after reset");
+        check(enable === 1'b0 && gap_timeout == 32'd583 && a_group == 32'd0 &&
+              b_port == 16'd0 && ladder_base == {64*ENGINES{1'b0}}, "outputs at reset values");
+
+        // written again after the reset
+        for (n = 0; n < COPIES; n = n + 1)
+            write_reg(copy_address[n], copy_second[n]);
+        @(negedge clk);
+        read_burst(2'd2);
+        check(burst_errors == 0, "second values read back");
+        check(gap_timeout == 32'd620 && a_group == 32'hEF44_5566 && b_port == 16'hB1DF,
+              "outputs follow the second values");
+        k = 0;
+        for (n = 0; n < ENGINES; n = n + 1) begin
+            pop_snapshot;
+            if (popped != {n[3:0], 4'b1000, 24'd0, copy_second[6 + 2*ENGINES + n], 32'd0})
+                k = k + 1;
+        end
+        check(k == 0, "only the second sequence entries queued");
+        repeat (3) @(negedge clk);
+        check(snap_valid === 1'b0, "FIFO empty after the sequence entries");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed == 0)

@@ -54,7 +54,7 @@ sim: $(BUILD)/sim10/Vtb_publisher $(BUILD)/sim11/Vtb_publisher
 # ----------------------------------------------------------------------------
 # Each copy of the publisher carries one fault and the ten-engine testbench
 # must fail on it.
-FAULTS := checksum meta_at_pick no_hold round_robin
+FAULTS := checksum meta_at_pick no_hold round_robin written_kept
 
 $(BUILD)/fault/checksum/publisher.v: $(RTL)
 	mkdir -p $(@D)
@@ -74,6 +74,11 @@ $(BUILD)/fault/no_hold/publisher.v: $(RTL)
 $(BUILD)/fault/round_robin/publisher.v: $(RTL)
 	mkdir -p $(@D)
 	sed "s/wanted\[e\] \&\& e\[3:0\] > last_engine/wanted[e] \&\& e[3:0] >= last_engine/" $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/fault/written_kept/publisher.v: $(RTL)
+	mkdir -p $(@D)
+	sed "s/host_written <= 16'd0;/host_written <= host_written;/" $< > $@
 	! cmp -s $< $@
 
 $(BUILD)/fault/%/Vtb_publisher: $(BUILD)/fault/%/publisher.v $(ENGINE) $(TB)

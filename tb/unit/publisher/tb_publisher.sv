@@ -973,6 +973,43 @@ module tb_publisher;
     endtask
 
     // ========================================================================
+    // Level buffer collisions
+    // ========================================================================
+    // The level buffer carries no_rw_check, so a read that meets a write on
+    // one address may return either word. Its read port runs every cycle and
+    // most words read are dropped, so a meeting counts only when level_out
+    // is taken into the stream at the next edge.
+    wire       level_write         = dut.level_in_valid;
+    wire [4:0] level_write_address = dut.copy_count;
+    wire [4:0] level_read_address  = dut.read_level;
+    wire       level_taken         = dut.accept & ~dut.aborting & ~dut.frame_start & ~dut.copy_cut &
+                                     ~dut.last_level & dut.level_start &
+                                     dut.word_index >= dut.FIRST_LEVEL_WORD - 8'd1;
+
+    bit level_met              = 1'b0;
+    int level_meetings         = 0;
+    int level_dropped_meetings = 0;
+    int levels_taken           = 0;
+    int level_writes           = 0;
+
+    always @(posedge clk_book) begin
+        if (!rst_book) begin
+            if (level_taken) begin
+                levels_taken = levels_taken + 1;
+                if (level_met) begin
+                    level_meetings = level_meetings + 1;
+                    check(1'b0, $sformatf("level %0d taken from a read in the cycle it was written",
+                                          level_read_address));
+                end
+            end else if (level_met)
+                level_dropped_meetings = level_dropped_meetings + 1;
+            if (level_write)
+                level_writes = level_writes + 1;
+        end
+        level_met = !rst_book && level_write && level_write_address == level_read_address;
+    end
+
+    // ========================================================================
     // Tests
     // ========================================================================
     time   change_at;
@@ -1145,13 +1182,10 @@ module tb_publisher;
               "the line stays busy under load");
     endtask
 
-    task automatic test_reset_mid_frame;
-        int e, k;
-        for (e = 0; e < 3; e = e + 1)
-            build_book(e, 8);
-        // reset once a frame is half on the line
-        wait (wire_active && wire_count > 120);
-        @(negedge clk_book);
+    // Holds the book domain in reset from the current falling edge and
+    // restarts the models. The caller releases it at a falling edge.
+    task automatic book_reset_hold;
+        int e;
         rst_book = 1'b1;
         last_book_reset = $time;
         cycles(20);
@@ -1168,6 +1202,16 @@ module tb_publisher;
         last_pick = ENGINES - 1;
         expected_id = 0;
         @(negedge clk_book);
+    endtask
+
+    task automatic test_reset_mid_frame;
+        int e, k;
+        for (e = 0; e < 3; e = e + 1)
+            build_book(e, 8);
+        // reset once a frame is half on the line
+        wait (wire_active && wire_count > 120);
+        @(negedge clk_book);
+        book_reset_hold;
         rst_book = 1'b0;
 
         // The reset returns the registers to zero. In the first cycle out
@@ -1188,6 +1232,96 @@ module tb_publisher;
         wait_quiet("after the reset");
         check(cut_frames == 1, $sformatf("%0d frames cut by the reset, expected 1", cut_frames));
         check(frames_of[2] > 0 && last_feed_seq[2] == next_seq - 1, "first frame after reset");
+        reg_expect(16'h0887, 32'd1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Host registers across a reset
+    // ------------------------------------------------------------------------
+    localparam HOST_REGISTERS = 8;
+
+    bit [15:0] host_address [HOST_REGISTERS] = '{16'h0806, 16'h0807, 16'h0808, 16'h0809,
+                                                 16'h080A, 16'h080B, 16'h080C, 16'h0887};
+
+    function automatic bit [31:0] host_value(input int index);
+        case (index)
+            0:       return {16'd0, pub_mac[47:32]};
+            1:       return pub_mac[31:0];
+            2:       return pub_group;
+            3:       return pub_ports;
+            4:       return card_ip;
+            5:       return {16'd0, card_mac[47:32]};
+            6:       return card_mac[31:0];
+            default: return 32'd0;
+        endcase
+    endfunction
+
+    // One read a cycle from the current falling edge, each expected as in
+    // the table or as zero.
+    task automatic host_burst(input bit at_reset, output int errors);
+        int        k;
+        bit [31:0] wanted;
+        errors     = 0;
+        reg_strobe = 1'b1;
+        reg_write  = 1'b0;
+        reg_addr   = host_address[0];
+        for (k = 0; k < HOST_REGISTERS; k = k + 1) begin
+            @(negedge clk_book);
+            wanted = at_reset ? 32'd0 : host_value(k);
+            if (!reg_ack || reg_rdata != wanted) begin
+                errors = errors + 1;
+                $display("      register %h reads %h ack %b, expected %h",
+                         host_address[k], reg_rdata, reg_ack, wanted);
+            end
+            if (k + 1 < HOST_REGISTERS)
+                reg_addr = host_address[k + 1];
+            else
+                reg_strobe = 1'b0;
+        end
+    endtask
+
+    task automatic test_reset_read_back;
+        int e, errors, cut_before;
+        pub_mac   = 48'h01_00_5E_7F_00_01;
+        card_mac  = 48'h02_11_22_33_44_55;
+        card_ip   = 32'h0A_00_00_63;
+        pub_group = 32'hEF_7F_00_01;
+        pub_ports = {16'd40100, 16'd40200};
+        configure;
+        for (e = 0; e < 3; e = e + 1)
+            build_book(e, 8);
+        wait (wire_active && wire_count > 120);
+        cut_before = cut_frames;
+
+        // writes strobed during the reset are discarded
+        @(negedge clk_book);
+        reg_strobe = 1'b1;
+        reg_write  = 1'b1;
+        reg_addr   = 16'h0807;
+        reg_wdata  = 32'h7777_7777;
+        book_reset_hold;
+        reg_addr   = 16'h080B;
+        @(negedge clk_book);
+        rst_book   = 1'b0;
+        host_burst(1'b1, errors);
+        check(errors == 0, "host registers read zero from the first cycle after reset");
+
+        pub_mac   = 48'h01_00_5E_01_02_03;
+        card_mac  = 48'h02_00_00_00_00_63;
+        card_ip   = 32'hC0_A8_01_02;
+        pub_group = 32'hEF_02_03_04;
+        pub_ports = {16'd50001, 16'd50002};
+        configure;
+        @(negedge clk_book);
+        host_burst(1'b0, errors);
+        check(errors == 0, "host registers written again after reset");
+        frames_before = frames_of[4];
+        add(4, 1, 1010, 17);
+        wait_quiet("after the read-back reset");
+        check(cut_frames == cut_before + 1,
+              $sformatf("%0d frames cut by the second reset, expected 1", cut_frames - cut_before));
+        check(frames_of[4] == frames_before + 1 && last_feed_seq[4] == next_seq - 1,
+              "one frame with the new header");
         reg_expect(16'h0887, 32'd1);
     endtask
 
@@ -1259,6 +1393,12 @@ module tb_publisher;
         reg_set(16'h0887, 32'd0);
         reg_expect(16'h0887, 32'd0);
         test_reset_mid_frame;
+        test_reset_read_back;
+
+        check(levels_taken > 0 && level_writes > 0,
+              $sformatf("level buffer probes saw %0d reads and %0d writes", levels_taken, level_writes));
+        $display("level buffer: %0d writes, %0d reads taken, %0d of them met a write, %0d dropped reads met a write",
+                 level_writes, levels_taken, level_meetings, level_dropped_meetings);
 
         check(underruns == cut_frames, $sformatf("%0d underruns, %0d from the reset", underruns, cut_frames));
         check(bad_fcs_frames == frames_aborted,

@@ -178,6 +178,79 @@ module spill_tb;
     );
 
     // ========================================================================
+    // Block RAM collisions
+    // ========================================================================
+    // The pick-stage memories and the demote words carry no_rw_check, so a
+    // read that meets a write on one address may return either word. Their
+    // read ports run every cycle, so a read counts only when its word is
+    // used: the pick's when it takes an item, the demote word's when a
+    // demote is offered in the next cycle. The probes below are the only
+    // internal names of the manager that the check uses.
+    localparam RAMS = 4;
+
+    string                ram_name [RAMS] = '{"queue entries", "mask_pick", "page_pick",
+                                              "demote_memory"};
+    wire [RAMS-1:0]       ram_write;
+    wire [RAMS-1:0][31:0] ram_write_address;
+    wire [RAMS-1:0]       ram_read;
+    wire [RAMS-1:0][31:0] ram_read_address;
+
+    // probes
+    assign ram_write[0]         = dut.w_act & dut.w_row_write;
+    assign ram_write_address[0] = 32'(dut.w_side);
+    assign ram_read[0]          = dut.take_any;
+    assign ram_read_address[0]  = 32'(dut.queue_read_address);
+
+    assign ram_write[1]         = dut.w_act & dut.w_mark_write;
+    assign ram_write_address[1] = 32'(dut.mask_write_address);
+    assign ram_read[1]          = dut.take_any;
+    assign ram_read_address[1]  = 32'(dut.mask_read_address);
+
+    assign ram_write[2]         = dut.w_act & dut.w_mark_write;
+    assign ram_write_address[2] = 32'(dut.page_write_address);
+    assign ram_read[2]          = dut.take_any;
+    assign ram_read_address[2]  = 32'(dut.page_read_address);
+
+    assign ram_write[3]         = dut.w_act & dut.w_demote_set;
+    assign ram_write_address[3] = 32'(dut.w_side);
+    assign ram_read[3]          = |dut.demote_wanted;
+    assign ram_read_address[3]  = 32'(dut.demote_side);
+
+    // meetings
+    int ram_reads         [RAMS] = '{default: 0};
+    int ram_writes        [RAMS] = '{default: 0};
+    int ram_meetings      [RAMS] = '{default: 0};
+    int ram_idle_meetings [RAMS] = '{default: 0};
+
+    always @(posedge clk)
+        if (!rst)
+            for (int m = 0; m < RAMS; m++) begin
+                ram_reads[m]  += int'(ram_read[m]);
+                ram_writes[m] += int'(ram_write[m]);
+                if (ram_write[m] && ram_write_address[m] == ram_read_address[m]) begin
+                    if (!ram_read[m])
+                        ram_idle_meetings[m]++;
+                    else begin
+                        ram_meetings[m]++;
+                        check(0, $sformatf("%s read and written at %0h in one cycle",
+                                           ram_name[m], ram_read_address[m]));
+                    end
+                end
+            end
+
+    // A probe that never fires would pass the check unseen.
+    task automatic ram_report();
+        for (int m = 0; m < RAMS; m++) begin
+            check(ram_reads[m] > 0 && ram_writes[m] > 0,
+                  $sformatf("%s probes saw %0d reads and %0d writes",
+                            ram_name[m], ram_reads[m], ram_writes[m]));
+            $display("INFO %s: %0d reads, %0d writes, %0d met a write, %0d unused reads met a write",
+                     ram_name[m], ram_reads[m], ram_writes[m], ram_meetings[m],
+                     ram_idle_meetings[m]);
+        end
+    endtask
+
+    // ========================================================================
     // Reference book
     // ========================================================================
     typedef struct {
@@ -1541,6 +1614,7 @@ module spill_tb;
 
         check(store.unwritten_reads == 0,
               $sformatf("%0d page-store reads of words never written", store.unwritten_reads));
+        ram_report();
         for (int e = 0; e < ENGINES; e++)
             check(error_seen[e] == 0 || e == 7,
                   $sformatf("engine %0d saw %0d error pulses", e, error_seen[e]));
