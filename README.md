@@ -65,7 +65,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,138,960 checks pass | d25cd67, `make -C tb/unit/engine test` |
 | Spill manager out of context | 111.1 MHz | 68.11 MHz (seed 1; 58.7 to 67.5 MHz on repeated runs at 57527c3) | d9e9b99, `make ooc UNIT=spill_manager FREQ=111.1` |
 | Spill manager size | buyer 2,000 LUTs, 8 EBR | 7,766 LUT4, 634 carry cells, 160 LUT RAM cells, 103 EBR (tick masks and summaries on chip) | d9e9b99, `flow/synth.tcl` with SYNTH_TOP=spill_manager |
-| Spill manager unit testbench | passes | 16,861 passed, 4 failed (collisions of two cases not reached); line-rate sweep of 2,000 levels with a lag peak of 1 cycle; deep-to-deep modifies at the modify line rate with 4.00 and 7.99 page-store accesses a message and a lag peak of 4 cycles | d9e9b99, `make -C tb/unit/spill sim` |
+| Spill manager unit testbench | passes | 16,865 passed, 4 failed (collisions of two cases not reached), no used read of a no_rw_check memory meeting a write; line-rate sweep of 2,000 levels with a lag peak of 1 cycle; deep-to-deep modifies at the modify line rate with 4.00 and 7.99 page-store accesses a message and a lag peak of 4 cycles | d9e9b99, `make -C tb/unit/spill sim` |
 | Parsers and arbiter out of context | 111.1 MHz | 125.7, 120.4, 119.4 and 121.9 MHz on four seeds | 7a8151c, `runs/arbiter-ooc` |
 | Handle manager out of context | 111.1 MHz | 129.72 / 121.55 MHz on seeds 1 and 2 (2,899 LUT4, 233 carry cells, 178 LUT RAM cells, 4 EBR) | daa9fae, `runs/book-units-ooc` |
 | Decoder out of context | 111.1 MHz | 185.9 / 173.0 MHz on two seeds | f2df476, `runs/book-units-ooc` |
@@ -106,15 +106,14 @@ Every missed target, failing test and unbuilt part, with its reason.
    to 6,784 LUT4 with the list, but lost the overlap of sides that the
    sweep beside engines at 1.5 times the line rate needs (lag 7,035 cycles),
    so it was not taken. Its worst path runs from the pick into the mask RAM
-   address (15 ns). The
-   `no_rw_check` on its pipeline block RAMs rests on the pick never reading a
-   side in its write cycle, which an instrumented simulation showed (no
-   collision in either testbench, 437 with a planted fault) but nothing in
-   the repository checks. Its unit testbench gives 16,861 passed and 4
-   failed, the collisions of `tick_back_to_back` and `page_moves` not being
-   reached. The line-rate sweep and both deep-to-deep modify runs pass; the
-   2.5-times sweep beside flooded engines lags by up to about 1,400 cycles,
-   which no check bounds.
+   address (15 ns). The `no_rw_check` on its pipeline block RAMs rests on
+   the pick never using a read of a side in its write cycle; the unit
+   testbench watches all four memories and saw no used read meet a write
+   (0cd89e2). Its unit testbench gives 16,865 passed and 4 failed, the
+   collisions of `tick_back_to_back` and `page_moves` not being reached. The
+   line-rate sweep and both deep-to-deep modify runs pass; the 2.5-times
+   sweep beside flooded engines lags by up to about 1,400 cycles, which no
+   check bounds.
 3. **Spill manager drain rate.** A side's backlog drains at 1.25 times the
    line rate for a sweep (nine cycles a level in the engine and manager loop)
    and 1.07 times for deep-to-deep modifies, against the 2.5 times of
