@@ -98,6 +98,38 @@ module book_path #(
     endgenerate
 
     // ========================================================================
+    // SRAM responses
+    // ========================================================================
+    // A controller launches its answers on any sram edge, half a book cycle
+    // before the book edge that takes them, so they are registered here
+    // before any logic and the path from the controller is routing only.
+    wire         rst_answer;
+
+    reg  [1:0]   table_rsp_valid;
+    reg  [127:0] table_rsp_data;
+    reg  [15:0]  table_rsp_tag;
+    reg  [1:0]   table_rsp_single;
+    reg  [1:0]   table_rsp_double;
+    reg  [1:0]   store_rsp_valid;
+    reg  [63:0]  store_rsp_data;
+    reg  [15:0]  store_rsp_tag;
+    reg  [1:0]   store_rsp_double;
+
+    reset_copy answer_reset (.clk(clk), .rst_in(rst), .rst_out(rst_answer));
+
+    always @(posedge clk) begin
+        table_rsp_valid  <= rst_answer ? 2'b00 : ot_rsp_valid;
+        table_rsp_data   <= ot_rsp_data;
+        table_rsp_tag    <= ot_rsp_tag;
+        table_rsp_single <= ot_rsp_single;
+        table_rsp_double <= ot_rsp_double;
+        store_rsp_valid  <= rst_answer ? 2'b00 : ps_rsp_valid;
+        store_rsp_data   <= ps_rsp_data;
+        store_rsp_tag    <= ps_rsp_tag;
+        store_rsp_double <= ps_rsp_double;
+    end
+
+    // ========================================================================
     // Registers
     // ========================================================================
     wire [31:0]           regs_rdata, decoder_rdata, manager_rdata, publisher_rdata;
@@ -371,11 +403,11 @@ module book_path #(
         .ot_req_addr   (table_req_addr),
         .ot_req_wdata  (table_req_wdata),
         .ot_req_tag    (table_req_tag),
-        .ot_rsp_valid  (ot_rsp_valid),
-        .ot_rsp_data   (ot_rsp_data),
-        .ot_rsp_tag    (ot_rsp_tag),
-        .ot_rsp_single (ot_rsp_single),
-        .ot_rsp_double (ot_rsp_double),
+        .ot_rsp_valid  (table_rsp_valid),
+        .ot_rsp_data   (table_rsp_data),
+        .ot_rsp_tag    (table_rsp_tag),
+        .ot_rsp_single (table_rsp_single),
+        .ot_rsp_double (table_rsp_double),
         .ps_room       (1'b1),
         .ps_req_valid  (ring_req_valid),
         .ps_req_ready  (ring_req_ready),
@@ -384,8 +416,8 @@ module book_path #(
         .ps_req_wdata  (ring_req_wdata),
         .ps_req_tag    (ring_req_tag),
         .ps_rsp_valid  (ring_rsp_valid),
-        .ps_rsp_data   (ps_rsp_data),
-        .ps_rsp_double (ps_rsp_double),
+        .ps_rsp_data   (store_rsp_data),
+        .ps_rsp_double (store_rsp_double),
         .engine_clear  (engine_clear),
         .op_valid      (op_valid),
         .op_ready      (op_ready),
@@ -506,9 +538,9 @@ module book_path #(
         .ps_req_wdata    (spill_req_wdata),
         .ps_req_tag      (spill_req_tag),
         .ps_rsp_valid    (spill_rsp_valid),
-        .ps_rsp_data     (ps_rsp_data),
-        .ps_rsp_tag      (ps_rsp_tag),
-        .ps_rsp_error    (ps_rsp_double)
+        .ps_rsp_data     (store_rsp_data),
+        .ps_rsp_tag      (store_rsp_tag),
+        .ps_rsp_error    (store_rsp_double)
     );
 
     // ========================================================================
@@ -695,7 +727,7 @@ module book_path #(
                         owner[tail] <= ps_owner;
                         tail        <= tail + 4'd1;
                     end
-                    if (ps_rsp_valid[e])
+                    if (store_rsp_valid[e])
                         head <= head + 4'd1;
                 end
 
@@ -703,7 +735,7 @@ module book_path #(
 
 `ifndef SYNTHESIS
             always @(posedge clk) begin
-                if (ps_rsp_valid[e] && head == tail)
+                if (store_rsp_valid[e] && head == tail)
                     $display("ERROR: book_path page-store lane %0d answer without a read", e);
                 if (read_sent[e] && tail + 4'd1 == head)
                     $display("ERROR: book_path page-store lane %0d owner queue full", e);
@@ -712,8 +744,8 @@ module book_path #(
         end
     endgenerate
 
-    assign ring_rsp_valid  = ps_rsp_valid & read_owner;
-    assign spill_rsp_valid = ps_rsp_valid & ~read_owner;
+    assign ring_rsp_valid  = store_rsp_valid & read_owner;
+    assign spill_rsp_valid = store_rsp_valid & ~read_owner;
 
     // ========================================================================
     // Publisher

@@ -21,8 +21,9 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It lints the RTL, runs the self-checking top-level testbench of the hand-off
-image (Verilator), synthesizes the whole image with Yosys, packs it into the
-device's cells with nextpnr, checks every pin, bank, voltage and I/O standard
+image and the book-path cases against the C++ model's expectations
+(Verilator), synthesizes the hand-off image and release one with Yosys,
+packs both into the device's cells with nextpnr, checks every pin, bank, voltage and I/O standard
 against the Trellis database, runs the C++ book model's tests and the flow's
 own self-tests, and plants the faults of `tests/faults.tsv` into copies of the
 design, failing unless each one is caught. It ends with a line
@@ -65,14 +66,14 @@ made them. Runs that decided something have a record under `runs/`.
 | Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,138,960 checks pass | d25cd67, `make -C tb/unit/engine test` |
 | Spill manager out of context | 111.1 MHz | 68.11 MHz (seed 1; 58.7 to 67.5 MHz on repeated runs at 57527c3) | d9e9b99, `make ooc UNIT=spill_manager FREQ=111.1` |
 | Spill manager size | buyer 2,000 LUTs, 8 EBR | 7,766 LUT4, 634 carry cells, 160 LUT RAM cells, 103 EBR (tick masks and summaries on chip) | d9e9b99, `flow/synth.tcl` with SYNTH_TOP=spill_manager |
-| Spill manager unit testbench | passes | 16,865 passed, 4 failed (collisions of two cases not reached), no used read of a no_rw_check memory meeting a write; line-rate sweep of 2,000 levels with a lag peak of 1 cycle; deep-to-deep modifies at the modify line rate with 4.00 and 7.99 page-store accesses a message and a lag peak of 4 cycles | d9e9b99, `make -C tb/unit/spill sim` |
+| Spill manager unit testbench | passes | 16,865 passed, 4 failed (collisions of two cases not reached), no used read of a no_rw_check memory meeting a write; line-rate sweep of 2,000 levels with a lag peak of 1 cycle; deep-to-deep modifies at the modify line rate with 4.00 and 7.99 page-store accesses a message and a lag peak of 4 cycles | 0cd89e2, `make -C tb/unit/spill sim` |
 | Parsers and arbiter out of context | 111.1 MHz | 125.7, 120.4, 119.4 and 121.9 MHz on four seeds | 7a8151c, `runs/arbiter-ooc` |
 | Handle manager out of context | 111.1 MHz | 129.72 / 121.55 MHz on seeds 1 and 2 (2,899 LUT4, 233 carry cells, 178 LUT RAM cells, 4 EBR) | daa9fae, `runs/book-units-ooc` |
 | Decoder out of context | 111.1 MHz | 185.9 / 173.0 MHz on two seeds | f2df476, `runs/book-units-ooc` |
 | Publisher, book registers out of context | 111.1 MHz | 136.95 / 129.89 and 165.62 / 168.75 MHz on seeds 1 and 2 | c28d7ae, `runs/book-units-ooc` |
-| Book-path feed cases | every case | 26 of 26 pass, 12,158 checks | d25cd67, `make -C tb/book short` |
-| Latency, isolated message | 1 µs | 610 to 642 ns (book-path ports plus measured MAC offsets) | f2df476, case `latency_isolated` |
-| Full-load lag | 40 µs | worst 26.6 µs with ten engines (`book_reset`), 25.2 µs in `load_ten`, 27.4 µs with eleven engines; the load cases keep every order in the top ten | f2df476, `make -C tb/book short` |
+| Book-path feed cases | every case | 26 of 26 pass, 12,161 checks | RSP_COMMIT, `make -C tb/book short` |
+| Latency, isolated message | 1 µs | 622 to 654 ns (book-path ports plus measured MAC offsets) | RSP_COMMIT, case `latency_isolated` |
+| Full-load lag | 40 µs | worst 26.65 µs with ten engines (`book_reset`), 25.18 µs in `load_ten`, 27.42 µs with eleven engines; the load cases keep every order in the top ten | RSP_COMMIT, `make -C tb/book short` |
 | Release one size | about 54,000 LUTs (plan 64,000) | 57,755 LUT4, 6,318 carry cells, 676 LUT RAM cells, 143 EBR; 76,436 logic cells (91 %) after packing | 57527c3, `runs/release1-pnr` |
 | Release one closure | every clock met | not routed: router2 overuse stays near 45,000 wires; after placement clk_book 41.4 MHz, clk_sram 71.7 MHz, clk_tx 128.1 MHz. With a stand-in manager the rest routed at 58.8 MHz (book) and 91.1 MHz (sram), limited by reset nets across the device | 57527c3 and 7a596b5, `runs/release1-pnr` |
 | Release two size | about 57,200 LUTs (plan 68,200) | 61,795 LUT4, 6,722 carry cells, 700 LUT RAM cells, 151 EBR after synthesis, not placed | 57527c3, `make synth SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` |
