@@ -11,14 +11,14 @@ LPF       ?= constraints/ob_top.lpf
 
 STAGE     := $(PYTHON) flow/stage.py --results $(BUILD)/results
 
-.PHONY: test checks list-checks lint tb synth pack pins pins-selftest faults cmodel \
-        model pnr timing release ooc clean flow-selftest
+.PHONY: test checks list-checks lint tb book synth pack synth-r1 pack-r1 pins \
+        pins-selftest faults cmodel model pnr timing release ooc clean flow-selftest
 
 # =============================================================================
 # CI set
 # =============================================================================
-CHECKS    := lint tb synth pack pins pins-selftest faults flow-selftest \
-             $(if $(wildcard cmodel/Makefile),cmodel)
+CHECKS    := lint tb book synth pack synth-r1 pack-r1 pins pins-selftest faults \
+             flow-selftest $(if $(wildcard cmodel/Makefile),cmodel)
 
 # The checks run three at a time and keep going past a failure, so that
 # every check leaves a record for the tally.
@@ -55,6 +55,14 @@ tb:
 	    --stamp $(BUILD)/tb/smoke-stage.sha256 --log $(BUILD)/tb/smoke-stage.log -- \
 	    $(MAKE) -C tb smoke BUILD=$(abspath $(BUILD))/tb JOBS=2 PLUSARGS="$(TB_PLUSARGS)"
 
+# Book-path short cases against the expectations of the C++ model. The
+# cases are committed, so the model binary is not needed here.
+book:
+	$(STAGE) book --timeout 2400 --tool verilator \
+	    --in rtl --in tb/book --in tests/cases \
+	    --stamp $(BUILD)/book/short-stage.sha256 --log $(BUILD)/book/short-stage.log -- \
+	    $(MAKE) -C tb/book short BUILD=$(abspath $(BUILD))/book JOBS=2
+
 # =============================================================================
 # Synthesis
 # =============================================================================
@@ -77,10 +85,31 @@ synth:
 	        SYNTH_REPORT=$(BUILD)/synth/utilization.txt \
 	    yosys -q -c flow/synth.tcl
 
+# Release one, synthesized and packed in CI beside the hand-off image
+R1_DIR    := $(BUILD)/r1ci
+R1_PARAMS := BOOK_PATH 1 ENGINES 10
+
+synth-r1:
+	$(STAGE) synth-r1 --timeout 2400 --tool yosys \
+	    --in flow/synth.tcl $(addprefix --in ,$(RTL)) \
+	    --out $(R1_DIR)/synth/$(TOP).json --out $(R1_DIR)/synth/utilization.txt \
+	    --log $(R1_DIR)/synth/yosys.log -- \
+	    env SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL)" SYNTH_PARAMS="$(R1_PARAMS)" \
+	        SYNTH_JSON=$(R1_DIR)/synth/$(TOP).json \
+	        SYNTH_REPORT=$(R1_DIR)/synth/utilization.txt \
+	    yosys -q -c flow/synth.tcl
+
 # =============================================================================
 # Device, pins and packing
 # =============================================================================
 DEVICE    := --85k --package CABGA756 --speed 8
+
+pack-r1: synth-r1
+	$(STAGE) pack-r1 --timeout 900 --tool nextpnr-ecp5 \
+	    --in $(R1_DIR)/synth/$(TOP).json --in $(LPF) \
+	    --out $(R1_DIR)/pack/report.json --log $(R1_DIR)/pack/nextpnr.log -- \
+	    nextpnr-ecp5 $(DEVICE) --json $(R1_DIR)/synth/$(TOP).json --lpf $(LPF) --pack-only \
+	        --threads 3 --report $(R1_DIR)/pack/report.json
 
 pack: $(SYNTH_DEP)
 	$(STAGE) pack --timeout 900 --tool nextpnr-ecp5 \
@@ -254,5 +283,5 @@ ooc:
 # The build directory can be shared with other flows, so only this flow's
 # own stages are removed.
 clean:
-	rm -rf $(addprefix $(BUILD)/,lint synth pack faults pnr release ooc \
+	rm -rf $(addprefix $(BUILD)/,lint synth pack book r1ci faults pnr release ooc \
 	    results selftest selftest.sha256 selftest.log)

@@ -36,9 +36,12 @@ counted as failed.
                        with ``ob_top`` as top and ``sim/ecp5_prims.v`` for
                        the primitives, Verilog-2005 rules
    ``tb``              ``make -C tb smoke``                                 yes
+   ``book``            ``make -C tb/book short``, the book-path cases       yes
    ``synth``           Yosys synthesis to ``build/synth/ob_top.json`` and   yes
                        ``build/synth/utilization.txt``
    ``pack``            nextpnr ``--pack-only`` with the committed LPF       yes
+   ``synth-r1``        synthesis of release one into ``build/r1ci/``        yes
+   ``pack-r1``         nextpnr ``--pack-only`` of release one               yes
    ``pins``            pin and bank check of the LPF against the netlist    yes
    ``pins-selftest``   self-test of the pin and bank check                  yes
    ``faults``          planted-fault check (section 6)                      yes

@@ -71,9 +71,9 @@ made them. Runs that decided something have a record under `runs/`.
 | Handle manager out of context | 111.1 MHz | 129.72 / 121.55 MHz on seeds 1 and 2 (2,899 LUT4, 233 carry cells, 178 LUT RAM cells, 4 EBR) | daa9fae, `runs/book-units-ooc` |
 | Decoder out of context | 111.1 MHz | 185.9 / 173.0 MHz on two seeds | f2df476, `runs/book-units-ooc` |
 | Publisher, book registers out of context | 111.1 MHz | 136.95 / 129.89 and 165.62 / 168.75 MHz on seeds 1 and 2 | c28d7ae, `runs/book-units-ooc` |
-| Book-path feed cases | every case | 26 of 26 pass, 12,161 checks | RSP_COMMIT, `make -C tb/book short` |
-| Latency, isolated message | 1 µs | 622 to 654 ns (book-path ports plus measured MAC offsets) | RSP_COMMIT, case `latency_isolated` |
-| Full-load lag | 40 µs | worst 26.65 µs with ten engines (`book_reset`), 25.18 µs in `load_ten`, 27.42 µs with eleven engines; the load cases keep every order in the top ten | RSP_COMMIT, `make -C tb/book short` |
+| Book-path feed cases | every case | 26 of 26 pass, 12,161 checks | fba8ac0, `make -C tb/book short` |
+| Latency, isolated message | 1 µs | 622 to 654 ns (book-path ports plus measured MAC offsets) | fba8ac0, case `latency_isolated` |
+| Full-load lag | 40 µs | worst 26.65 µs with ten engines (`book_reset`), 25.18 µs in `load_ten`, 27.42 µs with eleven engines; the load cases keep every order in the top ten | fba8ac0, `make -C tb/book short` |
 | Release one size | about 54,000 LUTs (plan 64,000) | 57,755 LUT4, 6,318 carry cells, 676 LUT RAM cells, 143 EBR; 76,436 logic cells (91 %) after packing | 57527c3, `runs/release1-pnr` |
 | Release one closure | every clock met | not routed: router2 overuse stays near 45,000 wires; after placement clk_book 41.4 MHz, clk_sram 71.7 MHz, clk_tx 128.1 MHz. With a stand-in manager the rest routed at 58.8 MHz (book) and 91.1 MHz (sram), limited by reset nets across the device | 57527c3 and 7a596b5, `runs/release1-pnr` |
 | Release two size | about 57,200 LUTs (plan 68,200) | 61,795 LUT4, 6,722 carry cells, 700 LUT RAM cells, 151 EBR after synthesis, not placed | 57527c3, `make synth SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` |
