@@ -64,9 +64,11 @@ reference model hold it.
         setup and hold for page-store read data,              pin of their own banks, which clocks the    unit testbench with board delays; routed
         and the order table's feedback clock was              read data into a small FIFO. The budget     report of both returned-clock domains
         in no list.                                           sets the clock phase and input delay.
-   9    One engine's registers alone need about     medium    Planning figure raised to 4,200 LUTs per    run record ``runs/engine-ooc``: 6,039 LUT4
-        4,160 LUTs against the estimate of 3,200.             engine, measured figures reported against   measured, still over the planning figure
-                                                              both.                                       (known issue)
+   9    One engine's registers alone need about     medium    Planning figure raised to 4,200 LUTs per    run record ``runs/engine-ooc``: 1,916 LUT4
+        4,160 LUTs against the estimate of 3,200.             engine, measured figures reported against   and 202 carry cells (2,416 logic cells)
+                                                              both.                                       with the compare shared between the sides
+                                                                                                          (d25cd67), under both figures; release one
+                                                                                                          placed and routed in ``runs/release1-pnr``
    10   Bank 0 cannot hold the page store's data    medium    A0 to A19 and the data in bank 0, A20,      pin check ``tools/pinplan.py check`` and
         and address (57 pins against 56).                     control and the feedback pair in bank 7.    its self-test
    11   CI placing and routing the whole design     medium    CI packs without placing and catches the    CI time in the README
@@ -220,18 +222,49 @@ reference model hold it.
         nearest the top was dropped without a                 in 98 EBR, which makes a page cache
         recorded reason.                                      unnecessary; quantities stay in the page
                                                               store (section 4.5).
+   45   The reset copies have no asynchronous       medium    The units beside the reset block that face  not covered by a test: no case stops the
+        input. A loss of lock that stopped the PLL            outside clocks (MAC ports, register port,   PLL clocks (known issues)
+        clocks left every book and sram unit out              MDIO, timestamp) reset on the OR of the
+        of reset while the reset block held the               reset block's output and their copy, which
+        domain in reset, and port A's receive FIFO            asserts at once and releases with the
+        took 366 words in 3 µs.                               copy.
+   46   The copies assert on their own clock        low       Documents state that units leave reset on   routed timing of the req_ready paths in
+        edges, so units enter reset up to a book              one edge and enter it within a book cycle;  ``runs/release1-pnr``
+        cycle apart and an SRAM controller's                  no functional failure was found because
+        req_ready can fall in mid book cycle.                 every unit is in reset within 24 ns.
+   47   Specification section 7.5 still named       low       Section 7.5 lists rst_book (the top         specification only
+        rst_sram as a top-level net after the                 level's copy) and rst_sram_root.
+        copies moved into the controllers.
+   48   An access in the first two book cycles      low       Section 7.4 states the two cycles. The      SRAM unit testbench reset cases; both
+        after an SRAM controller's reset inputs               SRAM unit testbench checks that req_ready   checks fail on a controller without copies
+        fall is refused, and the unit testbench               stays low and a register write is not       (3 errors)
+        had been changed to wait instead of                   taken in that window, and that the next
+        checking it.                                          cycle is served.
+   49   A QSPI burst that spans the release of a    low       None in this release; the link reset        not covered (known issues)
+        book reset is partly served: words before             should release only while chip select is
+        the second SCK edge after the release are             high.
+        dropped, later ones written, and the host
+        cannot tell.
    ===  ==========================================  ========  ==========================================  ==========================================
 
 The independent review of the later changes also tried, and found no fault
 in, the handle-reuse rows for a suspect or live owner re-taking a handle,
 every insert, remove, refill, clear and copy sequence of the pointer engine,
 the QSPI read launch, the rule that no register changes on a read, and the
-gap-buffer-full rule.
+gap-buffer-full rule. The review of the local reset copies, the registered
+SRAM answers and the FIFO's later Gray pointer (findings 45 to 49) found no
+fault in the read-latency independence of the handle and spill managers, the
+FIFO's flags after the pointer change, the separation of the copies in
+synthesis, the book-aligned sram release, a 3 ns loss-of-lock glitch, or the
+host's 1 µs wait after RESET bit 4, which keeps 68 ns of margin by
+calculation.
 
 3. Open Points
 ==============
 
-Finding 9 is fixed in the plan but not in the measured design. Finding 24 is
+Finding 9 is met by the measured engine (2,416 logic cells). Finding 45 is
+fixed in the RTL, but no testbench case stops the PLL clocks, and finding 49
+has no fix in this release; both stand in the known issues. Finding 24 is
 what rules 17 and 20 require, and its 46.7 µs worst case stands in the known
 issues. Findings 33 and 40 have no fix in this release and stand in the known
 issues too. Finding 32 is fixed in the specification and the RTL but no test

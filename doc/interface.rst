@@ -430,8 +430,13 @@ below.
 Each clock domain has its own reset, asserted asynchronously and released on
 its own clock by a two-flop synchronizer. In the book and sram domains every
 unit resets from its own registered copy of that reset, which follows it by
-two book cycles (four sram cycles) in both directions, so every flop of the
-two domains enters and leaves reset on the same edge. Both sides of every
+two book cycles (four sram cycles), so every flop of the two domains leaves
+reset on the same book edge and enters it within one book cycle of the
+others. The units that face clocks from outside the PLL (the MAC ports'
+book side, the register port, the MDIO master and the timestamp's book
+side) also take the reset directly, so they enter reset at once even while
+a loss of lock has stopped the book clock, and leave it with the copies.
+Both sides of every
 dual-clock FIFO and handshake are reset whenever either domain is, so that no
 pointer is compared with a stale one. What each reset does alone is listed
 below.

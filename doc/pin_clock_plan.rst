@@ -350,8 +350,8 @@ The sources and synchronizers are listed below.
    rx_a, rx_b,  RESET bits 0 to 2, CONTROL phy_reset of  two flops on the port's
    rx_c         the port, its receive clock stopped for  receive clock, once it
                 1 µs, ref reset                          runs again
-   tx           RESET bit 3, ref reset                   two flops on tx, also
-                                                         used by tx90
+   tx           RESET bit 3, PLL loss of lock, ref       two flops on tx, also
+                reset                                    used by tx90
    book         RESET bit 4, PLL loss of lock, ref       two flops on book
                 reset
    sram         with book                                two flops on sram fed by
@@ -363,17 +363,21 @@ The sources and synchronizers are listed below.
    qspi         chip select high                         none, see below
    ===========  =======================================  ========================
 
-The book and sram resets leave reset_gen from one flop each, and every unit
-of those domains takes its own copy through two book flops (four sram flops)
+The book and sram resets leave reset_gen from one flop each, and every unit of
+those domains takes its own copy through two book flops (four sram flops)
 placed beside it. A single reset net reached from the reset block at the top
 right to the order-table controller at the bottom left in 10.1 ns of routing
 on the routed stand-in run of release one (runs/release1-pnr), more than an
-sram period, and the copies split that distance into registered steps. Because every copy has the same depth, the two domains still enter
-and leave reset on one edge, and the sram release stays on the first sram
-cycle of a book cycle.
+sram period, and the copies split that distance into registered steps. Because
+every copy has the same depth, the two domains still leave reset on one edge,
+and the sram release stays on the first sram cycle of a book cycle. The copies
+have no asynchronous input, so they assert only while their clock runs. The
+units beside the reset block that face outside clocks (MAC ports, register
+port, MDIO, timestamp) therefore take the OR of the reset block's output and
+their copy, which asserts at once and releases with the copy.
 
 reset_gen runs on ref. It stretches each RESET pulse to 16 ref cycles and
-watches a toggle from every receive domain and from book. A receive domain
+watches a toggle from every receive domain. A receive domain
 whose toggle has not changed for 25 ref cycles (1 µs) is held in reset until
 its clock returns. The sram reset follows the book reset, so the 2:1 boundary
 always starts in a known phase. Both sides of every dual-clock FIFO and
@@ -382,9 +386,8 @@ own side. The qspi bit counter and command state are cleared directly by
 ``qspi_cs_n`` high. That clear is released while ``qspi_sck`` is idle, before
 the master's first clock edge, so no synchronizer is needed.
 
-Loss of PLL lock resets book and sram only, as the interface states. The tx
-domain runs on the same PLL and is not reset by it, which the specification
-should confirm.
+Loss of PLL lock resets tx as well as book and sram, as the interface
+states, because the tx clock comes from the same PLL.
 
 6. Floorplan
 ============

@@ -761,6 +761,11 @@ on the first sram cycle of the book cycle and lane 1 on the second.
 
 Responses return in request order. A read that follows a write to the same
 address returns the written data, because the SRAM executes them in order.
+Each controller makes its own copies of the book and sram resets at its
+reset inputs, so ``req_ready`` and the register port come back two book
+cycles after those inputs fall and refuse every request until then. The book
+path registers every response before any logic, so a read's answer reaches
+the handle and spill managers one book cycle after it leaves the controller.
 
 7.5 Top-Level Nets
 ------------------
@@ -776,8 +781,10 @@ top level keeps the nets below.
    clk_book        book clock, 83.33 MHz
    clk_sram        sram clock, 166.67 MHz
    clk_tx          tx clock, 125 MHz
-   rst_book        book domain reset, high active
-   rst_sram        sram domain reset, high active
+   rst_book        the top level's own copy of the book reset, two book
+                   cycles behind the reset block, high active
+   rst_sram_root   sram domain reset as it leaves the reset block; every
+                   sram unit follows it four sram cycles later
    rst_tx          tx domain reset, high active
    rst_rx[2:0]     receive domain resets of ports A, B and C, high active
    ==============  =========================================================

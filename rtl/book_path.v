@@ -100,9 +100,10 @@ module book_path #(
     // ========================================================================
     // SRAM responses
     // ========================================================================
-    // A controller launches its answers on any sram edge, half a book cycle
-    // before the book edge that takes them, so they are registered here
-    // before any logic and the path from the controller is routing only.
+    // The answers leave the controllers from sram flops, and every path from
+    // an sram flop into the book domain is bounded by one sram period, so
+    // they are registered here before any logic and the path from the
+    // controller is routing only.
     wire         rst_answer;
 
     reg  [1:0]   table_rsp_valid;

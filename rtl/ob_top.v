@@ -131,6 +131,13 @@ module ob_top #(
         .rst_out (rst_book)
     );
 
+    // The units here face clocks from outside the PLL, so they also take the
+    // reset block's output directly and enter reset even while a loss of lock
+    // has stopped the book clock. They leave it with the copy, because the
+    // copy falls two cycles after the root. These units sit beside the reset
+    // block, so the direct net is short.
+    wire rst_book_held = rst_book_root | rst_book;
+
     // ========================================================================
     // Register port
     // ========================================================================
@@ -153,7 +160,7 @@ module ob_top #(
         .io_out      (qspi_out),
         .io_oe       (qspi_oe),
         .clk_book    (clk_book),
-        .rst_book    (rst_book),
+        .rst_book    (rst_book_held),
         .host_strobe (host_strobe),
         .host_write  (host_write),
         .host_addr   (host_addr),
@@ -198,7 +205,7 @@ module ob_top #(
 
     regfile #(.BOOK_PATH(BOOK_PATH)) registers (
         .clk              (clk_book),
-        .rst              (rst_book),
+        .rst              (rst_book_held),
         .host_strobe      (host_strobe),
         .host_write       (host_write),
         .host_addr        (host_addr),
@@ -253,7 +260,7 @@ module ob_top #(
 
     mdio_master phy_management (
         .clk        (clk_book),
-        .rst        (rst_book),
+        .rst        (rst_book_held),
         .reg_strobe (mdio_strobe),
         .reg_write  (reg_write),
         .reg_addr   (reg_addr[0]),
@@ -277,7 +284,7 @@ module ob_top #(
         .clk_tx     (clk_tx),
         .rst_tx     (rst_tx),
         .clk_book   (clk_book),
-        .rst_book   (rst_book),
+        .rst_book   (rst_book_held),
         .pps        (pps),
         .reg_strobe (time_strobe),
         .reg_write  (reg_write),
@@ -309,7 +316,7 @@ module ob_top #(
         .clk_tx90          (clk_tx90),
         .rst_tx            (rst_tx),
         .clk_book          (clk_book),
-        .rst_book          (rst_book),
+        .rst_book          (rst_book_held),
         .rst_rx_async      (rst_rx_request[0]),
         .rx_clock_activity (rx_clock_activity[0]),
         .rx_reset_active   (rst_rx[0]),
@@ -338,7 +345,7 @@ module ob_top #(
         .clk_tx90          (clk_tx90),
         .rst_tx            (rst_tx),
         .clk_book          (clk_book),
-        .rst_book          (rst_book),
+        .rst_book          (rst_book_held),
         .rst_rx_async      (rst_rx_request[1]),
         .rx_clock_activity (rx_clock_activity[1]),
         .rx_reset_active   (rst_rx[1]),
@@ -367,7 +374,7 @@ module ob_top #(
         .clk_tx90          (clk_tx90),
         .rst_tx            (rst_tx),
         .clk_book          (clk_book),
-        .rst_book          (rst_book),
+        .rst_book          (rst_book_held),
         .rst_rx_async      (rst_rx_request[2]),
         .rx_clock_activity (rx_clock_activity[2]),
         .rx_reset_active   (rst_rx[2]),

@@ -793,8 +793,13 @@ module tb_sram_ctrl;
                 @(posedge clk_sram);
             rst_sram <= 1'b0;
 
-            // the controller's own copy of the reset ends four sram edges later
-            repeat (4) @(posedge clk_sram);
+            // The controller's own copy of the reset ends four sram edges
+            // later, and the port refuses requests until then.
+            repeat (3) @(posedge clk_sram);
+            #1;
+            if (req_ready !== 2'b00)
+                fail("ready before the controller's copy of the sram reset ends");
+            @(posedge clk_sram);
             #1;
             if (req_ready !== 2'b11)
                 fail("ready after sram reset");
@@ -817,8 +822,21 @@ module tb_sram_ctrl;
         rst_sram <= 1'b0;
         rst_book <= 1'b0;
 
-        // first book cycle after the controller's copies of the resets end
-        repeat (2) @(posedge clk_book);
+        // A register write in the last book cycle of the controller's copies
+        // of the resets is not acknowledged, and one in the first cycle after
+        // them is.
+        @(posedge clk_book);
+        reg_strobe <= 1'b1;
+        reg_write  <= 1'b1;
+        reg_addr   <= 4'h0;
+        reg_wdata  <= 32'h0004_0000;
+        @(posedge clk_book);
+        reg_strobe <= 1'b0;
+        for (cycle = 0; cycle < 4; cycle = cycle + 1) begin
+            @(posedge clk_book);
+            if (reg_ack === 1'b1)
+                fail("register write taken during the controller's copy of the reset");
+        end
         write_register(4'h0, 20'h00040);
         write_register(4'h3, 32'd2);
         read_register(4'h4, read_back);

@@ -37,7 +37,8 @@ Other targets, run outside CI:
 | `make pnr SEED=n` then `make timing SEED=n` | full place and route of one seed and its timing check |
 | `make release` | every result from committed files: the CI set, four seeds, timing on all four, bitstream, long, four-state, netlist and coverage runs, models |
 | `make ooc UNIT=m FREQ=f` | one module placed and routed out of context |
-| `make pnr SEED=n BUILD=build/r1 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10" PLACER=heap ROUTER=router2` | release one, the hand-off image plus the book path, in its own folder |
+| `make pnr SEED=n BUILD=build/r1 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10"` | release one, the hand-off image plus the book path, in its own folder; add `PNR_OPTIONS=--timing-allow-fail` to keep the report and placement of a run that misses a clock (the release never does) |
+| `make pnr SEED=n BUILD=build/r2 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` | release two, eleven engines |
 
 `build/` holds every output and is not committed.
 
@@ -48,13 +49,13 @@ made them. Runs that decided something have a record under `runs/`.
 
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
-| Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | met on all four seeds, release timing passes, clk_book 100.31 to 115.62 MHz, clk_sram 188.79 to 210.88 MHz, worst hold slack 0.359 ns | c34e865 (local reset copies, FIFO pointer fix), earlier 705015c, 95b3fb0, 7e8bfaf, `runs/handoff-pnr` |
-| Hand-off image size | | 9,909 LUT4 after packing (12 %), 15 EBR, 219 pins | c34e865, `runs/handoff-pnr` |
-| Clock crossings bounded in the routed delays | every crossing | every pair of `constraints/crossings.tsv` within its bound on all four seeds | c34e865, 705015c and 7e8bfaf, `make timing-seedN` |
+| Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | met on all four seeds, release timing passes, clk_book 112.42 to 123.73 MHz, clk_sram 194.82 to 206.10 MHz, worst hold slack 0.317 ns | HO_COMMIT, earlier c34e865, 705015c, 95b3fb0, 7e8bfaf, `runs/handoff-pnr` |
+| Hand-off image size | | 9,909 LUT4 after packing (12 %), 15 EBR, 219 pins | HO_COMMIT, `runs/handoff-pnr` |
+| Clock crossings bounded in the routed delays | every crossing | every pair of `constraints/crossings.tsv` within its bound on all four seeds | HO_COMMIT, c34e865, 705015c and 7e8bfaf, `make timing-seedN` |
 | Bitstream | packs | 1,962,495 bytes from seed 1 | 705015c, ecppack |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | `make pins`, `make pins-selftest` |
 | CI | under 20 minutes, green | 442 s, 14 passed, 0 failed, 5 of 5 planted faults caught | 41d2400, `.ci/run` from a fresh clone with an empty HOME |
-| Top-level testbench, hand-off image | passes | 14,019 passed, 0 failed (2.0 ms simulated) | c34e865, `make -C tb smoke` (14,023 at ace1c9c) |
+| Top-level testbench, hand-off image | passes | 14,019 passed, 0 failed (2.0 ms simulated) | HO_COMMIT, `make -C tb smoke` (14,023 at ace1c9c) |
 | Long top-level run | passes | 90,640 passed, 0 failed (6.23 ms simulated, 308 s) | ace1c9c, `make -C tb long` |
 | Line coverage of the hand-off RTL | 90 % | 94.5 % (1,317 of 1,394 lines) | 269b6e6, `make -C tb coverage` |
 | Four-state run (Icarus) | no unknown control output after reset | 1,697 passed, 0 failed | 269b6e6, `make -C tb icarus` |
@@ -188,6 +189,15 @@ Every missed target, failing test and unbuilt part, with its reason.
     status write and leave the new book stale; no test reaches this.
 18. **Boundaries not yet registered.** The handle manager's operation outputs
     to the engines and the publisher's `tx_valid` to port C still leave
-    logic, and each SRAM request slice loads on the controller's `req_ready`,
-    an enable of 186 flops with one sram cycle to reach them, which no
-    routed run has yet timed.
+    logic. The SRAM request slices' enable, 186 flops loaded on the
+    controller's `req_ready`, was timed on the routed release-one run at
+    845b07f: 5.61 ns against the 5.8 ns crossing bound, 0.195 ns of slack.
+19. **Loss of lock with stopped clocks untested** (review finding 45). The
+    units beside the reset block that face outside clocks now enter reset
+    directly from it, but no testbench case stops the PLL clocks, so the fix
+    rests on reasoning. The book path and the SRAM controllers still enter
+    reset only once their clocks run again, two cycles after they restart.
+20. **QSPI burst across a book-reset release** (review finding 49). A burst
+    that starts while the book domain is in reset is partly served: the
+    words before the second SCK edge after the release are dropped and the
+    later ones written, with nothing to tell the host.

@@ -156,6 +156,22 @@ stale FIFO word. The four seeds were placed, routed and checked again with
 The release rule passes and the image packs to 9,909 LUT4. The worst path
 from book into sram is 3.61 ns against the 5.80 ns bound (seed 3).
 
+## Re-run with the direct reset of the units beside the reset block
+
+The MAC ports, register port, MDIO master and timestamp now reset on the OR
+of the reset block's output and their copy (review finding 45), so they
+enter reset even while a loss of lock has stopped the book clock. The four
+seeds were placed, routed and checked again at the same settings.
+
+| Seed | clk_book (MHz) | clk_sram (MHz) | clk_tx (MHz) | Worst hold slack (ns) | Timing check |
+|---|---|---|---|---|---|
+| 1 | 120.12 | 199.44 | 152.32 | 0.359 | pass |
+| 2 | 122.01 | 203.42 | 145.77 | 0.359 | pass |
+| 3 | 112.42 | 194.82 | 150.44 | 0.317 | pass |
+| 4 | 123.73 | 206.10 | 154.92 | 0.359 | pass |
+
+The release rule passes and the image packs to 9,909 LUT4.
+
 ## Not checked
 
 The read-data ring from each returned clock into sram is LUT RAM read four
