@@ -49,13 +49,13 @@ made them. Runs that decided something have a record under `runs/`.
 
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
-| Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | met on all four seeds, release timing passes, clk_book 112.42 to 123.73 MHz, clk_sram 194.82 to 206.10 MHz, worst hold slack 0.317 ns | HO_COMMIT, earlier c34e865, 705015c, 95b3fb0, 7e8bfaf, `runs/handoff-pnr` |
-| Hand-off image size | | 9,909 LUT4 after packing (12 %), 15 EBR, 219 pins | HO_COMMIT, `runs/handoff-pnr` |
-| Clock crossings bounded in the routed delays | every crossing | every pair of `constraints/crossings.tsv` within its bound on all four seeds | HO_COMMIT, c34e865, 705015c and 7e8bfaf, `make timing-seedN` |
+| Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | met on all four seeds, release timing passes, clk_book 112.42 to 123.73 MHz, clk_sram 194.82 to 206.10 MHz, worst hold slack 0.317 ns | 9cd304e, earlier c34e865, 705015c, 95b3fb0, 7e8bfaf, `runs/handoff-pnr` |
+| Hand-off image size | | 9,909 LUT4 after packing (12 %), 15 EBR, 219 pins | 9cd304e, `runs/handoff-pnr` |
+| Clock crossings bounded in the routed delays | every crossing | every pair of `constraints/crossings.tsv` within its bound on all four seeds | 9cd304e, c34e865, 705015c and 7e8bfaf, `make timing-seedN` |
 | Bitstream | packs | 1,962,495 bytes from seed 1 | 705015c, ecppack |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | `make pins`, `make pins-selftest` |
 | CI | under 20 minutes, green | 442 s, 14 passed, 0 failed, 5 of 5 planted faults caught | 41d2400, `.ci/run` from a fresh clone with an empty HOME |
-| Top-level testbench, hand-off image | passes | 14,019 passed, 0 failed (2.0 ms simulated) | HO_COMMIT, `make -C tb smoke` (14,023 at ace1c9c) |
+| Top-level testbench, hand-off image | passes | 14,019 passed, 0 failed (2.0 ms simulated) | 9cd304e, `make -C tb smoke` (14,023 at ace1c9c) |
 | Long top-level run | passes | 90,640 passed, 0 failed (6.23 ms simulated, 308 s) | ace1c9c, `make -C tb long` |
 | Line coverage of the hand-off RTL | 90 % | 94.5 % (1,317 of 1,394 lines) | 269b6e6, `make -C tb coverage` |
 | Four-state run (Icarus) | no unknown control output after reset | 1,697 passed, 0 failed | 269b6e6, `make -C tb icarus` |
