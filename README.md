@@ -54,7 +54,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Clock crossings bounded in the routed delays | every crossing | every pair of `constraints/crossings.tsv` within its bound on all four seeds | 9cd304e, c34e865, 705015c and 7e8bfaf, `make timing-seedN` |
 | Bitstream | packs | 1,962,495 bytes from seed 1 | 705015c, ecppack |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | `make pins`, `make pins-selftest` |
-| CI | under 20 minutes, green | 442 s, 14 passed, 0 failed, 5 of 5 planted faults caught | 41d2400, `.ci/run` from a fresh clone with an empty HOME |
+| CI | under 20 minutes, green | 494 s, 17 passed, 0 failed, 5 of 5 planted faults caught (the book-path cases and release one's synthesis and packing are in the set) | 47aab37, `.ci/run` from a fresh clone with an empty HOME |
 | Top-level testbench, hand-off image | passes | 14,019 passed, 0 failed (2.0 ms simulated) | 9cd304e, `make -C tb smoke` (14,023 at ace1c9c) |
 | Long top-level run | passes | 90,640 passed, 0 failed (6.23 ms simulated, 308 s) | ace1c9c, `make -C tb long` |
 | Line coverage of the hand-off RTL | 90 % | 94.5 % (1,317 of 1,394 lines) | 269b6e6, `make -C tb coverage` |
@@ -75,28 +75,27 @@ made them. Runs that decided something have a record under `runs/`.
 | Book-path feed cases | every case | 26 of 26 pass, 12,161 checks | fba8ac0, `make -C tb/book short` |
 | Latency, isolated message | 1 µs | 622 to 654 ns (book-path ports plus measured MAC offsets) | fba8ac0, case `latency_isolated` |
 | Full-load lag | 40 µs | worst 26.65 µs with ten engines (`book_reset`), 25.18 µs in `load_ten`, 27.42 µs with eleven engines; the load cases keep every order in the top ten | fba8ac0, `make -C tb/book short` |
-| Release one size | about 54,000 LUTs (plan 64,000) | 57,755 LUT4, 6,318 carry cells, 676 LUT RAM cells, 143 EBR; 76,436 logic cells (91 %) after packing | 57527c3, `runs/release1-pnr` |
-| Release one closure | every clock met | not routed: router2 overuse stays near 45,000 wires; after placement clk_book 41.4 MHz, clk_sram 71.7 MHz, clk_tx 128.1 MHz. With a stand-in manager the rest routed at 58.8 MHz (book) and 91.1 MHz (sram), limited by reset nets across the device | 57527c3 and 7a596b5, `runs/release1-pnr` |
-| Release two size | about 57,200 LUTs (plan 68,200) | 61,795 LUT4, 6,722 carry cells, 700 LUT RAM cells, 151 EBR after synthesis, not placed | 57527c3, `make synth SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` |
+| Release one size | about 54,000 LUTs (plan 64,000) | 43,500 LUT4, 4,620 carry cells, 618 LUT RAM cells, 153 EBR after synthesis (52,740 LUTs counting a carry cell as two); 58,029 logic cells (69 %) after packing | fba8ac0, `runs/release1-pnr` |
+| Release one closure | every clock met | routed on seed 1; every clock met except clk_book, 60.96 MHz against 83.33 MHz (best 61.92 MHz at 5237fa9); clk_sram 176.87 MHz, clk_tx 140.86 MHz; every crossing within its bound; hold met (worst 0.359 ns); the spill manager's intake limits the book clock | fba8ac0, seed 1 with `--timing-allow-fail`, `runs/release1-pnr` |
+| Release two size | about 57,200 LUTs (plan 68,200) | 45,864 LUT4, 4,843 carry cells, 642 LUT RAM cells, 161 EBR after synthesis; 61,053 logic cells (72 %) after packing | fba8ac0, `runs/release1-pnr` |
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. **Release one does not close or route.** With the book path wired in
-   (`BOOK_PATH = 1`, ten engines) the image packs to 91 % of the logic cells
-   (57527c3), and router2 stalls with about 45,000 overused wires
-   (`runs/release1-pnr`). Three attempts missed: the spill manager rebuilt and
-   then cut from 18,430 to 8,761 LUT4, the unit boundaries registered so that
-   every book-domain unit meets 111.1 MHz alone, and the heap placer with
-   router2, which routes the rest of the design with a stand-in manager
-   (74 % of the logic cells) at 58.8 MHz on the book clock and 91.1 MHz on
-   the sram clock. The best routed figure is that stand-in run; its worst
-   paths are the order-table controller's reset, which crosses the device
-   from the reset block at the top right, so each unit needs a local
-   registered reset. Region constraints per unit, as the plan's floorplan
-   asks, could not be legalised by either placer. The manager's LUT count
-   (buyer 2,000) is the main cause of the fill.
+1. **Release one misses the book clock.** It now fits and routes: 58,029
+   logic cells (69 %), routed with the static placer and router1, every
+   other clock met, every crossing within its bound and hold met, but
+   clk_book reaches 60.96 MHz against 83.33 MHz (fba8ac0; best 61.92 MHz at
+   5237fa9, `runs/release1-pnr`). The worst path is the spill manager's
+   intake, which gathers the ten engines' requests and the handle manager's
+   clear, arbitrates and writes its ring in one cycle (16.4 ns, 12.6 ns of
+   it routing), and the manager alone reaches only 68.11 MHz out of context.
+   Three attempts at the book clock missed (the area cut with local resets,
+   the registered answer select and the registered SRAM answers). Closing it
+   needs the intake and the pick registered, at a cycle more a sweep level,
+   or the manager split so that each channel ends beside its engine. Only
+   seed 1 was routed for each version and no bitstream was packed.
 2. **Spill and refill manager.** The rebuilt manager (specification section
    10.4, model `model/spill.m`) is 7,766 LUT4, 634 carry cells, 160 LUT RAM
    cells and 103 EBR out of context against the buyer's 2,000 LUTs, and

@@ -123,9 +123,94 @@ mint the book registers, grey the rest):
 
 ![placement with the stand-in manager](placement-stand-in.png)
 
+## Third round: smaller units, local resets and a full route
+
+The units were cut so that release one would fit with room to route: the
+book engine shares its compare and next-value network between its sides
+(3,781 to 2,416 logic cells each, d25cd67). The handle manager lost 867
+logic cells (daa9fae), the publisher and the book registers 1,771 together
+(c28d7ae) and the spill manager about 1,000 (d9e9b99). Every book and sram
+unit now resets from a registered copy of its domain reset placed beside it
+(c34e865). Each run below is seed 1 of the committed flow with
+`PNR_OPTIONS=--timing-allow-fail` where the report and placement were
+needed, so a run that misses the book clock still writes them; the release
+run never uses that option.
+
+| Run | Synthesis | Packed logic cells | clk_book | clk_sram | Outcome |
+|---|---|---|---|---|---|
+| d25cd67, heap placer, router2 | 47,054 LUT4, 4,735 carry cells, 676 LUT RAM, 143 EBR | 62,181 (74 %) | 45.03 MHz placed | 100.25 MHz placed | overuse fell to 13,568 wires by iteration 14 and rose to 22,779 by iteration 20, stopped |
+| d25cd67, static placer, router1 | same | 62,181 (74 %) | 54.61 MHz routed | 186.08 MHz routed | routed in 2,170 s; every other clock met |
+| 845b07f, static placer, router1 | 43,558 LUT4, 4,627 carry cells, 618 LUT RAM, 153 EBR | 58,113 (69 %) | 60.71 MHz routed | 176.40 MHz routed | routed in 1,331 s; every other clock met |
+| 5237fa9 (answer select registered), static placer, router1 | 43,572 LUT4, 4,630 carry cells, 618 LUT RAM, 153 EBR | 58,137 (69 %) | 61.92 MHz routed | 173.07 MHz routed | routed in 2,155 s; worst path the manager's intake (16.15 ns) |
+| fba8ac0 (SRAM answers registered), static placer, router1 | 43,500 LUT4, 4,620 carry cells, 618 LUT RAM, 153 EBR | 58,029 (69 %) | 60.96 MHz routed | 176.87 MHz routed | routed in 2,245 s; every other clock met, every crossing within its bound, hold met |
+
+At 74 % the heap placer's spread left the same hot spots as before (columns
+21 to 29, rows 40 to 54, beside the order-table banks, and columns 39 to 43),
+and router2 did not converge, while the static placer's tighter placement
+(467,000 against 557,000 units of wire) routed with router1. Release one
+therefore uses the hand-off image's placer and router.
+
+The worst book-clock path of the d25cd67 run ran from engine 6's clear
+through the spill manager's answer logic into engine 9's refill enable and
+slot prices (18.31 ns, 15.76 ns of it routing): the manager's refill outputs
+were formed from its write stage and the engine's clear in the same cycle.
+The answer's engine select is now a register loaded with the write stage,
+and the engine and the book path drop an answer or error that meets a clear
+(5237fa9). On the 845b07f run the worst path moved to the manager's intake,
+from engine 8's clear and the engines' `mgr_valid` through the round-robin
+grant and the ring's write enable into `mgr_ready` (16.47 ns, 12.31 ns
+routing):
+
+    routing  2.07  2.46 Net book.path.engine_clear[8] (57,32) -> (56,65)
+    ...
+    routing  1.07 13.11 Net book.path.spill.intake_take (42,62) -> (33,56)
+    routing  1.75 15.04 Net book.path.spill.ring_side.0.0_WRE (33,56) -> (53,66)
+    setup    0.29 16.47 Source book.path.engine[5].book.mgr_ready_TRELLIS_FF_Q.LSR
+
+The project's timing check of that run also found 380 endpoints of the
+sram-to-book crossing past their 5.8 ns bound, worst 9.83 ns from the order
+table's answer register into the handle manager's sweep marks: the answers
+left the controllers on the mid-cycle sram edge and went straight into book
+logic. The book path now registers every SRAM answer before any logic
+(fba8ac0). Hold was met on every clock pair of that run (worst 0.317 ns,
+book into book).
+
+On the fba8ac0 run every clock but the book clock is met, every crossing
+of `constraints/crossings.tsv` is within its bound (sram into book 5.53 ns
+and book into sram 5.61 ns against 5.8 ns) and hold is met on every clock
+pair (worst 0.359 ns), but the book clock reaches 60.96 MHz against 83.33
+MHz. Its worst path is the same intake, now ending in the ring's write data
+(16.41 ns, 12.62 ns of it routing):
+
+    clk-to-q  0.40  0.40 Source book.path.engine[8].book.clear_TRELLIS_FF_Q.Q
+    routing   2.34  2.74 Net book.path.engine_clear[8] (48,24) -> (55,62)
+    ...
+    routing   1.27 16.34 Net book.path.spill.intake_count[2] (52,69) -> (38,69)
+    setup     0.00 16.41 Source book.path.spill.ring_data.0.4$DPRAM_COMB3.WD
+
+The limit is the spill and refill manager. Alone it reaches 68.11 MHz out
+of context, and its intake takes one request a cycle from ten engines
+spread over the lower half of the device: it gathers their valid flags and
+the handle manager's clear, arbitrates, selects the channel and writes the
+ring in the same cycle, so most of the path is routing between the engines
+and the manager. Registering the intake would add a cycle to every sweep
+level (section 10.4.6 of the specification counts nine), and splitting the
+manager so that each engine's channel ends beside its engine changes the
+design of section 10.4; neither was done in this round. Three attempts at
+the book clock are recorded here (the area cut with local resets, the
+registered answer select and the registered SRAM answers), and the clock
+stays listed as missed with its best figure, 61.92 MHz on the 5237fa9
+run.
+
+Placement of the fba8ac0 run (red the spill manager, green the handle
+manager, blue the publisher, the engines in the other strong colours along
+the bottom, mint the arbiter, olive the book registers, grey the rest):
+
+![placement of the routed fba8ac0 run](placement-routed.png)
+
 ## Not checked
 
-No routed timing, hold or crossing figures exist for release one with a
-spill manager, and no bitstream was packed. Hold and the crossings were not
-checked on the routed stand-in run. Release two (eleven engines) was not
-attempted.
+No run of release one meets the book clock, so no seed was repeated, the
+release rule was not applied and no bitstream was packed. The placement
+estimate and the routed figures of one seed are all that exist for each
+version.
