@@ -57,9 +57,9 @@ made them. Runs that decided something have a record under `runs/`.
 | CI | under 20 minutes, green | 494 s, 17 passed, 0 failed, 5 of 5 planted faults caught (the book-path cases and release one's synthesis and packing are in the set) | 47aab37, `.ci/run` from a fresh clone with an empty HOME |
 | Top-level testbench, hand-off image | passes | 14,019 passed, 0 failed (2.0 ms simulated) | 9cd304e, `make -C tb smoke` (14,023 at ace1c9c) |
 | Long top-level run | passes | 90,640 passed, 0 failed (6.23 ms simulated, 308 s) | ace1c9c, `make -C tb long` |
-| Line coverage of the hand-off RTL | 90 % | 94.5 % (1,317 of 1,394 lines) | 269b6e6, `make -C tb coverage` |
-| Four-state run (Icarus) | no unknown control output after reset | 1,697 passed, 0 failed | 269b6e6, `make -C tb icarus` |
-| Netlist smoke run | passes | 14,023 passed, 0 failed | e326c6a, `make -C tb netlist` |
+| Line coverage of the hand-off RTL | 90 % | 94.5 % (1,320 of 1,397 lines) | 9cd304e, `make -C tb coverage` |
+| Four-state run (Icarus) | no unknown control output after reset | 1,697 passed, 0 failed | 9cd304e, `make -C tb icarus` |
+| Netlist smoke run | passes | 14,019 passed, 0 failed | 9cd304e, `make -C tb netlist` |
 | Murphi models | each under 5 minutes, no error | arbiter 58 s, recovery 61 s, handle pipeline 164 s, spill manager 125 s, all pass; 19 broken variants caught | bd7f4d3, `make -C model all selftest` |
 | C++ book model | unit tests | 52 passed and the planted wrong expectation fails | c9031a6, `make -C cmodel test` |
 | Book engine out of context | 111.1 MHz | 115.49 MHz (seed 1) and 115.22 MHz (seed 2) | d25cd67, `make ooc UNIT=book_engine FREQ=111.1 SEED=n`, `runs/engine-ooc` |
