@@ -617,9 +617,12 @@ words ``65,536 s + 2 t`` (quantity) and ``65,536 s + 2 t + 1`` (order count).
    decoder, handles       4       slot stamps of the handle manager (feed
                                   sequence, session and arrival time)
    SRAM controllers       8       request and read-data queues
-   tick masks             80      two copies of 20 sides x 2,048 pages x 16
-                                  bits (88 with eleven engines)
-   page summaries         8       two copies of 20 sides x 32 groups x 64 bits
+   tick masks             40      20 sides x 2,048 pages x 16 bits (44 with
+                                  eleven engines)
+   lowest ticks           10      the head search's copy, 4 bits a page (11
+                                  with eleven engines)
+   page summaries         4       20 sides x 32 groups x 64 bits
+   lowest pages           1       the head search's copy, 6 bits a group
    manager queues         15      four 82-bit queue entries and one demoted level
                                   per side
    publisher              12      frame buffer and header templates
@@ -1096,9 +1099,9 @@ summary, queue and counts.
                                     when page ``64 g + p`` has a set mask bit
    group summary     LUT RAM        32 bits, bit *g* set when group *g* has a set
                                     page bit
-   ladder head       LUT RAM        valid and rank of the best ladder level, one
-                                    copy per writer and a bit that names the
-                                    newer
+   ladder head       LUT RAM        valid and rank of the best ladder level, kept
+                                    per writer (one LUT RAM copy per reader) and a
+                                    bit that names the newer
    refill waiting    register       a refill request waits for the queue head
    demoted level     EBR            the level pushed out of a full queue
    ================  =============  ===============================================
@@ -1109,9 +1112,10 @@ is the best tick of the side: ``price - base`` for an ask and
 rank, and the page-store words of a level by its tick ``price - base`` on
 either side (section 6.2). The quantity word of a ladder level holds
 the level quantity in bits 31:0, and the count word holds the order count in
-bits 15:0 with bits 31:16 zero. The tick masks and the page summary each have
-two copies that are written together, one read by the pipeline and one by the
-head search.
+bits 15:0 with bits 31:16 zero. The pipeline reads the tick masks and the
+page summary. The head search reads copies written together with them, which
+hold the lowest tick with a level of each page (4 bits) and the lowest page
+with a level of each group (6 bits), encoded as they are written.
 
 A landing entry is a queue entry whose level has left the ladder or the
 overflow list and whose words have not yet returned. Its price is known for a
@@ -1160,9 +1164,8 @@ transaction waits while the transaction table is full.
 
 A separate head search finds the best ladder level of a side whose ladder head
 is invalid and whose group summary is not zero. It reads the group summary,
-then the page summary copy and then the tick mask copy, registering each
-block-RAM word before it is encoded, and writes the head five cycles after it
-starts. The head register has one write port, which
+then the lowest page of that group and then the lowest tick of that page,
+and writes the head five cycles after it starts. The head register has one write port, which
 takes the better of the search result and any level added in the same cycle.
 
 10.4.4 Transactions

@@ -102,12 +102,18 @@ module spill_manager #(
         end
     endfunction
 
+    // The wider encoders find the lowest bit of every part beside the
+    // lowest non-empty part, and select the first afterwards.
     function [3:0] lowest16;
         input [15:0] value;
         reg   [1:0]  nibble;
+        reg   [7:0]  parts;
+        integer      i;
         begin
+            for (i = 0; i < 4; i = i + 1)
+                parts[2 * i +: 2] = lowest4(value[4 * i +: 4]);
             nibble   = lowest4({|value[15:12], |value[11:8], |value[7:4], |value[3:0]});
-            lowest16 = {nibble, lowest4(value[4 * nibble +: 4])};
+            lowest16 = {nibble, parts[2 * nibble +: 2]};
         end
     endfunction
 
@@ -123,9 +129,50 @@ module spill_manager #(
     function [5:0] lowest64;
         input [63:0] value;
         reg   [1:0]  quarter;
+        reg   [15:0] parts;
+        integer      i;
         begin
+            for (i = 0; i < 4; i = i + 1)
+                parts[4 * i +: 4] = lowest16(value[16 * i +: 16]);
             quarter  = lowest4({|value[63:48], |value[47:32], |value[31:16], |value[15:0]});
-            lowest64 = {quarter, lowest16(value[16 * quarter +: 16])};
+            lowest64 = {quarter, parts[4 * quarter +: 4]};
+        end
+    endfunction
+
+    // Lowest set bit of a side vector, one-hot. The first group of four
+    // with a set bit is found beside the first bit of every group, so the
+    // depth does not grow with the number of sides.
+    localparam GROUPS = (SIDES + 3) / 4;
+
+    function [SIDES-1:0] lowest_hot;
+        input [SIDES-1:0] value;
+        reg   [4*GROUPS-1:0] padded;
+        reg   [GROUPS-1:0]   any_in;
+        reg   [GROUPS-1:0]   first_group;
+        integer i;
+        begin
+            padded             = {4*GROUPS{1'b0}};
+            padded[SIDES-1:0]  = value;
+            for (i = 0; i < GROUPS; i = i + 1)
+                any_in[i] = padded[4 * i +: 4] != 4'd0;
+            for (i = 0; i < GROUPS; i = i + 1)
+                first_group[i] = any_in[i] &
+                                 ((any_in & ~({GROUPS{1'b1}} << i)) == {GROUPS{1'b0}});
+            for (i = 0; i < SIDES; i = i + 1)
+                lowest_hot[i] = first_group[i / 4] & value[i] &
+                                ((padded[4 * (i / 4) +: 4] & ~(4'hF << (i % 4))) == 4'd0);
+        end
+    endfunction
+
+    // Side number of a one-hot side vector
+    function [4:0] index_of;
+        input [SIDES-1:0] hot;
+        integer i;
+        begin
+            index_of = 5'd0;
+            for (i = 0; i < SIDES; i = i + 1)
+                if (hot[i])
+                    index_of = index_of | i[4:0];
         end
     endfunction
 
@@ -195,16 +242,6 @@ module spill_manager #(
         end
     endfunction
 
-    // One-hot code of a side
-    function [SIDES-1:0] side_bit;
-        input [4:0] side;
-        integer i;
-        begin
-            for (i = 0; i < SIDES; i = i + 1)
-                side_bit[i] = side == i[4:0];
-        end
-    endfunction
-
     // One-hot engine of a one-hot side
     function [ENGINES-1:0] engine_of_side;
         input [SIDES-1:0] hot;
@@ -258,8 +295,6 @@ module spill_manager #(
     wire [SIDES-1:0]     list_near;
 
     // Ladder heads, set by the search or by the write stage
-    reg  [14:0]          head_searched [0:SIDES-1];
-    reg  [14:0]          head_written  [0:SIDES-1];
     reg  [SIDES-1:0]     head_by_write;
 
     // head written by the search in this cycle
@@ -290,16 +325,20 @@ module spill_manager #(
     // the pipeline's memories carry no_rw_check. Without it Yosys adds a
     // bypass register and multiplexer on every read bit. The search copies
     // keep the bypass, because the search reads while a side is written.
+    //
+    // The search copies hold only the lowest set bit of each word, encoded
+    // when the word is written, so the search needs no encoder behind the
+    // block RAM clock-to-out.
     (* syn_ramstyle = "block_ram", no_rw_check *) reg [15:0]      mask_pick    [0:MASK_WORDS-1];
-    (* syn_ramstyle = "block_ram" *)              reg [15:0]      mask_search  [0:MASK_WORDS-1];
+    (* syn_ramstyle = "block_ram" *)              reg [3:0]       tick_search  [0:MASK_WORDS-1];
     (* syn_ramstyle = "block_ram", no_rw_check *) reg [63:0]      page_pick    [0:PAGE_WORDS-1];
-    (* syn_ramstyle = "block_ram" *)              reg [63:0]      page_search  [0:PAGE_WORDS-1];
+    (* syn_ramstyle = "block_ram" *)              reg [5:0]       page_search  [0:PAGE_WORDS-1];
 
     wire [ROW_W-1:0] queue_read;
     reg  [15:0]      mask_read;
     reg  [63:0]      page_read;
-    reg  [15:0]      mask_found;
-    reg  [63:0]      page_found;
+    reg  [3:0]       tick_found;
+    reg  [5:0]       page_found;
 
     wire [4:0]       queue_read_address;
     wire [15:0]      mask_read_address;
@@ -310,7 +349,7 @@ module spill_manager #(
     reg              w_row_write;
     reg  [4:0]       w_side;
     reg  [ROW_W-1:0] w_row;
-    reg  [3:0]       w_keep;
+    wire [3:0]       w_keep;
     wire [2:0]       w_used;
     reg              w_mark_write;
     reg  [14:0]      w_rank;
@@ -347,8 +386,8 @@ module spill_manager #(
 
     always @(posedge clk) begin
         if (w_act & w_mark_write)
-            mask_search[mask_write_address] <= w_mask;
-        mask_found <= mask_search[mask_search_address];
+            tick_search[mask_write_address] <= lowest16(w_mask);
+        tick_found <= tick_search[mask_search_address];
     end
 
     always @(posedge clk) begin
@@ -359,7 +398,7 @@ module spill_manager #(
 
     always @(posedge clk) begin
         if (w_act & w_mark_write)
-            page_search[page_write_address] <= w_page;
+            page_search[page_write_address] <= lowest64(w_page);
         page_found <= page_search[page_search_address];
     end
 
@@ -368,28 +407,48 @@ module spill_manager #(
     // ========================================================================
     // One engine a cycle, round robin, straight into the request ring with
     // its window position. mgr_ready follows one cycle after the capture.
-    // The grant is one-hot, the lowest wanted engine at or above the
-    // pointer or else the lowest wanted one, and the pointer is kept as a
-    // mask of the engines above the last grant.
-    reg  [ENGINES-1:0] intake_upper;
+    // The grant is one-hot, the lowest wanted engine above the last grant
+    // or else the lowest wanted one. The round-robin order is held as a
+    // registered matrix, row k of intake_ahead marking the engines that go
+    // before engine k, so that the grant is a LUT tree and not a carry chain.
+    reg  [ENGINES*ENGINES-1:0] intake_ahead;
+    reg  [ENGINES-1:0] intake_grant;
+    reg  [ENGINES-1:0] intake_above;
     reg  [3:0]         intake_engine;
+    reg                ring_room;
     integer            k;
+    integer            j;
 
     wire [ENGINES-1:0] intake_wanted = mgr_valid & ~mgr_ready & ~clear;
-    wire [ENGINES-1:0] intake_above  = intake_wanted & intake_upper;
-    wire [ENGINES-1:0] intake_pool   = (intake_above != {ENGINES{1'b0}}) ? intake_above
-                                                                          : intake_wanted;
-    wire [ENGINES-1:0] intake_grant  = intake_pool & (~intake_pool + 1'b1);
     wire               intake_found  = intake_wanted != {ENGINES{1'b0}};
 
-    // Every channel is placed in its window in parallel, so that the
-    // subtraction is off the arbiter path. The bid ranks are inverted after
-    // the selection, once instead of per channel.
+    always @(*)
+        for (k = 0; k < ENGINES; k = k + 1)
+            intake_grant[k] = intake_wanted[k] &
+                              ((intake_wanted & intake_ahead[ENGINES * k +: ENGINES]) ==
+                               {ENGINES{1'b0}});
+
+    // engines above the grant, first in the next round
+    always @(*)
+        for (k = 0; k < ENGINES; k = k + 1) begin
+            intake_above[k] = 1'b0;
+            for (j = 0; j < k; j = j + 1)
+                intake_above[k] = intake_above[k] | intake_grant[j];
+        end
+
+    // Every channel is placed in its window and has its count chosen in
+    // parallel, so that the subtraction and the kind are off the arbiter
+    // path. The bid ranks are inverted after the selection, once instead of
+    // per channel.
     wire [16:0] channel_place [0:ENGINES-1];
+    wire [15:0] channel_count [0:ENGINES-1];
     generate
         for (g = 0; g < ENGINES; g = g + 1) begin : channel
             assign channel_place[g] = span(mgr_side[g], mgr_price[32 * g +: 32],
                                            base[2 * g + mgr_side[g]]);
+            assign channel_count[g] = (mgr_kind[2 * g +: 2] == KIND_SPILL) ?
+                                      mgr_level_count[16 * g +: 16] :
+                                      {14'd0, mgr_count[2 * g +: 2]};
         end
     endgenerate
 
@@ -398,8 +457,7 @@ module spill_manager #(
     reg         intake_ask;
     reg  [31:0] intake_price;
     reg  [32:0] intake_qty;
-    reg  [15:0] intake_levels;
-    reg  [1:0]  intake_orders;
+    reg  [15:0] intake_count;
     reg  [16:0] intake_span;
     always @(*) begin
         intake_engine = 4'd0;
@@ -407,8 +465,7 @@ module spill_manager #(
         intake_ask    = 1'b0;
         intake_price  = 32'd0;
         intake_qty    = 33'd0;
-        intake_levels = 16'd0;
-        intake_orders = 2'd0;
+        intake_count  = 16'd0;
         intake_span   = 17'd0;
         for (k = 0; k < ENGINES; k = k + 1)
             if (intake_grant[k]) begin
@@ -417,15 +474,13 @@ module spill_manager #(
                 intake_ask    = intake_ask    | mgr_side[k];
                 intake_price  = intake_price  | mgr_price[32 * k +: 32];
                 intake_qty    = intake_qty    | mgr_qty[33 * k +: 33];
-                intake_levels = intake_levels | mgr_level_count[16 * k +: 16];
-                intake_orders = intake_orders | mgr_count[2 * k +: 2];
+                intake_count  = intake_count  | channel_count[k];
                 intake_span   = intake_span   | channel_place[k];
             end
     end
 
     wire [4:0]  intake_side  = {intake_engine, intake_ask};
     wire [16:0] intake_place = ranked(intake_ask, intake_span);
-    wire [15:0] intake_count = (intake_kind == KIND_SPILL) ? intake_levels : {14'd0, intake_orders};
 
     // ========================================================================
     // Request ring
@@ -437,8 +492,8 @@ module spill_manager #(
     // their order.
     localparam REQ_W = 2 + 32 + 33 + 16 + 17;
 
-    reg  [REQ_W-1:0] ring_data [0:7];
-    reg  [4:0]       ring_side [0:7];
+    reg  [REQ_W-3:15] ring_data [0:7];
+    reg  [8*5-1:0]   ring_side;
     reg  [ENGINES-1:0] ring_engine [0:7];
     reg  [7:0]       ring_pending;
     reg  [7:0]       ring_issued;
@@ -446,13 +501,56 @@ module spill_manager #(
     reg  [2:0]       ring_back;
     reg  [3:0]       ring_used;
 
-    wire        intake_take  = intake_found & (ring_used != 4'd8);
-    wire [REQ_W-1:0] intake_entry = {intake_kind, intake_price, intake_qty,
-                                     intake_count, intake_place};
+    wire        intake_take  = intake_found & ring_room;
+
+    integer row;
+    integer column;
+    always @(posedge clk)
+        for (row = 0; row < ENGINES; row = row + 1)
+            for (column = 0; column < ENGINES; column = column + 1)
+                if (rst)
+                    intake_ahead[ENGINES * row + column] <= column < row;
+                else if (intake_take)
+                    intake_ahead[ENGINES * row + column] <=
+                        (intake_above[column] & ~intake_above[row]) |
+                        ((intake_above[column] ~^ intake_above[row]) & (column < row));
+
+    wire [REQ_W-3:15] intake_entry = {intake_price, intake_qty, intake_count,
+                                      intake_place[16:15]};
+
+    // The kind, window flag, rank and one-hot side of every entry are kept
+    // apart from the data so that the offer can register them ahead of the
+    // pick. They are registers because Yosys merges LUT RAM reads of the
+    // oldest and the second oldest entry into one port behind a multiplexer
+    // on take_request.
+    reg  [8*18-1:0]    ring_key;
+    reg  [8*SIDES-1:0] ring_hot;
+    reg  [SIDES-1:0]   intake_hot;
+    integer            entry;
+    wire [17:0]        intake_key = {intake_kind, intake_place[16], intake_place[14:0]};
+
+    // An offer with no request behind it holds side 0 and the key of the
+    // free entry at ring_back, the entry that offer_index then names.
+    wire [17:0]        back_key   = intake_take ? intake_key : ring_key[18 * ring_back +: 18];
+
+    always @(*) begin
+        for (k = 0; k < ENGINES; k = k + 1) begin
+            intake_hot[2 * k]     = intake_grant[k] & ~mgr_side[k];
+            intake_hot[2 * k + 1] = intake_grant[k] & mgr_side[k];
+        end
+        intake_hot[0] = intake_hot[0] | ~intake_found;
+    end
 
     always @(posedge clk)
         if (intake_take)
             ring_data[ring_back] <= intake_entry;
+
+    always @(posedge clk)
+        for (entry = 0; entry < 8; entry = entry + 1)
+            if (intake_take & (ring_back == entry[2:0])) begin
+                ring_key[18 * entry +: 18]       <= intake_key;
+                ring_hot[SIDES * entry +: SIDES] <= intake_hot;
+            end
 
     // The oldest pending entry, and the oldest but the one on offer, which
     // is offered next when the pick takes the current offer. The oldest is
@@ -483,7 +581,6 @@ module spill_manager #(
     reg  [4:0]  trans_side   [0:7];
     reg  [ENGINES-1:0] trans_engine [0:7];
     reg  [14:0] trans_rank   [0:7];
-    reg  [19:0] trans_tick   [0:7];
     reg  [52:0] trans_sum    [0:7];
     reg  [31:0] trans_qty    [0:7];
     reg  [15:0] trans_count  [0:7];
@@ -519,6 +616,7 @@ module spill_manager #(
     wire        list_ready;
     wire        list_done_valid;
     wire [4:0]  list_done_side;
+    wire [SIDES-1:0] list_done_hot;
     wire        list_done_pop;
     wire        list_done_found;
     wire        list_done_created;
@@ -533,7 +631,8 @@ module spill_manager #(
     // Demoted levels wait in block RAM, one per side. A side's word is
     // never offered in the cycle it is written, so no bypass is needed.
     localparam DEMOTE_W = 32 + 32 + 16 + 17;
-    (* syn_ramstyle = "block_ram", no_rw_check *) reg [DEMOTE_W-1:0] demote_memory [0:SIDES-1];
+    (* syn_ramstyle = "block_ram", no_rw_check *) reg [DEMOTE_W-1:15] demote_memory [0:SIDES-1];
+    (* syn_ramstyle = "distributed" *)             reg [15:0]          demote_key    [0:SIDES-1];
 
     // ========================================================================
     // Pick
@@ -548,7 +647,6 @@ module spill_manager #(
     reg         d_valid;
     reg         d_claim;
     reg         w_valid;
-    reg         w_claim;
 
     // Room for the item and the ones ahead of it. Both flags are registered
     // from the counts of the next cycle, once for a pick in this cycle and
@@ -561,40 +659,53 @@ module spill_manager #(
     reg        d_opens;
     wire       pair_room  = r_valid ? pair_room_picked : pair_room_idle;
     wire       trans_room = (r_valid & r_opens) ? trans_room_picked : trans_room_idle;
-    wire       list_free  = list_ready & ~(r_valid & r_claim) & ~(d_valid & d_claim) &
-                            ~(w_valid & w_claim);
+    // no list command claimed by the decide and write stages, registered
+    // from the read and decide stages
+    reg        later_unclaimed;
+    wire       list_free  = list_ready & ~(r_valid & r_claim) & later_unclaimed;
+
+    always @(posedge clk)
+        if (rst)
+            later_unclaimed <= 1'b1;
+        else
+            later_unclaimed <= ~(r_valid & r_claim) & ~(d_valid & d_claim);
 
     // request offer: the oldest pending ring entry, read from the ring
     reg              offer_valid;
     wire             offer_blocked;
     reg  [4:0]       offer_side;
-    wire [REQ_W-1:0] offer_entry  = ring_data[offer_index];
-    wire [1:0]       offer_kind   = offer_entry[REQ_W-1 -: 2];
-    wire             offer_inside = offer_entry[16];
+    reg  [SIDES-1:0] offer_hot;
+    reg  [17:0]      offer_key;
+    wire [REQ_W-3:15] offer_entry = ring_data[offer_index];
+    wire [1:0]       offer_kind   = offer_key[17:16];
+    wire             offer_inside = offer_key[15];
     wire             offer_refill = offer_kind == KIND_REFILL;
 
     // transaction offer: the next transaction in order
     reg         trans_offer_valid;
     reg  [2:0]  trans_offer_slot;
     reg  [4:0]  trans_offer_side;
+    reg  [SIDES-1:0] trans_offer_hot;
     reg  [14:0] trans_offer_rank;
     reg         trans_offer_modify;
     reg         trans_offer_blocked;
     reg         trans_offer_dead;
 
-    // demote offer
-    reg                 demote_offer_valid;
-    reg  [4:0]          demote_offer_side;
-    reg  [DEMOTE_W-1:0] demote_offer_entry;
+    // demote offer, its window flag and rank in a LUT RAM beside the word
+    reg                  demote_offer_valid;
+    reg  [4:0]           demote_offer_side;
+    reg  [SIDES-1:0]     demote_offer_hot;
+    reg  [DEMOTE_W-1:15] demote_offer_entry;
+    reg  [15:0]          demote_offer_key;
 
     // top-up offer
-    reg         topup_offer_valid;
-    reg  [4:0]  topup_offer_side;
-    reg         topup_offer_list;
+    reg              topup_offer_valid;
+    reg  [4:0]       topup_offer_side;
+    reg  [SIDES-1:0] topup_offer_hot;
+    reg              topup_offer_list;
 
     // The offers were formed against the side state of this cycle, less the
     // item picked in the last one, which is now in the read stage.
-    wire just_picked_request = r_valid & (r_side == offer_side);
     wire just_picked_trans   = r_valid & (r_side == trans_offer_side);
     wire just_picked_demote  = r_valid & (r_side == demote_offer_side);
     wire just_picked_topup   = r_valid & (r_side == topup_offer_side);
@@ -604,18 +715,18 @@ module spill_manager #(
                            (trans_offer_dead | (~trans_offer_blocked & ~just_picked_trans));
 
     // overflow-list answers
-    wire list_candidate = list_done_valid & ~side_busy[list_done_side];
+    wire list_candidate = list_done_valid & ~at_side(side_busy, list_done_hot);
 
     // demotes
     wire demote_candidate = demote_offer_valid & ~just_picked_demote &
-                            (demote_offer_entry[16] | list_free) & pair_room;
+                            (demote_offer_key[15] | list_free) & pair_room;
 
     // top-ups
     wire topup_candidate = topup_offer_valid & ~just_picked_topup &
                            (~topup_offer_list | list_free) & pair_room & trans_room;
 
-    // requests
-    wire request_candidate = offer_valid & ~offer_blocked & ~just_picked_request &
+    // requests, where side_blocked also holds the side picked in the last cycle
+    wire request_candidate = offer_valid & ~offer_blocked &
                              (offer_inside | list_free | offer_refill) & pair_room & trans_room;
 
     // A waiting engine's refill goes ahead of an answer of its own side,
@@ -631,45 +742,41 @@ module spill_manager #(
     wire take_request = ~take_trans & ~take_list & ~take_demote & ~take_topup & request_candidate;
     wire take_any     = take_trans | take_list | take_demote | take_topup | take_request;
 
-    reg  [2:0]  pick_type;
-    reg  [4:0]  pick_side;
-    reg  [14:0] pick_rank;
-    wire [14:0] pick_head;
-    always @(*) begin
-        if (take_trans) begin
-            pick_type = trans_offer_modify ? ITEM_COMPLETE : ITEM_ANSWER;
-            pick_side = trans_offer_side;
-            pick_rank = trans_offer_rank;
-        end else if (take_list) begin
-            pick_type = ITEM_LIST;
-            pick_side = list_done_side;
-            pick_rank = 15'd0;
-        end else if (take_demote) begin
-            pick_type = ITEM_DEMOTE;
-            pick_side = demote_offer_side;
-            pick_rank = demote_offer_entry[14:0];
-        end else if (take_topup) begin
-            pick_type = ITEM_TOPUP;
-            pick_side = topup_offer_side;
-            pick_rank = pick_head;
-        end else begin
-            pick_type = ITEM_REQUEST;
-            pick_side = offer_side;
-            pick_rank = offer_refill ? pick_head : offer_entry[14:0];
-        end
-    end
+    // Only a top-up or a refill reads the head at the pick. Each offer has
+    // its own copy of the head memories, addressed from its offer register,
+    // so the head reads run beside the candidate checks.
+    wire [44:0] written_read;
+    wire [44:0] searched_read;
+    wire [14:0] topup_head = at_side(head_by_write, topup_offer_hot) ? written_read[44:30]
+                                                                      : searched_read[44:30];
+    wire [14:0] offer_head = at_side(head_by_write, offer_hot) ? written_read[29:15]
+                                                                : searched_read[29:15];
 
-    // Only a top-up or a refill reads the head at the pick. The side is
-    // chosen by topup_candidate, which settles ahead of the pick, to keep
-    // the head read off the path to the block RAM addresses.
-    // The source bits of both offers are looked up beforehand, because
-    // head_by_write is a register vector and its decode is slower than the
-    // LUT RAM reads.
-    wire [4:0] head_side   = topup_candidate ? topup_offer_side : offer_side;
-    wire       head_source = topup_candidate ? head_by_write[topup_offer_side]
-                                             : head_by_write[offer_side];
+    // Item of every source, as {type, side, rank}
+    wire [22:0] trans_item   = {trans_offer_modify ? ITEM_COMPLETE : ITEM_ANSWER,
+                                trans_offer_side, trans_offer_rank};
+    wire [22:0] list_item    = {ITEM_LIST, list_done_side, 15'd0};
+    wire [22:0] demote_item  = {ITEM_DEMOTE, demote_offer_side, demote_offer_key[14:0]};
+    wire [22:0] topup_item   = {ITEM_TOPUP, topup_offer_side, topup_head};
+    wire [22:0] request_item = {ITEM_REQUEST, offer_side,
+                                offer_refill ? offer_head : offer_key[14:0]};
 
-    assign pick_head = head_source ? head_written[head_side] : head_searched[head_side];
+    // Only take_trans waits for the request checks, through refill_first,
+    // so it selects last.
+    wire [22:0] later_item = list_candidate   ? list_item :
+                             demote_candidate ? demote_item :
+                             topup_candidate  ? topup_item : request_item;
+    wire [22:0] pick_item  = take_trans ? trans_item : later_item;
+
+    // one-hot side of the pick, from the one-hot sides of the offers
+    wire [SIDES-1:0] later_hot = list_candidate   ? list_done_hot :
+                                 demote_candidate ? demote_offer_hot :
+                                 topup_candidate  ? topup_offer_hot : offer_hot;
+    wire [SIDES-1:0] pick_hot  = take_trans ? trans_offer_hot : later_hot;
+
+    wire [2:0]  pick_type = pick_item[22:20];
+    wire [4:0]  pick_side = pick_item[19:15];
+    wire [14:0] pick_rank = pick_item[14:0];
 
     // The write stage needs the head as it stands in its own cycle. It is
     // read in the read stage, and a head that the search writes later is
@@ -689,7 +796,6 @@ module spill_manager #(
     // ========================================================================
     // Read stage
     // ========================================================================
-    reg         r_live;
     reg  [2:0]  r_type;
     reg  [2:0]  r_ring;
     reg  [4:0]  r_side;
@@ -719,15 +825,14 @@ module spill_manager #(
         end else begin
             r_valid <= take_any;
         end
-        r_live       <= ~clear_side[pick_side];
         r_type       <= pick_type;
         r_ring       <= offer_index;
-        r_head_valid <= take_topup | head_valid[offer_side];
+        r_head_valid <= take_topup | at_side(head_valid, offer_hot);
         r_side       <= pick_side;
-        r_hot        <= side_bit(pick_side);
+        r_hot        <= pick_hot;
         r_rank       <= pick_rank;
         r_kind       <= take_request ? offer_kind : KIND_DEEP;
-        r_claim      <= (take_demote & ~demote_offer_entry[16]) |
+        r_claim      <= (take_demote & ~demote_offer_key[15]) |
                         (take_topup & topup_offer_list) |
                         (take_request & ~offer_inside & ~offer_refill);
         r_word_qty   <= trans_qty[trans_offer_slot];
@@ -769,6 +874,9 @@ module spill_manager #(
         end
     end
 
+    // A side cleared in the pick cycle makes the item dead.
+    wire        r_live = ~at_side(clear_held, r_hot);
+
     // Ladder base of the item's side
     reg  [31:0] r_base;
     integer     h;
@@ -780,11 +888,19 @@ module spill_manager #(
 
     // Stale words read under a clear summary bit count as zero.
     wire        r_ladder_any = at_side(ladder_any, r_hot);
-    wire [31:0] r_group      = r_ladder_any ? group_summary[r_side] : 32'd0;
-    wire [14:0] r_head       = at_side(head_by_write, r_hot) ? head_written[r_side]
-                                                             : head_searched[r_side];
-    wire        r_group_bit = r_group[r_rank[14:10]];
-    wire        r_page_bit  = r_group_bit & page_read[r_rank[9:4]];
+    wire [31:0] r_group_word = group_summary[r_side];
+    wire [31:0] r_group      = r_ladder_any ? r_group_word : 32'd0;
+    wire [14:0] r_head       = at_side(head_by_write, r_hot) ? written_read[14:0]
+                                                             : searched_read[14:0];
+
+    // The group and page bits are AND-ORs over a one-hot rank, decoded from
+    // the register while the memory words are on their way, because the
+    // block RAM output leaves too little of the cycle for a 64-way
+    // multiplexer.
+    wire [63:0] r_page_hot  = 64'd1 << r_rank[9:4];
+    wire [31:0] r_group_hot = 32'd1 << r_rank[14:10];
+    wire        r_group_bit = r_ladder_any & ((r_group_word & r_group_hot) != 32'd0);
+    wire        r_page_bit  = r_group_bit & ((page_read & r_page_hot) != 64'd0);
     wire [63:0] r_page      = r_group_bit ? page_read : 64'd0;
     wire [15:0] r_mask      = r_page_bit ? mask_read : 16'd0;
     wire [31:0] r_tick_price = r_base + {17'd0, r_side[0] ? r_rank : ~r_rank};
@@ -882,6 +998,7 @@ module spill_manager #(
     reg  [OUTSIDE_W-1:0] d_outside;
     reg              d_full;
     reg  [ENGINES-1:0] d_engine_hot;
+    reg  [SIDES-1:0] d_hot;
 
     always @(posedge clk) begin
         if (rst)
@@ -889,6 +1006,7 @@ module spill_manager #(
         else
             d_valid <= r_valid;
         d_engine_hot <= engine_of_side(r_hot);
+        d_hot        <= r_hot;
         d_live       <= r_live & ~at_side(clear_side, r_hot);
         d_claim      <= r_claim;
         d_type       <= r_type;
@@ -1320,54 +1438,24 @@ module spill_manager #(
         endcase
     end
 
-    // one-hot selects of the row edit
-    reg [3:0] keep;
-    reg [3:0] take_later;
-    reg [3:0] take_earlier;
-    reg [3:0] take_new;
-    integer q;
-    always @(*) begin
-        keep         = 4'b1111;
-        take_later   = 4'b0000;
-        take_earlier = 4'b0000;
-        take_new     = 4'b0000;
-        for (q = 0; q < 4; q = q + 1)
-            case (edit)
-                EDIT_UPDATE:
-                    if (q[1:0] == edit_index) begin
-                        keep[q]     = 1'b0;
-                        take_new[q] = 1'b1;
-                    end
-                EDIT_REMOVE:
-                    if (q[1:0] >= edit_index) begin
-                        keep[q] = 1'b0;
-                        if (edit_append && q[2:0] == used - 3'd1)
-                            take_new[q] = 1'b1;
-                        else
-                            take_later[q] = 1'b1;
-                    end
-                EDIT_INSERT:
-                    if (q[2:0] == edit_slot) begin
-                        keep[q]     = 1'b0;
-                        take_new[q] = 1'b1;
-                    end else if (q[2:0] > edit_slot) begin
-                        keep[q]         = 1'b0;
-                        take_earlier[q] = 1'b1;
-                    end
-                default: ;
-            endcase
-    end
-
     // ========================================================================
     // Write stage
     // ========================================================================
     reg         w_drop;
     reg  [2:0]  w_type;
     reg  [2:0]  w_ring;
+    reg  [SIDES-1:0]   w_hot;
     reg  [ROW_W-1:0]   w_row_before;
-    reg  [3:0]         w_later;
-    reg  [3:0]         w_earlier;
-    reg  [3:0]         w_new;
+    reg                w_edit_append;
+    reg                w_row_live;
+
+    // FSM extraction is turned off for the edit registers, because Yosys
+    // crashes while extracting them.
+    (* fsm_encoding = "none" *) reg [1:0] w_edit;
+    (* fsm_encoding = "none" *) reg [1:0] w_edit_index;
+    (* fsm_encoding = "none" *) reg [2:0] w_edit_slot;
+    (* fsm_encoding = "none" *) reg [2:0] w_used_before;
+
     reg  [ENTRY_W-1:0] w_edit_entry;
     reg  [31:0] w_group;
     reg         w_group_write;
@@ -1418,18 +1506,20 @@ module spill_manager #(
         else
             w_valid <= d_valid;
         w_live          <= d_valid & d_live & ~clear_side[d_side];
-        w_claim         <= d_claim;
         w_drop          <= drop;
         w_type          <= d_type;
         w_ring          <= d_ring;
         w_side          <= d_side;
+        w_hot           <= d_hot;
         w_rank          <= d_rank;
         w_row_write     <= ~drop & (edit != EDIT_NONE);
         w_row_before    <= d_row;
-        w_keep          <= keep & {4{d_row_live}};
-        w_later         <= take_later;
-        w_earlier       <= take_earlier;
-        w_new           <= take_new;
+        w_edit          <= edit;
+        w_edit_index    <= edit_index;
+        w_edit_slot     <= edit_slot;
+        w_edit_append   <= edit_append;
+        w_used_before   <= used;
+        w_row_live      <= d_row_live;
         w_edit_entry    <= edit_entry;
         w_mark_write    <= ~drop & (mark != MARK_NONE);
         w_mask          <= (mark == MARK_SET) ? mask_added : mask_removed;
@@ -1476,6 +1566,47 @@ module spill_manager #(
         w_outside_down  <= ~drop & outside_down;
         w_outside       <= d_outside;
     end
+
+    // One-hot selects of the row edit. They are decoded in the write stage
+    // from the registered edit, to keep the decode off the decide stage.
+    reg [3:0] kept;
+    reg [3:0] w_later;
+    reg [3:0] w_earlier;
+    reg [3:0] w_new;
+    integer q;
+    always @(*) begin
+        kept      = 4'b1111;
+        w_later   = 4'b0000;
+        w_earlier = 4'b0000;
+        w_new     = 4'b0000;
+        for (q = 0; q < 4; q = q + 1)
+            case (w_edit)
+                EDIT_UPDATE:
+                    if (q[1:0] == w_edit_index) begin
+                        kept[q]  = 1'b0;
+                        w_new[q] = 1'b1;
+                    end
+                EDIT_REMOVE:
+                    if (q[1:0] >= w_edit_index) begin
+                        kept[q] = 1'b0;
+                        if (w_edit_append && q[2:0] == w_used_before - 3'd1)
+                            w_new[q] = 1'b1;
+                        else
+                            w_later[q] = 1'b1;
+                    end
+                EDIT_INSERT:
+                    if (q[2:0] == w_edit_slot) begin
+                        kept[q]  = 1'b0;
+                        w_new[q] = 1'b1;
+                    end else if (q[2:0] > w_edit_slot) begin
+                        kept[q]      = 1'b0;
+                        w_earlier[q] = 1'b1;
+                    end
+                default: ;
+            endcase
+    end
+
+    assign w_keep = kept & {4{w_row_live}};
 
     // An item of a side cleared in its own write cycle still writes. The
     // clear overrides every per-side register it touches, and a transaction
@@ -1535,29 +1666,32 @@ module spill_manager #(
     endgenerate
 
     always @(posedge clk)
-        if (w_act & w_demote_set)
-            demote_memory[w_side] <= w_demote_value;
+        if (w_act & w_demote_set) begin
+            demote_memory[w_side] <= w_demote_value[DEMOTE_W-1:15];
+            demote_key[w_side]    <= {w_demote_value[16], w_demote_value[14:0]};
+        end
 
     // ------------------------------------------------------------------------
     // Head search
     // ------------------------------------------------------------------------
     // A write stage that empties the head offers its side at once. Five
-    // steps follow, one search in flight per step: the page summary read, its
-    // word registered, the tick mask read, its lowest bit registered, and
-    // the head write. Each block-RAM word is registered before it is
-    // encoded, because the block RAM's clock-to-out leaves too little of
-    // the cycle. A ladder level added to the side by a write stage during
-    // the search is merged into its result, and a level removed voids it,
-    // so the side is searched again.
+    // steps follow, one search in flight per step: the page summary read,
+    // its lowest page registered, the tick mask read, its lowest tick
+    // registered, and the head write. The search copies return the lowest
+    // bits already encoded, so no logic follows the block RAM clock-to-out.
+    // A ladder level added to the side by a write stage during the search
+    // is merged into its result, and a level removed voids it, so the side
+    // is searched again.
     reg  [4:1]  search_valid;
     reg  [4:0]  search_side  [1:4];
     reg  [4:0]  search_group [1:4];
     reg  [5:0]  search_page  [3:4];
     reg  [3:0]  search_tick;
-    reg  [63:0] search_word;
+    reg  [5:0]  search_page2;
     reg  [4:1]  search_void;
     reg  [4:1]  search_merge;
     reg  [14:0] search_rank  [1:4];
+    reg  [4*SIDES-1:0] search_hot;
 
     wire [SIDES-1:0] search_mine;
     reg  [SIDES-1:0] search_running;
@@ -1567,20 +1701,20 @@ module spill_manager #(
         search_running = {SIDES{1'b0}};
         for (m = 1; m <= 4; m = m + 1)
             if (search_valid[m])
-                search_running = search_running | side_bit(search_side[m]);
+                search_running = search_running | search_hot[SIDES * (m - 1) +: SIDES];
     end
 
     wire [SIDES-1:0] search_wanted = ~head_valid & ladder_any & ~search_running & ~clear_side;
 
     reg              search_offer_valid;
     reg  [4:0]       search_offer_side;
+    reg  [SIDES-1:0] search_offer_hot;
     wire [4:0]       search_side0  = search_offer_side;
-    wire             search_start  = search_offer_valid & search_wanted[search_side0];
+    wire             search_start  = search_offer_valid & at_side(search_wanted, search_offer_hot);
+    wire [SIDES-1:0] search_next   = lowest_hot(search_wanted & ~search_mine);
     wire [4:0]       search_group0 = lowest_group[search_side0];
-    wire [5:0]       search_page2  = lowest64(search_word);
 
-    assign search_mine = search_start ? side_bit(search_side0)
-                                      : {SIDES{1'b0}};
+    assign search_mine = {SIDES{search_start}} & search_offer_hot;
 
     assign page_search_address = {search_side0, search_group0};
     assign mask_search_address = {search_side[2], search_group[2], search_page2};
@@ -1611,10 +1745,11 @@ module spill_manager #(
                 search_valid[n] <= search_valid[n-1] & ~clear_side[search_side[n-1]];
             search_offer_valid <= w_drops_head | ((search_wanted & ~search_mine) != {SIDES{1'b0}});
         end
-        search_offer_side <= w_drops_head ? w_side
-                                          : lowest32({{(32-SIDES){1'b0}}, search_wanted & ~search_mine});
+        search_offer_side <= w_drops_head ? w_side : index_of(search_next);
+        search_offer_hot  <= w_drops_head ? w_hot : search_next;
 
         search_side[1]  <= search_side0;
+        search_hot      <= {search_hot[3 * SIDES - 1:0], search_offer_hot};
         search_group[1] <= search_group0;
         search_void[1]  <= w_removes & w_on0;
         search_merge[1] <= w_adds & w_on0;
@@ -1626,10 +1761,10 @@ module spill_manager #(
             search_merge[n] <= search_merge[n-1] | (w_adds & w_on[n-1]);
             search_rank[n]  <= (w_adds & w_on[n-1]) ? merged[n-1] : search_rank[n-1];
         end
-        search_word    <= page_found;
+        search_page2   <= page_found;
         search_page[3] <= search_page2;
         search_page[4] <= search_page[3];
-        search_tick    <= lowest16(mask_found);
+        search_tick    <= tick_found;
     end
 
     wire [14:0] search_found = {search_group[4], search_page[4], search_tick};
@@ -1647,18 +1782,34 @@ module spill_manager #(
     // ------------------------------------------------------------------------
     // The search and the write stage can both set a head in one cycle, so
     // each writes its own LUT RAM, and head_by_write marks the sides whose
-    // newest head came from the write stage.
+    // newest head came from the write stage. There are three copies, read
+    // by the read stage, the request offer and the top-up offer.
     wire head_set = w_act & w_ladder_add & (head_valid[w_side] ? (w_rank < w_head) : ~w_ladder_was);
 
+    wire [14:0] head_address = {topup_offer_side, offer_side, r_side};
+
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : head_copy
+            reg [14:0] searched [0:SIDES-1];
+            reg [14:0] written  [0:SIDES-1];
+
+            always @(posedge clk) begin
+                if (~rst & search_done)
+                    searched[search_done_side] <= search_rank_out;
+                if (~rst & head_set)
+                    written[w_side] <= w_rank;
+            end
+
+            assign searched_read[15 * g +: 15] = searched[head_address[5 * g +: 5]];
+            assign written_read[15 * g +: 15]  = written[head_address[5 * g +: 5]];
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        if (~rst & search_done) begin
-            head_searched[search_done_side] <= search_rank_out;
+        if (~rst & search_done)
             head_by_write[search_done_side] <= 1'b0;
-        end
-        if (~rst & head_set) begin
-            head_written[w_side]  <= w_rank;
+        if (~rst & head_set)
             head_by_write[w_side] <= 1'b1;
-        end
     end
 
     // ------------------------------------------------------------------------
@@ -1749,15 +1900,15 @@ module spill_manager #(
             side_busy <= {SIDES{1'b0}};
         end else begin
             for (s = 0; s < SIDES; s = s + 1)
-                side_busy[s] <= (side_busy[s] & ~(w_valid & (w_side == s[4:0]))) |
-                                (take_any & (pick_side == s[4:0]));
+                side_busy[s] <= (side_busy[s] & ~(w_valid & w_hot[s])) | (take_any & pick_hot[s]);
         end
     end
 
     // ------------------------------------------------------------------------
     // Request ring bookkeeping
     // ------------------------------------------------------------------------
-    wire w_request = w_valid & w_live & (w_type == ITEM_REQUEST);
+    wire w_request    = w_valid & w_live & (w_type == ITEM_REQUEST);
+    wire ring_advance = (ring_used != 4'd0) & ~ring_pending[ring_front] & ~ring_issued[ring_front];
     wire w_retry   = w_request & w_drop;
 
     always @(posedge clk) begin
@@ -1767,14 +1918,13 @@ module spill_manager #(
             ring_front     <= 3'd0;
             ring_back      <= 3'd0;
             ring_used      <= 4'd0;
-            intake_upper   <= {ENGINES{1'b1}};
+            ring_room      <= 1'b1;
             mgr_ready      <= {ENGINES{1'b0}};
         end else begin
-            mgr_ready <= intake_take ? intake_grant : {ENGINES{1'b0}};
+            mgr_ready <= intake_grant & {ENGINES{ring_room}};
             if (intake_take) begin
-                intake_upper            <= ~(intake_grant | (intake_grant - 1'b1));
                 ring_pending[ring_back] <= 1'b1;
-                ring_side[ring_back]    <= intake_side;
+                ring_side[5 * ring_back +: 5] <= intake_side;
                 ring_engine[ring_back]  <= intake_grant;
                 ring_back               <= ring_back + 3'd1;
             end
@@ -1796,12 +1946,17 @@ module spill_manager #(
                     ring_issued[s]  <= 1'b0;
                 end
 
-            if (ring_used != 4'd0 && !ring_pending[ring_front] && !ring_issued[ring_front]) begin
+            if (ring_advance) begin
                 ring_front <= ring_front + 3'd1;
                 ring_used  <= ring_used + {3'd0, intake_take} - 4'd1;
             end else begin
                 ring_used  <= ring_used + {3'd0, intake_take};
             end
+
+            // The ring is full next cycle when it is full now and its front
+            // stays, or when one entry is left and it is taken.
+            ring_room <= ~(~ring_advance & ((ring_used == 4'd8) |
+                                            ((ring_used == 4'd7) & intake_take)));
         end
     end
 
@@ -1838,9 +1993,9 @@ module spill_manager #(
     // A side that a write stage or the head search may change in this
     // cycle is not offered a top-up, because its head may move. A side picked in this
     // cycle is busy in the next, where the pick checks it again.
-    wire [SIDES-1:0] w_ends  = w_valid ? side_bit(w_side) : {SIDES{1'b0}};
+    wire [SIDES-1:0] w_ends  = {SIDES{w_valid}} & w_hot;
     wire [SIDES-1:0] touched = w_ends |
-        (search_valid[4] ? side_bit(search_side[4]) : {SIDES{1'b0}});
+                               ({SIDES{search_valid[4]}} & search_hot[4 * SIDES - 1 -: SIDES]);
 
     // busy state of the next cycle, apart from this cycle's pick
     wire [SIDES-1:0] busy_next = side_busy & ~w_ends;
@@ -1848,32 +2003,54 @@ module spill_manager #(
     // The request offer is checked against the side state of the pick
     // cycle. A side cleared in the last cycle stays blocked for this one,
     // because the offer may still hold a request that the clear dropped.
+    // side_blocked is side_busy | demote_valid | list_busy | clear_held,
+    // registered from their next values, so that the check of the offer is
+    // an AND-OR over its one-hot side.
     reg  [SIDES-1:0] clear_held;
-    wire [SIDES-1:0] blocked_now = side_busy | demote_valid | list_busy | clear_held;
+    reg  [SIDES-1:0] side_blocked;
+    reg  [SIDES-1:0] blocked_next;
+
+    always @(*)
+        for (s = 0; s < SIDES; s = s + 1)
+            if (w_act & (w_side == s[4:0]))
+                blocked_next[s] = ((demote_valid[s] | w_demote_set) & ~w_demote_clear) |
+                                  ((list_busy[s] | w_list_command) & ~w_list_done);
+            else
+                blocked_next[s] = demote_valid[s] | list_busy[s];
 
     always @(posedge clk)
-        if (rst)
-            clear_held <= {SIDES{1'b0}};
-        else
-            clear_held <= clear_side;
+        if (rst) begin
+            clear_held   <= {SIDES{1'b0}};
+            side_blocked <= {SIDES{1'b0}};
+        end else begin
+            clear_held   <= clear_side;
+            side_blocked <= blocked_next | busy_next | clear_side |
+                            ({SIDES{take_any}} & pick_hot);
+        end
 
-    assign offer_blocked = blocked_now[offer_side];
+    assign offer_blocked = at_side(side_blocked, offer_hot);
 
     // A waiting demote never changes, so its offer needs no such check.
     // Both offers leave out a side whose write stage ends in this cycle, one
     // cycle longer than needed, to keep the decode off this path.
     wire [SIDES-1:0] demote_wanted = demote_valid & ~side_busy;
-    wire [4:0]       demote_side   = lowest32({{(32-SIDES){1'b0}}, demote_wanted});
+    // The word read while no demote waits is unused, at side 16.
+    wire [SIDES-1:0] demote_first  = lowest_hot(demote_wanted);
+    wire [4:0]       demote_side   = (demote_wanted != {SIDES{1'b0}}) ?
+                                     index_of(demote_first) : 5'd16;
     wire [SIDES-1:0] topup_wanted  = work & ~side_busy & ~demote_valid & ~list_busy & ~touched;
-    wire [4:0]       topup_side    = lowest32({{(32-SIDES){1'b0}}, topup_wanted});
+    wire [SIDES-1:0] topup_first   = lowest_hot(topup_wanted);
+    wire [4:0]       topup_side    = index_of(topup_first);
 
-    // demote word from block RAM
-    always @(posedge clk)
+    // demote word from block RAM, and its key from the LUT RAM copy
+    always @(posedge clk) begin
         demote_offer_entry <= demote_memory[demote_side];
+        demote_offer_key   <= demote_key[demote_side];
+    end
 
     wire [2:0]  trans_after = next_slot + 3'd1;
-    wire [19:0] next_tick   = trans_tick[next_slot];
-    wire [19:0] after_tick  = trans_tick[trans_after];
+    wire [19:0] next_tick   = tick_read[19:0];
+    wire [19:0] after_tick  = tick_read[39:20];
     wire        got_next    = trans_got_qty[next_slot] & trans_got_count[next_slot];
     wire        got_after   = trans_got_qty[trans_after] & trans_got_count[trans_after];
 
@@ -1889,11 +2066,15 @@ module spill_manager #(
             if (take_request) begin
                 offer_valid <= ~w_retry & (later_any | intake_take);
                 offer_index <= later_any ? ring_second : ring_back;
-                offer_side  <= later_any ? ring_side[ring_second] : intake_side;
+                offer_side  <= later_any ? ring_side[5 * ring_second +: 5] : intake_side;
+                offer_hot   <= later_any ? ring_hot[SIDES * ring_second +: SIDES] : intake_hot;
+                offer_key   <= later_any ? ring_key[18 * ring_second +: 18] : back_key;
             end else begin
                 offer_valid <= ~w_retry & (ring_any | intake_take);
                 offer_index <= ring_any ? ring_oldest : ring_back;
-                offer_side  <= ring_any ? ring_side[ring_oldest] : intake_side;
+                offer_side  <= ring_any ? ring_side[5 * ring_oldest +: 5] : intake_side;
+                offer_hot   <= ring_any ? ring_hot[SIDES * ring_oldest +: SIDES] : intake_hot;
+                offer_key   <= ring_any ? ring_key[18 * ring_oldest +: 18] : back_key;
             end
 
             // offered once both words are in
@@ -1901,26 +2082,30 @@ module spill_manager #(
                 trans_offer_valid   <= (trans_next + 4'd1 != trans_tail) & got_after;
                 trans_offer_slot    <= trans_after;
                 trans_offer_side    <= after_tick[19:15];
+                trans_offer_hot     <= hot_read[2 * SIDES - 1 -: SIDES];
                 trans_offer_rank    <= after_tick[14:0];
                 trans_offer_modify  <= trans_modify[trans_after];
-                trans_offer_blocked <= busy_next[after_tick[19:15]];
+                trans_offer_blocked <= at_side(busy_next, hot_read[2 * SIDES - 1 -: SIDES]);
                 trans_offer_dead    <= trans_dead[trans_after];
             end else begin
                 trans_offer_valid   <= (trans_next != trans_tail) & got_next;
                 trans_offer_slot    <= next_slot;
                 trans_offer_side    <= next_tick[19:15];
+                trans_offer_hot     <= hot_read[SIDES - 1:0];
                 trans_offer_rank    <= next_tick[14:0];
                 trans_offer_modify  <= trans_modify[next_slot];
-                trans_offer_blocked <= busy_next[next_tick[19:15]];
+                trans_offer_blocked <= at_side(busy_next, hot_read[SIDES - 1:0]);
                 trans_offer_dead    <= trans_dead[next_slot];
             end
 
             demote_offer_valid <= demote_wanted != {SIDES{1'b0}};
             demote_offer_side  <= demote_side;
+            demote_offer_hot   <= demote_first;
 
             topup_offer_valid  <= topup_wanted != {SIDES{1'b0}};
             topup_offer_side   <= topup_side;
-            topup_offer_list   <= list_source[topup_side];
+            topup_offer_hot    <= topup_first;
+            topup_offer_list   <= at_side(list_source, topup_first);
         end
     end
 
@@ -1996,11 +2181,29 @@ module spill_manager #(
         end
     end
 
-    // The offers read the side and rank from a LUT RAM copy, and the busy
-    // tick search from the registers.
-    always @(posedge clk)
-        if (~rst & w_act & w_open)
-            trans_tick[tail_slot] <= {w_side, w_rank};
+    // The offers read the side, rank and one-hot side from LUT RAM copies,
+    // and the busy tick search from the registers. The next and the
+    // following slot have a copy each, because Yosys merges two reads of
+    // one LUT RAM into one port behind a multiplexer on take_trans.
+    wire [39:0]        tick_read;
+    wire [2*SIDES-1:0] hot_read;
+    wire [5:0]         tick_address = {trans_after, next_slot};
+
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : trans_copy
+            reg [19:0]      tick [0:7];
+            reg [SIDES-1:0] hot  [0:7];
+
+            always @(posedge clk)
+                if (~rst & w_act & w_open) begin
+                    tick[tail_slot] <= {w_side, w_rank};
+                    hot[tail_slot]  <= w_hot;
+                end
+
+            assign tick_read[20 * g +: 20]      = tick[tick_address[3 * g +: 3]];
+            assign hot_read[SIDES * g +: SIDES] = hot[tick_address[3 * g +: 3]];
+        end
+    endgenerate
 
     // The changes of a transaction are LUT RAM with one write port, shared
     // by the open and the merge, which never come from the same item.
@@ -2088,6 +2291,7 @@ module spill_manager #(
         .done_valid      (list_done_valid),
         .done_take       (take_list),
         .done_side       (list_done_side),
+        .done_hot        (list_done_hot),
         .done_pop        (list_done_pop),
         .done_found      (list_done_found),
         .done_created    (list_done_created),

@@ -24,6 +24,7 @@ module spill_overflow #(
     output reg                done_valid,
     input  wire               done_take,
     output reg  [4:0]         done_side,
+    output reg  [SIDES-1:0]   done_hot,
     output reg                done_pop,
     output reg                done_found,
     output reg                done_created,
@@ -152,6 +153,9 @@ module spill_overflow #(
     wire               create_bad    = (count != COUNT_PLUS) | qty[32];
 
     wire cleared = clear_side[side];
+
+    // one-hot copy of the finished side, for the manager's busy check
+    wire [SIDES-1:0] side_hot = {{(SIDES-1){1'b0}}, 1'b1} << side;
 
     // No read is in flight during a write, so the entry words hold still.
     reg [31:0] write_word;
@@ -421,6 +425,7 @@ module spill_overflow #(
                     near_level[side]  <= total_near != 11'd0;
                     done_valid        <= ~cleared;
                     done_side         <= side;
+                    done_hot          <= side_hot;
                     done_pop          <= op == OP_POP;
                     state             <= S_IDLE;
                 end
