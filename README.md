@@ -65,8 +65,8 @@ made them. Runs that decided something have a record under `runs/`.
 | Book engine out of context | 111.1 MHz | 115.49 MHz (seed 1) and 115.22 MHz (seed 2) | d25cd67, `make ooc UNIT=book_engine FREQ=111.1 SEED=n`, `runs/engine-ooc` |
 | Book engine size | plan 4,200 LUTs, buyer 3,200 | 1,916 LUT4, 202 carry cells, 24 LUT RAM cells, 1,178 FF, 2,416 logic cells (3,781 at f4517ab) | d25cd67, `flow/synth.tcl` with SYNTH_TOP=book_engine |
 | Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,138,960 checks pass | d25cd67, `make -C tb/unit/engine test` |
-| Spill manager out of context | 111.1 MHz | 76.11 MHz (seed 1) and 81.26 MHz (seed 2); 66.89 and 62.58 MHz before | S3_COMMIT, `make ooc UNIT=spill_manager FREQ=111.1 SEED=n` |
-| Spill manager size | buyer 2,000 LUTs, 8 EBR | 8,901 LUT4, 628 carry cells, 193 LUT RAM cells, 70 EBR (tick masks and summaries on chip) | S3_COMMIT, `flow/synth.tcl` with SYNTH_TOP=spill_manager |
+| Spill manager out of context | 111.1 MHz | 76.11 MHz (seed 1) and 81.26 MHz (seed 2); 66.89 and 62.58 MHz before | c9ef70b, `make ooc UNIT=spill_manager FREQ=111.1 SEED=n` |
+| Spill manager size | buyer 2,000 LUTs, 8 EBR | 8,901 LUT4, 628 carry cells, 193 LUT RAM cells, 70 EBR (tick masks and summaries on chip) | c9ef70b, `flow/synth.tcl` with SYNTH_TOP=spill_manager |
 | Spill manager unit testbench | passes | 16,865 passed, 4 failed (collisions of two cases not reached), no used read of a no_rw_check memory meeting a write; line-rate sweep of 2,000 levels with a lag peak of 1 cycle; deep-to-deep modifies at the modify line rate with 4.00 and 7.99 page-store accesses a message and a lag peak of 4 cycles | 0cd89e2, `make -C tb/unit/spill sim` |
 | Parsers and arbiter out of context | 111.1 MHz | 125.7, 120.4, 119.4 and 121.9 MHz on four seeds | 7a8151c, `runs/arbiter-ooc` |
 | Handle manager out of context | 111.1 MHz | 129.72 / 121.55 MHz on seeds 1 and 2 (2,899 LUT4, 233 carry cells, 178 LUT RAM cells, 4 EBR) | daa9fae, `runs/book-units-ooc` |
@@ -99,7 +99,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 2. **Spill and refill manager.** The rebuilt manager (specification section
    10.4, model `model/spill.m`) is 8,901 LUT4, 628 carry cells, 193 LUT RAM
    cells and 70 EBR out of context against the buyer's 2,000 LUTs, and
-   reaches 76.11 and 81.26 MHz on two seeds against 111.1 MHz (S3_COMMIT).
+   reaches 76.11 and 81.26 MHz on two seeds against 111.1 MHz (c9ef70b).
    Its worst paths (12.3 and 13.1 ns) run through the pick, a chain of about
    eight LUTs, into the block RAM addresses, and the tick-mask address alone
    fans out to 40 block RAMs. Before that timing work it was 7,766 LUT4
