@@ -56,7 +56,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | `make pins`, `make pins-selftest` |
 | CI | under 20 minutes, green | 412 s, 17 passed, 0 failed, 5 of 5 planted faults caught (the book-path cases and release one's synthesis and packing are in the set) | e822d0d, `.ci/run` from a fresh clone with an empty HOME |
 | Top-level testbench, hand-off image | passes | 14,019 passed, 0 failed (2.0 ms simulated) | 9cd304e, `make -C tb smoke` (14,023 at ace1c9c) |
-| Long top-level run | passes | 90,640 passed, 0 failed (6.23 ms simulated, 308 s) | ace1c9c, `make -C tb long` |
+| Long top-level run | passes | 90,641 passed, 0 failed (6.24 ms simulated) | 9cd304e, `make -C tb long` |
 | Line coverage of the hand-off RTL | 90 % | 94.5 % (1,320 of 1,397 lines) | 9cd304e, `make -C tb coverage` |
 | Four-state run (Icarus) | no unknown control output after reset | 1,697 passed, 0 failed | 9cd304e, `make -C tb icarus` |
 | Netlist smoke run | passes | 14,019 passed, 0 failed | 9cd304e, `make -C tb netlist` |
