@@ -76,26 +76,30 @@ made them. Runs that decided something have a record under `runs/`.
 | Latency, isolated message | 1 µs | 622 to 654 ns (book-path ports plus measured MAC offsets) | fba8ac0, case `latency_isolated` |
 | Full-load lag | 40 µs | worst 26.65 µs with ten engines (`book_reset`), 25.18 µs in `load_ten`, 27.42 µs with eleven engines; the load cases keep every order in the top ten | fba8ac0, `make -C tb/book short` |
 | Release one size | about 54,000 LUTs (plan 64,000) | 43,500 LUT4, 4,620 carry cells, 618 LUT RAM cells, 153 EBR after synthesis (52,740 LUTs counting a carry cell as two); 58,029 logic cells (69 %) after packing | fba8ac0, `runs/release1-pnr` |
-| Release one closure | every clock met | routed on seed 1; every clock met except clk_book, 60.96 MHz against 83.33 MHz (best 61.92 MHz at 5237fa9); clk_sram 176.87 MHz, clk_tx 140.86 MHz; every crossing within its bound; hold met (worst 0.359 ns); the spill manager's intake limits the book clock | fba8ac0, seed 1 with `--timing-allow-fail`, `runs/release1-pnr` |
-| Release two size | about 57,200 LUTs (plan 68,200) | 45,864 LUT4, 4,843 carry cells, 642 LUT RAM cells, 161 EBR after synthesis; 61,053 logic cells (72 %) after packing | fba8ac0, `runs/release1-pnr` |
+| Release one closure | every clock met | routed on seed 1; every clock met except clk_book, 60.96 MHz against 83.33 MHz (best 61.92 MHz at 5237fa9); clk_sram 176.87 MHz, clk_tx 140.86 MHz; every crossing within its bound except the pad route of order-table data bit 19 (1.660 ns against 1.60 ns); hold met (worst 0.359 ns); the spill manager's intake limits the book clock | fba8ac0, seed 1 with `--timing-allow-fail`, `runs/release1-pnr` |
+| Release two size | about 57,200 LUTs (plan 68,200) | 45,864 LUT4, 4,843 carry cells, 642 LUT RAM cells, 161 EBR after synthesis; 61,053 logic cells (72 %) after packing | fba8ac0, `runs/release2-pnr` |
+| Release two closure | every clock met | routed on seed 1 in 5,647 s; every clock met except clk_book, 63.37 MHz; clk_sram 175.50 MHz, clk_tx 126.86 MHz; hold met (worst 0.317 ns); one SRAM pad route 1.822 ns against 1.60 ns | fba8ac0, seed 1 with `--timing-allow-fail`, `runs/release2-pnr` |
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
 1. **Release one misses the book clock.** It now fits and routes: 58,029
-   logic cells (69 %), routed with the static placer and router1, every
-   other clock met, every crossing within its bound and hold met, but
-   clk_book reaches 60.96 MHz against 83.33 MHz (fba8ac0; best 61.92 MHz at
-   5237fa9, `runs/release1-pnr`). The worst path is the spill manager's
-   intake, which gathers the ten engines' requests and the handle manager's
-   clear, arbitrates and writes its ring in one cycle (16.4 ns, 12.6 ns of
-   it routing), and the manager alone reaches only 68.11 MHz out of context.
-   Three attempts at the book clock missed (the area cut with local resets,
-   the registered answer select and the registered SRAM answers). Closing it
-   needs the intake and the pick registered, at a cycle more a sweep level,
-   or the manager split so that each channel ends beside its engine. Only
-   seed 1 was routed for each version and no bitstream was packed.
+   logic cells (69 %), routed with the static placer and router1, every other
+   clock met and hold met, but clk_book reaches 60.96 MHz against 83.33 MHz
+   (fba8ac0; best 61.92 MHz at 5237fa9, `runs/release1-pnr`). The worst path
+   is the spill manager's intake, which gathers the ten engines' requests and
+   the handle manager's clear, arbitrates and writes its ring in one cycle
+   (16.4 ns, 12.6 ns of it routing), and the manager alone reached only 68.11
+   MHz out of context at that commit. Three attempts at the book clock missed
+   (the area cut with local resets, the registered answer select and the
+   registered SRAM answers). Closing it needs the intake and the pick
+   registered, at a cycle more a sweep level, or the manager split so that
+   each channel ends beside its engine. The same run routes order-table data
+   bit 19 from its pad to its capture flop in 1.660 ns against the read
+   budget's 1.60 ns, because the left edge is congested; the hand-off image
+   keeps every such route at or below 1.57 ns. Only seed 1 was routed for
+   each version and no bitstream was packed.
 2. **Spill and refill manager.** The rebuilt manager (specification section
    10.4, model `model/spill.m`) is 8,901 LUT4, 628 carry cells, 193 LUT RAM
    cells and 70 EBR out of context against the buyer's 2,000 LUTs, and
@@ -129,9 +133,13 @@ Every missed target, failing test and unbuilt part, with its reason.
    released the next record 11.46 µs after A delivered it, which gives 26.6
    + 1 + 11.46 + 7.64 = 46.7 µs of lag against 40 µs in that case. A fix
    needs rules 17 and 20, both models and the arbiter changed together.
-5. **Release two** (eleven engines) synthesizes to 61,795 LUT4 and 6,722
-   carry cells (57527c3) and was not placed, because release one does not
-   route.
+5. **Release two misses the book clock.** With eleven engines it packs to
+   61,053 logic cells (72 %) and routes on seed 1, with every other clock and
+   hold met, but clk_book reaches 63.37 MHz (fba8ac0, `runs/release2-pnr`),
+   limited by the spill manager's pick into its tick-mask block RAMs, and the
+   pad route of order-table data bit 13 takes 1.822 ns against 1.60 ns.
+   Router1 needed 5,647 s, against 2,245 s for release one. No top-level run
+   covers release two; the book-path case `engines11` passes.
 6. **Other units over their planning figures.** Order-table controller 2,674
    LUT4 (plan 1,500); handle manager 2,899 LUT4 and 233 carry cells with the
    decoder's 345 LUT4 (daa9fae, plan 2,500 for both); parsers and

@@ -142,7 +142,7 @@ run never uses that option.
 | d25cd67, static placer, router1 | same | 62,181 (74 %) | 54.61 MHz routed | 186.08 MHz routed | routed in 2,170 s; every other clock met |
 | 845b07f, static placer, router1 | 43,558 LUT4, 4,627 carry cells, 618 LUT RAM, 153 EBR | 58,113 (69 %) | 60.71 MHz routed | 176.40 MHz routed | routed in 1,331 s; every other clock met |
 | 5237fa9 (answer select registered), static placer, router1 | 43,572 LUT4, 4,630 carry cells, 618 LUT RAM, 153 EBR | 58,137 (69 %) | 61.92 MHz routed | 173.07 MHz routed | routed in 2,155 s; worst path the manager's intake (16.15 ns) |
-| fba8ac0 (SRAM answers registered), static placer, router1 | 43,500 LUT4, 4,620 carry cells, 618 LUT RAM, 153 EBR | 58,029 (69 %) | 60.96 MHz routed | 176.87 MHz routed | routed in 2,245 s; every other clock met, every crossing within its bound, hold met |
+| fba8ac0 (SRAM answers registered), static placer, router1 | 43,500 LUT4, 4,620 carry cells, 618 LUT RAM, 153 EBR | 58,029 (69 %) | 60.96 MHz routed | 176.87 MHz routed | routed in 2,245 s; every other clock met, hold met, one SRAM pad route 0.06 ns over its bound |
 
 At 74 % the heap placer's spread left the same hot spots as before (columns
 21 to 29, rows 40 to 54, beside the order-table banks, and columns 39 to 43),
@@ -175,12 +175,17 @@ logic. The book path now registers every SRAM answer before any logic
 (fba8ac0). Hold was met on every clock pair of that run (worst 0.317 ns,
 book into book).
 
-On the fba8ac0 run every clock but the book clock is met, every crossing
-of `constraints/crossings.tsv` is within its bound (sram into book 5.53 ns
-and book into sram 5.61 ns against 5.8 ns) and hold is met on every clock
-pair (worst 0.359 ns), but the book clock reaches 60.96 MHz against 83.33
-MHz. Its worst path is the same intake, now ending in the ring's write data
-(16.41 ns, 12.62 ns of it routing):
+On the fba8ac0 run every clock but the book clock is met and hold is met on
+every clock pair (worst 0.359 ns). Every crossing of
+`constraints/crossings.tsv` is within its bound (sram into book 5.53 ns and
+book into sram 5.61 ns against 5.8 ns) except one: the route from the pad of
+order-table data bit 19 to its capture flop takes 1.660 ns against the 1.60
+ns that the read budget allows (doc/io_timing.rst), where the hand-off image
+stayed at or below 1.57 ns. The capture flops are placed beside their pins by
+the floorplan script, but the congested left edge pushed that one route
+round a detour. The book clock reaches 60.96 MHz against 83.33 MHz. Its
+worst path is the same intake, now ending in the ring's write data (16.41
+ns, 12.62 ns of it routing):
 
     clk-to-q  0.40  0.40 Source book.path.engine[8].book.clear_TRELLIS_FF_Q.Q
     routing   2.34  2.74 Net book.path.engine_clear[8] (48,24) -> (55,62)
