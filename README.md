@@ -75,8 +75,8 @@ made them. Runs that decided something have a record under `runs/`.
 | Book-path feed cases | every case | 26 of 26 pass, 12,161 checks | fba8ac0, `make -C tb/book short` |
 | Latency, isolated message | 1 µs | 622 to 654 ns (book-path ports plus measured MAC offsets) | fba8ac0, case `latency_isolated` |
 | Full-load lag | 40 µs | worst 26.65 µs with ten engines (`book_reset`), 25.18 µs in `load_ten`, 27.42 µs with eleven engines; the load cases keep every order in the top ten | fba8ac0, `make -C tb/book short` |
-| Release one size | about 54,000 LUTs (plan 64,000) | 43,500 LUT4, 4,620 carry cells, 618 LUT RAM cells, 153 EBR after synthesis (52,740 LUTs counting a carry cell as two); 58,029 logic cells (69 %) after packing | fba8ac0, `runs/release1-pnr` |
-| Release one closure | every clock met | routed on seed 1; every clock met except clk_book, 60.96 MHz against 83.33 MHz (best 61.92 MHz at 5237fa9); clk_sram 176.87 MHz, clk_tx 140.86 MHz; every crossing within its bound except the pad route of order-table data bit 19 (1.660 ns against 1.60 ns); hold met (worst 0.359 ns); the spill manager's intake limits the book clock | fba8ac0, seed 1 with `--timing-allow-fail`, `runs/release1-pnr` |
+| Release one size | about 54,000 LUTs (plan 64,000) | 44,799 LUT4, 4,607 carry cells, 651 LUT RAM cells, 120 EBR after synthesis (54,013 LUTs counting a carry cell as two); 59,496 logic cells (71 %) after packing | c9ef70b, `runs/release1-pnr` |
+| Release one closure | every clock met | routed on seed 1; clk_book 78.36 MHz against 83.33 MHz and clk_sram 159.24 MHz against 166.67 MHz, every other clock met; hold met (worst 0.317 ns); two sram crossings up to 0.11 ns over their 5.8 ns bound. At fba8ac0: clk_book 60.96 MHz, clk_sram met, one SRAM pad route 0.06 ns over its bound | c9ef70b and fba8ac0, seed 1 with `--timing-allow-fail`, `runs/release1-pnr` |
 | Release two size | about 57,200 LUTs (plan 68,200) | 45,864 LUT4, 4,843 carry cells, 642 LUT RAM cells, 161 EBR after synthesis; 61,053 logic cells (72 %) after packing | fba8ac0, `runs/release2-pnr` |
 | Release two closure | every clock met | routed on seed 1 in 5,647 s; every clock met except clk_book, 63.37 MHz; clk_sram 175.50 MHz, clk_tx 126.86 MHz; hold met (worst 0.317 ns); one SRAM pad route 1.822 ns against 1.60 ns | fba8ac0, seed 1 with `--timing-allow-fail`, `runs/release2-pnr` |
 
@@ -84,22 +84,22 @@ made them. Runs that decided something have a record under `runs/`.
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. **Release one misses the book clock.** It now fits and routes: 58,029
-   logic cells (69 %), routed with the static placer and router1, every other
-   clock met and hold met, but clk_book reaches 60.96 MHz against 83.33 MHz
-   (fba8ac0; best 61.92 MHz at 5237fa9, `runs/release1-pnr`). The worst path
-   is the spill manager's intake, which gathers the ten engines' requests and
-   the handle manager's clear, arbitrates and writes its ring in one cycle
-   (16.4 ns, 12.6 ns of it routing), and the manager alone reached only 68.11
-   MHz out of context at that commit. Three attempts at the book clock missed
-   (the area cut with local resets, the registered answer select and the
-   registered SRAM answers). Closing it needs the intake and the pick
-   registered, at a cycle more a sweep level, or the manager split so that
-   each channel ends beside its engine. The same run routes order-table data
-   bit 19 from its pad to its capture flop in 1.660 ns against the read
-   budget's 1.60 ns, because the left edge is congested; the hand-off image
-   keeps every such route at or below 1.57 ns. Only seed 1 was routed for
-   each version and no bitstream was packed.
+1. **Release one misses the book and sram clocks.** It fits and routes:
+   59,496 logic cells (71 %) with the static placer and router1, hold met,
+   but on seed 1 at c9ef70b clk_book reaches 78.36 MHz against 83.33 MHz and
+   clk_sram 159.24 MHz against 166.67 MHz, and two crossings between them
+   exceed the 5.8 ns bound by up to 0.11 ns (`runs/release1-pnr`). The book
+   clock's worst path runs inside the spill manager, from a page-summary
+   block RAM through the read stage into the decide stage (12.76 ns); the
+   sram clock's is the order-table request slice's enable, 186 flops placed
+   across 25 rows (6.28 ns). The run before the manager's timing work
+   (fba8ac0) met clk_sram but reached 60.96 MHz on clk_book, limited by the
+   manager's intake, and routed order-table data bit 19 from its pad to its
+   capture flop in 1.660 ns against the read budget's 1.60 ns. Four attempts
+   at the book clock are recorded (the area cut with local resets, the
+   registered answer select, the registered SRAM answers and the manager's
+   timing work). Only seed 1 was routed for each version and no bitstream was
+   packed.
 2. **Spill and refill manager.** The rebuilt manager (specification section
    10.4, model `model/spill.m`) is 8,901 LUT4, 628 carry cells, 193 LUT RAM
    cells and 70 EBR out of context against the buyer's 2,000 LUTs, and
@@ -198,8 +198,10 @@ Every missed target, failing test and unbuilt part, with its reason.
 18. **Boundaries not yet registered.** The handle manager's operation outputs
     to the engines and the publisher's `tx_valid` to port C still leave
     logic. The SRAM request slices' enable, 186 flops loaded on the
-    controller's `req_ready`, was timed on the routed release-one run at
-    845b07f: 5.61 ns against the 5.8 ns crossing bound, 0.195 ns of slack.
+    controller's `req_ready`, met the 5.8 ns crossing bound with 0.195 ns of
+    slack at 845b07f but missed it by 0.11 ns at c9ef70b, where it also
+    limits clk_sram (6.28 ns); it needs duplicating or placing beside its
+    controller.
 19. **Loss of lock with stopped clocks untested** (review finding 45). The
     units beside the reset block that face outside clocks now enter reset
     directly from it, but no testbench case stops the PLL clocks, so the fix

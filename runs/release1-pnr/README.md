@@ -143,6 +143,7 @@ run never uses that option.
 | 845b07f, static placer, router1 | 43,558 LUT4, 4,627 carry cells, 618 LUT RAM, 153 EBR | 58,113 (69 %) | 60.71 MHz routed | 176.40 MHz routed | routed in 1,331 s; every other clock met |
 | 5237fa9 (answer select registered), static placer, router1 | 43,572 LUT4, 4,630 carry cells, 618 LUT RAM, 153 EBR | 58,137 (69 %) | 61.92 MHz routed | 173.07 MHz routed | routed in 2,155 s; worst path the manager's intake (16.15 ns) |
 | fba8ac0 (SRAM answers registered), static placer, router1 | 43,500 LUT4, 4,620 carry cells, 618 LUT RAM, 153 EBR | 58,029 (69 %) | 60.96 MHz routed | 176.87 MHz routed | routed in 2,245 s; every other clock met, hold met, one SRAM pad route 0.06 ns over its bound |
+| c9ef70b (manager timing work), static placer, router1 | 44,799 LUT4, 4,607 carry cells, 651 LUT RAM, 120 EBR | 59,496 (71 %) | 78.36 MHz routed | 159.24 MHz routed | routed in 2,665 s; clk_sram and two sram crossings now miss by up to 0.11 ns |
 
 At 74 % the heap placer's spread left the same hot spots as before (columns
 21 to 29, rows 40 to 54, beside the order-table banks, and columns 39 to 43),
@@ -193,19 +194,32 @@ ns, 12.62 ns of it routing):
     routing   1.27 16.34 Net book.path.spill.intake_count[2] (52,69) -> (38,69)
     setup     0.00 16.41 Source book.path.spill.ring_data.0.4$DPRAM_COMB3.WD
 
-The limit is the spill and refill manager. Alone it reaches 68.11 MHz out
-of context, and its intake takes one request a cycle from ten engines
-spread over the lower half of the device: it gathers their valid flags and
-the handle manager's clear, arbitrates, selects the channel and writes the
-ring in the same cycle, so most of the path is routing between the engines
-and the manager. Registering the intake would add a cycle to every sweep
-level (section 10.4.6 of the specification counts nine), and splitting the
-manager so that each engine's channel ends beside its engine changes the
-design of section 10.4; neither was done in this round. Three attempts at
-the book clock are recorded here (the area cut with local resets, the
-registered answer select and the registered SRAM answers), and the clock
-stays listed as missed with its best figure, 61.92 MHz on the 5237fa9
-run.
+The limit at fba8ac0 was the spill and refill manager. Alone it reached
+68.11 MHz out of context, and its intake took one request a cycle from ten
+engines spread over the lower half of the device: it gathered their valid
+flags and the handle manager's clear, arbitrated with a carry-chain round
+robin, selected the channel and wrote the ring in the same cycle, so most of
+the path was routing between the engines and the manager.
+
+The manager's timing work at c9ef70b replaced that arbiter by a LUT tree,
+prepared the pick's candidates a cycle ahead and encoded the head search's
+block RAM copies as they are written, with the same behaviour at its ports
+(76.11 and 81.26 MHz out of context). On the c9ef70b run the book clock rose
+from 60.96 to 78.36 MHz. Its worst path now stays inside the manager, from a
+page-summary block RAM output (4.26 ns clock to output) through the read
+stage into the decide stage's mask register (12.76 ns, 5.81 ns of it logic).
+The sram clock now misses instead, at 159.24 MHz: the order-table request
+slice's enable, 186 flops loaded through the controller's queue enables, was
+placed across 25 rows (6.28 ns, 5.34 ns of it routing), and two book-to-sram
+and sram-to-book crossings exceed the 5.8 ns bound by up to 0.11 ns. Hold is
+met (worst 0.317 ns), and no SRAM pad route exceeds its bound on this run.
+
+Three attempts at the book clock are recorded here (the area cut with local
+resets, the registered answer select and the registered SRAM answers) and a
+fourth, the manager's timing work, brought it to 78.36 MHz. The clock stays
+listed as missed with that best figure. Closing it needs the manager's read
+and decide stages shortened or split further, and the sram clock needs the
+request slice placed beside its controller or its enable duplicated.
 
 Placement of the fba8ac0 run (red the spill manager, green the handle
 manager, blue the publisher, the engines in the other strong colours along
