@@ -70,7 +70,7 @@ book:
 	    $(MAKE) -C tb/book short BUILD=$(abspath $(BUILD))/book JOBS=2
 
 # The whole book path's rate cases that stay below 1.5 times the line rate
-# (the sweeps and the one-lot executes), known misses that short leaves out
+# (the sweep of levels 512 ticks apart), a known miss that short leaves out
 book-misses:
 	$(STAGE) book-misses --timeout 1800 --tool verilator \
 	    --in rtl --in sim --in tb/book --in tb/case_files.h --in tests/cases/rate \

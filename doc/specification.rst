@@ -258,7 +258,9 @@ case, and the reference model and the RTL follow them.
           copy with the earlier arrival time passes, and feed A's when the
           times are equal. The times are compared in their low 16 bits,
           modulo 65.536 µs, because the hold limit keeps two held copies of
-          one number far less than half of that apart. A frame that ends
+          one number far less than half of that apart. The other copy at
+          ``E`` leaves its queue in the same decision and is counted in
+          DUPLICATES, so held records pass one per decision. A frame that ends
           with a bad FCS or with RX_ER removes its records that are still
           uncommitted in its feed's queue, and a gap that only they opened
           is withdrawn.
@@ -1124,6 +1126,8 @@ replay ring drains at half the line rate or faster while traffic continues
    ====================  ========================  ============  =====
    Stage                 Capacity                  Demand        Ratio
    ====================  ========================  ============  =====
+   arbiter, held         1 record per 4 cycles,    7.40 M/s      2.82
+   records               20.8 M/s
    handle manager        1 message per 4 cycles,   7.40 M/s      2.82
                          20.8 M/s
    engine                1 operation per 3         7.40 M/s      3.75
@@ -1138,6 +1142,9 @@ replay ring drains at half the line rate or faster while traffic continues
    ====================  ========================  ============  =====
 
 A repricing modify moves an order to a new price and takes two operations.
+Records held in the gap buffer pass at one a decision, and a decision
+needs the next head loaded from the queue's block RAM and its classes
+registered, four cycles in all.
 
 Every frame that the publisher sends of a book holds that book's engine for
 21 cycles while the copy reads its levels (section 7.6). When only one book

@@ -370,8 +370,14 @@ module feed_arbiter #(
     wire        do_switch  = merge & ~q_low_head & ~(|q_above) & ~out_valid & |switch_go;
     wire        switch_sel = ~switch_go[0];
 
-    assign pop[0] = (do_drop & ~drop_sel) | (do_out & ~out_sel) | (do_pass & ~pass_sel);
-    assign pop[1] = (do_drop &  drop_sel) | (do_out &  out_sel) | (do_pass &  pass_sel);
+    // When both heads hold the number at E, the copy that does not pass is
+    // dropped in the same cycle as a duplicate. Left in its queue, it would
+    // wait for a head reload and a decision of its own, which paced held
+    // records eight cycles apart.
+    wire        twin      = &q_at;
+
+    assign pop[0] = (do_drop & ~drop_sel) | (do_out & ~out_sel) | (do_pass & (~pass_sel | twin));
+    assign pop[1] = (do_drop &  drop_sel) | (do_out &  out_sel) | (do_pass & ( pass_sel | twin));
 
     wire [279:0]     out_entry = (do_out ? out_sel : pass_sel) ? heads[ENTRY +: 280] :
                                                                  heads[0 +: 280];
@@ -532,7 +538,7 @@ module feed_arbiter #(
             count_filled <= 1'b0;
             count_lost   <= 1'b0;
         end else begin
-            count_dup    <= (take & arr_dup) | (do_drop & q_dup[drop_sel]);
+            count_dup    <= (take & arr_dup) | (do_drop & q_dup[drop_sel]) | (do_pass & twin);
             count_filled <= gap_pending & ~do_lose & ~do_switch & (expected == gap_mark);
             count_lost   <= do_lose;
         end

@@ -27,8 +27,7 @@ VERILATOR_FLAGS := --cc --exe --build -j $(JOBS) --top-module tb_book_top \
 # ----------------------------------------------------------------------------
 # Rate cases that miss the specification's floor are known misses, so short
 # leaves them out and misses runs them.
-RATE_MISSED := $(addprefix $(RATE)/,rate_sweep_sparse.case rate_sweep_dense.case \
-               rate_sweep_page.case rate_execute_ladder.case rate_execute_queue.case)
+RATE_MISSED := $(addprefix $(RATE)/,rate_sweep_sparse.case)
 
 SHORT_10 = $(filter-out %/engines11.case %_e11.case,$(sort $(wildcard $(CASES)/*.case))) \
            $(sort $(wildcard $(LOAD)/*.case)) \
