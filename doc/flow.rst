@@ -41,6 +41,8 @@ counted as failed.
    ``units``           unit testbenches of the arbiter, the handle and      yes
                        spill managers and the page cache (section 2.1)
    ``cache-sparse``    the page cache case that ``units`` leaves out        no
+   ``arbiter-misses``  the arbiter testbench with the pace check that       no
+                       ``units`` leaves out
    ``synth``           Yosys synthesis to ``build/synth/ob_top.json`` and   yes
                        ``build/synth/utilization.txt``
    ``pack``            nextpnr ``--pack-only`` with the committed LPF       yes
@@ -83,6 +85,15 @@ of the specification, a listed miss on which the lag budget of section 9.4
 depends. ``make cache-sparse`` runs exactly that case with ``+case=`` and
 fails until the rate is met. ``make release`` runs it last. Either plusarg takes names separated by
 commas, and a name that matches no case fails the run.
+
+The arbiter testbench is run with ``+skip_misses``, which leaves out one
+check. A run of 40 held records whose other copies are uncommitted, while
+the other feed still delivers the rest of its frame, passes 4.51 cycles a
+record apart against the 4 cycles of specification section 9.1, because a
+decision waits for a cycle without an arrival. ``make arbiter-misses`` runs
+the testbench with that check and fails until it is met. The planted-fault
+runs of the arbiter Makefile skip it as well, so that only the fault can
+fail them.
 
 The spill manager's testbench drives five caches against a page-store model
 whose two lanes answer in order, 8 to 10 cycles after the request, with the

@@ -39,8 +39,12 @@ $(BUILD)/sim/Vtb_feed_arbiter: $(RTL) $(WRAPPER) $(TB)
 	mkdir -p $(BUILD)/sim
 	$(VERILATOR_SIM) --Mdir $(BUILD)/sim $(RTL) $(WRAPPER) $(TB) > $(BUILD)/sim/build.log 2>&1
 
+# The pace of a held run while the other feed still delivers is a known
+# miss, which PLUSARGS=+skip_misses leaves out.
+PLUSARGS ?=
+
 sim: $(BUILD)/sim/Vtb_feed_arbiter
-	timeout 1200 $< > $(BUILD)/sim/run.log 2>&1; \
+	timeout 1200 $< $(PLUSARGS) > $(BUILD)/sim/run.log 2>&1; \
 	status=$$?; \
 	grep -E "^FAIL" $(BUILD)/sim/run.log; \
 	grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(BUILD)/sim/run.log; \
@@ -65,7 +69,8 @@ small: $(BUILD)/small/Vtb_feed_arbiter
 # it: a bad FCS that no longer withdraws, the other feed's copy of a number
 # held for an open frame dropped instead of kept, events left waiting while
 # the output stalls, which lets a parser overwrite its record bus, and a hold
-# limit that never expires.
+# limit that never expires. The known miss is left out, so that only the
+# fault can fail a run.
 FAULTS := no_rewind drop_held_copy stall_stage no_hold_limit
 
 $(BUILD)/fault/no_rewind/feed_arbiter.v: $(ROOT)/rtl/feed_arbiter.v
@@ -93,7 +98,7 @@ $(BUILD)/fault/%/Vtb_feed_arbiter: $(BUILD)/fault/%/feed_arbiter.v $(ROOT)/rtl/f
 
 negative: $(FAULTS:%=$(BUILD)/fault/%/Vtb_feed_arbiter)
 	@for fault in $(FAULTS); do \
-	    timeout 1200 $(BUILD)/fault/$$fault/Vtb_feed_arbiter > $(BUILD)/fault/$$fault/run.log 2>&1; \
+	    timeout 1200 $(BUILD)/fault/$$fault/Vtb_feed_arbiter +skip_misses > $(BUILD)/fault/$$fault/run.log 2>&1; \
 	    if ! grep -Eq "^[0-9]+ passed, [1-9][0-9]* failed$$" $(BUILD)/fault/$$fault/run.log; then \
 	        echo "fault $$fault was not caught"; exit 1; \
 	    fi; \
