@@ -347,8 +347,23 @@ rate of specification section 9.1, 11.4 cycles a modify and 7.5 cycles a
    rate_sweep_page       the same 16 ticks apart, one level a page         68        7.5
                                                                            deletes
    rate_sweep_sparse     62 bid levels 512 ticks apart, 60 deletes of the  40        7.5
-                         best level, run only by ``sparse``                deletes
+                         best level, run only by ``misses``                deletes
+   rate_sweep_long       380 bid levels of one order one tick apart, then  300       7.5
+                         360 deletes of the best level in packets of 60    deletes
+                         that alternate between the feeds, run only by
+                         ``misses``
    ====================  ================================================  ========  =====
+
+A gap holds at most one frame of one feed, because the hold limit of 9.61
+µs is shorter than the 12.3 µs of a full frame, so the cases above time at
+most 68 messages. ``rate_sweep_long`` sends its run as packets of 60
+deletes, 8.3 µs on the wire, that alternate between the feeds with feed B 4
+µs behind, each packet lost on the other feed. Every packet ends before its
+first record reaches the hold limit and is released whole at its FCS, and
+the two feeds together deliver about twice the line rate. The path therefore
+stays backlogged, and the timed 300 deletes span about twelve frames of the
+publisher, each of which holds the engine for its copy. The first packet
+passes as it arrives and is not timed.
 
 The figures measured with the RTL at 55b98bb are listed below (each case run
 alone by the harness at 1451f78). Every run over its bound fails its case.
@@ -373,6 +388,32 @@ feed sequence 1,609, its last modify, and ``load_deep_modify_50`` loses gaps
 that both feeds delivered, so its books turn suspect and engine 0 ends
 stale.
 
+The figures with the RTL at 5e1c8f4, whose arbiter passes held records 4
+cycles apart, are listed below, from ``make book`` and ``make book-misses``
+with the cases of 524371c.
+
+.. table:: Rate figures at 5e1c8f4
+
+   ====================  ==========  =====  ======
+   Case                  Cycles a    Bound  Result
+                         message
+   ====================  ==========  =====  ======
+   rate_modify_queue     8.00        11.4   passes
+   rate_modify_ladder    9.00        11.4   passes
+   rate_execute_queue    4.16        7.5    passes
+   rate_execute_ladder   4.30        7.5    passes
+   rate_sweep_dense      6.78        7.5    passes
+   rate_sweep_page       6.78        7.5    passes
+   rate_sweep_sparse     7.62        7.5    fails
+   rate_sweep_long       7.83        7.5    fails
+   ====================  ==========  =====  ======
+
+``rate_sweep_long`` fails for the publisher's copy, which holds the engine
+21 cycles a frame and gives 7.81 cycles a delete by specification section
+9.1. On a scratch copy of the RTL in which the engine never grants a copy,
+the same case runs at 6.99 cycles, and its other 624 checks pass in both
+runs. The short sweeps span about two frames of the publisher and pass.
+
 5. Runs
 =======
 
@@ -389,10 +430,9 @@ exit or on a time-out.
                    ``tests/cases/rate`` but the known misses in three
                    processes, ``engines11`` and the ``*_e11`` cases on the
                    eleven-engine model, about five minutes
-   misses          the rate cases that miss the floor (``rate_sweep_sparse``,
-                   ``rate_sweep_dense``, ``rate_sweep_page``,
-                   ``rate_execute_ladder``, ``rate_execute_queue``), run
-                   outside CI as ``make book-misses``
+   misses          the rate cases that miss the floor (``rate_sweep_sparse``
+                   and ``rate_sweep_long``), run outside CI as ``make
+                   book-misses``
    long            the long cases of ``make -C cmodel long-cases``
    load-cases      rewrites the measurement cases with the reference model
    offsets         the MAC delay measurement of section 4.1 (Icarus)

@@ -41,13 +41,14 @@ Other targets, run outside CI:
 | Target | What it does |
 |---|---|
 | `make model` | the four Murphi models and their planted variants (needs the Debian package rumur) |
-| `make release` | every result from committed files: the CI set, release one placed and routed on four seeds with the timing check of each, the bitstream, the release-one long, coverage, four-state and netlist runs, the hand-off image's long runs, `cache-sparse`, `book-misses` and the models |
+| `make release` | every result from committed files: the CI set, release one placed and routed on four seeds with the timing check of each, the bitstream, the release-one long, coverage, four-state and netlist runs, the hand-off image's long runs, `cache-sparse`, `arbiter-misses`, `book-misses` and the models |
 | `make pnr-seedN BUILD=build/r1 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10"` then `make timing-seedN` with the same arguments | release one, placed and routed on one seed, and its timing check; add `PNR_OPTIONS=--timing-allow-fail` to keep the report and placement of a run that misses a clock (the release never does) |
 | `make pnr-seedN BUILD=build/r2 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` | release two, eleven engines |
 | `make pnr SEED=n`, `make timing SEED=n` | the hand-off image |
 | `make r1-long`, `r1-coverage`, `r1-icarus`, `r1-netlist` | release one at its pins: every case, line coverage, four-state run, netlist smoke run |
 | `make cache-sparse` | the page cache sweep that `units` leaves out (known issue 4) |
-| `make book-misses` | the whole-path rate cases that miss the floor (the three sweeps and both one-lot execute runs), which `book` leaves out (known issues 4 and 20) |
+| `make arbiter-misses` | the arbiter unit testbench with the pace check that `units` leaves out (known issue 23) |
+| `make book-misses` | the whole-path rate cases that miss the floor (the sweep of levels 512 ticks apart and the long dense sweep), which `book` leaves out (known issues 4 and 20) |
 | `make ooc UNIT=m FREQ=f SEED=n` | one module placed and routed out of context |
 
 `build/` holds every output and is not committed.
@@ -77,13 +78,13 @@ made them. Runs that decided something have a record under `runs/`.
 | Line coverage, release one with the hand-off testbench | 90 % of the RTL's lines | 96.6 % merged (3,966 of 4,104 lines), 93.6 % from release one alone (3,841); lowest file `secded.v` at 21.1 %; 6,027,049 checks passed, 0 failed | 5fe59cc, `make r1-coverage` |
 | Four-state run of release one (Icarus) | no unknown control output after reset | 709 passed, 0 failed | 4b0b70d, `make r1-icarus` |
 | Netlist smoke run of release one | passes | 163,779 passed, 0 failed (the feed cases of the smoke list on the netlist of `make synth-r1`) | 5fe59cc, `make r1-netlist` |
-| Book-path cases | every case | 23,920 passed, 0 failed in 109 s (the acceptance, first-copy, rate and full-load cases included); the five known rate misses run in `make book-misses`: 914 passed, 5 failed | c92e81d on the RTL of faad6cc, `make book`, `make book-misses`, `runs/book-rates` |
+| Book-path cases | every case | 24,643 passed, 0 failed in 108 s (the acceptance, first-copy, rate and full-load cases included); the two known rate misses run in `make book-misses`: 816 passed, 2 failed | 524371c on the RTL of 5e1c8f4, `make book`, `make book-misses` |
 | Port, register port and publisher unit testbenches | pass, planted faults caught | all five MAC testbenches pass; register port 129 and reset generator 36 checks; publisher 5,946 (ten engines) and 6,076 (eleven) passed, 0 failed, 6 of 6 planted faults caught; book registers 1,749 and book path 60 passed | 8226bf8, `make -C tb/unit/mac sim`, `make -C tb/unit/regs test`, `make -C tb/unit/publisher sim negative`, `make -C tb/unit/integ sim path`, `runs/host-fixes` |
-| Unit testbenches | pass | arbiter 201, handle manager 2,650, spill manager 71,199 checks; page cache 803,559 (single form), 823,233 and 832,531 (each engine of a pair) and 793,145 (44 cases with both engines of a pair busy at once), 0 failed, 339 s | faad6cc, `make units` in `make test` |
+| Unit testbenches | pass | arbiter 224 (one known miss left out, known issue 23), handle manager 2,650, spill manager 71,199 checks; page cache 803,559 (single form), 823,233 and 832,531 (each engine of a pair) and 793,145 (44 cases with both engines of a pair busy at once), 0 failed, 96 s | a6c4f8e on the RTL of 5e1c8f4, `make units` in `make test` |
 | Page cache out of context | 111.1 MHz on two seeds | paired form 114.85 and 113.90 MHz on seeds 1 and 2 (119.66 and 118.79 MHz at 2433f02) | d1ab856, `make ooc UNIT=page_cache FREQ=111.1 SEED=n` with nextpnr on one thread, `runs/cache-queue` |
 | Page cache size | plan 1,200 LUTs and 8 EBR a cache | pair of engines 4,250 cells: 3,168 LUT4, 310 carry cells, 77 LUT RAM cells, 13 EBR, 1,867 FF (2,125 cells an engine); 3,886 cells at 2433f02 and 4,937 at 1df451a | d1ab856, `runs/cache-queue` |
 | Page cache rates | every stream 1.5 times its line rate | sweeps 1.60 to 1.61 times (dense, one level a page, levels 48, 128 and 256 ticks apart), burst on one deep level 2.68, deep-to-deep modifies 1.72 (kept) and 1.69 (create and empty); sweep of levels 512 ticks apart 1.42 (fails); operations on levels in the queue 8.00 cycles a modify and 3.99 cycles an execute (19.99 and 8.98 at 55b98bb), from stimulus outside the committed cases | fdf6b5c, and every rate line the same at 2433f02 and d1ab856, `make -C tb/unit/cache sim`, `make cache-sparse`; queue streams `runs/cache-queue` |
-| Book-path rates, page store at 4 cycles | 11.4 cycles a modify, 7.5 a message | modifies between two deep levels 8.03 cycles in the queue and 9.00 in the ladder (pass); one-lot executes 8.07 on a queued and on a ladder level, sweeps 8.09 cycles a delete dense and one level a page, 8.00 for levels 512 ticks apart (fail, known issue 20); 25 frames of such modifies at line rate pass the 40 µs lag check and 50 frames lose no gap | faad6cc, `make book`, `make book-misses`, `runs/book-rates`, `runs/cache-queue` |
+| Book-path rates, page store at 4 cycles | 11.4 cycles a modify, 7.5 a message | modifies between two deep levels 8.00 cycles in the queue and 9.00 in the ladder, one-lot executes 4.16 on a queued and 4.30 on a ladder level, sweeps of 68 deletes 6.78 cycles a delete dense and one level a page (pass); 7.62 for levels 512 ticks apart and 7.83 for 300 deletes of a dense sweep kept backlogged (`rate_sweep_long`) (fail, known issues 4 and 20); 25 frames of such modifies at line rate pass the 40 µs lag check and 50 frames lose no gap | 524371c on the RTL of 5e1c8f4, `make book`, `make book-misses`; the load cases at faad6cc, `runs/book-rates`, `runs/cache-queue` |
 | Shared spill and refill manager out of context | 111.1 MHz, buyer 2,000 LUTs and 8 EBR | 159.69 and 160.33 MHz on seeds 1 and 2 with five caches; 379 cells (247 LUT4, 12 carry cells, 18 LUT RAM cells), no EBR | 6dc8ba2, `make ooc UNIT=spill_manager FREQ=111.1 SEED=n`, `runs/path-area` |
 | Murphi models | each under 5 minutes, no error | arbiter 139 s, recovery 81 s, handle pipeline 188 s, page cache 285 s, all pass; 22 planted variants caught; the paired page cache model passes in 443 s outside `make model` | 23c7480 and 9383b72, `make -C model all selftest`, `doc/models.rst` |
 | C++ book model | unit tests | 62 passed; every committed case reproduced byte for byte | faad6cc, `make -C cmodel test` |
@@ -128,7 +129,7 @@ Every missed target, failing test and unbuilt part, with its reason.
    its group (`runs/cache-lean`). Sweeps of levels up to 256 ticks apart
    reach 1.60 times. `make cache-sparse` runs that case and fails (2433f02 and d1ab856),
    and `units` leaves it out by name. On the whole book path the sweep of
-   62 such levels takes 8.00 cycles a delete (`rate_sweep_sparse`, 55b98bb);
+   62 such levels takes 7.62 cycles a delete (`rate_sweep_sparse`, 5e1c8f4);
    `make book-misses` runs it and fails, and `book` leaves it out.
 5. **Other units over their planning figures.** Order-table controller
    2,674 LUT4 (plan 1,500); handle manager 3,111 LUT4 and the decoder's 263
@@ -200,19 +201,22 @@ Every missed target, failing test and unbuilt part, with its reason.
     both levels (64.0 ns of slack), or when the largest pull-up resistance
     times the bus capacitance stays below 50.8 ns. The PHYs and the board
     are not yet chosen.
-20. **Runs of 16-byte messages below 1.5 times the line rate on the whole
-    path.** With the page store answering in 4 cycles, runs released at
-    once from the gap buffer take 8.07 cycles a one-lot execute, on a queued
-    or a ladder level, and 8.09 cycles a delete in the dense and one-a-page
-    sweeps, against 7.5 (faad6cc, `make book-misses`). The arbiter hands
-    held records on 8 cycles apart when both feeds hold the backlog, since
-    each number takes a pass decision and a duplicate drop, each waiting for
-    a head reload; that stage is not in the stage table of specification
-    section 9.1. The publisher's copy also holds an engine 21 cycles a
-    frame, which alone gives a sweep 7.81 cycles a delete (section 9.1).
-    Holding it for less broke the publisher's wait budget
-    (`runs/engine-copy`). The modifies on queued levels now meet their
-    bound (8.03 cycles) and the full-load cases pass.
+20. **Long sweeps of one book below 1.5 times the line rate on the whole
+    path.** Since 5e1c8f4 the arbiter passes held records 4 cycles apart,
+    and runs released at once from the gap buffer take 4.16 and 4.30 cycles
+    a one-lot execute and 6.78 cycles a delete in the dense and one-a-page
+    sweeps of 68 deletes, which pass (`make book`). Those sweeps span only
+    about two publisher frames of their book. The publisher's copy holds the
+    engine 21 cycles a frame, which gives a sweep of the one dirty book 7.81
+    cycles a delete (specification section 9.1). `rate_sweep_long` keeps
+    the path backlogged with packets of 60 deletes that alternate between
+    the feeds and times 300 deletes of a dense sweep, about twelve frames,
+    at 7.83 cycles a delete against 7.5 (524371c on the RTL of 5e1c8f4,
+    `make book-misses`). On a scratch copy of the RTL in which the engine
+    never grants a copy the same case takes 6.99 cycles, so the copy is the
+    cause. Holding it for less broke the publisher's wait budget
+    (`runs/engine-copy`). The modifies on queued levels meet their bound
+    (8.00 cycles) and the full-load cases pass.
 21. **C++ model differs from the design in two rules.** It ends a frame cut
     by a link loss, clock stop or receive reset as bad and withdraws its
     held records, where the design commits them, and it checks only the
@@ -232,3 +236,13 @@ Every missed target, failing test and unbuilt part, with its reason.
     write to show that books changed meanwhile are published after it.
     `tests/cases/r1/host_recovery.expect` no longer reproduces from
     `r1_host_cases.py` (two GAP lines 5.5 µs apart), with the old model too.
+23. **Arbiter pace while the other feed still delivers.** A run of 40 held
+    records whose copies on the other feed are uncommitted, while that feed
+    still delivers the rest of its frame, passes 4.51 cycles a record apart
+    against the 4 cycles of specification section 9.1, because a decision
+    waits for a cycle without an arrival (arbiter unit case
+    `held_twin_pace_with_arrivals`, a6c4f8e on the RTL of 5e1c8f4, `make
+    arbiter-misses`: 224 passed, 1 failed). With both frames complete the
+    same run passes at 4.00 cycles. `units` leaves the check out with
+    `+skip_misses`. At 4.51 cycles the stage still serves 2.5 times the
+    line rate, and the whole-path cases above do not show it.
