@@ -352,6 +352,7 @@ module book_path #(
     wire [1:0]           op_count;
     wire                 op_last;
     wire [ENGINES-1:0]   touch;
+    wire [ENGINES-1:0]   op_held;
     wire [ENGINES-1:0]   engine_error;
     wire [ENGINES-1:0]   deep_stale, deep_error;
 
@@ -373,15 +374,19 @@ module book_path #(
     wire [127:0]         table_req_wdata;
     wire [15:0]          table_req_tag;
 
-    // Fault pulses on their way to the handle manager. An error that meets
-    // its engine's clear is dropped, as the engine itself drops one whose
-    // write cycle meets the clear.
+    // Fault pulses on their way to the handle manager. The engines and page
+    // caches see a clear one cycle after the manager raises it, so an error
+    // that meets either copy of the clear belongs to the old book and is
+    // dropped, as the engine itself drops one whose write cycle meets it.
+    wire [ENGINES-1:0]   book_clear;
+    wire [ENGINES-1:0]   clear_window = engine_clear | book_clear;
+
     reg  [ENGINES-1:0]   error_seen;
     reg  [ENGINES-1:0]   deep_fault;
 
     always @(posedge clk) begin
-        error_seen <= rst_faults ? {ENGINES{1'b0}} : engine_error & ~engine_clear;
-        deep_fault <= rst_faults ? {ENGINES{1'b0}} : (deep_stale | deep_error) & ~engine_clear;
+        error_seen <= rst_faults ? {ENGINES{1'b0}} : engine_error & ~clear_window;
+        deep_fault <= rst_faults ? {ENGINES{1'b0}} : (deep_stale | deep_error) & ~clear_window;
     end
 
     // The spill manager has no page-store room output yet, so the handle
@@ -438,6 +443,7 @@ module book_path #(
         .op_count      (op_count),
         .op_last       (op_last),
         .touch         (touch),
+        .op_held       (op_held),
         .engine_error  (error_seen),
         .deep_fault    (deep_fault),
         .table_clearing(table_clearing),
@@ -476,20 +482,60 @@ module book_path #(
     integer check;
 `endif
 
+    // Every engine and its half of a page cache take the manager's outputs
+    // from a register stage of their own, so the broadcast from the manager
+    // ends on flip-flops beside them. The stage adds one cycle to the
+    // operations, the clear and touch alike.
     genvar e;
     generate
         for (e = 0; e < ENGINES; e = e + 1) begin : engine
+            wire               stage_touch, stage_valid, stage_ready;
+            wire               stage_side, stage_last;
+            wire [31:0]        stage_price;
+            wire signed [32:0] stage_qty_delta;
+            wire [1:0]         stage_count;
+            wire               stage_copy_req, stage_copy_hold;
+
+            op_slice stage (
+                .clk              (clk),
+                .rst              (rst_engine[e]),
+                .in_clear         (engine_clear[e]),
+                .in_touch         (touch[e]),
+                .in_valid         (op_valid[e]),
+                .in_ready         (op_ready[e]),
+                .in_side          (op_side),
+                .in_price         (op_price),
+                .in_qty_delta     (op_qty_delta),
+                .in_count         (op_count),
+                .in_last          (op_last),
+                .held             (op_held[e]),
+                .clear            (book_clear[e]),
+                .touch            (stage_touch),
+                .op_valid         (stage_valid),
+                .op_ready         (stage_ready),
+                .op_side          (stage_side),
+                .op_price         (stage_price),
+                .op_qty_delta     (stage_qty_delta),
+                .op_count         (stage_count),
+                .op_last          (stage_last),
+                .copy_req         (copy_req[e]),
+                .copy_hold        (copy_hold),
+                .copy_grant       (copy_grant[e]),
+                .engine_copy_req  (stage_copy_req),
+                .engine_copy_hold (stage_copy_hold)
+            );
+
             book_engine book (
                 .clk             (clk),
                 .rst             (rst_engine[e]),
-                .clear           (engine_clear[e]),
-                .op_valid        (op_valid[e]),
-                .op_ready        (op_ready[e]),
-                .op_side         (op_side),
-                .op_price        (op_price),
-                .op_qty_delta    (op_qty_delta),
-                .op_count        (op_count),
-                .op_last         (op_last),
+                .clear           (book_clear[e]),
+                .op_valid        (stage_valid),
+                .op_ready        (stage_ready),
+                .op_side         (stage_side),
+                .op_price        (stage_price),
+                .op_qty_delta    (stage_qty_delta),
+                .op_count        (stage_count),
+                .op_last         (stage_last),
                 .mgr_valid       (mgr_valid[e]),
                 .mgr_ready       (mgr_ready[e]),
                 .mgr_kind        (mgr_kind[2*e +: 2]),
@@ -504,9 +550,9 @@ module book_path #(
                 .refill_price    (refill_price[32*e +: 32]),
                 .refill_qty      (refill_qty[32*e +: 32]),
                 .refill_count    (refill_count[16*e +: 16]),
-                .touch           (touch[e]),
-                .copy_req        (copy_req[e]),
-                .copy_hold       (copy_hold),
+                .touch           (stage_touch),
+                .copy_req        (stage_copy_req),
+                .copy_hold       (stage_copy_hold),
                 .copy_grant      (copy_grant[e]),
                 .copy_valid      (copy_valid[e]),
                 .copy_level      (copy_level[80*e +: 80]),
@@ -560,7 +606,7 @@ module book_path #(
                 page_cache #(.PAIRED(1)) deep (
                     .clk             (clk),
                     .rst             (rst_engine[2*c]),
-                    .clear           (engine_clear[2*c +: 2]),
+                    .clear           (book_clear[2*c +: 2]),
                     .base            (ladder_base[128*c +: 128]),
                     .mgr_valid       (mgr_valid[2*c +: 2]),
                     .mgr_ready       (mgr_ready[2*c +: 2]),
@@ -596,7 +642,7 @@ module book_path #(
                 page_cache #(.PAIRED(0)) deep (
                     .clk             (clk),
                     .rst             (rst_engine[2*c]),
-                    .clear           (engine_clear[2*c]),
+                    .clear           (book_clear[2*c]),
                     .base            (ladder_base[128*c +: 64]),
                     .mgr_valid       (mgr_valid[2*c]),
                     .mgr_ready       (mgr_ready[2*c]),

@@ -72,6 +72,7 @@ module handle_manager #(
     output wire [1:0]                op_count,
     output wire                      op_last,
     output reg  [ENGINES-1:0]        touch,
+    input  wire [ENGINES-1:0]        op_held,
     input  wire [ENGINES-1:0]        engine_error,
     input  wire [ENGINES-1:0]        deep_fault,
 
@@ -1489,13 +1490,21 @@ module handle_manager #(
     // An engine raises error four cycles after it takes an operation, and
     // the book path registers it once more. Events wait out that time after
     // the last operation, so the statuses they read already hold the error.
+    // A taken operation can still wait in the register stage in front of
+    // its engine, so the wait also restarts while any stage holds one. That
+    // flag is registered here, because it comes from beside every engine.
     localparam [2:0] ERROR_WAIT = 3'd4;
 
+    reg       op_waiting;
     reg [2:0] error_wait;
+
+    always @(posedge clk)
+        op_waiting <= |op_held;
+
     always @(posedge clk)
         if (rst)
             error_wait <= 3'd0;
-        else if (op_take)
+        else if (op_take | op_waiting)
             error_wait <= ERROR_WAIT;
         else if (error_wait != 3'd0)
             error_wait <= error_wait - 3'd1;
@@ -1867,7 +1876,8 @@ module handle_manager #(
     // Fault pulses pass one register in the book path, so one that arrives
     // in the cycle of a clear or the cycle after was raised before the
     // engine and its page cache saw the clear. It belongs to the emptied
-    // book and is dropped.
+    // book and is dropped. The book path drops those of the two cycles after
+    // that, while the clear passes the engine's register stage.
     wire [ENGINES-1:0] fault_old = engine_clear | ({ENGINES{ev_start}} & ev_clear);
     wire [ENGINES-1:0] fault     = (engine_error | deep_fault) & ~fault_old;
 

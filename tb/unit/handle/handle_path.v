@@ -59,6 +59,7 @@ module handle_path #(
     output wire [1:0]           op_count,
     output wire                 op_last,
     output wire [ENGINES-1:0]   touch,
+    input  wire [ENGINES-1:0]   op_held,
     input  wire [ENGINES-1:0]   engine_error,
     input  wire [ENGINES-1:0]   deep_fault,
 
@@ -112,7 +113,7 @@ module handle_path #(
         .ps_rsp_double (ps_rsp_double),
         .engine_clear (engine_clear), .op_valid (op_valid), .op_ready (op_ready),
         .op_side (op_side), .op_price (op_price), .op_qty_delta (op_qty_delta),
-        .op_count (op_count), .op_last (op_last), .touch (touch),
+        .op_count (op_count), .op_last (op_last), .touch (touch), .op_held (op_held),
         .engine_error (engine_error), .deep_fault (deep_fault),
         .book_status (book_status), .meta_engine (meta_engine),
         .meta_feed_seq (meta_feed_seq), .meta_inst_seq (meta_inst_seq),

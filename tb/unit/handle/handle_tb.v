@@ -557,6 +557,7 @@ module handle_tb;
         .op_count       (op_count),
         .op_last        (op_last),
         .touch          (touch),
+        .op_held        ({ENGINES{1'b0}}),
         .engine_error   (error_seen),
         .deep_fault     (deep_fault),
         .table_clearing (),
