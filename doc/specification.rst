@@ -709,15 +709,18 @@ and the RTL follow them.
           latched when the end command is written.
    26     A status event (lost gap, session change, subscription change,
           begin, end, drain of the replay, ring overflow) starts when no
-          message is in flight and no earlier than six book cycles after an
-          engine last took an operation. An engine reports the error of an
-          operation four cycles after taking it and the book path registers
-          the report once more, so every fault ahead of the event is in the
-          statuses that the event reads.
+          message is in flight, no operation waits in an engine's register
+          stage (section 10.3) and no earlier than seven book cycles after
+          an engine last took an operation. An engine reports the error of
+          an operation four cycles after taking it and the book path
+          registers the report once more, so every fault ahead of the event
+          is in the statuses that the event reads.
    27     A fault report that reaches the handle manager in the first cycle
           of an event that clears its engine, or in the cycle after, was
           raised before the engine and its page cache saw the clear. It is
-          dropped with the old book. A report in the first cycle of an event
+          dropped with the old book. The book path drops the reports
+          raised while the manager's or the register stage's copy of the
+          clear is high (section 10.3). A report in the first cycle of an event
           that leaves the book in place makes the book stale after the
           event's own change.
    =====  =====================================================================
@@ -1206,10 +1209,10 @@ stage is listed below, and the testbench measures the total from the pins.
    receive FIFO crossing                             40 ns
    parser, arbiter, decoder                          50 ns
    order-table read, ECC, read-data ring (not add)   100 ns
-   engine operation                                  40 ns
+   register stage and engine operation               52 ns
    publisher start and crossing to tx                40 ns
    MAC transmit and output cells                     30 ns
-   total                                             332 ns
+   total                                             344 ns
    ================================================  ========
 
 9.4 Lag Under Full Load
@@ -1295,6 +1298,8 @@ where a clock is named.
    msg_decoder         subscription filter, engine number
    handle_manager      order-table pipeline, bypass table, level operations,
                        book status, recovery and replay
+   op_slice            one per engine, register stage of the level
+                       operations, clear and touch (section 10.3)
    book_engine         2 x 10 slots per instrument (section 7.6)
    page_cache          one per engine, queue, tick masks, summaries, ladder
                        words, overflow store (section 10.4)
@@ -1347,6 +1352,46 @@ loses the remaining quantity and one order, and the new level gains the new
 quantity and one order. The last operation of every message carries
 ``op_last``. A message that produces no operation is applied to the status
 and sequence numbers only.
+
+The manager's outputs to the engines are broadcast across the device, so
+every engine takes its operations, its ``clear`` and its ``touch`` from a
+register stage of its own (``op_slice``), placed beside the engine and its
+page cache. The stage holds one operation and adds one cycle to each of the
+three. It takes an operation from the manager while it is empty or while
+the engine takes the one it holds, so the engine's rate is unchanged. The
+engine and its half of the page cache see ``clear`` in the same cycle, and
+an operation offered with a clear still meets the emptied book. The manager
+counts an operation as taken when the stage loads it, and the rules below
+keep its timing assumptions true.
+
+.. table:: Register stage rules
+
+   =====  =====================================================================
+   No.    Rule
+   =====  =====================================================================
+   1      The manager writes a message's status and sequence numbers for the
+          publisher when the stage takes the last operation. While the stage
+          holds an operation, it raises the engine's ``copy_hold`` and masks
+          its ``copy_req`` unless a copy is already granted, so no copy starts
+          between that write and the engine's take. The mask lets the held
+          operation pass an engine that waits with a pending copy.
+   2      A copy request that is not yet granted closes the stage to the
+          first operation of a new message, as the engine itself does, so a
+          stream of messages never starves the copy. The rest of an open
+          message still passes.
+   3      The stage's held flag reaches the manager through one register,
+          and the manager's wait before a status event restarts while any
+          stage holds an operation (section 5.5, rule 26).
+   4      No operation waits in a stage when its clear arrives, because
+          events start only once every stage is empty. A simulation check
+          reports a clear that meets a held operation, and another reports a
+          copy that starts while one is held.
+   5      Fault reports raised while the manager's or the stage's copy of a
+          clear is high are dropped in the book path (section 5.5, rule 27).
+   =====  =====================================================================
+
+``copy_hold`` and ``copy_req`` pass the stage through one gate and are not
+registered there.
 
 10.4 Page Cache
 ---------------
