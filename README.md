@@ -60,7 +60,8 @@ made them. Runs that decided something have a record under `runs/`.
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
 | Release one closure | every clock met, hold too, on seed 1 and one other, no allow-fail | not met: seed 1 routed to the end in 4,936 s at 71 % of the logic cells, clk_book 69.57 MHz, clk_sram 162.89 MHz, clk_tx 131.13 MHz (passes), every crossing inside its bound (widest 3.892 ns against 5.80); seed 2 had 48,908 arcs left after 7,926 s (placer clk_book 51.93 MHz); best clk_book so far 78.36 MHz at c9ef70b with the central manager | faad6cc, `make pnr-seedN timing-seedN BUILD=build/r1new SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10" PNR_OPTIONS=--timing-allow-fail`, `runs/release1-route` |
-| Release one size | buyer about 54,000 LUTs (plan 64,000) | 41,850 LUT4, 5,707 carry cells, 736 LUT RAM cells, 42,350 FF, 138 EBR after synthesis (53,264 LUTs counting a carry cell as two); 59,721 logic cells (71 %) after packing; 41,180 LUT4 and 57,901 cells at 878f9e7 before the page cache took queued requests in one cycle | faad6cc, `make synth-r1 pack-r1`, `runs/release1-route` |
+| Release one size | buyer about 54,000 LUTs (plan 64,000) | 41,814 LUT4, 5,707 carry cells, 736 LUT RAM cells, 43,014 FF, 138 EBR after synthesis (53,228 LUTs counting a carry cell as two), with the engines' register stages; 41,791 LUT4, 5,710 carry cells and 42,350 FF at 5e1c8f4 | 2177456, `make synth-r1`, `runs/engine-stage` |
+| Release one size before the register stages | | 41,850 LUT4, 5,707 carry cells, 736 LUT RAM cells, 42,350 FF, 138 EBR after synthesis (53,264 LUTs counting a carry cell as two); 59,721 logic cells (71 %) after packing; 41,180 LUT4 and 57,901 cells at 878f9e7 before the page cache took queued requests in one cycle | faad6cc, `make synth-r1 pack-r1`, `runs/release1-route` |
 | Release two | every clock met | not placed: 44,544 LUT4, 5,875 carry cells, 740 LUT RAM cells, 148 EBR after synthesis, 62,803 logic cells (75 %) after packing; 81,338 (97 %) at 32045db before the area work | 878f9e7, Yosys with `SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` and `nextpnr-ecp5 --pack-only`, `runs/release1-area` |
 | clk_sram in release one | 166.67 MHz, every sram crossing within its bound | 169.98 MHz; crossings 3.603 and 4.271 ns against 5.8 ns; pad routes 0.896 to 1.328 ns; hold 0.359 ns (before the page caches replaced the central manager) | 7802429, `runs/sram-closure` |
 | Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | all four seeds pass the timing check: clk_book 109.85, 119.16, 119.26 and 127.02 MHz, clk_sram 217.34, 214.92, 203.54 and 213.77 MHz, clk_tx 153.85, 150.65, 143.84 and 134.21 MHz | faad6cc, `make pnr-seedN timing-seedN` and `check_timing.py release`, `runs/release1-route`; hold and crossings at 8226bf8 with the same RTL in `runs/host-fixes` (worst hold 0.317 ns, widest crossing 4.17 ns against 5.80) |
@@ -68,8 +69,8 @@ made them. Runs that decided something have a record under `runs/`.
 | Bitstream | packs | 1,962,495 bytes from the hand-off image, seed 1 (no release-one bitstream, since it does not route) | 8226bf8, `ecppack` of the seed-1 configuration |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | 0fa6f3b, `make pins`, `make pins-selftest` |
 | CI | under 20 minutes, green | 28 passed, 0 failed in 1,033 s (17 min), with one release-one route and one simulation build beside it | c92e81d, `.ci/run` from a fresh clone with an empty HOME |
-| Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (with the `pps_seen` clear and RX_ER on a preamble byte) | faad6cc, `make tb` in `make test` |
-| Release one at the pins, smoke | passes | 339,866 passed, 0 failed, 546 s (with `first_copy_arrival`, the acceptance cases and `host_accept`) | faad6cc, `make r1-smoke` in `make test` |
+| Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (with the `pps_seen` clear and RX_ER on a preamble byte), the same at faad6cc | 2177456, `make tb` in `make test` |
+| Release one at the pins, smoke | passes | 339,731 passed, 0 failed, 202 s (with `first_copy_arrival`, the acceptance cases and `host_accept`); 339,866 in 546 s at faad6cc | 2177456, `make r1-smoke` in `make test` |
 | Release one at the pins, every case | passes | every case passes in the long run (6,050,138 checks, the eleven-engine cases on the eleven-engine image: `engines11` 3,422, `load_fcs_wait_e11` 9,842 and `load_hold_skew_e11` 9,825, worst lag 35.97 µs) and with feed A 100 ppm slow and B 100 ppm fast (6,027,022); `feed_skew_limit` (single losses filled by a feed 6.6 µs behind, then lost with it 8.0 µs behind, either side of the 7.0 µs skew limit) passes with 2,624 checks; the self-test catches all 13 broken inputs, the planted RTL fault and the 8 host-scenario faults | 4b0b70d, `make r1-long` |
 | Latency at the pins, isolated add, modify, execute, delete | 1 µs | 646 to 661 ns (adds), 649 to 683 ns (modifies), 648 to 660 ns (executes), 647 to 660 ns (deletes), from the last byte at the feed pins to the first byte on port C | 4b0b70d, case `latency_isolated` in `make r1-long` |
 | Lag under full load at the pins | 40 µs | 24.77 µs with both feeds at line rate over ten instruments (`load_ten`), 10.84 µs all on one (`load_one`); worst of every ten-engine case 30.14 µs (`hold_late_fill`), 29.33 µs for deep-to-deep modifies through a 7.0 µs hold (`deep_modify_gap`), 26.89 µs for a sparse sweep through it (`deep_sweep_gap`), 23.04 µs with a deep book on each page cache (`deep_five_caches`) | 4b0b70d, `make r1-long` |
@@ -77,9 +78,10 @@ made them. Runs that decided something have a record under `runs/`.
 | Line coverage, release one with the hand-off testbench | 90 % of the RTL's lines | 96.6 % merged (3,966 of 4,104 lines), 93.6 % from release one alone (3,841); lowest file `secded.v` at 21.1 %; 6,027,049 checks passed, 0 failed | 5fe59cc, `make r1-coverage` |
 | Four-state run of release one (Icarus) | no unknown control output after reset | 709 passed, 0 failed | 4b0b70d, `make r1-icarus` |
 | Netlist smoke run of release one | passes | 163,779 passed, 0 failed (the feed cases of the smoke list on the netlist of `make synth-r1`) | 5fe59cc, `make r1-netlist` |
-| Book-path cases | every case | 23,920 passed, 0 failed in 109 s (the acceptance, first-copy, rate and full-load cases included); the five known rate misses run in `make book-misses`: 914 passed, 5 failed | c92e81d on the RTL of faad6cc, `make book`, `make book-misses`, `runs/book-rates` |
+| Book-path cases | every case | 24,406 passed, 0 failed in 157 s, against 24,643 at 5e1c8f4 with the same frames (the probe sees fewer slot states with the register stages); `make book-misses`: 189 passed, 1 failed (`rate_sweep_sparse`, 7.72 cycles a delete, 7.62 at 5e1c8f4) | 2177456, `make book`, `make book-misses`, `runs/engine-stage` |
+| Book-path cases before the register stages | every case | 23,920 passed, 0 failed in 109 s (the acceptance, first-copy, rate and full-load cases included); the five known rate misses run in `make book-misses`: 914 passed, 5 failed | c92e81d on the RTL of faad6cc, `make book`, `make book-misses`, `runs/book-rates` |
 | Port, register port and publisher unit testbenches | pass, planted faults caught | all five MAC testbenches pass; register port 129 and reset generator 36 checks; publisher 5,946 (ten engines) and 6,076 (eleven) passed, 0 failed, 6 of 6 planted faults caught; book registers 1,749 and book path 60 passed | 8226bf8, `make -C tb/unit/mac sim`, `make -C tb/unit/regs test`, `make -C tb/unit/publisher sim negative`, `make -C tb/unit/integ sim path`, `runs/host-fixes` |
-| Unit testbenches | pass | arbiter 201, handle manager 2,650, spill manager 71,199 checks; page cache 803,559 (single form), 823,233 and 832,531 (each engine of a pair) and 793,145 (44 cases with both engines of a pair busy at once), 0 failed, 339 s | faad6cc, `make units` in `make test` |
+| Unit testbenches | pass | arbiter 201, handle manager 2,650, spill manager 71,199 checks; page cache 803,559 (single form), 823,233 and 832,531 (each engine of a pair) and 793,145 (44 cases with both engines of a pair busy at once), 0 failed, 138 s; the same counts at faad6cc | 2177456, `make units` in `make test` |
 | Page cache out of context | 111.1 MHz on two seeds | paired form 114.85 and 113.90 MHz on seeds 1 and 2 (119.66 and 118.79 MHz at 2433f02) | d1ab856, `make ooc UNIT=page_cache FREQ=111.1 SEED=n` with nextpnr on one thread, `runs/cache-queue` |
 | Page cache size | plan 1,200 LUTs and 8 EBR a cache | pair of engines 4,250 cells: 3,168 LUT4, 310 carry cells, 77 LUT RAM cells, 13 EBR, 1,867 FF (2,125 cells an engine); 3,886 cells at 2433f02 and 4,937 at 1df451a | d1ab856, `runs/cache-queue` |
 | Page cache rates | every stream 1.5 times its line rate | sweeps 1.60 to 1.61 times (dense, one level a page, levels 48, 128 and 256 ticks apart), burst on one deep level 2.68, deep-to-deep modifies 1.72 (kept) and 1.69 (create and empty); sweep of levels 512 ticks apart 1.42 (fails); operations on levels in the queue 8.00 cycles a modify and 3.99 cycles an execute (19.99 and 8.98 at 55b98bb), from stimulus outside the committed cases | fdf6b5c, and every rate line the same at 2433f02 and d1ab856, `make -C tb/unit/cache sim`, `make cache-sparse`; queue streams `runs/cache-queue` |
@@ -110,10 +112,11 @@ Every missed target, failing test and unbuilt part, with its reason.
    refill manager rebuilt and pipelined (best figure, clk_book 78.36 MHz
    routed at 71 %, c9ef70b, `runs/release1-pnr`), the page cache beside
    each pair of engines (`runs/release1-cache`), and the area work
-   (`runs/release1-area`). The next fix is a register on the handle
-   manager's engine outputs beside each pair and a region per engine and
-   cache. No release-one seed has met every clock, so no release bitstream
-   exists.
+   (`runs/release1-area`). At 2177456 that wire ends on a register stage
+   beside each engine and its page cache (`runs/engine-stage`), but release
+   one has not been placed or routed with it. A region per engine and cache
+   is the next step. No release-one seed has met every clock, so no release
+   bitstream exists.
 2. **Release two not placed.** It synthesizes to 44,544 LUT4, 5,875 carry
    cells and 148 EBR and packs to 62,803 logic cells (75 %) at 878f9e7. It
    was not placed or routed, since release one does not close yet.
@@ -171,9 +174,15 @@ Every missed target, failing test and unbuilt part, with its reason.
     after the event, so the book briefly publishes suspect or live before it
     turns stale, and a live book outside a begin's mask stays out of that
     recovery. No test reaches this.
-14. **Boundaries not yet registered.** The handle manager's operation
-    outputs to the engines and the publisher's `tx_valid` to port C still
-    leave logic.
+14. **Boundaries not fully registered.** Since 2177456 the handle
+    manager's operations, `engine_clear` and `touch` pass a register stage
+    beside each engine (specification section 10.3). `copy_hold` from the
+    manager and `copy_req` from the publisher still reach the engine through
+    one gate of that stage without a register, the engines' `op_ready` and
+    faults return to the manager through logic, and the publisher's
+    `tx_valid` to port C still leaves logic. With the stage the book path's
+    rate cases read a sweep up to 0.10 cycles a delete slower, although the
+    engine serves it as before (`runs/engine-stage`).
 15. **Host scenarios not covered.** No case wraps the capture ring, wraps a
     generation (eight begins a sweep apart), sends a QSPI burst across the
     end of a book reset at the pins (the register port unit testbench does),
