@@ -178,8 +178,8 @@ Every missed target, failing test and unbuilt part, with its reason.
     manager's operations, `engine_clear` and `touch` pass a register stage
     beside each engine (specification section 10.3). `copy_hold` from the
     manager and `copy_req` from the publisher still reach the engine through
-    one gate of that stage without a register, the engines' `op_ready` and
-    faults return to the manager through logic, and the publisher's
+    one gate of that stage without a register, the stage's ready returns
+    to the manager through one gate, and the publisher's
     `tx_valid` to port C still leaves logic. With the stage the book path's
     rate cases read a sweep up to 0.10 cycles a delete slower, although the
     engine serves it as before (`runs/engine-stage`).
