@@ -108,8 +108,11 @@ passed, 0 failed), and so did the model without the stage's `copy_hold`
 term. With both the `copy_hold` term and the `copy_req` mask removed, the
 load and rate cases passed (5,748 checks) with no ERROR line, because
 closing the stage on a copy request leaves only a one-cycle window in which
-a copy can meet a held operation. No committed case therefore shows either
-guard to be needed.
+a copy can meet a held operation. The feed cases on that model printed
+`ERROR: op_slice copy started while an operation waits` once, in
+`clear_deep_reads`, and its frame checks still passed (15,118 passed, 0
+failed), so only the stage's check saw it. No committed case reaches a
+clear that meets a held operation.
 
 ## 5. Not checked
 
