@@ -54,17 +54,19 @@ The buyer's figure is about 54,000 LUTs. Packing was not run.
 
 ## 3. Rates and checks
 
-`make book` passes with 24,406 checks at 2177456 against 24,643 at
-5e1c8f4. Every case publishes the same number of frames at both commits
-(3,379 in all). The 237 checks that are gone are slot states that the probe
-no longer sees, because an operation now waits in the stage when the engine
-finishes the one before, and the engine is then never idle between them
-(`load_one` 93, `fcs_errors` 19, `feed_skew` 16). `make r1-smoke` gives 339,731 passed, 0 failed, against 339,866 at
-5e1c8f4, with the same 1,041 frames and 129 slot states unseen by the
-probe (none at 5e1c8f4). `make tb` gives 14,501 passed, 0 failed, and
-`make units` the counts of the README at both commits. Isolated messages take 12 ns longer to publish (0.634
-to 0.642 µs against 0.622 to 0.630 µs in `latency_isolated`), which is the
-stage's cycle.
+`make book` passes with 24,406 checks at 2177456 against 24,643 at 5e1c8f4.
+Every case publishes the same number of frames at both commits (3,379 in
+all). The 237 checks that are gone are slot states that the probe no longer
+sees, because an operation now waits in the stage when the engine finishes
+the one before, and the engine is then never idle between them (`load_one`
+93, `fcs_errors` 19, `feed_skew` 16). Isolated messages take 12 ns longer to
+publish (0.634 to 0.642 µs against 0.622 to 0.630 µs in `latency_isolated`),
+which is the stage's cycle.
+
+`make r1-smoke` gives 339,731 passed, 0 failed, against 339,866 at 5e1c8f4,
+with the same 1,041 frames and 129 slot states unseen by the probe (none at
+5e1c8f4). `make tb` gives 14,501 passed, 0 failed, and `make units` the same
+counts as at faad6cc. Neither was run at 5e1c8f4.
 
 The book path's rate cases measure the spacing of the order-table writes of
 a run's first and last message. The table compares the two commits.
