@@ -427,8 +427,8 @@ module book_path #(
         .ps_req_wdata  (ring_req_wdata),
         .ps_req_tag    (ring_req_tag),
         .ps_rsp_valid  (ring_rsp_valid),
-        .ps_rsp_data   (store_rsp_data),
-        .ps_rsp_double (store_rsp_double),
+        .ps_rsp_data   (answer_data),
+        .ps_rsp_double (answer_double),
         .engine_clear  (engine_clear),
         .op_valid      (op_valid),
         .op_ready      (op_ready),
@@ -936,13 +936,27 @@ module book_path #(
     end
 `endif
 
-    assign ring_rsp_valid  = store_rsp_valid & read_owner;
+    // The owner lookup goes through the queue's LUT RAM, so the answers are
+    // registered again with their owners before the ring and the spill
+    // manager see them.
+    reg  [1:0]  ring_words;
+    reg  [1:0]  spill_words;
+    reg  [63:0] answer_data;
+    reg  [1:0]  answer_double;
+
+    always @(posedge clk) begin
+        ring_words    <= rst_answer ? 2'b00 : store_rsp_valid & read_owner;
+        spill_words   <= rst_answer ? 2'b00 : store_rsp_valid & ~read_owner;
+        answer_data   <= store_rsp_data;
+        answer_double <= store_rsp_double;
+    end
+
+    assign ring_rsp_valid = ring_words;
 
     // The spill manager takes the quantity word of a pair on lane 0 and the
     // count word on lane 1, so its words are put back on the lane of their
     // request by their place in its own stream. The ring counts its words
     // itself and takes them as they come.
-    wire [1:0] spill_words = store_rsp_valid & ~read_owner;
     reg        spill_second;
 
     always @(posedge clk)
@@ -957,10 +971,10 @@ module book_path #(
     wire quantity_on_1 = spill_words[1] & ~(spill_words[0] ^ spill_second);
 
     assign spill_rsp_valid  = {count_on_0 | count_on_1, quantity_on_0 | quantity_on_1};
-    assign spill_rsp_data   = {count_on_0 ? store_rsp_data[31:0] : store_rsp_data[63:32],
-                               quantity_on_0 ? store_rsp_data[31:0] : store_rsp_data[63:32]};
-    assign spill_rsp_double = {count_on_0 ? store_rsp_double[0] : store_rsp_double[1],
-                               quantity_on_0 ? store_rsp_double[0] : store_rsp_double[1]};
+    assign spill_rsp_data   = {count_on_0 ? answer_data[31:0] : answer_data[63:32],
+                               quantity_on_0 ? answer_data[31:0] : answer_data[63:32]};
+    assign spill_rsp_double = {count_on_0 ? answer_double[0] : answer_double[1],
+                               quantity_on_0 ? answer_double[0] : answer_double[1]};
 
     // ========================================================================
     // Publisher
