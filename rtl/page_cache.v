@@ -945,6 +945,23 @@ module page_cache #(
     wire          pick_ladder   = pick_topup & ~pick_take;
     wire          pick_valid    = pick_complete | pick_level | pick_search | pick_topup;
 
+    // Chained top-up. A head load goes on to the top-up of its side without
+    // the idle cycle of a pick while nothing else waits, so that a top-up
+    // that empties its group takes 7 cycles, as the engine's refill loop
+    // does, and not 8. The load cycle already reads the page and group words
+    // at rank_q, and a top-up reads none of the level registers. The choice
+    // is registered in the head's wait cycle to keep it off the pick and the
+    // step decisions. A load that finds no level leaves the head invalid, so
+    // the top-up drops itself. An item that turns up in the load cycle waits
+    // for the chained top-up, as it would behind any other item.
+    wire [3:0]    current_bit = 4'd1 << current;
+    reg           chain_armed;
+    always @(posedge clk)
+        chain_armed <= at[S_HEAD_WAIT] & ~current_clear & ~complete_armed & ~demote_valid &
+                       ~(|channel_request) & ~(|((search_wide | topup_wide) & ~current_bit)) &
+                       ~view_full & ~view_ahead;
+    wire          chain_topup = chain_armed & ~current_clear;
+
     // A search needs no rank, so it shares the top-up's term.
     wire          select_complete = complete_ready;
     wire          select_demote   = ~complete_ready & demote_ready;
@@ -1165,10 +1182,10 @@ module page_cache #(
                                     (at[S_TOPUP_COMMIT] & ~(tc_go & page_emptied)) |
                                     at[S_TAKE_COMMIT] | (at[S_SEARCH_START] & ss_done) |
                                     (at[S_HEAD_FOLLOW] & ~follow_page[5] & ~follow_search) |
-                                    at[S_HEAD_LOAD];
+                                    (at[S_HEAD_LOAD] & ~chain_armed);
         next_at[S_LEVEL_WAIT]     = pick_level;
         next_at[S_COMPLETE]       = pick_complete;
-        next_at[S_TOPUP_WAIT]     = pick_ladder;
+        next_at[S_TOPUP_WAIT]     = pick_ladder | chain_topup;
         next_at[S_TAKE_ADDRESS]   = pick_store;
         next_at[S_SEARCH_START]   = pick_search | (~stop & at[S_HEAD_FOLLOW] & ~follow_page[5] &
                                                    follow_search);
@@ -1456,6 +1473,9 @@ module page_cache #(
         end
         if (at[S_HEAD_FOLLOW])
             rank_q <= follow_rank;
+        // head tick, for a chained top-up
+        if (at[S_HEAD_LOAD])
+            rank_q[3:0] <= head_bit[3:0];
 
         // store scan
         scan_entry   <= store_data;
