@@ -69,22 +69,19 @@ book:
 	    --stamp $(BUILD)/book/short-stage.sha256 --log $(BUILD)/book/short-stage.log -- \
 	    $(MAKE) -C tb/book short BUILD=$(abspath $(BUILD))/book JOBS=2
 
-# The whole book path's rate cases that stay below 1.5 times the line rate
-# (the sweep of levels 512 ticks apart), a known miss that short leaves out
+# The whole book path's rate cases that are known to stay below 1.5 times
+# the line rate, which short leaves out. No case misses at present, so the
+# target says so and runs nothing.
 book-misses:
 	$(STAGE) book-misses --timeout 1800 --tool verilator \
 	    --in rtl --in sim --in tb/book --in tb/case_files.h --in tests/cases/rate \
 	    --stamp $(BUILD)/book/misses-stage.sha256 --log $(BUILD)/book/misses-stage.log -- \
 	    $(MAKE) -C tb/book misses BUILD=$(abspath $(BUILD))/book JOBS=2
+	@grep -hE '^misses: |^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/book/misses-stage.log
 
 # Unit testbenches of the book-path units whose rules the top-level and
 # book-path runs reach only now and then: the arbiter, the handle manager,
 # the spill manager and the page cache.
-#
-# The page cache's sweep of levels 512 ticks apart stays below 1.5 times the
-# line rate, a known miss of the specification's rate floor, so units leaves
-# exactly that case out and cache-sparse runs it.
-CACHE_SPARSE := sweep_spacing_512
 
 # A planted-fault run sets UNITS_STOP=1, so that the handle manager and page
 # cache testbenches end at their first failure, and UNITS_ONLY to the
@@ -107,9 +104,13 @@ units:
 	            BUILD=$(abspath $(BUILD))/units/spill || status=1;) \
 	        $(if $(filter cache,$(UNITS_ONLY)),make -C tb/unit/cache sim \
 	            BUILD=$(abspath $(BUILD))/units/cache \
-	            EXTRA="+skip=$(CACHE_SPARSE)$(if $(UNITS_STOP), +quick)" || status=1;) \
+	            EXTRA="$(if $(UNITS_STOP),+quick)" || status=1;) \
 	        test -n "$(strip $(UNITS_ONLY))" || status=1; \
 	        exit $$status'
+
+# The page cache's sweep of levels 512 ticks apart alone, in both forms.
+# Every top-up there empties its group, so it is the slowest of the sweeps.
+CACHE_SPARSE := sweep_spacing_512
 
 cache-sparse:
 	$(STAGE) cache-sparse --timeout 1800 --tool verilator \

@@ -26,8 +26,8 @@ VERILATOR_FLAGS := --cc --exe --build -j $(JOBS) --top-module tb_book_top \
 # Cases
 # ----------------------------------------------------------------------------
 # Rate cases that miss the specification's floor are known misses, so short
-# leaves them out and misses runs them.
-RATE_MISSED := $(addprefix $(RATE)/,rate_sweep_sparse.case)
+# leaves them out and misses runs them. Every rate case meets it at present.
+RATE_MISSED :=
 
 SHORT_10 = $(filter-out %/engines11.case %_e11.case,$(sort $(wildcard $(CASES)/*.case))) \
            $(sort $(wildcard $(LOAD)/*.case)) \
@@ -106,15 +106,26 @@ short: $(BUILD)/e10/Vtb_book_top $(BUILD)/e11/Vtb_book_top
 	    $(BUILD)/short.full.log)
 
 # ----------------------------------------------------------------------------
-# Known miss, outside CI
+# Known misses, outside CI
 # ----------------------------------------------------------------------------
+# With no known miss the target says so and runs nothing. A listed case that
+# is missing, or that ends without a passed check of its own, fails the run.
+ifeq ($(strip $(RATE_MISSED)),)
+misses:
+	@echo "misses: no rate case is a known miss, none run"
+else
 misses: $(BUILD)/e10/Vtb_book_top
 	@for f in $(RATE_MISSED); do test -f $$f || { echo "$$f missing"; exit 1; }; done
 	@rm -f $(BUILD)/misses.log* $(BUILD)/misses.report
 	timeout 900 $(BUILD)/e10/Vtb_book_top --report $(BUILD)/misses.report $(RATE_MISSED) \
 	    > $(BUILD)/misses.log 2>&1; echo $$? > $(BUILD)/misses.log.status
 	@grep -hE '^(FAIL|----|measure|rate)' $(BUILD)/misses.log
+	@for f in $(RATE_MISSED); do name=$$(basename $$f .case); \
+	    grep -qE "^---- $$name: [1-9][0-9]* passed" $(BUILD)/misses.log || \
+	        { echo "$$name: no check passed"; exit 1; }; \
+	done
 	$(call judge,$(BUILD)/misses.log)
+endif
 
 # ----------------------------------------------------------------------------
 # Long run
