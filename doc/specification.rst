@@ -1654,6 +1654,8 @@ are the budget of the sequencer. The unit testbench measures each stream.
    ========================  =================================================  ======
    sweep, dense ladder       refill port, top-up (4), landing fill (1)          5
    sweep, one level a page   refill port, top-up with next page (6), fill (1)   7
+   sweep, one level a group  refill port, top-up with next group chained to     7
+                             the head load (7), fill beside it
    burst on one deep level   request (3), merged into the open transaction      3
    deep-to-deep modify       two requests (3 each), two completions (2 each)    10
    burst on a queued level   request updating a queue entry (4)                 4
@@ -1664,8 +1666,13 @@ are the budget of the sequencer. The unit testbench measures each stream.
 The engine's own loop for a sweep is its operation (three cycles), the
 registered request and the refill answer (two cycles each at most), seven
 cycles. Each frame published of the book adds the copy's 21 cycles, which
-section 9.1 shares out over the deletes between two frames. A search after
-a group empties adds four cycles once in 32 pages. The engine takes a deep
+section 9.1 shares out over the deletes between two frames. A top-up that
+empties its group reads the next group's summary word and then the mask word
+of its first page, which takes 8 cycles with the idle cycle of its pick, one
+more than the engine's loop. The head load that ends it therefore starts the
+next top-up of the side without an idle cycle while nothing else waits
+(section 10.4.7), so a sweep of levels 512 ticks apart, one level a group,
+costs 7 cycles a level. The engine takes a deep
 operation every three cycles and holds up to two in its channel registers,
 so a stream of operations on queued levels runs at the budget above, and
 the publisher's copies come on top of it. A stream of out-of-window
@@ -1700,6 +1707,14 @@ book cycles, and the cycles of an item include the idle cycle of its pick.
                          rotate over the sides. A search or top-up is picked
                          without looking at a clear of its side and ends
                          without writing when it finds the side emptied.
+   chained top-up        A head load goes on to a top-up of its side in the
+                         next cycle, with no idle cycle, when in the head's
+                         wait cycle no completion, demote or request waited,
+                         no other side was ready for a search or top-up, the
+                         side's queue had room and its store held no level
+                         better than the window. The top-up drops itself if
+                         the load found no level. An item that arrives in the
+                         load cycle waits for that top-up.
    request               3 cycles in the ladder domain (new level, merge or
                          opened read). A request inside the window is compared
                          with every entry of its queue at once in its wait
