@@ -347,7 +347,7 @@ rate of specification section 9.1, 11.4 cycles a modify and 7.5 cycles a
    rate_sweep_page       the same 16 ticks apart, one level a page         68        7.5
                                                                            deletes
    rate_sweep_sparse     62 bid levels 512 ticks apart, 60 deletes of the  40        7.5
-                         best level, run only by ``sparse``                deletes
+                         best level, one level a group                     deletes
    ====================  ================================================  ========  =====
 
 The figures measured with the RTL at 55b98bb are listed below (each case run
@@ -376,9 +376,9 @@ stale.
 5. Runs
 =======
 
-The make targets of ``tb/book`` are listed below. Every target ends with the
-summary line and fails on any failure, on a missing summary, on a non-zero
-exit or on a time-out.
+The make targets of ``tb/book`` are listed below. Every target that runs
+cases ends with the summary line and fails on any failure, on a missing
+summary, on a non-zero exit or on a time-out.
 
 .. table:: Make targets
 
@@ -389,10 +389,10 @@ exit or on a time-out.
                    ``tests/cases/rate`` but the known misses in three
                    processes, ``engines11`` and the ``*_e11`` cases on the
                    eleven-engine model, about five minutes
-   misses          the rate cases that miss the floor (``rate_sweep_sparse``,
-                   ``rate_sweep_dense``, ``rate_sweep_page``,
-                   ``rate_execute_ladder``, ``rate_execute_queue``), run
-                   outside CI as ``make book-misses``
+   misses          the rate cases that miss the floor (``RATE_MISSED``), run
+                   outside CI as ``make book-misses``. No case misses at
+                   present, so it prints a note and runs nothing. A listed
+                   case without a passed check of its own fails it.
    long            the long cases of ``make -C cmodel long-cases``
    load-cases      rewrites the measurement cases with the reference model
    offsets         the MAC delay measurement of section 4.1 (Icarus)

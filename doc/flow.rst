@@ -40,7 +40,8 @@ counted as failed.
    ``book``            ``make -C tb/book short``, the book-path cases       yes
    ``units``           unit testbenches of the arbiter, the handle and      yes
                        spill managers and the page cache (section 2.1)
-   ``cache-sparse``    the page cache case that ``units`` leaves out        no
+   ``cache-sparse``    the page cache's sweep of levels 512 ticks apart     no
+                       alone
    ``synth``           Yosys synthesis to ``build/synth/ob_top.json`` and   yes
                        ``build/synth/utilization.txt``
    ``pack``            nextpnr ``--pack-only`` with the committed LPF       yes
@@ -76,13 +77,13 @@ a check that passed on the unchanged design.
 ``units`` runs ``make -C tb/unit/arbiter sim``, ``make -C tb/unit/handle
 test``, ``make -C tb/unit/spill sim`` and ``make -C tb/unit/cache sim`` one
 after the other and fails if any of them fails. The page cache testbench
-runs every case but one, which it is told to skip with
-``+skip=sweep_spacing_512``. That sweep reaches 1.42 times the line rate
-(commit fdf6b5c) against the floor of 1.5 times in sections 9.1 and 10.4.6
-of the specification, a listed miss on which the lag budget of section 9.4
-depends. ``make cache-sparse`` runs exactly that case with ``+case=`` and
-fails until the rate is met. ``make release`` runs it last. Either plusarg takes names separated by
-commas, and a name that matches no case fails the run.
+runs every case. ``make cache-sparse`` runs its sweep of levels 512 ticks
+apart alone with ``+case=sweep_spacing_512``, and ``make release`` runs it
+last. Every top-up of that sweep empties its group, so it is the slowest of
+the sweeps (7.08 cycles a level at 7936db8 in ``make cache-sparse``,
+against the 7.5 of the specification, sections 9.1 and 10.4.6). The
+plusargs ``+case=`` and ``+skip=`` take names separated by commas, and a
+name that matches no case fails the run.
 
 The spill manager's testbench drives five caches against a page-store model
 whose two lanes answer in order, 8 to 10 cycles after the request, with the
