@@ -46,8 +46,8 @@ Other targets, run outside CI:
 | `make pnr-seedN BUILD=build/r2 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` | release two, eleven engines |
 | `make pnr SEED=n`, `make timing SEED=n` | the hand-off image |
 | `make r1-long`, `r1-coverage`, `r1-icarus`, `r1-netlist` | release one at its pins: every case, line coverage, four-state run, netlist smoke run |
-| `make cache-sparse` | the page cache sweep that `units` leaves out (known issue 4) |
-| `make book-misses` | the whole-path rate cases that miss the floor (the three sweeps and both one-lot execute runs), which `book` leaves out (known issues 4 and 20) |
+| `make cache-sparse` | the page cache's sweep of levels 512 ticks apart alone, the slowest of its sweeps, which `units` also runs |
+| `make book-misses` | the whole-path rate cases that are known to miss the floor, which `book` leaves out; none at 7936db8, so it prints a note and runs nothing, and a listed case without a passed check of its own fails it |
 | `make ooc UNIT=m FREQ=f SEED=n` | one module placed and routed out of context |
 
 `build/` holds every output and is not committed.
@@ -69,7 +69,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | 0fa6f3b, `make pins`, `make pins-selftest` |
 | CI | under 20 minutes, green | 28 passed, 0 failed in 1,033 s (17 min), with one release-one route and one simulation build beside it | c92e81d, `.ci/run` from a fresh clone with an empty HOME |
 | Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (with the `pps_seen` clear and RX_ER on a preamble byte) | faad6cc, `make tb` in `make test` |
-| Release one at the pins, smoke | passes | 339,866 passed, 0 failed, 546 s (with `first_copy_arrival`, the acceptance cases and `host_accept`) | faad6cc, `make r1-smoke` in `make test` |
+| Release one at the pins, smoke | passes | 339,866 passed, 0 failed, 225 s (with `first_copy_arrival`, the acceptance cases and `host_accept`); 546 s at faad6cc | 7936db8, `make r1-smoke` in `make test` |
 | Release one at the pins, every case | passes | every case passes in the long run (6,050,138 checks, the eleven-engine cases on the eleven-engine image: `engines11` 3,422, `load_fcs_wait_e11` 9,842 and `load_hold_skew_e11` 9,825, worst lag 35.97 µs) and with feed A 100 ppm slow and B 100 ppm fast (6,027,022); `feed_skew_limit` (single losses filled by a feed 6.6 µs behind, then lost with it 8.0 µs behind, either side of the 7.0 µs skew limit) passes with 2,624 checks; the self-test catches all 13 broken inputs, the planted RTL fault and the 8 host-scenario faults | 4b0b70d, `make r1-long` |
 | Latency at the pins, isolated add, modify, execute, delete | 1 µs | 646 to 661 ns (adds), 649 to 683 ns (modifies), 648 to 660 ns (executes), 647 to 660 ns (deletes), from the last byte at the feed pins to the first byte on port C | 4b0b70d, case `latency_isolated` in `make r1-long` |
 | Lag under full load at the pins | 40 µs | 24.77 µs with both feeds at line rate over ten instruments (`load_ten`), 10.84 µs all on one (`load_one`); worst of every ten-engine case 30.14 µs (`hold_late_fill`), 29.33 µs for deep-to-deep modifies through a 7.0 µs hold (`deep_modify_gap`), 26.89 µs for a sparse sweep through it (`deep_sweep_gap`), 23.04 µs with a deep book on each page cache (`deep_five_caches`) | 4b0b70d, `make r1-long` |
@@ -77,13 +77,13 @@ made them. Runs that decided something have a record under `runs/`.
 | Line coverage, release one with the hand-off testbench | 90 % of the RTL's lines | 96.6 % merged (3,966 of 4,104 lines), 93.6 % from release one alone (3,841); lowest file `secded.v` at 21.1 %; 6,027,049 checks passed, 0 failed | 5fe59cc, `make r1-coverage` |
 | Four-state run of release one (Icarus) | no unknown control output after reset | 709 passed, 0 failed | 4b0b70d, `make r1-icarus` |
 | Netlist smoke run of release one | passes | 163,779 passed, 0 failed (the feed cases of the smoke list on the netlist of `make synth-r1`) | 5fe59cc, `make r1-netlist` |
-| Book-path cases | every case | 23,920 passed, 0 failed in 109 s (the acceptance, first-copy, rate and full-load cases included); the five known rate misses run in `make book-misses`: 914 passed, 5 failed | c92e81d on the RTL of faad6cc, `make book`, `make book-misses`, `runs/book-rates` |
+| Book-path cases | every case | 24,836 passed, 0 failed in 156 s (the acceptance, first-copy, every rate and the full-load cases included); `make book-misses` runs no case, since none is a known miss | 7936db8, `make book`, `make book-misses`, `runs/cache-sparse-refill` |
 | Port, register port and publisher unit testbenches | pass, planted faults caught | all five MAC testbenches pass; register port 129 and reset generator 36 checks; publisher 5,946 (ten engines) and 6,076 (eleven) passed, 0 failed, 6 of 6 planted faults caught; book registers 1,749 and book path 60 passed | 8226bf8, `make -C tb/unit/mac sim`, `make -C tb/unit/regs test`, `make -C tb/unit/publisher sim negative`, `make -C tb/unit/integ sim path`, `runs/host-fixes` |
-| Unit testbenches | pass | arbiter 201, handle manager 2,650, spill manager 71,199 checks; page cache 803,559 (single form), 823,233 and 832,531 (each engine of a pair) and 793,145 (44 cases with both engines of a pair busy at once), 0 failed, 339 s | faad6cc, `make units` in `make test` |
-| Page cache out of context | 111.1 MHz on two seeds | paired form 114.85 and 113.90 MHz on seeds 1 and 2 (119.66 and 118.79 MHz at 2433f02) | d1ab856, `make ooc UNIT=page_cache FREQ=111.1 SEED=n` with nextpnr on one thread, `runs/cache-queue` |
-| Page cache size | plan 1,200 LUTs and 8 EBR a cache | pair of engines 4,250 cells: 3,168 LUT4, 310 carry cells, 77 LUT RAM cells, 13 EBR, 1,867 FF (2,125 cells an engine); 3,886 cells at 2433f02 and 4,937 at 1df451a | d1ab856, `runs/cache-queue` |
-| Page cache rates | every stream 1.5 times its line rate | sweeps 1.60 to 1.61 times (dense, one level a page, levels 48, 128 and 256 ticks apart), burst on one deep level 2.68, deep-to-deep modifies 1.72 (kept) and 1.69 (create and empty); sweep of levels 512 ticks apart 1.42 (fails); operations on levels in the queue 8.00 cycles a modify and 3.99 cycles an execute (19.99 and 8.98 at 55b98bb), from stimulus outside the committed cases | fdf6b5c, and every rate line the same at 2433f02 and d1ab856, `make -C tb/unit/cache sim`, `make cache-sparse`; queue streams `runs/cache-queue` |
-| Book-path rates, page store at 4 cycles | 11.4 cycles a modify, 7.5 a message | modifies between two deep levels 8.03 cycles in the queue and 9.00 in the ladder (pass); one-lot executes 8.07 on a queued and on a ladder level, sweeps 8.09 cycles a delete dense and one level a page, 8.00 for levels 512 ticks apart (fail, known issue 20); 25 frames of such modifies at line rate pass the 40 µs lag check and 50 frames lose no gap | faad6cc, `make book`, `make book-misses`, `runs/book-rates`, `runs/cache-queue` |
+| Unit testbenches | pass | arbiter 201, handle manager 2,650, spill manager 71,199 checks; page cache 814,012 (single form), 833,792 and 829,506 (each engine of a pair) and 793,063 (44 cases with both engines of a pair busy at once), 0 failed, 92 s, every page cache case included | 7936db8, `make units` in `make test` |
+| Page cache out of context | 111.1 MHz on two seeds | paired form 114.86 and 114.43 MHz on seeds 1 and 2, 117.91 and 114.63 MHz on seeds 3 and 4 (114.85, 113.90, 113.28 and 107.41 MHz at d1ab856) | 7936db8, `make ooc UNIT=page_cache FREQ=111.1 SEED=n` with nextpnr on one thread, `runs/cache-sparse-refill` |
+| Page cache size | plan 1,200 LUTs and 8 EBR a cache | pair of engines 4,243 cells: 3,161 LUT4, 310 carry cells, 77 LUT RAM cells, 13 EBR, 1,868 FF (2,122 cells an engine); 4,250 at d1ab856, 3,886 at 2433f02 and 4,937 at 1df451a | 7936db8, `runs/cache-sparse-refill` |
+| Page cache rates | every stream 1.5 times its line rate | sweeps 1.59 to 1.61 times (dense, one level a page, levels 48, 128, 256 and 512 ticks apart, the last 1.42 times at d1ab856), burst on one deep level 2.68, deep-to-deep modifies 1.72 (kept) and 1.69 (create and empty), queued modifies 8.00 and executes 4.00 cycles a message | 7936db8, `make units`, `make cache-sparse`, `runs/cache-sparse-refill`; queue streams `runs/cache-queue` |
+| Book-path rates, page store at 4 cycles | 11.4 cycles a modify, 7.5 a message | every rate case passes: modifies between two deep levels 8.00 cycles in the queue and 9.00 in the ladder, one-lot executes 4.16 on a queued and 4.30 on a ladder level, sweeps 6.78 cycles a delete dense and one level a page and 6.69 for levels 512 ticks apart (7.62 at 5e1c8f4); 25 frames of such modifies at line rate pass the 40 µs lag check and 50 frames lose no gap | 7936db8, `make book`, `runs/cache-sparse-refill` |
 | Shared spill and refill manager out of context | 111.1 MHz, buyer 2,000 LUTs and 8 EBR | 159.69 and 160.33 MHz on seeds 1 and 2 with five caches; 379 cells (247 LUT4, 12 carry cells, 18 LUT RAM cells), no EBR | 6dc8ba2, `make ooc UNIT=spill_manager FREQ=111.1 SEED=n`, `runs/path-area` |
 | Murphi models | each under 5 minutes, no error | arbiter 139 s, recovery 81 s, handle pipeline 188 s, page cache 285 s, all pass; 22 planted variants caught; the paired page cache model passes in 443 s outside `make model` | 23c7480 and 9383b72, `make -C model all selftest`, `doc/models.rst` |
 | C++ book model | unit tests | 62 passed; every committed case reproduced byte for byte | faad6cc, `make -C cmodel test` |
@@ -117,53 +117,45 @@ Every missed target, failing test and unbuilt part, with its reason.
 2. **Release two not placed.** It synthesizes to 44,544 LUT4, 5,875 carry
    cells and 148 EBR and packs to 62,803 logic cells (75 %) at 878f9e7. It
    was not placed or routed, since release one does not close yet.
-3. **Page cache over its planning figure.** A pair of engines costs 4,250
-   cells (3,168 LUT4, 310 carry cells, 77 LUT RAM cells and 13 EBR) at
-   d1ab856, 2,125 cells an engine against 1,200 LUTs and 8 EBR a cache. An
-   engine and its half of a cache come to 3,618 cells against the buyer's
+3. **Page cache over its planning figure.** A pair of engines costs 4,243
+   cells (3,161 LUT4, 310 carry cells, 77 LUT RAM cells and 13 EBR) at
+   7936db8, 2,122 cells an engine against 1,200 LUTs and 8 EBR a cache. An
+   engine and its half of a cache come to 3,615 cells against the buyer's
    3,200 LUTs. Release one has not been synthesized with this cache.
-4. **Sparse sweep below 1.5 times the line rate.** The page cache serves a
-   sweep of levels 512 ticks apart at 1.42 times the line rate (7.96
-   sequencer cycles a level against 7.5), because every top-up there empties
-   its group (`runs/cache-lean`). Sweeps of levels up to 256 ticks apart
-   reach 1.60 times. `make cache-sparse` runs that case and fails (2433f02 and d1ab856),
-   and `units` leaves it out by name. On the whole book path the sweep of
-   62 such levels takes 8.00 cycles a delete (`rate_sweep_sparse`, 55b98bb);
-   `make book-misses` runs it and fails, and `book` leaves it out.
-5. **Other units over their planning figures.** Order-table controller
+4. **Other units over their planning figures.** Order-table controller
    2,674 LUT4 (plan 1,500); handle manager 3,111 LUT4 and the decoder's 263
    LUT4 (62ec098, plan 2,500 for both).
-6. **Order-table controller out of context** reaches 219.01 and 207.77 MHz
+5. **Order-table controller out of context** reaches 219.01 and 207.77 MHz
    against the 222 MHz aim (7802429); the page-store controller meets it.
-7. **`make release`** has not been run end to end, because release one does
+6. **`make release`** has not been run end to end, because release one does
    not route.
-8. **Generation wrap.** Eight session changes, or eight subscription changes
+7. **Generation wrap.** Eight session changes, or eight subscription changes
    of one engine, within one sweep lap (8.3 to 33 ms) could revive an old
    order-table entry.
-9. **Gap buffer** holds 512 records per feed, 69 µs at line rate, against
+8. **Gap buffer** holds 512 records per feed, 69 µs at line rate, against
    the plan's 288 µs. The lag budget needs 7.45 µs.
-10. **Models cut down.** The arbitration model runs 2 + 2 messages; the
-    recovery model has no modify or execute, one order per book and a 1-bit
-    generation; the handle pipeline model has no double errors, sweep
-    traffic or read latency above five cycles, and its liveness check asks
-    only that the head message moves on. The page cache model has one
-    engine, four deep levels, queues of two and one, and a window of one
-    group, so the group step of a top-up is not modelled; its paired form,
-    with one side an engine, takes 443 s and runs outside `make model`
-    (`doc/models.rst` section 9).
-11. **Timing analysis limits.** nextpnr treats the global clock network as
+9. **Models cut down.** The arbitration model runs 2 + 2 messages; the
+   recovery model has no modify or execute, one order per book and a 1-bit
+   generation; the handle pipeline model has no double errors, sweep
+   traffic or read latency above five cycles, and its liveness check asks
+   only that the head message moves on. The page cache model has one
+   engine, four deep levels, queues of two and one, and a window of one
+   group, so neither the group step of a top-up nor its chaining to the
+   head load is modelled; its paired form, with one side an engine, takes
+   443 s and runs outside `make model` (`doc/models.rst` section 9).
+10. **Timing analysis limits.** nextpnr treats the global clock network as
     zero delay and gets related-clock hold wrong, so hold is checked by the
     project's own analysis of the routed SDF with no skew allowance. The I/O
     budgets rest on assumed clock-tree insertion (A1) and DELAYG step (A7)
     figures that no tool checks; the SRAM read budget has 0.10 ns of setup
     and hold slack with them. The read-data ring from each returned clock
     into sram is LUT RAM, which nextpnr does not time.
-12. **Publisher wait margin.** With every book dirty the worst wait is
+11. **Publisher wait margin.** With every book dirty the worst wait is
     24,134 ns against 24,160 (ten engines) and 26,542 against 26,576
     (eleven), in the publisher's unit testbench (45b8800). A change applied
     sooner after its book's copy waits longer, so the engine's hold after a
     copy cannot be cut much below its 21 cycles (`runs/engine-copy`).
-13. **Late deep faults beside a status event.** Status events wait until the
+12. **Late deep faults beside a status event.** Status events wait until the
     engines' errors of earlier operations have arrived (specification
     section 5.5, rules 26 and 27), but the handle manager cannot see when a
     page cache has finished an engine's deep work. A deep fault of an
@@ -171,28 +163,28 @@ Every missed target, failing test and unbuilt part, with its reason.
     after the event, so the book briefly publishes suspect or live before it
     turns stale, and a live book outside a begin's mask stays out of that
     recovery. No test reaches this.
-14. **Boundaries not yet registered.** The handle manager's operation
+13. **Boundaries not yet registered.** The handle manager's operation
     outputs to the engines and the publisher's `tx_valid` to port C still
     leave logic.
-15. **Host scenarios not covered.** No case wraps the capture ring, wraps a
+14. **Host scenarios not covered.** No case wraps the capture ring, wraps a
     generation (eight begins a sweep apart), sends a QSPI burst across the
     end of a book reset at the pins (the register port unit testbench does),
     uses a PPS period of one second, checks RATE after a book reset, fills
     the replay ring or reaches the edge of its 2^32 ns time window at the
     pins (the last two are unit cases), or runs the host scenarios on eleven
     engines or the netlist.
-16. **Recovery time window.** A recovery whose set keeps trading must finish
+15. **Recovery time window.** A recovery whose set keeps trading must finish
     replaying within about 4.29 s of its first ring record, or the set turns
     stale as on a full ring (specification section 5.5, rule 9).
-17. **Page-cache partition routed once.** clk_sram and the crossings were
+16. **Page-cache partition routed once.** clk_sram and the crossings were
     routed with the page caches only on seed 1 at faad6cc (162.89 MHz,
     crossings inside their bounds); the pad routes of that run were not
     read.
-18. **Repeated testbench code.** The unit testbenches repeat their port
+17. **Repeated testbench code.** The unit testbenches repeat their port
     maps and some stimulus tasks, and the two benches read their case files
     with separate code, as the duplicate finder reports. The expected-file
     reader is shared (`tb/case_files.h`).
-19. **MDIO read setup with a PHY that drives MDIO low only.** Such a PHY
+18. **MDIO read setup with a PHY that drives MDIO low only.** Such a PHY
     leaves the high level to the board pull-up, and at the assumed 1.5 kΩ
     ± 5 % and 40 pF a rising read bit reaches the card's threshold 79.3 ns
     after the PHY releases the line, so the read setup misses by 15.3 ns
@@ -200,7 +192,7 @@ Every missed target, failing test and unbuilt part, with its reason.
     both levels (64.0 ns of slack), or when the largest pull-up resistance
     times the bus capacitance stays below 50.8 ns. The PHYs and the board
     are not yet chosen.
-20. **Runs of 16-byte messages below 1.5 times the line rate on the whole
+19. **Runs of 16-byte messages below 1.5 times the line rate on the whole
     path.** With the page store answering in 4 cycles, runs released at
     once from the gap buffer take 8.07 cycles a one-lot execute, on a queued
     or a ladder level, and 8.09 cycles a delete in the dense and one-a-page
@@ -212,13 +204,15 @@ Every missed target, failing test and unbuilt part, with its reason.
     frame, which alone gives a sweep 7.81 cycles a delete (section 9.1).
     Holding it for less broke the publisher's wait budget
     (`runs/engine-copy`). The modifies on queued levels now meet their
-    bound (8.03 cycles) and the full-load cases pass.
-21. **C++ model differs from the design in two rules.** It ends a frame cut
+    bound (8.03 cycles) and the full-load cases pass. The sweep of levels
+    512 ticks apart, 8.00 cycles a delete at faad6cc, takes 6.69 at 7936db8
+    and runs in `make book` (`runs/cache-sparse-refill`).
+20. **C++ model differs from the design in two rules.** It ends a frame cut
     by a link loss, clock stop or receive reset as bad and withdraws its
     held records, where the design commits them, and it checks only the
     order count, before the commit, not the level quantity (Book Reference
     Model and Feed Cases, section 4). No case reaches either difference.
-22. **Weaknesses found and not yet tested.** A copy at E that arrives while
+21. **Weaknesses found and not yet tested.** A copy at E that arrives while
     the other feed's committed copy is still being loaded into its head
     passes at once, so the frame shows the later arrival time. A refill
     that reaches a page cache in the write cycle of its engine's queue
