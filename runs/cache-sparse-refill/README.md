@@ -141,6 +141,11 @@ Cells are LUT4 + 2 x CCU2C + 6 x DPR16X4, as in `runs/cache-queue`.
 | 5e1c8f4 | 3,168 | 310 | 77 | 13 | 1,867 | 4,250 |
 | 7936db8 | 3,161 | 310 | 77 | 13 | 1,868 | 4,243 |
 
+The single form (`SYNTH_PARAMS="PAIRED 0"`, the cache of an odd last engine)
+was run the same way on seeds 1 and 2. It reached 110.11 (fails) and 121.46
+MHz with 2,464 LUT4 at 5e1c8f4, and 121.07 and 122.40 MHz with 2,437 LUT4 at
+7936db8, both with 285 CCU2C.
+
 The added logic is a few gates and one flop, and the LUT4 count moves by
 tens with any small rewrite of the step logic. Two equivalent forms of the
 same choice came to 3,188 and 3,196 LUT4.
@@ -168,7 +173,7 @@ runs it and passes (193 passed).
 
 - The page cache Murphi model was not changed or rerun. Its window holds one
   group, so it has neither the group step nor the chained top-up.
-- The single form (`PAIRED = 0`) was not placed out of context.
+- The single form was placed out of context on seeds 1 and 2 only.
 - Release one was not synthesized, so its LUT count with five of these
   caches was not measured.
 - No case sweeps two sides of one pair at once through sparse levels, where
