@@ -347,7 +347,7 @@ rate of specification section 9.1, 11.4 cycles a modify and 7.5 cycles a
    rate_sweep_page       the same 16 ticks apart, one level a page         68        7.5
                                                                            deletes
    rate_sweep_sparse     62 bid levels 512 ticks apart, 60 deletes of the  40        7.5
-                         best level, run only by ``misses``                deletes
+                         best level, one level a group                     deletes
    rate_sweep_long       380 bid levels of one order one tick apart, then  300       7.5
                          360 deletes of the best level in packets of 60    deletes
                          that alternate between the feeds, run only by
@@ -417,9 +417,9 @@ runs. The short sweeps span about two frames of the publisher and pass.
 5. Runs
 =======
 
-The make targets of ``tb/book`` are listed below. Every target ends with the
-summary line and fails on any failure, on a missing summary, on a non-zero
-exit or on a time-out.
+The make targets of ``tb/book`` are listed below. Every target that runs
+cases ends with the summary line and fails on any failure, on a missing
+summary, on a non-zero exit or on a time-out.
 
 .. table:: Make targets
 
@@ -430,9 +430,11 @@ exit or on a time-out.
                    ``tests/cases/rate`` but the known misses in three
                    processes, ``engines11`` and the ``*_e11`` cases on the
                    eleven-engine model, about five minutes
-   misses          the rate cases that miss the floor (``rate_sweep_sparse``
-                   and ``rate_sweep_long``), run outside CI as ``make
-                   book-misses``
+   misses          the rate cases that miss the floor (``RATE_MISSED``, at
+                   present ``rate_sweep_long``), run outside CI as ``make
+                   book-misses``. With no case listed it prints a note and
+                   runs nothing. A listed case without a passed check of its
+                   own fails it.
    long            the long cases of ``make -C cmodel long-cases``
    load-cases      rewrites the measurement cases with the reference model
    offsets         the MAC delay measurement of section 4.1 (Icarus)
