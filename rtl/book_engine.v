@@ -327,11 +327,29 @@ module book_engine #(
     // manager's output register cannot see the clear of its own cycle.
     wire refill_write = refill_valid & refill_wait[refill_side] & ~refill_empty & ~clear;
 
-    // The copy rotates one side up by one slot a cycle, last slot taking the
-    // first, and reads the first slot. Ten rotations restore the side.
+    // The copy reads both sides at once. The bids rotate up by one slot a
+    // cycle, last slot taking the first, and the first slot is read, so ten
+    // rotations restore them. The asks are read through a slot counter and
+    // wait in a delay line until the bids have been sent.
     reg [3:0] copy_step;
     reg       rotating;
+    reg       streaming;
     wire      copy_start;
+    wire      ask_addressing = copy_start | (rotating & (copy_step != 4'd0));
+
+    // Ask slot of the copy step
+    reg [3:0] ask_pointer;
+    reg       ask_valid;
+
+    always @(*) begin
+        ask_pointer = slot_pointer[SLOTS];
+        ask_valid   = slot_valid[SLOTS];
+        for (m = 1; m < SLOTS; m = m + 1)
+            if (copy_step == m[3:0]) begin
+                ask_pointer = slot_pointer[SLOTS + m];
+                ask_valid   = slot_valid[SLOTS + m];
+            end
+    end
 
     // A refill is answered only while no operation is in flight, so both
     // sides share one bus for the level they write.
@@ -366,12 +384,17 @@ module book_engine #(
             // the select stage's read, which reaches op_ready, passes one
             // multiplexer only.
             reg  [3:0] other_address;
-            wire [3:0] next_first    = (rotating & (side_q == n)) ? slot_pointer[FIRST + 1] :
-                                                                    slot_pointer[FIRST];
             wire [3:0] read_address  = read_matched ? level_pointer : other_address;
 
-            always @(posedge clk)
-                other_address <= (copy_start | rotating) ? next_first : slot_pointer[LAST];
+            if (n == 0) begin : bid_copy
+                wire [3:0] next_first = rotating ? slot_pointer[FIRST + 1] : slot_pointer[FIRST];
+
+                always @(posedge clk)
+                    other_address <= (copy_start | rotating) ? next_first : slot_pointer[LAST];
+            end else begin : ask_copy
+                always @(posedge clk)
+                    other_address <= ask_addressing ? ask_pointer : slot_pointer[LAST];
+            end
 
             wire [3:0] write_address = (read_matched & ~take_refill) ? level_pointer : slot_pointer[LAST];
 
@@ -395,13 +418,14 @@ module book_engine #(
 
     // Price memory
     // A copy of every entry's price in block RAM serves the copy and the
-    // spill, which read one level at a time, so the price registers need
-    // no read multiplexer. The read address is set a cycle ahead: the last
-    // slot's pointer in the select stage for a spill, and the next first
-    // slot during a copy.
+    // spill, so the price registers need no read multiplexer. The first
+    // read port takes the last slot's pointer in the select stage for a
+    // spill and the next first bid slot during a copy, and the second one
+    // the ask slot of the copy. The read addresses are set a cycle ahead.
     (* syn_ramstyle = "block_ram", no_rw_check *)
     reg  [31:0] price_word [0:31];
     reg  [31:0] price_read;
+    reg  [31:0] ask_price_read;
     reg  [4:0]  price_address;
 
     wire        write_side    = take_refill ? refill_side : side_q;
@@ -411,10 +435,8 @@ module book_engine #(
     always @(*) begin
         if (copy_start)
             price_address = {1'b0, slot_pointer[0]};
-        else if (rotating & (copy_step == SLOTS - 1) & ~side_q)
-            price_address = {1'b1, slot_pointer[SLOTS]};
         else if (rotating)
-            price_address = {side_q, view_pointer[1]};
+            price_address = {1'b0, slot_pointer[1]};
         else
             price_address = {side_q, view_pointer[SLOTS - 1]};
     end
@@ -422,7 +444,8 @@ module book_engine #(
     always @(posedge clk) begin
         if (price_write)
             price_word[{write_side, write_pointer}] <= new_price;
-        price_read <= price_word[price_address];
+        price_read     <= price_word[price_address];
+        ask_price_read <= price_word[{1'b1, ask_pointer}];
     end
 
     // ------------------------------------------------------------------------
@@ -709,8 +732,9 @@ module book_engine #(
     wire copy_allowed = boundary & ~pipe_busy & ~(|refill_wait) & ~mgr_full & ~skid_valid &
                         ~copy_hold;
     assign copy_start   = copy_pending & copy_allowed & ~granted;
-    wire copy_last    = rotating & (copy_step == SLOTS - 1) & side_q;
-    wire granted_next = ~rst & ~clear & (copy_start | (granted & (rotating | request)));
+    wire bids_last    = rotating & (copy_step == 4'd0);
+    wire copy_last    = streaming & (copy_step == 4'd0);
+    wire granted_next = ~rst & ~clear & (copy_start | (granted & (rotating | streaming | request)));
     wire pending_next = ~rst & ~clear & request & ~granted & ~copy_start;
 
     (* keep *)
@@ -721,38 +745,56 @@ module book_engine #(
     always @(posedge clk)
         granted <= granted_next;
 
-    // A copy runs with the pipeline empty, so side_q names the side being
-    // copied, bids first.
-    assign side_next = accept                                 ? op_side :
-                       copy_start                             ? 1'b0    :
-                       (rotating & (copy_step == SLOTS - 1)) ? 1'b1    : side_q;
+    // The bids rotate with the pipeline empty, so side_q names them.
+    assign side_next = accept ? op_side : copy_start ? 1'b0 : side_q;
 
     always @(posedge clk)
         side_q <= side_next;
 
+    // Step count
+    // The step names the ask slot read in the cycle after the copy starts
+    // and in the nine that follow, and then the delay line word sent. The
+    // step wraps at the last bid rotation and ends the copy at zero.
     always @(posedge clk) begin
         copy_pending <= pending_next;
         if (rst | clear) begin
             rotating   <= 1'b0;
+            streaming  <= 1'b0;
             copy_done  <= 1'b0;
             copy_valid <= 1'b0;
             copy_step  <= 4'd0;
         end else begin
-            copy_valid <= rotating;
+            copy_valid <= rotating | streaming;
 
-            if (copy_start) begin
-                rotating  <= 1'b1;
-                copy_step <= 4'd0;
-            end else if (rotating) begin
+            if (copy_start | rotating | (streaming & ~copy_last))
                 copy_step <= (copy_step == SLOTS - 1) ? 4'd0 : copy_step + 4'd1;
-                if (copy_last) begin
-                    rotating  <= 1'b0;
-                    copy_done <= 1'b1;
-                end
+
+            if (copy_start)
+                rotating <= 1'b1;
+            else if (bids_last) begin
+                rotating  <= 1'b0;
+                streaming <= 1'b1;
+            end else if (copy_last) begin
+                streaming <= 1'b0;
+                copy_done <= 1'b1;
             end else if (!request)
                 copy_done <= 1'b0;
         end
     end
+
+    // Ask delay line
+    // Word s holds the ask level read at step s, so the stream reads it back
+    // at the same step ten cycles later. Bit 80 keeps the slot's valid bit.
+    reg        ask_valid_q;
+    reg [80:0] ask_line [0:15];
+
+    always @(posedge clk) begin
+        ask_valid_q <= ask_valid;
+        if (rotating)
+            ask_line[copy_step] <= {ask_valid_q, ask_price_read, level_read[1]};
+    end
+
+    wire [80:0] ask_sent = ask_line[copy_step];
 
     // ------------------------------------------------------------------------
     // Next ready
@@ -770,10 +812,11 @@ module book_engine #(
     wire [1:0] held_next = {1'b0, mgr_valid_next} + {1'b0, skid_valid_next} + {1'b0, push_next};
 
     // A pending copy stops new operations at a message boundary, so it is
-    // never starved by back-to-back messages. The copy holds them until its
-    // last rotation, so the first one is taken in the cycle that follows
-    // it, while copy_grant still waits for the request to fall.
-    wire copy_holds = copy_start | (rotating & ~copy_last);
+    // never starved by back-to-back messages. The copy holds them until the
+    // last read of both sides, so the first one can be taken in the cycle
+    // of the last bid rotation and reaches the level memory after it. The
+    // asks are sent from the delay line meanwhile.
+    wire copy_holds = copy_start | (rotating & (copy_step != SLOTS - 1) & ~bids_last);
 
     assign ready_next = ~rst & ~clear & ~accept & ~stage_compare &
                         ~(|refill_wait_next) & (held_next <= 2'd1) &
@@ -781,10 +824,16 @@ module book_engine #(
                         ~(pending_next & (boundary_next | (stage_select & last_q)));
 
     always @(posedge clk) begin
-        copy_level[79:48] <= price_read;
-        copy_level[47:0]  <= side_word;
-        if (!view_valid[0])
-            copy_level <= 80'd0;
+        if (streaming) begin
+            copy_level <= ask_sent[79:0];
+            if (!ask_sent[80])
+                copy_level <= 80'd0;
+        end else begin
+            copy_level[79:48] <= price_read;
+            copy_level[47:0]  <= side_word;
+            if (!view_valid[0])
+                copy_level <= 80'd0;
+        end
     end
 
     wire changed = clear | touch | write_insert | write_remove | write_update | refill_write |

@@ -29,7 +29,7 @@ $(BUILD)/sim/Vtb_book_engine: $(RTL) $(CARRY) $(TB)
 define run_check
 	timeout 1200 $(1) +seed=$(SEED) > $(2) 2>&1; \
 	status=$$?; \
-	grep -E "^(FAIL|  |RATE|REFILL|TOTAL)" $(2) | head -n 60; \
+	grep -E "^(FAIL|  |RATE|REFILL|TOTAL|COPY)" $(2) | head -n 60; \
 	grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(2) || echo "no closing line in $(2)"; \
 	test $$status -eq 0 && grep -Eq "^[0-9]+ passed, 0 failed$$" $(2)
 endef

@@ -15,6 +15,8 @@ module tb_book_engine;
     localparam DIRTY_LAG    = 6;
     localparam ERROR_LAG    = 8;
     localparam BOUNDARY_LAG = 5;
+    // cycles from the start of a copy to the first operation it lets through
+    localparam COPY_HOLD    = 10;
     localparam MID_PRICE    = 32'd1_000_000;
 
     localparam [1:0] KIND_DEEP   = 2'd0;
@@ -296,6 +298,15 @@ module tb_book_engine;
     longint      copies         = 0;
     longint      copies_refill  = 0;
     longint      copies_mid     = 0;
+    longint      copies_cut     = 0;
+    bit          waiting_at_grant = 1'b0;
+    bit          op_in_copy     = 1'b0;
+    bit          change_in_copy = 1'b0;
+    longint      ops_in_copy    = 0;
+    longint      copies_overlapped = 0;
+    longint      hold_min       = 1000;
+    longint      hold_max       = 0;
+    longint      holds_measured = 0;
 
     // dirty
     bit     must_dirty      = 1'b0;
@@ -364,8 +375,24 @@ module tb_book_engine;
                 rate_min = int'(cycle - last_accept);
         end
         check(!side_blocked[side], $sformatf("%s taken while a refill of that side is in flight", what));
-        check(!(copy_granted && !copy_finished), $sformatf("%s taken during a copy", what));
-        if (copy_busy && !mid_message && cycle > copy_req_at + 2 && !copy_finished)
+        // The copy starts a cycle before copy_grant is seen.
+        if (copy_granted && !copy_finished) begin
+            check(cycle - copy_grant_at + 1 >= COPY_HOLD,
+                  $sformatf("%s taken %0d cycles after the copy started, inside its hold", what,
+                            cycle - copy_grant_at + 1));
+            if (!op_in_copy && waiting_at_grant) begin
+                holds_measured++;
+                if (cycle - copy_grant_at + 1 < hold_min)
+                    hold_min = cycle - copy_grant_at + 1;
+                if (cycle - copy_grant_at + 1 > hold_max)
+                    hold_max = cycle - copy_grant_at + 1;
+            end
+            if (!op_in_copy)
+                copies_overlapped++;
+            op_in_copy = 1'b1;
+            ops_in_copy++;
+        end
+        if (copy_busy && !mid_message && cycle > copy_req_at + 2 && !copy_granted)
             check(1'b0, $sformatf("%s starts a new message while a copy waits", what));
 
         if (refill_measure[side] && refill_op_at[side] >= 0) begin
@@ -438,6 +465,8 @@ module tb_book_engine;
             must_dirty = 1'b1;
             must_since = cycle;
         end
+        if (change && copy_granted && !copy_finished)
+            change_in_copy = 1'b1;
 
         if (!op_last && !mid_message)
             mid_since = cycle;
@@ -547,8 +576,10 @@ module tb_book_engine;
         end
         $display("RATE back-to-back ops %0d, mean %0.3f cycles, min %0d, max %0d; least gap anywhere %0d",
                  rate_ops, rate_ops ? real'(rate_cycles) / rate_ops : 0.0, rate_min, rate_max, gap_min);
-        $display("TOTAL ops %0d, messages %0d, copies %0d (during a refill %0d, mid-message %0d), cycles %0d",
-                 accepts, messages, copies, copies_refill, copies_mid, cycle);
+        $display("TOTAL ops %0d, messages %0d, copies %0d (during a refill %0d, mid-message %0d, cut by a clear %0d), cycles %0d",
+                 accepts, messages, copies, copies_refill, copies_mid, copies_cut, cycle);
+        $display("COPY %0d copies overlapped by %0d operations, hold %0d to %0d cycles over %0d copies with an operation waiting",
+                 copies_overlapped, ops_in_copy, hold_min, hold_max, holds_measured);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     endtask
@@ -567,6 +598,7 @@ module tb_book_engine;
                     copy_grant_at = cycle;
                     beats         = 0;
                     copy_mismatch = 0;
+                    waiting_at_grant = op_valid && !op_ready;
                     check(!mid_message, "copy granted in the middle of a message");
                     check(!side_blocked[0] && !side_blocked[1], "copy granted while a refill is in flight");
                     for (int k = 0; k < 20; k++)
@@ -591,8 +623,10 @@ module tb_book_engine;
                                                         copy_mismatch));
                     copy_finished = 1'b1;
                     copies++;
-                    must_dirty = touch_in_copy;
-                    may_dirty  = touch_in_copy;
+                    // Operations taken while the asks were sent change the
+                    // book after the copy's snapshot.
+                    must_dirty = touch_in_copy | change_in_copy;
+                    may_dirty  = touch_in_copy | op_in_copy;
                     must_since = cycle;
                     copy_point = cycle;
                     if (quiet())
@@ -730,6 +764,8 @@ module tb_book_engine;
         copy_granted  = 1'b0;
         copy_finished = 1'b0;
         touch_in_copy = 1'b0;
+        op_in_copy    = 1'b0;
+        change_in_copy = 1'b0;
         copy_req_at   = cycle + 1;
         if (side_blocked[0] || side_blocked[1] || refill_due_side.size() != 0)
             copies_refill++;
@@ -1120,6 +1156,105 @@ module tb_book_engine;
         copy_now();
     endtask
 
+    // Operations that wait while a copy starts are taken at the end of its
+    // hold and change the levels that the asks' stream has still to send.
+    task automatic copy_overlap();
+        int  id;
+        bit  side;
+        longint overlapped;
+        for (int k = 0; k < 24; k++) begin
+            if (k % 8 == 0) begin
+                fresh_book();
+                idle(DIRTY_LAG + 2);
+            end
+            overlapped = copies_overlapped;
+            side = k % 4 != 3;
+            fork copy_now(); join_none
+            @(negedge clk);
+            for (int n = 0; n < 4; n++) begin
+                id = top_order(side);
+                case ((k + n) % 4)
+                    0: msg_add(side, pick_price(side, 1), rnd_range(1, 5000));
+                    1: if (order_qty[id] > 1) msg_execute(id, 1); else msg_remove(id);
+                    2: msg_remove(id);
+                    default: msg_modify(id, order_price[id], order_qty[id] + 7, 0);
+                endcase
+            end
+            while (copy_busy)
+                @(negedge clk);
+            check(copies_overlapped > overlapped, "no operation was taken while the asks were sent");
+        end
+        check(holds_measured > 0 && hold_min == COPY_HOLD && hold_max == COPY_HOLD,
+              $sformatf("copy held a waiting operation %0d to %0d cycles, expected %0d",
+                        hold_min, hold_max, COPY_HOLD));
+        wait_quiet();
+        copy_now();
+        compare_deep("copy overlap");
+    endtask
+
+    // A clear while the asks are sent cuts the copy: copy_grant falls before
+    // copy_done, and the request still held gives a copy of the empty book.
+    int clear_points [3] = '{9, 13, 18};
+
+    task automatic clear_in_stream(input int after, input bit with_op);
+        int id;
+        bit had;
+        fresh_book();
+        idle(DIRTY_LAG + 2);
+        copy_busy      = 1'b1;
+        copy_granted   = 1'b0;
+        copy_finished  = 1'b0;
+        touch_in_copy  = 1'b0;
+        op_in_copy     = 1'b0;
+        change_in_copy = 1'b0;
+        copy_req_at    = cycle + 1;
+        copy_req       = 1'b1;
+        while (!copy_granted)
+            @(negedge clk);
+        if (with_op) begin
+            id = top_order(1);
+            msg_execute(id, 1);
+        end
+        while (cycle < copy_grant_at + after)
+            @(negedge clk);
+        // The clear is seen at the next edge, while ask level beats - 9 is sent.
+        check(!copy_finished && beats >= 9 && beats <= 18,
+              $sformatf("testbench: clear not in the asks' stream (%0d levels sent)", beats));
+        had = !book_empty();
+        clear = 1'b1;
+        @(negedge clk);
+        clear = 1'b0;
+        check(!copy_grant && !copy_done, "copy_grant held or copy_done raised after a clear in the stream");
+        copy_granted   = 1'b0;
+        beats          = 0;
+        copy_mismatch  = 0;
+        op_in_copy     = 1'b0;
+        change_in_copy = 1'b0;
+        touch_in_copy  = 1'b0;
+        copies_cut++;
+        for (int s = 0; s < 2; s++) begin
+            level_qty[s].delete();
+            level_count[s].delete();
+            deep_qty[s].delete();
+            deep_count[s].delete();
+        end
+        clear_orders();
+        may_dirty = 1'b1;
+        if (had && !must_dirty) begin
+            must_dirty = 1'b1;
+            must_since = cycle;
+        end
+        while (!copy_finished)
+            @(negedge clk);
+        copy_req = 1'b0;
+        repeat (8) @(negedge clk);
+        check(!copy_grant && !copy_done, "copy_grant or copy_done held after the request fell");
+        copy_busy = 1'b0;
+        fill_book(12, 1);
+        wait_quiet();
+        copy_now();
+    endtask
+
     // ========================================================================
     // Main sequence
     // ========================================================================
@@ -1228,6 +1363,14 @@ module tb_book_engine;
             send_op(order_side[id], order_price[id], order_qty[id], 1, 1'b1);
             while (copy_busy)
                 @(negedge clk);
+        end
+
+        // operations right after the hold, and a clear in the asks' stream
+        $display("phase overlap");
+        copy_overlap();
+        foreach (clear_points[k]) begin
+            clear_in_stream(clear_points[k], 1'b0);
+            clear_in_stream(clear_points[k], 1'b1);
         end
 
         // dirty, errors, clear and reset
