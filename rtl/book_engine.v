@@ -752,9 +752,9 @@ module book_engine #(
         side_q <= side_next;
 
     // Step count
-    // The step names the ask slot read in the cycle after the copy starts
-    // and in the nine that follow, and then the delay line word sent. The
-    // step wraps at the last bid rotation and ends the copy at zero.
+    // The step names the ask slot addressed in the cycle the copy starts
+    // and in the nine that follow, and ten cycles later the delay line word
+    // sent. It wraps at the last bid rotation and ends the copy at zero.
     always @(posedge clk) begin
         copy_pending <= pending_next;
         if (rst | clear) begin

@@ -77,6 +77,6 @@
                                       ~dut.engine[e].book.stage_compare &
                                       ~dut.engine[e].book.stage_select &
                                       ~dut.engine[e].book.stage_write &
-                                      ~dut.engine[e].book.copy_grant;
+                                      ~dut.engine[e].book.rotating;
         end
     endgenerate

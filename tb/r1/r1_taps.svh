@@ -30,7 +30,7 @@
                                       ~dut.book.path.engine[e].book.stage_compare &
                                       ~dut.book.path.engine[e].book.stage_select &
                                       ~dut.book.path.engine[e].book.stage_write &
-                                      ~dut.book.path.engine[e].book.copy_grant;
+                                      ~dut.book.path.engine[e].book.rotating;
         end
     endgenerate
 
