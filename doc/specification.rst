@@ -373,11 +373,13 @@ of one side is kept as the table below shows.
                               *e*'s price
    =============  ==========  ================================================
 
-The price copies of both sides share one EBR (32 words of 32 bits), which is
-the only block RAM of an engine. It serves the reads of one level at a time,
-which are the spilled level and the copy to the publisher, and its read
-address is set a cycle ahead of the data. The matched level's word is read
-from LUT RAM, because its check reaches ``op_ready`` in the same cycle.
+The price copies of both sides are one memory of 32 words of 32 bits with
+two read ports, which Yosys maps to two EBR, the only block RAM of an engine.
+The first port serves the spilled level and the bids of the copy to the
+publisher, the second the asks of the copy, and each read address is set a
+cycle ahead of the data. The matched level's word is read from LUT RAM,
+because its check reaches ``op_ready`` in the same cycle. A further LUT RAM of
+16 words of 81 bits delays the asks of the copy (section 7.6).
 
 An operation carries side, price, quantity change and count change. It
 compares its price with every entry of its side at once, and the number of
@@ -428,7 +430,8 @@ starts while the handle manager applies a status event, because an event
 changes the status and clears the book of every engine at once but writes
 their session and sequence numbers one engine a cycle (section 10.5). The
 engine takes no operation from the start of the copy until the copy has read
-its last level. The copy clears the dirty flag, and a later change sets it
+the last level of both sides, and later operations do not reach the levels
+that the copy still has to send. The copy clears the dirty flag, and a later change sets it
 again, which is the conflation.
 
 No book frame is started while PUB_GROUP holds 0.0.0.0, its reset value,
@@ -821,9 +824,9 @@ A set that overflows is stale and can be begun again by the host.
                                   1 refill-port copy of the queue prices; 74
                                   with eleven engines, whose single-form
                                   cache takes 9
-   engines                10      one each, a copy of the entry prices for
-                                  the spill and the copy; 11 with eleven
-                                  engines
+   engines                20      two each, a copy of the entry prices for
+                                  the spill and the copy, one per read port;
+                                  22 with eleven engines
    publisher              12      frame buffer and header templates
    register port          12      snapshot FIFO, capture ring, transmit frames
    =====================  ======  =============================================
@@ -1064,12 +1067,35 @@ reaches zero removes the level. A side that was full and loses a level asks
 for a refill, and the engine takes no operation until the answer arrives.
 ``op_ready`` comes from registers, decided a cycle ahead from the engine's
 next state, and an operation offered in the cycle of a ``clear`` is applied
-to the emptied book (the handle manager never offers one then). The copy
-rotates each side through its first slot, bids then asks, one level a cycle,
-and ten rotations leave every side as it was. No operation is taken from the
-cycle in which the copy starts until its last rotation, so the next one is
-taken 21 cycles after the start, while ``copy_grant`` stays set until
-``copy_req`` falls. ``error`` is raised for a
+to the emptied book (the handle manager never offers one then).
+
+The copy reads both sides at once, one slot of each a cycle, and sends the
+twenty levels one a cycle, bids best first and then asks best first. The bid
+slots rotate through the first slot, and ten rotations leave them as they
+were. The ask slots are read through a slot counter, and each ask level waits
+in the delay line until the bids have been sent. The table below gives the
+cycles counted from the cycle in which the copy starts.
+
+.. table:: Copy timing
+
+   ==========  =====================================================
+   Cycle       Event
+   ==========  =====================================================
+   0           copy starts, first read addresses of both sides
+   1           ``copy_grant`` set, first bid and ask levels read
+   2 to 11     bid levels on ``copy_level``
+   10          last levels read, first operation can be taken
+   12 to 21    ask levels on ``copy_level`` from the delay line
+   21          ``copy_done`` set with the last level
+   ==========  =====================================================
+
+The engine therefore holds operations for 10 cycles a copy. An operation
+taken in cycle 10 writes its level in cycle 13, after every level has been
+read, so the copy still shows the book at the message boundary of its grant.
+``copy_grant`` stays set until ``copy_req`` falls. A ``clear`` before
+``copy_done`` ends the copy and drops ``copy_grant``, so the publisher aborts
+the frame, and the request still held then starts a copy of the empty book.
+``error`` is raised for a
 modify, execute or delete of a price that is not in the book, a level whose
 quantity would go negative, pass 4,294,967,295 or leave a nonzero quantity
 with no orders, and an order count that would overflow. The handle manager
@@ -1136,9 +1162,9 @@ replay ring drains at half the line rate or faster while traffic continues
                          13.9 M/s                  (60 a frame)
    page cache            section 10.4.6            7.40 M/s or   1.5
                                                    4.88 M/s      (target)
-   engine, sweep of the  7-cycle refill loop and   7.40 M/s      1.44
-   one dirty book        a 21-cycle copy every
-                         201.3 cycles, 10.7 M/s
+   engine, sweep of the  7-cycle refill loop and   7.40 M/s      1.53
+   one dirty book        a 10-cycle copy every
+                         201.3 cycles, 11.3 M/s
    ====================  ========================  ============  =====
 
 A repricing modify moves an order to a new price and takes two operations.
@@ -1147,12 +1173,12 @@ needs the next head loaded from the queue's block RAM and its classes
 registered, four cycles in all.
 
 Every frame that the publisher sends of a book holds that book's engine for
-21 cycles while the copy reads its levels (section 7.6). When only one book
+10 cycles while the copy reads its levels (section 7.6). When only one book
 is dirty, its frames follow each other every 2.416 µs, which is 201.3 book
 cycles, so a sweep of the top, whose deletes each wait 7 cycles for their
-refill (section 10.4.6), averages 7 × 201.3 / 180.3 = 7.81 cycles a delete.
-That is 1.44 times the line rate and misses the rule. With ten dirty books a
-book is copied once in ten frames, and the same sweep averages 7.07 cycles.
+refill (section 10.4.6), averages 7 × 201.3 / 191.3 = 7.37 cycles a delete.
+That is 1.53 times the line rate and meets the rule. With ten dirty books a
+book is copied once in ten frames, and the same sweep averages 7.03 cycles.
 
 9.2 SRAM Accesses
 -----------------
@@ -1663,7 +1689,7 @@ are the budget of the sequencer. The unit testbench measures each stream.
 
 The engine's own loop for a sweep is its operation (three cycles), the
 registered request and the refill answer (two cycles each at most), seven
-cycles. Each frame published of the book adds the copy's 21 cycles, which
+cycles. Each frame published of the book adds the copy's 10 cycles, which
 section 9.1 shares out over the deletes between two frames. A search after
 a group empties adds four cycles once in 32 pages. The engine takes a deep
 operation every three cycles and holds up to two in its channel registers,
