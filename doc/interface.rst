@@ -554,9 +554,11 @@ below.
                                                it
    publisher copy and an engine update         the engine holds its next
                                                operation until the copy has
-                                               read its last level, and the
-                                               copy starts only between
-                                               messages
+                                               read both sides (10 cycles),
+                                               later operations do not reach
+                                               the levels still to be sent,
+                                               and the copy starts only
+                                               between messages
    QSPI transfer and the start or end of a     refused from the first clock
    book reset                                  after the command phase that
                                                meets it, IRQ_STATUS bit 7 set
