@@ -88,6 +88,7 @@ same cycles. The budget is left as it is.
 | `make -C tb/unit/engine test` | 989,930 passed, 0 failed; 3.000 cycles an operation; 274 copies overlapped by 765 operations, hold 10 cycles on all 241 copies that found an operation waiting |
 | `make -C tb/unit/engine negative` | both planted faults caught (9,217 and 12,276 failures) |
 | `make -C tb/unit/publisher sim` | ten engines 5,945 passed, 1 failed (wait); eleven engines 6,075 passed, 1 failed (wait), run from the built model after the ten-engine failure stopped make |
+| `make -C tb/unit/publisher negative` | 6 of 6 planted faults caught, each with failures beside the wait check (1 to 546), since the clean run fails that check too |
 | `make book` | 24,643 passed, 0 failed at 2c68643, every case with the same count as at 5e1c8f4; 24,469 at 2f03d25 with the old probe |
 | `make book-misses` | 192 passed, 1 failed: `rate_sweep_sparse` at 7.62 cycles a delete against 7.5, the same figure and counts as at 5e1c8f4 |
 | `make tb` | 14,501 passed, 0 failed (2f03d25) |
@@ -118,5 +119,5 @@ one-a-page sweeps 6.78 cycles a delete in `make book`, sparse sweep 7.62),
 because the arbiter's release of held records sets their pace
 (`runs/engine-copy`), so the sweep of one dirty book at 7.37 cycles rests on
 the arithmetic of section 9.1 alone. Release one was not packed, placed or
-routed, the publisher's planted faults were not rerun, and the publisher's
-wait was not measured at 5e1c8f4 here (the 24,134 ns is from 45b8800).
+routed, and the publisher's wait was not measured at 5e1c8f4 here (the
+24,134 ns is from 45b8800).
