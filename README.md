@@ -61,8 +61,8 @@ made them. Runs that decided something have a record under `runs/`.
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
 | Release one closure | every clock met, hold too, on seed 1 and one other, no allow-fail | not met: seed 1 routed to the end in 4,936 s at 71 % of the logic cells, clk_book 69.57 MHz, clk_sram 162.89 MHz, clk_tx 131.13 MHz (passes), every crossing inside its bound (widest 3.892 ns against 5.80); seed 2 had 48,908 arcs left after 7,926 s (placer clk_book 51.93 MHz); best clk_book so far 78.36 MHz at c9ef70b with the central manager | faad6cc, `make pnr-seedN timing-seedN BUILD=build/r1new SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10" PNR_OPTIONS=--timing-allow-fail`, `runs/release1-route` |
-| Release one size | buyer about 54,000 LUTs (plan 64,000) | 41,814 LUT4, 5,707 carry cells, 736 LUT RAM cells, 43,014 FF, 138 EBR after synthesis (53,228 LUTs counting a carry cell as two), with the engines' register stages; 41,791 LUT4, 5,710 carry cells and 42,350 FF at 5e1c8f4 | 2177456, `make synth-r1`, `runs/engine-stage` |
-| Release one size before the register stages | | 41,850 LUT4, 5,707 carry cells, 736 LUT RAM cells, 42,350 FF, 138 EBR after synthesis (53,264 LUTs counting a carry cell as two); 59,721 logic cells (71 %) after packing; 41,180 LUT4 and 57,901 cells at 878f9e7 before the page cache took queued requests in one cycle | faad6cc, `make synth-r1 pack-r1`, `runs/release1-route` |
+| Release one size | buyer about 54,000 LUTs (plan 64,000) | 41,856 LUT4, 5,710 carry cells, 736 LUT RAM cells, 43,084 FF, 138 EBR after synthesis (53,276 LUTs counting a carry cell as two), with the engines' register stages and the registered page-store answers; 41,791 LUT4, 5,710 carry cells and 42,350 FF at 5e1c8f4 | 13997a9, `make synth BUILD=build/r1 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10"`, `runs/release1-stages` |
+| Release one packed | | 59,737 logic cells (71 %), 42,817 FF, 138 EBR; 59,721 cells at faad6cc and 57,901 at 878f9e7 | 13997a9, nextpnr log of `make pnr-seed1`, `runs/release1-stages` |
 | Release two | every clock met | not placed: 44,544 LUT4, 5,875 carry cells, 740 LUT RAM cells, 148 EBR after synthesis, 62,803 logic cells (75 %) after packing; 81,338 (97 %) at 32045db before the area work | 878f9e7, Yosys with `SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` and `nextpnr-ecp5 --pack-only`, `runs/release1-area` |
 | clk_sram in release one | 166.67 MHz, every sram crossing within its bound | 169.98 MHz; crossings 3.603 and 4.271 ns against 5.8 ns; pad routes 0.896 to 1.328 ns; hold 0.359 ns (before the page caches replaced the central manager) | 7802429, `runs/sram-closure` |
 | Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | all four seeds pass the timing check: clk_book 109.85, 119.16, 119.26 and 127.02 MHz, clk_sram 217.34, 214.92, 203.54 and 213.77 MHz, clk_tx 153.85, 150.65, 143.84 and 134.21 MHz | faad6cc, `make pnr-seedN timing-seedN` and `check_timing.py release`, `runs/release1-route`; hold and crossings at 8226bf8 with the same RTL in `runs/host-fixes` (worst hold 0.317 ns, widest crossing 4.17 ns against 5.80) |
@@ -70,8 +70,8 @@ made them. Runs that decided something have a record under `runs/`.
 | Bitstream | packs | 1,962,495 bytes from the hand-off image, seed 1 (no release-one bitstream, since it does not route) | 8226bf8, `ecppack` of the seed-1 configuration |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | 0fa6f3b, `make pins`, `make pins-selftest` |
 | CI | under 20 minutes, green | 28 passed, 0 failed in 1,033 s (17 min), with one release-one route and one simulation build beside it | c92e81d, `.ci/run` from a fresh clone with an empty HOME |
-| Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (with the `pps_seen` clear and RX_ER on a preamble byte), the same at faad6cc | 2177456, `make tb` in `make test` |
-| Release one at the pins, smoke | passes | 339,731 passed, 0 failed, 202 s (with `first_copy_arrival`, the acceptance cases and `host_accept`); 339,866 in 546 s at faad6cc | 2177456, `make r1-smoke` in `make test` |
+| Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (with the `pps_seen` clear and RX_ER on a preamble byte), the same at faad6cc | 13997a9, `make tb` in `make test` |
+| Release one at the pins, smoke | passes | 339,707 passed, 0 failed, 170 s (with `first_copy_arrival`, the acceptance cases and `host_accept`); 339,866 at 5e1c8f4 before the register stages, whose probe sees fewer slot states | b4e12bd, `make r1-smoke` in `make test` |
 | Release one at the pins, every case | passes | every case passes in the long run (6,050,138 checks, the eleven-engine cases on the eleven-engine image: `engines11` 3,422, `load_fcs_wait_e11` 9,842 and `load_hold_skew_e11` 9,825, worst lag 35.97 µs) and with feed A 100 ppm slow and B 100 ppm fast (6,027,022); `feed_skew_limit` (single losses filled by a feed 6.6 µs behind, then lost with it 8.0 µs behind, either side of the 7.0 µs skew limit) passes with 2,624 checks; the self-test catches all 13 broken inputs, the planted RTL fault and the 8 host-scenario faults | 4b0b70d, `make r1-long` |
 | Latency at the pins, isolated add, modify, execute, delete | 1 µs | 646 to 661 ns (adds), 649 to 683 ns (modifies), 648 to 660 ns (executes), 647 to 660 ns (deletes), from the last byte at the feed pins to the first byte on port C | 4b0b70d, case `latency_isolated` in `make r1-long` |
 | Lag under full load at the pins | 40 µs | 24.77 µs with both feeds at line rate over ten instruments (`load_ten`), 10.84 µs all on one (`load_one`); worst of every ten-engine case 30.14 µs (`hold_late_fill`), 29.33 µs for deep-to-deep modifies through a 7.0 µs hold (`deep_modify_gap`), 26.89 µs for a sparse sweep through it (`deep_sweep_gap`), 23.04 µs with a deep book on each page cache (`deep_five_caches`) | 4b0b70d, `make r1-long` |
@@ -79,21 +79,21 @@ made them. Runs that decided something have a record under `runs/`.
 | Line coverage, release one with the hand-off testbench | 90 % of the RTL's lines | 96.6 % merged (3,966 of 4,104 lines), 93.6 % from release one alone (3,841); lowest file `secded.v` at 21.1 %; 6,027,049 checks passed, 0 failed | 5fe59cc, `make r1-coverage` |
 | Four-state run of release one (Icarus) | no unknown control output after reset | 709 passed, 0 failed | 4b0b70d, `make r1-icarus` |
 | Netlist smoke run of release one | passes | 163,779 passed, 0 failed (the feed cases of the smoke list on the netlist of `make synth-r1`) | 5fe59cc, `make r1-netlist` |
-| Book-path cases | every case | 24,836 passed, 0 failed in 156 s (the acceptance, first-copy, every rate and the full-load cases included); `make book-misses` runs no case, since none is a known miss | 7936db8, `make book`, `make book-misses`, `runs/cache-sparse-refill` |
+| Book-path cases | every case | 24,596 passed, 0 failed in 154 s (the acceptance, first-copy, rate and full-load cases included); the known miss `rate_sweep_long` runs in `make book-misses`: 624 passed, 1 failed | b4e12bd, `make book`, `make book-misses` |
 | Port, register port and publisher unit testbenches | pass, planted faults caught | all five MAC testbenches pass; register port 129 and reset generator 36 checks; publisher 5,946 (ten engines) and 6,076 (eleven) passed, 0 failed, 6 of 6 planted faults caught; book registers 1,749 and book path 60 passed | 8226bf8, `make -C tb/unit/mac sim`, `make -C tb/unit/regs test`, `make -C tb/unit/publisher sim negative`, `make -C tb/unit/integ sim path`, `runs/host-fixes` |
-| Unit testbenches | pass | arbiter 201, handle manager 2,650, spill manager 71,199 checks; page cache 814,012 (single form), 833,792 and 829,506 (each engine of a pair) and 793,063 (44 cases with both engines of a pair busy at once), 0 failed, 92 s, every page cache case included | 7936db8, `make units` in `make test` |
+| Unit testbenches | pass | arbiter 224 (one known miss left out, known issue 22), handle manager 2,650, spill manager 71,199 checks; page cache 814,012 (single form), 833,792 and 829,506 (each engine of a pair) and 793,063 (44 cases with both engines of a pair busy at once), 0 failed, 89 s, every page cache case included | b4e12bd, `make units` in `make test` |
 | Page cache out of context | 111.1 MHz on two seeds | paired form 114.86 and 114.43 MHz on seeds 1 and 2, 117.91 and 114.63 MHz on seeds 3 and 4 (114.85, 113.90, 113.28 and 107.41 MHz at d1ab856) | 7936db8, `make ooc UNIT=page_cache FREQ=111.1 SEED=n` with nextpnr on one thread, `runs/cache-sparse-refill` |
 | Page cache size | plan 1,200 LUTs and 8 EBR a cache | pair of engines 4,243 cells: 3,161 LUT4, 310 carry cells, 77 LUT RAM cells, 13 EBR, 1,868 FF (2,122 cells an engine); 4,250 at d1ab856, 3,886 at 2433f02 and 4,937 at 1df451a | 7936db8, `runs/cache-sparse-refill` |
 | Page cache rates | every stream 1.5 times its line rate | sweeps 1.59 to 1.61 times (dense, one level a page, levels 48, 128, 256 and 512 ticks apart, the last 1.42 times at d1ab856), burst on one deep level 2.68, deep-to-deep modifies 1.72 (kept) and 1.69 (create and empty), queued modifies 8.00 and executes 4.00 cycles a message | 7936db8, `make units`, `make cache-sparse`, `runs/cache-sparse-refill`; queue streams `runs/cache-queue` |
-| Book-path rates, page store at 4 cycles | 11.4 cycles a modify, 7.5 a message | every rate case passes: modifies between two deep levels 8.00 cycles in the queue and 9.00 in the ladder, one-lot executes 4.16 on a queued and 4.30 on a ladder level, sweeps 6.78 cycles a delete dense and one level a page and 6.69 for levels 512 ticks apart (7.62 at 5e1c8f4); 25 frames of such modifies at line rate pass the 40 µs lag check and 50 frames lose no gap | 7936db8, `make book`, `runs/cache-sparse-refill` |
+| Book-path rates, page store at 4 cycles | 11.4 cycles a modify, 7.5 a message | modifies between two deep levels 8.00 cycles in the queue and 8.97 in the ladder, one-lot executes 4.16 on a queued and 4.39 on a ladder level, sweeps of 40 to 68 deletes 6.82 cycles a delete dense, one level a page and 512 ticks apart (pass); 300 deletes of a dense sweep kept backlogged across about twelve publisher copies (`rate_sweep_long`) 7.81 (fails, known issue 19); before the arbiter change (faad6cc) executes 8.07 and sweeps 8.00 to 8.09; 25 frames of deep-to-deep modifies at line rate pass the 40 µs lag check and 50 frames lose no gap | b4e12bd, `make book`, `make book-misses`, `runs/book-pace`, `runs/cache-sparse-refill`; the load cases at faad6cc, `runs/book-rates` |
 | Shared spill and refill manager out of context | 111.1 MHz, buyer 2,000 LUTs and 8 EBR | 159.69 and 160.33 MHz on seeds 1 and 2 with five caches; 379 cells (247 LUT4, 12 carry cells, 18 LUT RAM cells), no EBR | 6dc8ba2, `make ooc UNIT=spill_manager FREQ=111.1 SEED=n`, `runs/path-area` |
 | Murphi models | each under 5 minutes, no error | arbiter 139 s, recovery 81 s, handle pipeline 188 s, page cache 285 s, all pass; 22 planted variants caught; the paired page cache model passes in 443 s outside `make model` | 23c7480 and 9383b72, `make -C model all selftest`, `doc/models.rst` |
 | C++ book model | unit tests | 62 passed; every committed case reproduced byte for byte | faad6cc, `make -C cmodel test` |
-| Planted faults | each caught by its CI check | 13 of 13 caught (F01 to F03 by `tb`, F04 by `pins`, F05 by `pack`, F06, F07 and F10 to F13 by `units`, F08 by `book`, F09 by `r1-smoke`), 552 s; `r1-smoke` no longer reaches F08 after the page cache change (faad6cc) | c92e81d, `make faults` in the fresh-clone CI run |
+| Planted faults | each caught by its CI check | 13 of 13 caught (F01 to F03 by `tb`, F04 by `pins`, F05 by `pack`, F06, F07 and F10 to F13 by `units`, F08 by `book`, F09 by `r1-smoke`), 296 s | b4e12bd, `make faults` |
 | Book engine out of context | 111.1 MHz | 128.83 MHz (seed 1) and 126.84 MHz (seed 2); 126.66 and 129.90 MHz at 94630de | 45b8800, `make ooc UNIT=book_engine FREQ=111.1 SEED=n`, `runs/engine-copy` |
 | Book engine size | plan 4,200 LUTs, buyer 3,200 with its page cache | 1,493 cells: 925 LUT4, 212 carry cells (170 of them in the ten instantiated carry-chain price compares), 24 LUT RAM cells, 1 EBR, 1,250 FF; 2,512 cells at 1df451a | 94630de, and the same at 45b8800, `flow/synth.tcl` with SYNTH_TOP=book_engine, `runs/engine-area`, `runs/engine-copy` |
 | Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,136,412 checks pass; a copy holds the engine 21 cycles | 45b8800, `make -C tb/unit/engine test` |
-| Parsers and arbiter out of context | 111.1 MHz | arbiter 118.67 and 120.02 MHz (bc81afb), parser 123.29 and 127.58 MHz (6dc8ba2), on seeds 1 and 2 | `runs/accept-first-copy`, `runs/path-area` |
+| Parsers and arbiter out of context | 111.1 MHz | arbiter 114.92 and 114.71 MHz (5e1c8f4, after the twin drop; 118.67 and 120.02 at bc81afb), parser 123.29 and 127.58 MHz (6dc8ba2), on seeds 1 and 2 | `make -C tb/unit/arbiter timing`, `runs/book-pace`, `runs/accept-first-copy`, `runs/path-area` |
 | Handle manager out of context | 111.1 MHz | 129.45 and 126.17 MHz on seeds 1 and 2 (4,069 cells at 62ec098, 21 LUT4 more at bc81afb) | bc81afb, `runs/accept-first-copy` |
 | Decoder, publisher, book registers out of context | 111.1 MHz | decoder 161.84 / 167.48 MHz (9671ccf), publisher 128.52 / 132.71 MHz (8226bf8, nextpnr on one thread) and book registers 140.11 / 129.90 MHz (6dc8ba2), on seeds 1 and 2 | `runs/handle-area`, `runs/path-area`, `runs/host-fixes` |
 | SRAM controllers out of context | 222 MHz aim | order table 219.01 and 207.77 MHz, page store 229.94 and 227.12 MHz | 7802429, `runs/sram-closure` |
