@@ -155,9 +155,11 @@ Every missed target, failing test and unbuilt part, with its reason.
     into sram is LUT RAM, which nextpnr does not time.
 11. **Publisher wait margin.** With every book dirty the worst wait is
     24,134 ns against 24,160 (ten engines) and 26,542 against 26,576
-    (eleven), in the publisher's unit testbench (45b8800). A change applied
-    sooner after its book's copy waits longer, so the engine's hold after a
-    copy cannot be cut much below its 21 cycles (`runs/engine-copy`).
+    (eleven), in the publisher's unit testbench (45b8800). The wait is
+    counted from the cycle in which the engine applies a change, so a
+    shorter hold after a copy lets a change wait longer for its book's next
+    frame: 24,258 ns with the 10-cycle hold of `runs/engine-copy-hold`,
+    although the lag from the message's arrival does not grow.
 12. **Late deep faults beside a status event.** Status events wait until the
     engines' errors of earlier operations have arrived (specification
     section 5.5, rules 26 and 27), but the handle manager cannot see when a
@@ -202,21 +204,24 @@ Every missed target, failing test and unbuilt part, with its reason.
     times the bus capacitance stays below 50.8 ns. The PHYs and the board
     are not yet chosen.
 19. **Long sweeps of one book below 1.5 times the line rate on the whole
-    path.** Since 5e1c8f4 the arbiter passes held records 4 cycles apart,
-    and runs released at once from the gap buffer take 4.16 and 4.30 cycles
-    a one-lot execute and 6.78 cycles a delete in the dense and one-a-page
-    sweeps of 68 deletes, which pass (`make book`). Those sweeps span only
-    about two publisher frames of their book. The publisher's copy holds the
-    engine 21 cycles a frame, which gives a sweep of the one dirty book 7.81
-    cycles a delete (specification section 9.1). `rate_sweep_long` keeps
-    the path backlogged with packets of 60 deletes that alternate between
-    the feeds and times 300 deletes of a dense sweep, about twelve frames,
-    at 7.83 cycles a delete against 7.5 (524371c on the RTL of 5e1c8f4,
-    `make book-misses`). On a scratch copy of the RTL in which the engine
-    never grants a copy the same case takes 6.99 cycles, so the copy is the
-    cause. Holding it for less broke the publisher's wait budget
-    (`runs/engine-copy`). The modifies on queued levels meet their bound
-    (8.00 cycles) and the full-load cases pass.
+    path.** Since 5e1c8f4 the arbiter passes held records 4 cycles apart
+    (`runs/book-pace`), and the short sweeps, which end before a copy of
+    their book falls in the timed window, pass at 6.82 cycles a delete. The
+    publisher's copy holds the engine 21 cycles a frame, which gives a long
+    sweep of the one dirty book 7 x 201.3 / 180.3 = 7.81 cycles a delete
+    (specification section 9.1). `rate_sweep_long` times 300 deletes across
+    about twelve frames at 7.81 cycles against 7.5 (b4e12bd, `make
+    book-misses`), and 6.99 on a scratch copy of the RTL that never grants a
+    copy. Three attempts have missed this target: the hold cut from 25 to
+    21 cycles (kept) and a copy that chose its side (not kept, publisher
+    wait), both in `runs/engine-copy`, and a copy that reads both sides at
+    once and holds the engine 10 cycles (`runs/engine-copy-hold`). The last
+    brings the case to 7.36 cycles, but adds 1,285 LUT4, which takes release
+    one to 54,496 LUTs against the buyer's 54,000, and raises the
+    publisher's worst wait from a change to 24,258 ns against the 24,160 ns
+    of the lag budget (known issue 11), so it is not on main. A refill loop
+    of 6 cycles instead of 7 would meet the rule with the 21-cycle copy
+    (6 x 201.3 / 180.3 = 6.70) and was not tried.
 20. **C++ model differs from the design in two rules.** It ends a frame cut
     by a link loss, clock stop or receive reset as bad and withdraws its
     held records, where the design commits them, and it checks only the
