@@ -109,7 +109,7 @@ module book_engine #(
     // port and local copies are kept apart so that neither is pulled towards
     // the other's loads. The reset gate is applied after the register,
     // because no transfer may complete while the engine is in reset. A
-    // refill request of the write cycle is also applied after the register
+    // refill request of the select stage is also applied after the register
     // (ask_port, ask_local), because its check of the matched word leaves
     // no time for the rest of the decision.
     reg  ready_port;
@@ -594,7 +594,15 @@ module book_engine #(
     wire [31:0] last_qty   = side_word[47:16];
     wire [15:0] last_count = side_word[15:0];
 
-    wire mgr_push = spill_needed | write_deep | refill_ask;
+    // A refill request leaves from the select stage, a cycle ahead of the
+    // remove it answers, so that the answer is written a cycle sooner. Only
+    // the valid bits wait for the matched word's check (ask_next). The
+    // payload registers load on any match on a full side, which keeps that
+    // check off their enables, and this is safe because a refill's payload
+    // is fixed and the register it lands in holds nothing valid.
+    wire refill_maybe = stage_select & ~blank_q & full_q;
+    wire mgr_push     = spill_needed | write_deep | ask_next;
+    wire mgr_load     = spill_needed | write_deep | refill_maybe;
 
     reg [1:0]         push_kind;
     reg [31:0]        push_price;
@@ -633,8 +641,12 @@ module book_engine #(
     reg [15:0]        skid_level_count;
 
     wire pop       = mgr_full & mgr_ready;
-    wire push_head = mgr_push & ((~mgr_full & ~skid_valid) | (pop & ~skid_valid));
-    wire push_skid = mgr_push & ~push_head;
+    wire head_free = ~skid_valid & (~mgr_full | pop);
+    wire skid_free = ~skid_valid | pop;
+    wire push_head = mgr_push & head_free;
+    wire push_skid = mgr_push & ~head_free;
+    wire load_head = mgr_load & head_free;
+    wire load_skid = mgr_load & ~head_free & skid_free;
 
     reg mgr_valid_next;
     reg skid_valid_next;
@@ -674,7 +686,7 @@ module book_engine #(
             mgr_qty         <= skid_qty;
             mgr_count       <= skid_count;
             mgr_level_count <= skid_level_count;
-        end else if (push_head) begin
+        end else if (load_head) begin
             mgr_kind        <= push_kind;
             mgr_side        <= side_q;
             mgr_price       <= push_price;
@@ -683,7 +695,7 @@ module book_engine #(
             mgr_level_count <= push_level_count;
         end
 
-        if (push_skid) begin
+        if (load_skid) begin
             skid_kind        <= push_kind;
             skid_side        <= side_q;
             skid_price       <= push_price;
@@ -757,17 +769,21 @@ module book_engine #(
     // ------------------------------------------------------------------------
     // Next ready
     // ------------------------------------------------------------------------
-    // The write cycle's pushes and refill request are foreseen from the
-    // select stage, with the same terms that set action_q and emptied_q.
-    // A refill request holds op_ready on its own, so it is left out of
-    // the count of held messages.
+    // The write cycle's pushes are foreseen from the select stage, with
+    // the same terms that set action_q, and the refill request is made
+    // there. A refill request holds op_ready on its own, so it is left out
+    // of the count of held messages.
     assign ask_next = stage_select & ~blank_q & last_order & emptied & full_q;
 
     wire spill_next = stage_select & (action == ACT_INSERT) & full_q;
     wire deep_next  = stage_select & (action == ACT_DEEP);
     wire push_next  = spill_next | deep_next;
 
-    wire [1:0] held_next = {1'b0, mgr_valid_next} + {1'b0, skid_valid_next} + {1'b0, push_next};
+    wire held_push = spill_needed | write_deep;
+    wire held_head = ~rst & ~clear & ((pop & skid_valid) | (held_push & head_free) | (mgr_full & ~pop));
+    wire held_skid = ~rst & ~clear & ((held_push & ~head_free) | (skid_valid & ~pop));
+
+    wire [1:0] held_next = {1'b0, held_head} + {1'b0, held_skid} + {1'b0, push_next};
 
     // A pending copy stops new operations at a message boundary, so it is
     // never starved by back-to-back messages. The copy holds them until its
