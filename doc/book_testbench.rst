@@ -350,8 +350,7 @@ rate of specification section 9.1, 11.4 cycles a modify and 7.5 cycles a
                          best level, one level a group                     deletes
    rate_sweep_long       380 bid levels of one order one tick apart, then  300       7.5
                          360 deletes of the best level in packets of 60    deletes
-                         that alternate between the feeds, run only by
-                         ``misses``
+                         that alternate between the feeds
    ====================  ================================================  ========  =====
 
 A gap holds at most one frame of one feed, because the hold limit of 9.61
@@ -414,6 +413,29 @@ with the cases of 524371c.
 the same case runs at 6.99 cycles, and its other 624 checks pass in both
 runs. The short sweeps span about two frames of the publisher and pass.
 
+The engine at ed69953 makes its refill request from the select stage, so a
+dense sweep takes 6 cycles a delete instead of 7 (specification section
+10.4.6). The figures of the sweeps are listed below, from ``make book`` at
+ed69953 and from the same cases on the RTL of 92ad29f. The other rate cases
+give the same figures at both commits: modifies 8.00 cycles in the queue
+and 8.97 in the ladder, executes 4.16 and 4.39.
+
+.. table:: Sweep figures before and after the 6-cycle refill loop
+
+   ====================  ==========  ==========  =====  ======
+   Case                  92ad29f     ed69953     Bound  Result
+   ====================  ==========  ==========  =====  ======
+   rate_sweep_dense      6.82        5.88        7.5    passes
+   rate_sweep_page       6.82        5.88        7.5    passes
+   rate_sweep_sparse     6.82        6.85        7.5    passes
+   rate_sweep_long       7.81        6.68        7.5    passes
+   ====================  ==========  ==========  =====  ======
+
+The sparse sweep is held to the page cache's 7-cycle top-up once the
+queue's lead is used up, and two of its deletes wait 12 cycles where a
+refill meets a landing queue head, so it is 0.03 cycles slower. ``rate_sweep_long``
+now runs in ``short`` and no rate case is a known miss.
+
 5. Runs
 =======
 
@@ -431,7 +453,7 @@ summary, on a non-zero exit or on a time-out.
                    processes, ``engines11`` and the ``*_e11`` cases on the
                    eleven-engine model, about five minutes
    misses          the rate cases that miss the floor (``RATE_MISSED``, at
-                   present ``rate_sweep_long``), run outside CI as ``make
+                   present none), run outside CI as ``make
                    book-misses``. With no case listed it prints a note and
                    runs nothing. A listed case without a passed check of its
                    own fails it.
@@ -970,8 +992,9 @@ With the page cache at 4dfc4a6 the cases reach all 485 lines of
 
 The engine is a model of ``book_engine``'s channel timing, not the engine
 itself. The ``pair`` target checks that model on the sweeps, where the real
-engine and the model give the same 7.00 and 7.22 cycles a removal with the
-page cache at 558c489. The page store answers one cache, so the manager's
+engine and the model give the same 6.00 cycles a removal, dense and one
+level a page, with the engine of ed69953 (7.00 and 7.22 with the page
+cache at 558c489 and the 7-cycle refill loop). The page store answers one cache, so the manager's
 round robin over ten caches and the replay ring appear only as latency and
 stalls. The time at which ``deep_error`` is raised is bounded only loosely,
 because a read-modify-write can wait behind a full table and a stalled page

@@ -27,7 +27,7 @@ VERILATOR_FLAGS := --cc --exe --build -j $(JOBS) --top-module tb_book_top \
 # ----------------------------------------------------------------------------
 # Rate cases that miss the specification's floor are known misses, so short
 # leaves them out and misses runs them.
-RATE_MISSED := $(addprefix $(RATE)/,rate_sweep_long.case)
+RATE_MISSED :=
 
 SHORT_10 = $(filter-out %/engines11.case %_e11.case,$(sort $(wildcard $(CASES)/*.case))) \
            $(sort $(wildcard $(LOAD)/*.case)) \

@@ -300,7 +300,8 @@ module cache_tb;
     // Engines
     // ========================================================================
     // One operation is taken every three cycles and written two cycles
-    // later, and its channel item appears the cycle after the write. The
+    // later, and its channel item appears the cycle after the write, a
+    // refill request a cycle sooner, in the write cycle itself. The
     // channel holds two items, and an operation is taken only while at
     // most one would be held after it. A refill request holds every later
     // operation until its answer.
@@ -929,6 +930,8 @@ module cache_tb;
                         step_refused       = 1'b0;
                         step_dropped       = 1'b0;
                         flight_has_item[e] = engine_step(e, op, flight_item[e]);
+                        if (flight_has_item[e] && flight_item[e].kind == KIND_REFILL)
+                            flight_push[e] = now + 2;
                         flight_item[e].refused = step_refused;
                         flight_item[e].dropped = step_dropped;
                         if (trace) begin
