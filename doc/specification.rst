@@ -1065,6 +1065,11 @@ written in its third, and the next operation is taken after the write, so the
 engine takes one operation every three cycles. An update whose order count
 reaches zero removes the level. A side that was full and loses a level asks
 for a refill, and the engine takes no operation until the answer arrives.
+The request is raised from the select stage, once the matched level's word
+shows that the remove will be written, so the page cache can take it in the
+write cycle. An answer must come at least a cycle after its handshake, so
+it always meets the written remove, and it is written in the cycle it
+arrives.
 ``op_ready`` comes from registers, decided a cycle ahead from the engine's
 next state, and an operation offered in the cycle of a ``clear`` is applied
 to the emptied book (the handle manager never offers one then). The copy
@@ -1139,9 +1144,9 @@ replay ring drains at half the line rate or faster while traffic continues
                          13.9 M/s                  (60 a frame)
    page cache            section 10.4.6            7.40 M/s or   1.5
                                                    4.88 M/s      (target)
-   engine, sweep of the  7-cycle refill loop and   7.40 M/s      1.44
+   engine, sweep of the  6-cycle refill loop and   7.40 M/s      1.68
    one dirty book        a 21-cycle copy every
-                         201.3 cycles, 10.7 M/s
+                         201.3 cycles, 12.4 M/s
    ====================  ========================  ============  =====
 
 A repricing modify moves an order to a new price and takes two operations.
@@ -1152,10 +1157,12 @@ registered, four cycles in all.
 Every frame that the publisher sends of a book holds that book's engine for
 21 cycles while the copy reads its levels (section 7.6). When only one book
 is dirty, its frames follow each other every 2.416 µs, which is 201.3 book
-cycles, so a sweep of the top, whose deletes each wait 7 cycles for their
-refill (section 10.4.6), averages 7 × 201.3 / 180.3 = 7.81 cycles a delete.
-That is 1.44 times the line rate and misses the rule. With ten dirty books a
-book is copied once in ten frames, and the same sweep averages 7.07 cycles.
+cycles, so a sweep of the top, whose deletes each take 6 cycles with their
+refill (section 10.4.6), averages 6 × 201.3 / 180.3 = 6.70 cycles a delete.
+That is 1.68 times the line rate. With ten dirty books a book is copied once
+in ten frames, and the same sweep averages 6.06 cycles. A sweep of levels
+one a group apart waits on the page cache's 7-cycle top-up instead, which
+goes on during the copy.
 
 9.2 SRAM Accesses
 -----------------
@@ -1708,16 +1715,19 @@ are the budget of the sequencer. The unit testbench measures each stream.
    queued levels
    ========================  =================================================  ======
 
-The engine's own loop for a sweep is its operation (three cycles), the
-registered request and the refill answer (two cycles each at most), seven
-cycles. Each frame published of the book adds the copy's 21 cycles, which
+The engine's own loop for a sweep is six cycles. The delete is taken in
+cycle 0 and written in cycle 3. Its refill request is registered from the
+select stage in cycle 2, so the cache takes it in cycle 3, and the answer
+comes in cycle 5 and is written there, so the next delete is taken in cycle
+6. Each frame published of the book adds the copy's 21 cycles, which
 section 9.1 shares out over the deletes between two frames. A top-up that
 empties its group reads the next group's summary word and then the mask word
-of its first page, which takes 8 cycles with the idle cycle of its pick, one
-more than the engine's loop. The head load that ends it therefore starts the
-next top-up of the side without an idle cycle while nothing else waits
-(section 10.4.7), so a sweep of levels 512 ticks apart, one level a group,
-costs 7 cycles a level. The engine takes a deep
+of its first page, which takes 8 cycles with the idle cycle of its pick. The
+head load that ends it therefore starts the next top-up of the side without
+an idle cycle while nothing else waits (section 10.4.7), so a sweep of
+levels 512 ticks apart, one level a group, costs 7 cycles a level. Such a
+sweep is held to the cache's 7 cycles, not to the engine's loop, once the
+queue's lead is used up. The engine takes a deep
 operation every three cycles and holds up to two in its channel registers,
 so a stream of operations on queued levels runs at the budget above, and
 the publisher's copies come on top of it. A stream of out-of-window
