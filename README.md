@@ -48,7 +48,7 @@ Other targets, run outside CI:
 | `make r1-long`, `r1-coverage`, `r1-icarus`, `r1-netlist` | release one at its pins: every case, line coverage, four-state run, netlist smoke run |
 | `make cache-sparse` | the page cache's sweep of levels 512 ticks apart alone, the slowest of its sweeps, which `units` also runs |
 | `make arbiter-misses` | the arbiter unit testbench with the pace check that `units` leaves out |
-| `make book-misses` | the whole-path rate cases that miss the floor (the long dense sweep `rate_sweep_long`), which `book` leaves out; a listed case without a passed check of its own fails it |
+| `make book-misses` | the whole-path rate cases that miss the floor, which `book` leaves out (none at present, so it prints a note and runs nothing); a listed case without a passed check of its own fails it |
 | `make ooc UNIT=m FREQ=f SEED=n` | one module placed and routed out of context |
 
 `build/` holds every output and is not committed.
@@ -61,7 +61,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
 | Release one closure | every clock met, hold too, on seed 1 and one other, no allow-fail | not met: seed 1 routed to the end in 4,936 s at 71 % of the logic cells, clk_book 69.57 MHz, clk_sram 162.89 MHz, clk_tx 131.13 MHz (passes), every crossing inside its bound (widest 3.892 ns against 5.80); seed 2 had 48,908 arcs left after 7,926 s (placer clk_book 51.93 MHz); best clk_book so far 78.36 MHz at c9ef70b with the central manager | faad6cc, `make pnr-seedN timing-seedN BUILD=build/r1new SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10" PNR_OPTIONS=--timing-allow-fail`, `runs/release1-route` |
-| Release one size | buyer about 54,000 LUTs (plan 64,000) | 41,856 LUT4, 5,710 carry cells, 736 LUT RAM cells, 43,084 FF, 138 EBR after synthesis (53,276 LUTs counting a carry cell as two), with the engines' register stages and the registered page-store answers; 41,791 LUT4, 5,710 carry cells and 42,350 FF at 5e1c8f4 | 13997a9, `make synth BUILD=build/r1 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10"`, `runs/release1-stages` |
+| Release one size | buyer about 54,000 LUTs (plan 64,000) | 41,968 LUT4, 5,710 carry cells, 736 LUT RAM cells, 43,087 FF, 138 EBR after synthesis (53,388 LUTs counting a carry cell as two), with the 6-cycle refill loop; 53,327 LUTs at 92ad29f, 53,276 at 13997a9 with the engines' register stages and the registered page-store answers (41,856 LUT4), 41,791 LUT4 at 5e1c8f4 | ed69953, `make synth-r1`, `runs/engine-refill-loop`; 13997a9, `runs/release1-stages` |
 | Release one packed | | 59,737 logic cells (71 %), 42,817 FF, 138 EBR; 59,721 cells at faad6cc and 57,901 at 878f9e7 | 13997a9, nextpnr log of `make pnr-seed1`, `runs/release1-stages` |
 | Release two | every clock met | not placed: 44,544 LUT4, 5,875 carry cells, 740 LUT RAM cells, 148 EBR after synthesis, 62,803 logic cells (75 %) after packing; 81,338 (97 %) at 32045db before the area work | 878f9e7, Yosys with `SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` and `nextpnr-ecp5 --pack-only`, `runs/release1-area` |
 | clk_sram in release one | 166.67 MHz, every sram crossing within its bound | 169.98 MHz; crossings 3.603 and 4.271 ns against 5.8 ns; pad routes 0.896 to 1.328 ns; hold 0.359 ns (before the page caches replaced the central manager) | 7802429, `runs/sram-closure` |
@@ -70,8 +70,8 @@ made them. Runs that decided something have a record under `runs/`.
 | Bitstream | packs | 1,962,495 bytes from the hand-off image, seed 1 (no release-one bitstream, since it does not route) | 8226bf8, `ecppack` of the seed-1 configuration |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | 0fa6f3b, `make pins`, `make pins-selftest` |
 | CI | under 20 minutes, green | 28 passed, 0 failed in 1,033 s (17 min), with one release-one route and one simulation build beside it | c92e81d, `.ci/run` from a fresh clone with an empty HOME |
-| Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (with the `pps_seen` clear and RX_ER on a preamble byte), the same at faad6cc | 13997a9, `make tb` in `make test` |
-| Release one at the pins, smoke | passes | 339,707 passed, 0 failed, 170 s (with `first_copy_arrival`, the acceptance cases and `host_accept`); 339,866 at 5e1c8f4 before the register stages, whose probe sees fewer slot states | b4e12bd, `make r1-smoke` in `make test` |
+| Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (with the `pps_seen` clear and RX_ER on a preamble byte), the same at faad6cc and 4152a73 | 13997a9, `make tb` in `make test` |
+| Release one at the pins, smoke | passes | 339,707 passed, 0 failed, 170 s (with `first_copy_arrival`, the acceptance cases and `host_accept`), the same at 4152a73; 339,866 at 5e1c8f4 before the register stages, whose probe sees fewer slot states | b4e12bd, `make r1-smoke` in `make test` |
 | Release one at the pins, every case | passes | every case passes in the long run (6,050,138 checks, the eleven-engine cases on the eleven-engine image: `engines11` 3,422, `load_fcs_wait_e11` 9,842 and `load_hold_skew_e11` 9,825, worst lag 35.97 µs) and with feed A 100 ppm slow and B 100 ppm fast (6,027,022); `feed_skew_limit` (single losses filled by a feed 6.6 µs behind, then lost with it 8.0 µs behind, either side of the 7.0 µs skew limit) passes with 2,624 checks; the self-test catches all 13 broken inputs, the planted RTL fault and the 8 host-scenario faults | 4b0b70d, `make r1-long` |
 | Latency at the pins, isolated add, modify, execute, delete | 1 µs | 646 to 661 ns (adds), 649 to 683 ns (modifies), 648 to 660 ns (executes), 647 to 660 ns (deletes), from the last byte at the feed pins to the first byte on port C | 4b0b70d, case `latency_isolated` in `make r1-long` |
 | Lag under full load at the pins | 40 µs | 24.77 µs with both feeds at line rate over ten instruments (`load_ten`), 10.84 µs all on one (`load_one`); worst of every ten-engine case 30.14 µs (`hold_late_fill`), 29.33 µs for deep-to-deep modifies through a 7.0 µs hold (`deep_modify_gap`), 26.89 µs for a sparse sweep through it (`deep_sweep_gap`), 23.04 µs with a deep book on each page cache (`deep_five_caches`) | 4b0b70d, `make r1-long` |
@@ -79,20 +79,20 @@ made them. Runs that decided something have a record under `runs/`.
 | Line coverage, release one with the hand-off testbench | 90 % of the RTL's lines | 96.6 % merged (3,966 of 4,104 lines), 93.6 % from release one alone (3,841); lowest file `secded.v` at 21.1 %; 6,027,049 checks passed, 0 failed | 5fe59cc, `make r1-coverage` |
 | Four-state run of release one (Icarus) | no unknown control output after reset | 709 passed, 0 failed | 4b0b70d, `make r1-icarus` |
 | Netlist smoke run of release one | passes | 163,779 passed, 0 failed (the feed cases of the smoke list on the netlist of `make synth-r1`) | 5fe59cc, `make r1-netlist` |
-| Book-path cases | every case | 24,596 passed, 0 failed in 154 s (the acceptance, first-copy, rate and full-load cases included); the known miss `rate_sweep_long` runs in `make book-misses`: 624 passed, 1 failed | b4e12bd, `make book`, `make book-misses` |
+| Book-path cases | every case | 25,216 passed, 0 failed in 121 s (the acceptance, first-copy, rate and full-load cases included, `rate_sweep_long` among them); `make book-misses` runs no case; 24,596 passed at b4e12bd without `rate_sweep_long` | 4152a73, `make book`, `make book-misses` |
 | Port, register port and publisher unit testbenches | pass, planted faults caught | all five MAC testbenches pass; register port 129 and reset generator 36 checks; publisher 5,946 (ten engines) and 6,076 (eleven) passed, 0 failed, 6 of 6 planted faults caught; book registers 1,749 and book path 60 passed | 8226bf8, `make -C tb/unit/mac sim`, `make -C tb/unit/regs test`, `make -C tb/unit/publisher sim negative`, `make -C tb/unit/integ sim path`, `runs/host-fixes` |
-| Unit testbenches | pass | arbiter 224 (one known miss left out, known issue 22), handle manager 2,650, spill manager 71,199 checks; page cache 814,012 (single form), 833,792 and 829,506 (each engine of a pair) and 793,063 (44 cases with both engines of a pair busy at once), 0 failed, 89 s, every page cache case included | b4e12bd, `make units` in `make test` |
+| Unit testbenches | pass | arbiter 224 (one known miss left out, known issue 22), handle manager 2,650, spill manager 71,199 checks; page cache 807,517 (single form), 827,243 and 825,150 (each engine of a pair) and 793,566 (44 cases with both engines of a pair busy at once), 0 failed, 104 s, every page cache case included, with the testbench's engine at the 6-cycle refill loop; 814,012, 833,792, 829,506 and 793,063 at b4e12bd | 4152a73, `make units` in `make test` |
 | Page cache out of context | 111.1 MHz on two seeds | paired form 114.86 and 114.43 MHz on seeds 1 and 2, 117.91 and 114.63 MHz on seeds 3 and 4 (114.85, 113.90, 113.28 and 107.41 MHz at d1ab856) | 7936db8, `make ooc UNIT=page_cache FREQ=111.1 SEED=n` with nextpnr on one thread, `runs/cache-sparse-refill` |
 | Page cache size | plan 1,200 LUTs and 8 EBR a cache | pair of engines 4,243 cells: 3,161 LUT4, 310 carry cells, 77 LUT RAM cells, 13 EBR, 1,868 FF (2,122 cells an engine); 4,250 at d1ab856, 3,886 at 2433f02 and 4,937 at 1df451a | 7936db8, `runs/cache-sparse-refill` |
-| Page cache rates | every stream 1.5 times its line rate | sweeps 1.59 to 1.61 times (dense, one level a page, levels 48, 128, 256 and 512 ticks apart, the last 1.42 times at d1ab856), burst on one deep level 2.68, deep-to-deep modifies 1.72 (kept) and 1.69 (create and empty), queued modifies 8.00 and executes 4.00 cycles a message | 7936db8, `make units`, `make cache-sparse`, `runs/cache-sparse-refill`; queue streams `runs/cache-queue` |
-| Book-path rates, page store at 4 cycles | 11.4 cycles a modify, 7.5 a message | modifies between two deep levels 8.00 cycles in the queue and 8.97 in the ladder, one-lot executes 4.16 on a queued and 4.39 on a ladder level, sweeps of 40 to 68 deletes 6.82 cycles a delete dense, one level a page and 512 ticks apart (pass); 300 deletes of a dense sweep kept backlogged across about twelve publisher copies (`rate_sweep_long`) 7.81 (fails, known issue 19); before the arbiter change (faad6cc) executes 8.07 and sweeps 8.00 to 8.09; 25 frames of deep-to-deep modifies at line rate pass the 40 µs lag check and 50 frames lose no gap | b4e12bd, `make book`, `make book-misses`, `runs/book-pace`, `runs/cache-sparse-refill`; the load cases at faad6cc, `runs/book-rates` |
+| Page cache rates | every stream 1.5 times its line rate | sweeps 1.85 to 1.88 times (dense, one level a page, levels 48, 128 and 256 ticks apart) and 1.60 times for levels 512 ticks apart, whose top-ups set the pace, with the testbench's engine at the 6-cycle refill loop; 1.59 to 1.61 with the 7-cycle loop at 7936db8 (the last 1.42 times at d1ab856); burst on one deep level 2.68, deep-to-deep modifies 1.72 (kept) and 1.70 (create and empty), queued modifies 8.00 and executes 4.00 cycles a message | 4152a73, `make units`, `runs/engine-refill-loop`; 7936db8, `runs/cache-sparse-refill`; queue streams `runs/cache-queue` |
+| Book-path rates, page store at 4 cycles | 11.4 cycles a modify, 7.5 a message | modifies between two deep levels 8.00 cycles in the queue and 8.97 in the ladder, one-lot executes 4.16 on a queued and 4.39 on a ladder level, sweeps of 40 to 68 deletes 5.88 cycles a delete dense and one level a page, 6.85 for levels 512 ticks apart (pass); 300 deletes of a dense sweep kept backlogged across about twelve publisher copies (`rate_sweep_long`) 6.68 (passes, 7.81 at b4e12bd, known issue 19); the sweeps at b4e12bd 6.82; before the arbiter change (faad6cc) executes 8.07 and sweeps 8.00 to 8.09; 25 frames of deep-to-deep modifies at line rate pass the 40 µs lag check and 50 frames lose no gap | 4152a73, `make book`, `runs/engine-refill-loop`, `runs/book-pace`, `runs/cache-sparse-refill`; the load cases at faad6cc, `runs/book-rates` |
 | Shared spill and refill manager out of context | 111.1 MHz, buyer 2,000 LUTs and 8 EBR | 159.69 and 160.33 MHz on seeds 1 and 2 with five caches; 379 cells (247 LUT4, 12 carry cells, 18 LUT RAM cells), no EBR | 6dc8ba2, `make ooc UNIT=spill_manager FREQ=111.1 SEED=n`, `runs/path-area` |
 | Murphi models | each under 5 minutes, no error | arbiter 139 s, recovery 81 s, handle pipeline 188 s, page cache 285 s, all pass; 22 planted variants caught; the paired page cache model passes in 443 s outside `make model` | 23c7480 and 9383b72, `make -C model all selftest`, `doc/models.rst` |
 | C++ book model | unit tests | 62 passed; every committed case reproduced byte for byte | faad6cc, `make -C cmodel test` |
 | Planted faults | each caught by its CI check | 13 of 13 caught (F01 to F03 by `tb`, F04 by `pins`, F05 by `pack`, F06, F07 and F10 to F13 by `units`, F08 by `book`, F09 by `r1-smoke`), 296 s | b4e12bd, `make faults` |
-| Book engine out of context | 111.1 MHz | 128.83 MHz (seed 1) and 126.84 MHz (seed 2); 126.66 and 129.90 MHz at 94630de | 45b8800, `make ooc UNIT=book_engine FREQ=111.1 SEED=n`, `runs/engine-copy` |
-| Book engine size | plan 4,200 LUTs, buyer 3,200 with its page cache | 1,493 cells: 925 LUT4, 212 carry cells (170 of them in the ten instantiated carry-chain price compares), 24 LUT RAM cells, 1 EBR, 1,250 FF; 2,512 cells at 1df451a | 94630de, and the same at 45b8800, `flow/synth.tcl` with SYNTH_TOP=book_engine, `runs/engine-area`, `runs/engine-copy` |
-| Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,136,412 checks pass; a copy holds the engine 21 cycles | 45b8800, `make -C tb/unit/engine test` |
+| Book engine out of context | 111.1 MHz | 120.25 MHz (seed 1) and 119.19 MHz (seed 2); 128.83 and 126.84 MHz at 45b8800 with the 7-cycle refill loop | ed69953, `make ooc UNIT=book_engine FREQ=111.1 SEED=n` with nextpnr on one core, `runs/engine-refill-loop` |
+| Book engine size | plan 4,200 LUTs, buyer 3,200 with its page cache | 1,497 cells: 929 LUT4, 212 carry cells (170 of them in the ten instantiated carry-chain price compares), 24 LUT RAM cells, 1 EBR, 1,250 FF; 1,493 cells (925 LUT4) at 45b8800 and 2,512 at 1df451a | ed69953, `flow/synth.tcl` with SYNTH_TOP=book_engine, `runs/engine-refill-loop`, `runs/engine-area` |
+| Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,136,240 checks pass; a refill answered a cycle after its handshake blocks the engine 2 cycles beyond its operation (3 at 45b8800), so the page cache's 2-cycle answer gives a 6-cycle loop; a copy holds the engine 21 cycles | ed69953, `make -C tb/unit/engine test` |
 | Parsers and arbiter out of context | 111.1 MHz | arbiter 114.92 and 114.71 MHz (5e1c8f4, after the twin drop; 118.67 and 120.02 at bc81afb), parser 123.29 and 127.58 MHz (6dc8ba2), on seeds 1 and 2 | `make -C tb/unit/arbiter timing`, `runs/book-pace`, `runs/accept-first-copy`, `runs/path-area` |
 | Handle manager out of context | 111.1 MHz | 129.45 and 126.17 MHz on seeds 1 and 2 (4,069 cells at 62ec098, 21 LUT4 more at bc81afb) | bc81afb, `runs/accept-first-copy` |
 | Decoder, publisher, book registers out of context | 111.1 MHz | decoder 161.84 / 167.48 MHz (9671ccf), publisher 128.52 / 132.71 MHz (8226bf8, nextpnr on one thread) and book registers 140.11 / 129.90 MHz (6dc8ba2), on seeds 1 and 2 | `runs/handle-area`, `runs/path-area`, `runs/host-fixes` |
@@ -124,7 +124,8 @@ Every missed target, failing test and unbuilt part, with its reason.
    cells (3,161 LUT4, 310 carry cells, 77 LUT RAM cells and 13 EBR) at
    7936db8, 2,122 cells an engine against 1,200 LUTs and 8 EBR a cache. An
    engine and its half of a cache come to 3,615 cells against the buyer's
-   3,200 LUTs. Release one has not been synthesized with this cache.
+   3,200 LUTs. Release one synthesizes to 53,388 LUTs with this cache at
+   ed69953 (`runs/engine-refill-loop`), but has not been placed with it.
 4. **Other units over their planning figures.** Order-table controller
    2,674 LUT4 (plan 1,500); handle manager 3,111 LUT4 and the decoder's 263
    LUT4 (62ec098, plan 2,500 for both).
@@ -154,8 +155,9 @@ Every missed target, failing test and unbuilt part, with its reason.
     and hold slack with them. The read-data ring from each returned clock
     into sram is LUT RAM, which nextpnr does not time.
 11. **Publisher wait margin.** With every book dirty the worst wait is
-    24,134 ns against 24,160 (ten engines) and 26,542 against 26,576
-    (eleven), in the publisher's unit testbench (45b8800). The wait is
+    24,122 ns against 24,160 (ten engines) and 26,542 against 26,576
+    (eleven), in the publisher's unit testbench (4152a73, 24,134 and 26,542
+    at 45b8800). The wait is
     counted from the cycle in which the engine applies a change, so a
     shorter hold after a copy lets a change wait longer for its book's next
     frame: 24,258 ns with the 10-cycle hold of `runs/engine-copy-hold`,
@@ -203,25 +205,24 @@ Every missed target, failing test and unbuilt part, with its reason.
     both levels (64.0 ns of slack), or when the largest pull-up resistance
     times the bus capacitance stays below 50.8 ns. The PHYs and the board
     are not yet chosen.
-19. **Long sweeps of one book below 1.5 times the line rate on the whole
-    path.** Since 5e1c8f4 the arbiter passes held records 4 cycles apart
-    (`runs/book-pace`), and the short sweeps, which end before a copy of
-    their book falls in the timed window, pass at 6.82 cycles a delete. The
-    publisher's copy holds the engine 21 cycles a frame, which gives a long
-    sweep of the one dirty book 7 x 201.3 / 180.3 = 7.81 cycles a delete
-    (specification section 9.1). `rate_sweep_long` times 300 deletes across
-    about twelve frames at 7.81 cycles against 7.5 (b4e12bd, `make
-    book-misses`), and 6.99 on a scratch copy of the RTL that never grants a
-    copy. Three attempts have missed this target: the hold cut from 25 to
-    21 cycles (kept) and a copy that chose its side (not kept, publisher
+19. **Long sweeps of one book, met for the dense sweep since ed69953.**
+    The publisher's copy holds the engine 21 cycles a frame, so a long
+    sweep of the one dirty book averages the refill loop times 201.3 /
+    180.3 (specification section 9.1). With a 7-cycle loop that was 7.81
+    cycles a delete, and `rate_sweep_long`, 300 deletes across about twelve
+    frames, failed at 7.81 against 7.5 (b4e12bd, `make book-misses`). Three
+    attempts on the copy missed the target: the hold cut from 25 to 21
+    cycles (kept) and a copy that chose its side (not kept, publisher
     wait), both in `runs/engine-copy`, and a copy that reads both sides at
-    once and holds the engine 10 cycles (`runs/engine-copy-hold`). The last
-    brings the case to 7.36 cycles, but adds 1,285 LUT4, which takes release
-    one to 54,496 LUTs against the buyer's 54,000, and raises the
-    publisher's worst wait from a change to 24,258 ns against the 24,160 ns
-    of the lag budget (known issue 11), so it is not on main. A refill loop
-    of 6 cycles instead of 7 would meet the rule with the 21-cycle copy
-    (6 x 201.3 / 180.3 = 6.70) and was not tried.
+    once (`runs/engine-copy-hold`, 7.36 cycles but 54,496 LUTs in release
+    one and a publisher wait of 24,258 ns against 24,160). At ed69953 the
+    engine's refill request leaves from its select stage, so the loop takes
+    6 cycles and the sweep 6 x 201.3 / 180.3 = 6.70. `rate_sweep_long`
+    passes at 6.68 cycles a delete and has moved from `make book-misses`
+    into `make book`, which leaves `book-misses` with no case
+    (`runs/engine-refill-loop`). A long sweep of levels 512 ticks apart
+    waits on the page cache's 7-cycle top-up instead of the engine, and no
+    case times one across many frames.
 20. **C++ model differs from the design in two rules.** It ends a frame cut
     by a link loss, clock stop or receive reset as bad and withdraws its
     held records, where the design commits them, and it checks only the
