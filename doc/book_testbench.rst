@@ -351,6 +351,8 @@ rate of specification section 9.1, 11.4 cycles a modify and 7.5 cycles a
    rate_sweep_long       380 bid levels of one order one tick apart, then  300       7.5
                          360 deletes of the best level in packets of 60    deletes
                          that alternate between the feeds
+   rate_sweep_long_256   the same with 126 levels 256 ticks apart and 120  60        7.5
+                         deletes                                           deletes
    ====================  ================================================  ========  =====
 
 A gap holds at most one frame of one feed, because the hold limit of 9.61
@@ -415,8 +417,8 @@ runs. The short sweeps span about two frames of the publisher and pass.
 
 The engine at ed69953 makes its refill request from the select stage, so a
 dense sweep takes 6 cycles a delete instead of 7 (specification section
-10.4.6). The figures of the sweeps are listed below, from ``make book`` at
-ed69953 and from the same cases on the RTL of 92ad29f. The other rate cases
+10.4.6). The figures of the sweeps are listed below, from ``make book`` with
+the RTL of ed69953 and from the same cases on the RTL of 92ad29f. The other rate cases
 give the same figures at both commits: modifies 8.00 cycles in the queue
 and 8.97 in the ladder, executes 4.16 and 4.39.
 
@@ -429,12 +431,17 @@ and 8.97 in the ladder, executes 4.16 and 4.39.
    rate_sweep_page       6.82        5.88        7.5    passes
    rate_sweep_sparse     6.82        6.85        7.5    passes
    rate_sweep_long       7.81        6.68        7.5    passes
+   rate_sweep_long_256   7.58        6.61        7.5    passes
    ====================  ==========  ==========  =====  ======
 
 The sparse sweep is held to the page cache's 7-cycle top-up once the
 queue's lead is used up, and two of its deletes wait 12 cycles where a
 refill meets a landing queue head, so it is 0.03 cycles slower. ``rate_sweep_long``
-now runs in ``short`` and no rate case is a known miss.
+now runs in ``short`` and no rate case is a known miss. ``rate_sweep_long_256``
+was added at the same time, because its top-ups take a group step at every
+other level. It failed at 92ad29f and was never a listed miss. A long sweep
+of levels 512 ticks apart cannot be written, because the window holds at
+most 64 such levels a side, which ``rate_sweep_sparse`` already sweeps.
 
 5. Runs
 =======
