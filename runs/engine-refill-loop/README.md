@@ -96,8 +96,8 @@ as the model does.
 ## 3. Rates
 
 The loop and the rates at each commit are listed below. Whole-path figures
-are `make book` at 4152a73 and the same cases on the traced copy of the
-92ad29f RTL, with the page store at 4 cycles. Unit figures are the page
+are `make book` at 4152a73 (3709c62 for `rate_sweep_long_256`) and the
+same cases on the traced copy of the 92ad29f RTL, with the page store at 4 cycles. Unit figures are the page
 cache testbench in `make units` at 4152a73, and at ed69953 for the 92ad29f
 column, because the cache and its testbench were those of 92ad29f there.
 They are at a page-store latency of 12 cycles unless noted.
@@ -107,6 +107,7 @@ They are at a page-store latency of 12 cycles unless noted.
 | refill loop of a dense sweep | 7 cycles | 6 cycles | |
 | one dirty book, section 9.1 arithmetic | 7 x 201.3 / 180.3 = 7.81 | 6 x 201.3 / 180.3 = 6.70 | 7.5 |
 | whole path, `rate_sweep_long` | 7.81 (fails) | 6.68 | 7.5 |
+| whole path, `rate_sweep_long_256` | 7.58 (fails) | 6.61 | 7.5 |
 | whole path, `rate_sweep_dense` | 6.82 | 5.88 | 7.5 |
 | whole path, `rate_sweep_page` | 6.82 | 5.88 | 7.5 |
 | whole path, `rate_sweep_sparse` | 6.82 | 6.85 | 7.5 |
@@ -117,7 +118,11 @@ They are at a page-store latency of 12 cycles unless noted.
     rate rate_sweep_long: delete feed_seq 441 to 740, 7.81 cycles a message (bound 7.5), page store latency 4
     rate rate_sweep_long: delete feed_seq 441 to 740, 6.68 cycles a message (bound 7.5), page store latency 4
 
-The sweep of levels 512 ticks apart does not gain, because each of its
+`rate_sweep_long_256` was written for this change and committed with the
+rate cases. It sweeps 60 timed deletes of levels 256 ticks apart, whose
+top-ups take a group step every other level, across about two copies, and
+it failed on the 92ad29f RTL as shown. The sweep of levels 512 ticks apart
+does not gain, because each of its
 top-ups empties a group and takes 7 cycles (specification section 10.4.6).
 Once the queue's lead is used up the engine waits on the cache, and in the
 whole-path case two deletes wait 12 cycles where the refill meets a landing
@@ -178,15 +183,15 @@ to 53,327 by 92ad29f with the page cache changes.
 
 ## 5. Tests
 
-The RTL is the same at ed69953 and 4152a73. The runs are listed below, at
-4152a73 unless noted.
+The RTL is the same at ed69953, 4152a73 and 3709c62. The runs are listed
+below, at 4152a73 unless noted.
 
 | Command | Result |
 |---|---|
 | `make lint` (ed69953) | passes |
 | `make -C tb/unit/engine test` | 1,136,240 passed, 0 failed, 3.000 cycles an operation |
 | `make -C tb/unit/engine negative` | both planted faults caught (8,281 and 12,216 failures against 0) |
-| `make book` | 25,216 passed, 0 failed, 121 s, `rate_sweep_long` included (24,596 at b4e12bd without it) |
+| `make book` | 25,216 passed, 0 failed, 121 s, `rate_sweep_long` included (24,596 at b4e12bd without it); 25,482 at 3709c62 with `rate_sweep_long_256` |
 | `make book-misses` | 619 passed, 0 failed with `rate_sweep_long` still listed at ed69953; with the list empty, "misses: no rate case is a known miss, none run" |
 | `make tb` | 14,501 passed, 0 failed |
 | `make r1-smoke` | 339,707 passed, 0 failed, 201 s |
@@ -195,16 +200,15 @@ The RTL is the same at ed69953 and 4152a73. The runs are listed below, at
 | `make -C tb/unit/cache pair` | 2,984 passed, 0 failed, 6.00 cycles a removal dense and 16 ticks apart |
 | `make -C tb/unit/publisher sim` | 5,946 (ten engines) and 6,076 (eleven) passed, 0 failed, worst wait 24,122 ns against 24,160 and 26,542 ns against 26,576 |
 
-No check was added, so none had to be seen failing. The engine
+The new case was seen failing on the 92ad29f RTL (265 passed, 1 failed). The engine
 testbench's check that no operation is taken while a refill of its side is
 in flight, and the planted `refill_count` fault, both still fire.
 
 ## 6. Not checked
 
-- No case times a long sweep of levels 512 ticks apart across many
-  publisher copies. Such a sweep waits on the cache's 7-cycle top-up,
-  which goes on during a copy, so it should stay near 7 cycles a delete,
-  but this was not measured.
+- No case times a sweep of levels 512 ticks apart across many publisher
+  copies. The window holds at most 64 such levels a side, so such a sweep
+  spans about two frames, as `rate_sweep_sparse` does.
 - The page cache Murphi model was not rerun. It already lets a refill
   request arrive in any cycle.
 - The design review table was not extended. The engine's ports and their
