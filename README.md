@@ -81,11 +81,11 @@ made them. Runs that decided something have a record under `runs/`.
 | Netlist smoke run of release one | passes | 163,779 passed, 0 failed (the feed cases of the smoke list on the netlist of `make synth-r1`) | 5fe59cc, `make r1-netlist` |
 | Book-path cases | every case | 25,482 passed, 0 failed (the acceptance, first-copy, rate and full-load cases included, `rate_sweep_long` and `rate_sweep_long_256` among them); `make book-misses` runs no case; 25,216 at 4152a73 without `rate_sweep_long_256`, 24,596 at b4e12bd without `rate_sweep_long` | 3709c62, `make book`, `make book-misses` |
 | Port, register port and publisher unit testbenches | pass, planted faults caught | all five MAC testbenches pass; register port 129 and reset generator 36 checks; publisher 5,946 (ten engines) and 6,076 (eleven) passed, 0 failed, 6 of 6 planted faults caught; book registers 1,749 and book path 60 passed | 8226bf8, `make -C tb/unit/mac sim`, `make -C tb/unit/regs test`, `make -C tb/unit/publisher sim negative`, `make -C tb/unit/integ sim path`, `runs/host-fixes` |
-| Unit testbenches | pass | arbiter 224 (one known miss left out, known issue 22), handle manager 2,650, spill manager 71,199 checks; page cache 807,517 (single form), 827,243 and 825,150 (each engine of a pair) and 793,566 (44 cases with both engines of a pair busy at once), 0 failed, 104 s, every page cache case included, with the testbench's engine at the 6-cycle refill loop; 814,012, 833,792, 829,506 and 793,063 at b4e12bd | 4152a73, `make units` in `make test` |
+| Unit testbenches | pass | arbiter 224 (one known miss left out, known issue 21), handle manager 2,650, spill manager 71,199 checks; page cache 807,517 (single form), 827,243 and 825,150 (each engine of a pair) and 793,566 (44 cases with both engines of a pair busy at once), 0 failed, 104 s, every page cache case included, with the testbench's engine at the 6-cycle refill loop; 814,012, 833,792, 829,506 and 793,063 at b4e12bd | 4152a73, `make units` in `make test` |
 | Page cache out of context | 111.1 MHz on two seeds | paired form 114.86 and 114.43 MHz on seeds 1 and 2, 117.91 and 114.63 MHz on seeds 3 and 4 (114.85, 113.90, 113.28 and 107.41 MHz at d1ab856) | 7936db8, `make ooc UNIT=page_cache FREQ=111.1 SEED=n` with nextpnr on one thread, `runs/cache-sparse-refill` |
 | Page cache size | plan 1,200 LUTs and 8 EBR a cache | pair of engines 4,243 cells: 3,161 LUT4, 310 carry cells, 77 LUT RAM cells, 13 EBR, 1,868 FF (2,122 cells an engine); 4,250 at d1ab856, 3,886 at 2433f02 and 4,937 at 1df451a | 7936db8, `runs/cache-sparse-refill` |
 | Page cache rates | every stream 1.5 times its line rate | sweeps 1.85 to 1.88 times (dense, one level a page, levels 48, 128 and 256 ticks apart) and 1.60 times for levels 512 ticks apart, whose top-ups set the pace, with the testbench's engine at the 6-cycle refill loop; 1.59 to 1.61 with the 7-cycle loop at 7936db8 (the last 1.42 times at d1ab856); burst on one deep level 2.68, deep-to-deep modifies 1.72 (kept) and 1.70 (create and empty), queued modifies 8.00 and executes 4.00 cycles a message | 4152a73, `make units`, `runs/engine-refill-loop`; 7936db8, `runs/cache-sparse-refill`; queue streams `runs/cache-queue` |
-| Book-path rates, page store at 4 cycles | 11.4 cycles a modify, 7.5 a message | modifies between two deep levels 8.00 cycles in the queue and 8.97 in the ladder, one-lot executes 4.16 on a queued and 4.39 on a ladder level, sweeps of 40 to 68 deletes 5.88 cycles a delete dense and one level a page, 6.85 for levels 512 ticks apart (pass); 300 deletes of a dense sweep kept backlogged across about twelve publisher copies (`rate_sweep_long`) 6.68 (passes, 7.81 at b4e12bd, known issue 19), 60 deletes of levels 256 ticks apart across about two copies (`rate_sweep_long_256`) 6.61 (7.58 on the RTL of 92ad29f); the sweeps at b4e12bd 6.82; before the arbiter change (faad6cc) executes 8.07 and sweeps 8.00 to 8.09; 25 frames of deep-to-deep modifies at line rate pass the 40 µs lag check and 50 frames lose no gap | 3709c62, `make book`, `runs/engine-refill-loop`, `runs/book-pace`, `runs/cache-sparse-refill`; the load cases at faad6cc, `runs/book-rates` |
+| Book-path rates, page store at 4 cycles | 11.4 cycles a modify, 7.5 a message | modifies between two deep levels 8.00 cycles in the queue and 8.97 in the ladder, one-lot executes 4.16 on a queued and 4.39 on a ladder level, sweeps of 40 to 68 deletes 5.88 cycles a delete dense and one level a page, 6.85 for levels 512 ticks apart (pass); 300 deletes of a dense sweep kept backlogged across about twelve publisher copies (`rate_sweep_long`) 6.68 (passes, 7.81 at b4e12bd), 60 deletes of levels 256 ticks apart across about two copies (`rate_sweep_long_256`) 6.61 (7.58 on the RTL of 92ad29f); the sweeps at b4e12bd 6.82; before the arbiter change (faad6cc) executes 8.07 and sweeps 8.00 to 8.09; 25 frames of deep-to-deep modifies at line rate pass the 40 µs lag check and 50 frames lose no gap | 3709c62, `make book`, `runs/engine-refill-loop`, `runs/book-pace`, `runs/cache-sparse-refill`; the load cases at faad6cc, `runs/book-rates` |
 | Shared spill and refill manager out of context | 111.1 MHz, buyer 2,000 LUTs and 8 EBR | 159.69 and 160.33 MHz on seeds 1 and 2 with five caches; 379 cells (247 LUT4, 12 carry cells, 18 LUT RAM cells), no EBR | 6dc8ba2, `make ooc UNIT=spill_manager FREQ=111.1 SEED=n`, `runs/path-area` |
 | Murphi models | each under 5 minutes, no error | arbiter 139 s, recovery 81 s, handle pipeline 188 s, page cache 285 s, all pass; 22 planted variants caught; the paired page cache model passes in 443 s outside `make model` | 23c7480 and 9383b72, `make -C model all selftest`, `doc/models.rst` |
 | C++ book model | unit tests | 62 passed; every committed case reproduced byte for byte | faad6cc, `make -C cmodel test` |
@@ -205,32 +205,12 @@ Every missed target, failing test and unbuilt part, with its reason.
     both levels (64.0 ns of slack), or when the largest pull-up resistance
     times the bus capacitance stays below 50.8 ns. The PHYs and the board
     are not yet chosen.
-19. **Long sweeps of one book, met for the dense sweep since ed69953.**
-    The publisher's copy holds the engine 21 cycles a frame, so a long
-    sweep of the one dirty book averages the refill loop times 201.3 /
-    180.3 (specification section 9.1). With a 7-cycle loop that was 7.81
-    cycles a delete, and `rate_sweep_long`, 300 deletes across about twelve
-    frames, failed at 7.81 against 7.5 (b4e12bd, `make book-misses`). Three
-    attempts on the copy missed the target: the hold cut from 25 to 21
-    cycles (kept) and a copy that chose its side (not kept, publisher
-    wait), both in `runs/engine-copy`, and a copy that reads both sides at
-    once (`runs/engine-copy-hold`, 7.36 cycles but 54,496 LUTs in release
-    one and a publisher wait of 24,258 ns against 24,160). At ed69953 the
-    engine's refill request leaves from its select stage, so the loop takes
-    6 cycles and the sweep 6 x 201.3 / 180.3 = 6.70. `rate_sweep_long`
-    passes at 6.68 cycles a delete and has moved from `make book-misses`
-    into `make book`, which leaves `book-misses` with no case
-    (`runs/engine-refill-loop`). A sweep of levels 256 ticks apart
-    (`rate_sweep_long_256`, added then) failed at 7.58 on the old RTL and
-    passes at 6.61. Levels 512 ticks apart wait on the page cache's 7-cycle
-    top-up instead of the engine, but the window holds at most 64 of them a
-    side, and `rate_sweep_sparse` sweeps them at 6.85.
-20. **C++ model differs from the design in two rules.** It ends a frame cut
+19. **C++ model differs from the design in two rules.** It ends a frame cut
     by a link loss, clock stop or receive reset as bad and withdraws its
     held records, where the design commits them, and it checks only the
     order count, before the commit, not the level quantity (Book Reference
     Model and Feed Cases, section 4). No case reaches either difference.
-21. **Weaknesses found and not yet tested.** A copy at E that arrives while
+20. **Weaknesses found and not yet tested.** A copy at E that arrives while
     the other feed's committed copy is still being loaded into its head
     passes at once, so the frame shows the later arrival time. A refill
     that reaches a page cache in the write cycle of its engine's queue
@@ -244,7 +224,7 @@ Every missed target, failing test and unbuilt part, with its reason.
     write to show that books changed meanwhile are published after it.
     `tests/cases/r1/host_recovery.expect` no longer reproduces from
     `r1_host_cases.py` (two GAP lines 5.5 µs apart), with the old model too.
-22. **Arbiter pace while the other feed still delivers.** A run of 40 held
+21. **Arbiter pace while the other feed still delivers.** A run of 40 held
     records whose copies on the other feed are uncommitted, while that feed
     still delivers the rest of its frame, passes 4.51 cycles a record apart
     against the 4 cycles of specification section 9.1, because a decision
