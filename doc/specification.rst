@@ -987,9 +987,11 @@ because the SRAM executes them in order.
 Each controller makes its own copies of the book and sram resets at its
 reset inputs, so ``req_ready`` and the register port come back two book
 cycles after those inputs fall and refuse every request until then. The book
-path registers every response before any logic, so a read's answer reaches
-the handle manager and the spill and refill manager one book cycle after it
-leaves the controller.
+path registers every response before any logic. An order-table answer
+reaches the handle manager one book cycle after it leaves the controller. A
+page-store answer is registered a second time together with its owner, read
+from the owner queue's LUT RAM, so it reaches the replay ring and the spill
+and refill manager two book cycles after it leaves the controller.
 
 7.5 Top-Level Nets
 ------------------
