@@ -64,6 +64,7 @@ module async_fifo #(
     wire [P:0] wr_bin_inc = wr_bin + 1'b1;
     wire [P:0] wr_bin_new = wr_accept ? wr_bin_inc : wr_bin;
 
+    (* keep *)
     always @(posedge wr_clk or posedge arst)
         if (arst) begin
             wr_hold    <= 1'b1;
@@ -134,6 +135,9 @@ module async_fifo #(
     wire ram_take  = ram_valid & out_load;
     wire ram_issue = (wr_bin_seen != rd_bin) & (~ram_valid | ram_take);
 
+    // keep stops synthesis from merging the reset flops of several FIFOs on
+    // one clock into one net that crosses the device
+    (* keep *)
     always @(posedge rd_clk or posedge arst)
         if (arst) begin
             rd_hold    <= 1'b1;

@@ -42,10 +42,14 @@ module op_slice (
     // ------------------------------------------------------------------------
     // The data registers load whenever the stage can take an operation, valid
     // or not, so the manager's bus ends on flip-flops with a local enable.
+    // The stage takes an operation only while it is empty, so in_ready comes
+    // from its own flip-flops and the engine's op_ready never reaches the
+    // manager. The engine takes at most one operation in three cycles, so
+    // the cycle after each take costs it nothing.
     reg closed;
     reg open_message;
 
-    assign in_ready = (~held | op_ready) & ~closed;
+    assign in_ready = ~held & ~closed;
     assign op_valid = held;
 
     wire load = in_valid & in_ready;
