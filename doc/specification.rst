@@ -1366,8 +1366,11 @@ The manager's outputs to the engines are broadcast across the device, so
 every engine takes its operations, its ``clear`` and its ``touch`` from a
 register stage of its own (``op_slice``), placed beside the engine and its
 page cache. The stage holds one operation and adds one cycle to each of the
-three. It takes an operation from the manager while it is empty or while
-the engine takes the one it holds, so the engine's rate is unchanged. The
+three. It takes an operation from the manager only while it is empty, so
+its ready comes from its own flip-flops and the engine's ``op_ready`` never
+crosses the device to the manager. The stage is free again the cycle after
+the engine takes, and the engine takes at most one operation in three
+cycles, so the engine's rate is unchanged. The
 engine and its half of the page cache see ``clear`` in the same cycle, and
 an operation offered with a clear still meets the emptied book. The manager
 counts an operation as taken when the stage loads it, and the rules below
