@@ -170,15 +170,13 @@ Every missed target, failing test and unbuilt part, with its reason.
     after the event, so the book briefly publishes suspect or live before it
     turns stale, and a live book outside a begin's mask stays out of that
     recovery. No test reaches this.
-13. **Boundaries not fully registered.** Since 2177456 the handle
-    manager's operations, `engine_clear` and `touch` pass a register stage
-    beside each engine (specification section 10.3). `copy_hold` from the
-    manager and `copy_req` from the publisher still reach the engine through
-    one gate of that stage without a register, the stage's ready returns
-    to the manager through one gate, and the publisher's
-    `tx_valid` to port C still leaves logic. With the stage the book path's
-    rate cases read a sweep up to 0.10 cycles a delete slower, although the
-    engine serves it as before (`runs/engine-stage`).
+13. **Boundaries not fully registered.** The handle manager's operations,
+    `engine_clear` and `touch` pass a register stage beside each engine,
+    whose ready to the manager comes from its own flip-flops since f53bac8
+    (specification section 10.3). `copy_hold` from the manager and
+    `copy_req` from the publisher still reach the engine through one gate
+    of that stage, and the publisher's `tx_valid` to port C still leaves
+    logic.
 14. **Host scenarios not covered.** No case wraps the capture ring, wraps a
     generation (eight begins a sweep apart), sends a QSPI burst across the
     end of a book reset at the pins (the register port unit testbench does),
