@@ -65,7 +65,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Release one packed | | 59,737 logic cells (71 %), 42,817 FF, 138 EBR; 59,721 cells at faad6cc and 57,901 at 878f9e7 | 13997a9, nextpnr log of `make pnr-seed1`, `runs/release1-stages` |
 | Release two | every clock met | not placed: 44,544 LUT4, 5,875 carry cells, 740 LUT RAM cells, 148 EBR after synthesis, 62,803 logic cells (75 %) after packing; 81,338 (97 %) at 32045db before the area work | 878f9e7, Yosys with `SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` and `nextpnr-ecp5 --pack-only`, `runs/release1-area` |
 | clk_sram in release one | 166.67 MHz, every sram crossing within its bound | 169.98 MHz; crossings 3.603 and 4.271 ns against 5.8 ns; pad routes 0.896 to 1.328 ns; hold 0.359 ns (before the page caches replaced the central manager) | 7802429, `runs/sram-closure` |
-| Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | all four seeds pass the timing check: clk_book 109.85, 119.16, 119.26 and 127.02 MHz, clk_sram 217.34, 214.92, 203.54 and 213.77 MHz, clk_tx 153.85, 150.65, 143.84 and 134.21 MHz | faad6cc, `make pnr-seedN timing-seedN` and `check_timing.py release`, `runs/release1-route`; hold and crossings at 8226bf8 with the same RTL in `runs/host-fixes` (worst hold 0.317 ns, widest crossing 4.17 ns against 5.80) |
+| Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | all four seeds pass the timing check: clk_book 126.45, 119.35, 114.00 and 122.14 MHz, clk_sram 203.09, 211.06, 224.32 and 216.45 MHz, clk_tx 138.52, 147.25, 141.32 and 138.62 MHz; worst hold 0.317 ns, widest single-bit crossing 4.074 ns against 5.80 | d2456ef, `make pnr-seedN timing-seedN BUILD=build/ho` and `check_timing.py release`, `runs/release1-stages` |
 | Hand-off image size | | 10,204 LUT4 and 10,661 logic cells after packing (12 %), 15 EBR, 219 pins | 8226bf8, seed 1 |
 | Bitstream | packs | 1,962,495 bytes from the hand-off image, seed 1 (no release-one bitstream, since it does not route) | 8226bf8, `ecppack` of the seed-1 configuration |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | 0fa6f3b, `make pins`, `make pins-selftest` |

@@ -69,6 +69,23 @@ the widest single-bit crossing from clk_sram into clk_book is 4.189 ns
 against 5.80 ns, and the widest Gray-coded crossing 5.004 ns against 8.00
 ns (9620b7c seed 2). The runs fail on the clocks only.
 
+## Hand-off image
+
+The transmit FIFO change reaches the hand-off image, so it was placed and
+routed again at d2456ef on all four seeds with `make pnr-seedN
+timing-seedN BUILD=build/ho` and judged with `tools/check_timing.py
+release`, which passes.
+
+| Seed | clk_book (MHz) | clk_sram (MHz) | clk_tx (MHz) |
+|---|---|---|---|
+| 1 | 126.45 | 203.09 | 138.52 |
+| 2 | 119.35 | 211.06 | 147.25 |
+| 3 | 114.00 | 224.32 | 141.32 |
+| 4 | 122.14 | 216.45 | 138.62 |
+
+The worst hold slack is 0.317 ns and the widest single-bit crossing 4.074
+ns against 5.80 ns. The image packs to 10,561 logic cells (12 %).
+
 ## Not checked
 
 The pad routes were not read. Release two was not synthesized or placed.
