@@ -66,7 +66,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Release two | every clock met | not placed: 44,544 LUT4, 5,875 carry cells, 740 LUT RAM cells, 148 EBR after synthesis, 62,803 logic cells (75 %) after packing; 81,338 (97 %) at 32045db before the area work | 878f9e7, Yosys with `SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` and `nextpnr-ecp5 --pack-only`, `runs/release1-area` |
 | clk_sram in release one | 166.67 MHz, every sram crossing within its bound | 169.98 MHz; crossings 3.603 and 4.271 ns against 5.8 ns; pad routes 0.896 to 1.328 ns; hold 0.359 ns (before the page caches replaced the central manager) | 7802429, `runs/sram-closure` |
 | Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | all four seeds pass the timing check: clk_book 126.45, 119.35, 114.00 and 122.14 MHz, clk_sram 203.09, 211.06, 224.32 and 216.45 MHz, clk_tx 138.52, 147.25, 141.32 and 138.62 MHz; worst hold 0.317 ns, widest single-bit crossing 4.074 ns against 5.80 | d2456ef, `make pnr-seedN timing-seedN BUILD=build/ho` and `check_timing.py release`, `runs/release1-stages` |
-| Hand-off image size | | 7,846 LUT4 after synthesis, 10,561 logic cells after packing (12 %), 219 pins | d2456ef, seed 1 of `build/ho` |
+| Hand-off image size | | 10,104 LUT4 and 10,561 logic cells after packing (12 %), 15 EBR, 219 pins | d2456ef, seed 1 of `build/ho` |
 | Bitstream | packs | 1,962,495 bytes from the hand-off image, seed 1 (no release-one bitstream, since no release-one seed meets every clock) | d2456ef, `ecppack` of the seed-1 configuration of `build/ho` |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | 0fa6f3b, `make pins`, `make pins-selftest` |
 | CI | under 20 minutes, green | 28 passed, 0 failed in 1,033 s (17 min), with one release-one route and one simulation build beside it | c92e81d, `.ci/run` from a fresh clone with an empty HOME |
