@@ -363,8 +363,8 @@ copies the design into ``build/faults/<id>/``, applies the row and runs the
 row's check in the copy, five faults at a time. A fault is caught when that
 check fails. The check of an RTL fault is named in its row. The smoke run of
 the testbench, stopped at its first failure, is the default. Faults in the
-arbiter, the handle manager and the page cache are judged by ``units``, and
-F08 and F09 in the spill manager by ``r1-smoke``. A fault
+arbiter, the handle manager, the page cache and F08 in the spill manager
+are judged by ``units``, and F09 in the spill manager by ``r1-smoke``. A fault
 judged by ``units`` runs it with ``UNITS_STOP=1``, which gives the handle
 manager's testbench ``+stop_on_fail`` and the page cache's ``+quick``, so
 that each ends at its first failure, and with ``UNITS_ONLY`` set to the
@@ -424,8 +424,11 @@ cycle`` and wrong page-store addresses, and also on F09 and on a
 fixed-priority grant. The row's check was therefore ``units``. The feed
 case ``deep_five_caches``, which puts a deep book on one engine of each
 page cache, makes two caches ask in one cycle, and with it in the smoke
-list ``r1-smoke`` fails on F08 (``doc/testbench.rst`` section 7.11), so the
-row now names ``r1-smoke``.
+list ``r1-smoke`` failed on F08 (``doc/testbench.rst`` section 7.11) until
+the page cache change of faad6cc, and ``book`` until the register stages
+took their ready from their own flip-flops at d50e469, which moved the
+caches' requests apart. The row therefore names ``units`` again, which
+catches it in 9 s.
 
 Rows F08 to F13 were drawn with ``tools/plant_faults.py draw --kind rtl``
 and the default seed, one file, range and check at a time, in these ranges:
