@@ -60,16 +60,16 @@ made them. Runs that decided something have a record under `runs/`.
 
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
-| Release one closure | every clock met, hold too, on seed 1 and one other, no allow-fail | not met: seed 1 routed to the end in 4,936 s at 71 % of the logic cells, clk_book 69.57 MHz, clk_sram 162.89 MHz, clk_tx 131.13 MHz (passes), every crossing inside its bound (widest 3.892 ns against 5.80); seed 2 had 48,908 arcs left after 7,926 s (placer clk_book 51.93 MHz); best clk_book so far 78.36 MHz at c9ef70b with the central manager | faad6cc, `make pnr-seedN timing-seedN BUILD=build/r1new SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10" PNR_OPTIONS=--timing-allow-fail`, `runs/release1-route` |
-| Release one size | buyer about 54,000 LUTs (plan 64,000) | 41,968 LUT4, 5,710 carry cells, 736 LUT RAM cells, 43,087 FF, 138 EBR after synthesis (53,388 LUTs counting a carry cell as two), with the 6-cycle refill loop; 53,327 LUTs at 92ad29f, 53,276 at 13997a9 with the engines' register stages and the registered page-store answers (41,856 LUT4), 41,791 LUT4 at 5e1c8f4 | ed69953, `make synth-r1`, `runs/engine-refill-loop`; 13997a9, `runs/release1-stages` |
-| Release one packed | | 59,737 logic cells (71 %), 42,817 FF, 138 EBR; 59,721 cells at faad6cc and 57,901 at 878f9e7 | 13997a9, nextpnr log of `make pnr-seed1`, `runs/release1-stages` |
+| Release one closure | every clock met, hold too, on seed 1 and one other, no allow-fail | not met: best clk_book 80.05 MHz (13997a9 seed 2, with clk_sram 153.52 and clk_tx 116.82 failing); at 9620b7c seed 2 clk_book 75.65, clk_sram 176.93, clk_tx 116.47 MHz, and seed 4 clk_book 75.30, clk_sram 173.37, clk_tx 130.48 MHz, so clk_sram and clk_tx each pass on some seeds; hold and every crossing pass on every routed seed; four of the eight seeds at 13997a9 and 9620b7c hit the 10,800 s limit or were still routing, and the seeds at f53bac8 had not finished | 13997a9 and 9620b7c, `make pnr-seedN timing-seedN BUILD=build/r1... SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10" PNR_OPTIONS=--timing-allow-fail`, `runs/release1-stages` |
+| Release one size | buyer about 54,000 LUTs (plan 64,000) | 41,968 LUT4, 5,710 carry cells, 736 LUT RAM cells, 43,087 FF, 138 EBR after synthesis (53,388 LUTs counting a carry cell as two); 41,856 LUT4 at 13997a9 and 41,791 at 5e1c8f4 | 9620b7c, `make synth BUILD=build/r1b SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10"`, `runs/release1-stages` |
+| Release one packed | | 59,849 logic cells (71 %); 59,737 at 13997a9 and 59,721 at faad6cc | 9620b7c, nextpnr log of `make pnr-seed2`, `runs/release1-stages` |
 | Release two | every clock met | not placed: 44,544 LUT4, 5,875 carry cells, 740 LUT RAM cells, 148 EBR after synthesis, 62,803 logic cells (75 %) after packing; 81,338 (97 %) at 32045db before the area work | 878f9e7, Yosys with `SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` and `nextpnr-ecp5 --pack-only`, `runs/release1-area` |
-| clk_sram in release one | 166.67 MHz, every sram crossing within its bound | 169.98 MHz; crossings 3.603 and 4.271 ns against 5.8 ns; pad routes 0.896 to 1.328 ns; hold 0.359 ns (before the page caches replaced the central manager) | 7802429, `runs/sram-closure` |
+| clk_sram in release one | 166.67 MHz, every sram crossing within its bound | 176.93 and 173.37 MHz on seeds 2 and 4 at 9620b7c (153.52 on seed 2 at 13997a9); widest sram-to-book crossing 4.387 ns against 5.80 ns; pad routes not read | 9620b7c, `runs/release1-stages` |
 | Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | all four seeds pass the timing check: clk_book 126.45, 119.35, 114.00 and 122.14 MHz, clk_sram 203.09, 211.06, 224.32 and 216.45 MHz, clk_tx 138.52, 147.25, 141.32 and 138.62 MHz; worst hold 0.317 ns, widest single-bit crossing 4.074 ns against 5.80 | d2456ef, `make pnr-seedN timing-seedN BUILD=build/ho` and `check_timing.py release`, `runs/release1-stages` |
 | Hand-off image size | | 10,104 LUT4 and 10,561 logic cells after packing (12 %), 15 EBR, 219 pins | d2456ef, seed 1 of `build/ho` |
 | Bitstream | packs | 1,962,495 bytes from the hand-off image, seed 1 (no release-one bitstream, since no release-one seed meets every clock) | d2456ef, `ecppack` of the seed-1 configuration of `build/ho` |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | 0fa6f3b, `make pins`, `make pins-selftest` |
-| CI | under 20 minutes, green | 28 passed, 0 failed in 1,033 s (17 min), with one release-one route and one simulation build beside it | c92e81d, `.ci/run` from a fresh clone with an empty HOME |
+| CI | under 20 minutes, green | 28 passed, 0 failed in 573 s (10 min), with release-one routes beside it | c6d9993, `.ci/run` from a fresh clone with an empty HOME |
 | Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (with the `pps_seen` clear and RX_ER on a preamble byte), the same at faad6cc and 4152a73 | 13997a9, `make tb` in `make test` |
 | Release one at the pins, smoke | passes | 339,707 passed, 0 failed, 170 s (with `first_copy_arrival`, the acceptance cases and `host_accept`), the same at 4152a73; 339,866 at 5e1c8f4 before the register stages, whose probe sees fewer slot states | b4e12bd, `make r1-smoke` in `make test` |
 | Release one at the pins, every case | passes | every case passes in the long run (6,050,138 checks, the eleven-engine cases on the eleven-engine image: `engines11` 3,422, `load_fcs_wait_e11` 9,842 and `load_hold_skew_e11` 9,825, worst lag 35.97 µs) and with feed A 100 ppm slow and B 100 ppm fast (6,027,022); `feed_skew_limit` (single losses filled by a feed 6.6 µs behind, then lost with it 8.0 µs behind, either side of the 7.0 µs skew limit) passes with 2,624 checks; the self-test catches all 13 broken inputs, the planted RTL fault and the 8 host-scenario faults | 4b0b70d, `make r1-long` |
@@ -102,21 +102,21 @@ made them. Runs that decided something have a record under `runs/`.
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. **Release one does not close.** At faad6cc release one packs to
-   59,721 logic cells (71 %) and seed 1 routes to the end, but clk_book
-   reaches 69.57 MHz and clk_sram 162.89 MHz against 83.33 and 166.67 MHz
-   (clk_tx passes at 131.13). The longest clk_book path is the handle
-   manager's unregistered `engine_clear` crossing the die in 4.85 ns into
-   ten levels of a page cache's channel logic (`runs/release1-route`).
-   Three different attempts have missed this target: the central spill and
-   refill manager rebuilt and pipelined (best figure, clk_book 78.36 MHz
-   routed at 71 %, c9ef70b, `runs/release1-pnr`), the page cache beside
-   each pair of engines (`runs/release1-cache`), and the area work
-   (`runs/release1-area`). At 2177456 that wire ends on a register stage
-   beside each engine and its page cache (`runs/engine-stage`), but release
-   one has not been placed or routed with it. A region per engine and cache
-   is the next step. No release-one seed has met every clock, so no release
-   bitstream exists.
+1. **Release one does not close.** The best routed clk_book is 80.05 MHz
+   against 83.33 (13997a9 seed 2), and no seed has met every clock at once
+   (`runs/release1-stages`). At 9620b7c seed 4 clk_sram and clk_tx pass and
+   clk_book reaches 75.30 MHz, its worst path inside one engine spread over
+   31 columns. Earlier worst paths, the handle manager's `engine_clear`
+   across the die and the page-store owner lookup feeding the replay fill,
+   are registered now. The engine stage's ready and the merged transmit
+   FIFO reset were registered at f53bac8, whose routes had not finished.
+   Three different attempts before this round missed the target: the
+   central spill and refill manager rebuilt and pipelined (clk_book 78.36
+   MHz, c9ef70b, `runs/release1-pnr`), the page cache beside each pair of
+   engines (`runs/release1-cache`), and the area work
+   (`runs/release1-area`). A placement region per engine and a registered
+   page-cache mask RAM address are the next steps. Routing takes 1,859 s
+   to over 10,800 s depending on the seed. No release bitstream exists.
 2. **Release two not placed.** It synthesizes to 44,544 LUT4, 5,875 carry
    cells and 148 EBR and packs to 62,803 logic cells (75 %) at 878f9e7. It
    was not placed or routed, since release one does not close yet.
@@ -187,10 +187,10 @@ Every missed target, failing test and unbuilt part, with its reason.
 15. **Recovery time window.** A recovery whose set keeps trading must finish
     replaying within about 4.29 s of its first ring record, or the set turns
     stale as on a full ring (specification section 5.5, rule 9).
-16. **Page-cache partition routed once.** clk_sram and the crossings were
-    routed with the page caches only on seed 1 at faad6cc (162.89 MHz,
-    crossings inside their bounds); the pad routes of that run were not
-    read.
+16. **Pad routes of release one not read.** clk_sram and the crossings of
+    release one with the page caches were routed on seeds 2 and 4 at
+    9620b7c and seed 2 at 13997a9 (`runs/release1-stages`), but the pad
+    routes of those runs were not read.
 17. **Repeated testbench code.** The unit testbenches repeat their port
     maps and some stimulus tasks, and the two benches read their case files
     with separate code, as the duplicate finder reports. The expected-file

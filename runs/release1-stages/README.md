@@ -43,6 +43,17 @@ B's transmitter 3.74 ns away:
     routing  3.74  4.13 Net clock.tx_link_reset (98,7) -> (121,60)
     Sink port_b.transmitter.length_TRELLIS_FF_Q_10.CE
 
+On seed 4 at 9620b7c the worst clk_book path stays inside one engine,
+whose cells the placer spread over 31 columns: the level memory read, the
+emptied compare and the refill request that now leaves from the select
+stage, into the skid register's enable, 13.28 ns with 10.36 ns of routing.
+Out of context the same path meets 111.1 MHz (120.25 MHz,
+`runs/engine-refill-loop`).
+
+    routing  1.95  2.35 Net book.path.engine[5].book.level_pointer[2] (39,48) -> (60,36)
+    routing  1.31 11.09 Net book.path.engine[5].book.ask_next_LUT4_Z_C[1] (60,33) -> (43,39)
+    Sink book.path.engine[5].book.skid_valid_TRELLIS_FF_Q.CE
+
 On seed 2 at 13997a9 the worst clk_book path ran from a page cache's
 top-up state through its rank logic into the address of one of its mask
 block RAMs, which the placer had put 61 columns away.
@@ -54,19 +65,32 @@ block RAMs, which the placer had put 61 columns away.
 | faad6cc seed 1 (`runs/release1-route`) | 59,721 (71 %) | 69.57 | 162.89 | 131.13 | 4,936 s |
 | 338aef5 seed 3 | 59,721 (71 %) | 76.95 | 173.10 | 136.44 | 2,949 s |
 | 13997a9 seed 2 | 59,737 (71 %) | 80.05 | 153.52 | 116.82 | 8,703 s |
+| 13997a9 seeds 1, 3, 4 | 59,737 (71 %) | | | | 20,395, 48,330 and 59,238 arcs left at the stage limit of 10,800 s |
 | 9620b7c seed 2 | 59,849 (71 %) | 75.65 | 176.93 | 116.47 | 1,859 s |
+| 9620b7c seed 4 | 59,849 (71 %) | 75.30 | 173.37 | 130.48 | 4,514 s |
 | target | | 83.33 | 166.67 | 125.00 | |
 
 At 9620b7c release one synthesizes to 41,968 LUT4, 5,710 carry cells, 736
 LUT RAM cells, 43,087 FF and 138 EBR, 53,388 LUTs counting a carry cell as
 two.
 
+## Fix that follows
+
+At f53bac8 the stage takes an operation only while it is empty, so its
+ready to the manager comes from its own flip-flops, and every transmit
+FIFO keeps its own reset flops. Release one was placed and routed at
+f53bac8 on seeds 1 to 3, but none of them had finished routing when this
+record was written (74,202, 149,768 and 73,571 arcs left after about
+2,000 s), so whether the change helps is not known. The next steps are a
+placement region per engine, which keeps the engine's compare and request
+logic together, and the page cache's mask RAM addresses from a register.
+
 ## Checks
 
 `make timing-seedN` was run on every routed seed. Hold passes everywhere
 (worst 0.317 ns at 9620b7c seed 2), and every crossing is inside its bound:
 the widest single-bit crossing from clk_sram into clk_book is 4.189 ns
-against 5.80 ns, and the widest Gray-coded crossing 5.004 ns against 8.00
+against 5.80 ns (4.387 ns on seed 4), and the widest Gray-coded crossing 5.004 ns against 8.00
 ns (9620b7c seed 2). The runs fail on the clocks only.
 
 ## Hand-off image
@@ -93,4 +117,4 @@ No bitstream was packed, since no seed meets every clock.
 
 ![placement](placement.png)
 
-The picture shows 9620b7c seed 2, with the book path in red.
+The picture shows 9620b7c seed 4, with the book path in red.
