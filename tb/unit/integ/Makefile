@@ -9,7 +9,7 @@ PRIMS := $(ROOT)/sim/ecp5_prims.v
 TB    := $(abspath book_regs_tb.v)
 PATH_TB  := $(abspath book_path_tb.v)
 PATH_RTL := book_regs feed_parser feed_arbiter msg_decoder handle_manager \
-            book_engine price_compare page_cache spill_manager publisher sync_bit reset_copy
+            op_slice book_engine price_compare page_cache spill_manager publisher sync_bit reset_copy
 
 LINT  := verilator --lint-only -Wall +1364-2005ext+v --timescale 1ps/1ps
 
