@@ -70,8 +70,8 @@ made them. Runs that decided something have a record under `runs/`.
 | Bitstream | packs | 1,962,495 bytes from the hand-off image, seed 1 (no release-one bitstream, since no release-one seed meets every clock) | d2456ef, `ecppack` of the seed-1 configuration of `build/ho` |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | 0fa6f3b, `make pins`, `make pins-selftest` |
 | CI | under 20 minutes, green | 28 passed, 0 failed in 573 s (10 min), with release-one routes beside it | c6d9993, `.ci/run` from a fresh clone with an empty HOME |
-| Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (with the `pps_seen` clear and RX_ER on a preamble byte), the same at faad6cc and 4152a73 | 13997a9, `make tb` in `make test` |
-| Release one at the pins, smoke | passes | 339,707 passed, 0 failed, 170 s (with `first_copy_arrival`, the acceptance cases and `host_accept`), the same at 4152a73; 339,866 at 5e1c8f4 before the register stages, whose probe sees fewer slot states | b4e12bd, `make r1-smoke` in `make test` |
+| Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (with the `pps_seen` clear and RX_ER on a preamble byte), the same at faad6cc | c6d9993, `make tb` in the fresh-clone CI run |
+| Release one at the pins, smoke | passes | 339,711 passed, 0 failed, 224 s (with `first_copy_arrival`, the acceptance cases and `host_accept`); 339,866 at 5e1c8f4 before the register stages, whose probe sees fewer slot states | c6d9993, `make r1-smoke` in the fresh-clone CI run |
 | Release one at the pins, every case | passes | every case passes in the long run (6,050,138 checks, the eleven-engine cases on the eleven-engine image: `engines11` 3,422, `load_fcs_wait_e11` 9,842 and `load_hold_skew_e11` 9,825, worst lag 35.97 µs) and with feed A 100 ppm slow and B 100 ppm fast (6,027,022); `feed_skew_limit` (single losses filled by a feed 6.6 µs behind, then lost with it 8.0 µs behind, either side of the 7.0 µs skew limit) passes with 2,624 checks; the self-test catches all 13 broken inputs, the planted RTL fault and the 8 host-scenario faults | 4b0b70d, `make r1-long` |
 | Latency at the pins, isolated add, modify, execute, delete | 1 µs | 646 to 661 ns (adds), 649 to 683 ns (modifies), 648 to 660 ns (executes), 647 to 660 ns (deletes), from the last byte at the feed pins to the first byte on port C | 4b0b70d, case `latency_isolated` in `make r1-long` |
 | Lag under full load at the pins | 40 µs | 24.77 µs with both feeds at line rate over ten instruments (`load_ten`), 10.84 µs all on one (`load_one`); worst of every ten-engine case 30.14 µs (`hold_late_fill`), 29.33 µs for deep-to-deep modifies through a 7.0 µs hold (`deep_modify_gap`), 26.89 µs for a sparse sweep through it (`deep_sweep_gap`), 23.04 µs with a deep book on each page cache (`deep_five_caches`) | 4b0b70d, `make r1-long` |
@@ -79,9 +79,9 @@ made them. Runs that decided something have a record under `runs/`.
 | Line coverage, release one with the hand-off testbench | 90 % of the RTL's lines | 96.6 % merged (3,966 of 4,104 lines), 93.6 % from release one alone (3,841); lowest file `secded.v` at 21.1 %; 6,027,049 checks passed, 0 failed | 5fe59cc, `make r1-coverage` |
 | Four-state run of release one (Icarus) | no unknown control output after reset | 709 passed, 0 failed | 4b0b70d, `make r1-icarus` |
 | Netlist smoke run of release one | passes | 163,779 passed, 0 failed (the feed cases of the smoke list on the netlist of `make synth-r1`) | 5fe59cc, `make r1-netlist` |
-| Book-path cases | every case | 25,482 passed, 0 failed (the acceptance, first-copy, rate and full-load cases included, `rate_sweep_long` and `rate_sweep_long_256` among them); `make book-misses` runs no case; 25,216 at 4152a73 without `rate_sweep_long_256`, 24,596 at b4e12bd without `rate_sweep_long` | 3709c62, `make book`, `make book-misses` |
+| Book-path cases | every case | 25,493 passed, 0 failed in 223 s (the acceptance, first-copy, every rate and the full-load cases included); `make book-misses` runs no case, since none is a known miss | c6d9993, `make book` in the fresh-clone CI run |
 | Port, register port and publisher unit testbenches | pass, planted faults caught | publisher 5,946 (ten engines, worst wait 24,122 ns against 24,160) and 6,076 (eleven, 26,542 against 26,576) passed, 0 failed; book registers 1,749 and book path 60 passed; engine 1,136,240 passed; all five MAC testbenches, register port 129 and reset generator 36 checks and the publisher's 6 of 6 planted faults at 8226bf8 | 516a5df, `make -C tb/unit/publisher sim`, `make -C tb/unit/integ sim path`, `make -C tb/unit/engine test`; the rest at 8226bf8, `runs/host-fixes` |
-| Unit testbenches | pass | arbiter 224 (one known miss left out, known issue 21), handle manager 2,650, spill manager 71,199 checks; page cache 807,517 (single form), 827,243 and 825,150 (each engine of a pair) and 793,566 (44 cases with both engines of a pair busy at once), 0 failed, 104 s, every page cache case included, with the testbench's engine at the 6-cycle refill loop; 814,012, 833,792, 829,506 and 793,063 at b4e12bd | 4152a73, `make units` in `make test` |
+| Unit testbenches | pass | arbiter 224 (one known miss left out, known issue 21), handle manager 2,650, spill manager 71,199 checks; page cache 807,517 (single form), 827,243 and 825,150 (each engine of a pair) and 793,566 (44 cases with both engines of a pair busy at once), 0 failed, 145 s, every page cache case included | c6d9993, `make units` in the fresh-clone CI run |
 | Page cache out of context | 111.1 MHz on two seeds | paired form 114.86 and 114.43 MHz on seeds 1 and 2, 117.91 and 114.63 MHz on seeds 3 and 4 (114.85, 113.90, 113.28 and 107.41 MHz at d1ab856) | 7936db8, `make ooc UNIT=page_cache FREQ=111.1 SEED=n` with nextpnr on one thread, `runs/cache-sparse-refill` |
 | Page cache size | plan 1,200 LUTs and 8 EBR a cache | pair of engines 4,243 cells: 3,161 LUT4, 310 carry cells, 77 LUT RAM cells, 13 EBR, 1,868 FF (2,122 cells an engine); 4,250 at d1ab856, 3,886 at 2433f02 and 4,937 at 1df451a | 7936db8, `runs/cache-sparse-refill` |
 | Page cache rates | every stream 1.5 times its line rate | sweeps 1.85 to 1.88 times (dense, one level a page, levels 48, 128 and 256 ticks apart) and 1.60 times for levels 512 ticks apart, whose top-ups set the pace, with the testbench's engine at the 6-cycle refill loop; 1.59 to 1.61 with the 7-cycle loop at 7936db8 (the last 1.42 times at d1ab856); burst on one deep level 2.68, deep-to-deep modifies 1.72 (kept) and 1.70 (create and empty), queued modifies 8.00 and executes 4.00 cycles a message | 4152a73, `make units`, `runs/engine-refill-loop`; 7936db8, `runs/cache-sparse-refill`; queue streams `runs/cache-queue` |
@@ -89,7 +89,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Shared spill and refill manager out of context | 111.1 MHz, buyer 2,000 LUTs and 8 EBR | 159.69 and 160.33 MHz on seeds 1 and 2 with five caches; 379 cells (247 LUT4, 12 carry cells, 18 LUT RAM cells), no EBR | 6dc8ba2, `make ooc UNIT=spill_manager FREQ=111.1 SEED=n`, `runs/path-area` |
 | Murphi models | each under 5 minutes, no error | arbiter 139 s, recovery 81 s, handle pipeline 188 s, page cache 285 s, all pass; 22 planted variants caught; the paired page cache model passes in 443 s outside `make model` | 23c7480 and 9383b72, `make -C model all selftest`, `doc/models.rst` |
 | C++ book model | unit tests | 62 passed; every committed case reproduced byte for byte | faad6cc, `make -C cmodel test` |
-| Planted faults | each caught by its CI check | 13 of 13 caught (F01 to F03 by `tb`, F04 by `pins`, F05 by `pack`, F06, F07 and F10 to F13 by `units`, F08 by `book`, F09 by `r1-smoke`), 296 s | b4e12bd, `make faults` |
+| Planted faults | each caught by its CI check | 13 of 13 caught (F01 to F03 by `tb`, F04 by `pins`, F05 by `pack`, F06 to F08 and F10 to F13 by `units`, F09 by `r1-smoke`), 312 s | c6d9993, `make faults` in the fresh-clone CI run |
 | Book engine out of context | 111.1 MHz | 120.25 MHz (seed 1) and 119.19 MHz (seed 2); 128.83 and 126.84 MHz at 45b8800 with the 7-cycle refill loop | ed69953, `make ooc UNIT=book_engine FREQ=111.1 SEED=n` with nextpnr on one core, `runs/engine-refill-loop` |
 | Book engine size | plan 4,200 LUTs, buyer 3,200 with its page cache | 1,497 cells: 929 LUT4, 212 carry cells (170 of them in the ten instantiated carry-chain price compares), 24 LUT RAM cells, 1 EBR, 1,250 FF; 1,493 cells (925 LUT4) at 45b8800 and 2,512 at 1df451a | ed69953, `flow/synth.tcl` with SYNTH_TOP=book_engine, `runs/engine-refill-loop`, `runs/engine-area` |
 | Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,136,240 checks pass; a refill answered a cycle after its handshake blocks the engine 2 cycles beyond its operation (3 at 45b8800), so the page cache's 2-cycle answer gives a 6-cycle loop; a copy holds the engine 21 cycles | ed69953, `make -C tb/unit/engine test` |
@@ -125,7 +125,7 @@ Every missed target, failing test and unbuilt part, with its reason.
    7936db8, 2,122 cells an engine against 1,200 LUTs and 8 EBR a cache. An
    engine and its half of a cache come to 3,615 cells against the buyer's
    3,200 LUTs. Release one synthesizes to 53,388 LUTs with this cache at
-   ed69953 (`runs/engine-refill-loop`), but has not been placed with it.
+   9620b7c (`runs/release1-stages`).
 4. **Other units over their planning figures.** Order-table controller
    2,674 LUT4 (plan 1,500); handle manager 3,111 LUT4 and the decoder's 263
    LUT4 (62ec098, plan 2,500 for both).
