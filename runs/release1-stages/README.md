@@ -56,7 +56,13 @@ Out of context the same path meets 111.1 MHz (120.25 MHz,
 
 On seed 2 at 13997a9 the worst clk_book path ran from a page cache's
 top-up state through its rank logic into the address of one of its mask
-block RAMs, which the placer had put 61 columns away.
+block RAMs, which the placer had put 61 columns away. Seed 1 at 9620b7c
+ends the same way: an engine's registered clear reaches its page cache
+2.45 ns away and leaves for a mask RAM 94 columns away, 13.01 ns in all.
+
+    routing  2.45  2.84 Net book.path.book_clear[5] (57,30) -> (22,16)
+    routing  4.16 12.84 Net book.path.cache[2].pair.deep.ram_side[1] (20,20) -> (114,22)
+    Sink book.path.cache[2].pair.deep.mask_ram.0.4.ADB13
 
 ## Results
 
@@ -67,6 +73,7 @@ block RAMs, which the placer had put 61 columns away.
 | 13997a9 seed 2 | 59,737 (71 %) | 80.05 | 153.52 | 116.82 | 8,703 s |
 | 13997a9 seeds 1, 3, 4 | 59,737 (71 %) | | | | 20,395, 48,330 and 59,238 arcs left at the stage limit of 10,800 s |
 | 9620b7c seed 2 | 59,849 (71 %) | 75.65 | 176.93 | 116.47 | 1,859 s |
+| 9620b7c seed 1 | 59,849 (71 %) | 76.84 | 181.06 | 122.87 | 5,896 s |
 | 9620b7c seed 4 | 59,849 (71 %) | 75.30 | 173.37 | 130.48 | 4,514 s |
 | target | | 83.33 | 166.67 | 125.00 | |
 
@@ -88,9 +95,9 @@ logic together, and the page cache's mask RAM addresses from a register.
 ## Checks
 
 `make timing-seedN` was run on every routed seed. Hold passes everywhere
-(worst 0.317 ns at 9620b7c seed 2), and every crossing is inside its bound:
+(worst 0.317 ns at 9620b7c seed 2, 0.359 ns on seed 1), and every crossing is inside its bound:
 the widest single-bit crossing from clk_sram into clk_book is 4.189 ns
-against 5.80 ns (4.387 ns on seed 4), and the widest Gray-coded crossing 5.004 ns against 8.00
+against 5.80 ns (4.387 ns on seed 4, 4.240 ns on seed 1), and the widest Gray-coded crossing 5.004 ns against 8.00
 ns (9620b7c seed 2). The runs fail on the clocks only.
 
 ## Hand-off image
