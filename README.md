@@ -158,9 +158,8 @@ Every missed target, failing test and unbuilt part, with its reason.
     into sram is LUT RAM, which nextpnr does not time.
 11. **Publisher wait margin.** With every book dirty the worst wait is
     24,122 ns against 24,160 (ten engines) and 26,542 against 26,576
-    (eleven), in the publisher's unit testbench (4152a73, 24,134 and 26,542
-    at 45b8800). The wait is
-    counted from the cycle in which the engine applies a change, so a
+    (eleven), in the publisher's unit testbench (516a5df; 24,134 and 26,542
+    at 45b8800). The wait is counted from the cycle in which the engine applies a change, so a
     shorter hold after a copy lets a change wait longer for its book's next
     frame: 24,258 ns with the 10-cycle hold of `runs/engine-copy-hold`,
     although the lag from the message's arrival does not grow.
@@ -190,7 +189,7 @@ Every missed target, failing test and unbuilt part, with its reason.
     replaying within about 4.29 s of its first ring record, or the set turns
     stale as on a full ring (specification section 5.5, rule 9).
 16. **Pad routes of release one not read.** clk_sram and the crossings of
-    release one with the page caches were routed on seeds 2 and 4 at
+    release one with the page caches were routed on seeds 1, 2 and 4 at
     9620b7c and seed 2 at 13997a9 (`runs/release1-stages`), but the pad
     routes of those runs were not read.
 17. **Repeated testbench code.** The unit testbenches repeat their port
