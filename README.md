@@ -69,7 +69,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Hand-off image size | | 10,104 LUT4 and 10,561 logic cells after packing (12 %), 15 EBR, 219 pins | d2456ef, seed 1 of `build/ho` |
 | Bitstream | packs | 1,962,495 bytes from the hand-off image, seed 1 (no release-one bitstream, since no release-one seed meets every clock) | d2456ef, `ecppack` of the seed-1 configuration of `build/ho` |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | 0fa6f3b, `make pins`, `make pins-selftest` |
-| CI | under 20 minutes, green | 28 passed, 0 failed in 573 s (10 min), with release-one routes beside it | c6d9993, `.ci/run` from a fresh clone with an empty HOME |
+| CI | under 20 minutes, green | 28 passed, 0 failed in 588 s (10 min), with release-one routes beside it; the same at c6d9993 in 573 s | 0f620c9, `.ci/run` from a fresh clone with an empty HOME |
 | Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (with the `pps_seen` clear and RX_ER on a preamble byte), the same at faad6cc | c6d9993, `make tb` in the fresh-clone CI run |
 | Release one at the pins, smoke | passes | 339,711 passed, 0 failed, 224 s (with `first_copy_arrival`, the acceptance cases and `host_accept`); 339,866 at 5e1c8f4 before the register stages, whose probe sees fewer slot states | c6d9993, `make r1-smoke` in the fresh-clone CI run |
 | Release one at the pins, every case | passes | every case passes in the long run (6,050,138 checks, the eleven-engine cases on the eleven-engine image: `engines11` 3,422, `load_fcs_wait_e11` 9,842 and `load_hold_skew_e11` 9,825, worst lag 35.97 µs) and with feed A 100 ppm slow and B 100 ppm fast (6,027,022); `feed_skew_limit` (single losses filled by a feed 6.6 µs behind, then lost with it 8.0 µs behind, either side of the 7.0 µs skew limit) passes with 2,624 checks; the self-test catches all 13 broken inputs, the planted RTL fault and the 8 host-scenario faults | 4b0b70d, `make r1-long` |
