@@ -60,11 +60,11 @@ made them. Runs that decided something have a record under `runs/`.
 
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
-| Release one closure | every clock met, hold too, on seed 1 and one other, no allow-fail | not met: best clk_book 80.05 MHz (13997a9 seed 2, with clk_sram 153.52 and clk_tx 116.82 failing); at 9620b7c seeds 1, 2 and 4 clk_book 76.84, 75.65 and 75.30 MHz, clk_sram 181.06, 176.93 and 173.37 MHz (pass), clk_tx 122.87, 116.47 and 130.48 MHz, so only clk_book misses on seed 4; hold and every crossing pass on every routed seed; four of the eight seeds at 13997a9 and 9620b7c hit the 10,800 s limit or were still routing, and the seeds at f53bac8 had not finished | 13997a9 and 9620b7c, `make pnr-seedN timing-seedN BUILD=build/r1... SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10" PNR_OPTIONS=--timing-allow-fail`, `runs/release1-stages` |
+| Release one closure | every clock met, hold too, on seed 1 and one other, no allow-fail | not met: best clk_book 80.05 MHz (13997a9 seed 2, with clk_sram 153.52 and clk_tx 116.82 failing); at 9620b7c seeds 1 to 4 clk_book 76.84, 75.65, 74.40 and 75.30 MHz, clk_sram 181.06, 176.93, 177.68 and 173.37 MHz (pass), clk_tx 122.87, 116.47, 126.02 and 130.48 MHz, so only clk_book misses on seeds 3 and 4; hold and every crossing pass on every routed seed; seeds 1, 3 and 4 at 13997a9 hit the 10,800 s limit, and the seeds at f53bac8 had not finished | 13997a9 and 9620b7c, `make pnr-seedN timing-seedN BUILD=build/r1... SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10" PNR_OPTIONS=--timing-allow-fail`, `runs/release1-stages` |
 | Release one size | buyer about 54,000 LUTs (plan 64,000) | 41,968 LUT4, 5,710 carry cells, 736 LUT RAM cells, 43,087 FF, 138 EBR after synthesis (53,388 LUTs counting a carry cell as two); 41,856 LUT4 at 13997a9 and 41,791 at 5e1c8f4 | 9620b7c, `make synth BUILD=build/r1b SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10"`, `runs/release1-stages` |
 | Release one packed | | 59,849 logic cells (71 %); 59,737 at 13997a9 and 59,721 at faad6cc | 9620b7c, nextpnr log of `make pnr-seed2`, `runs/release1-stages` |
 | Release two | every clock met | not placed: 45,595 LUT4, 6,201 carry cells, 836 LUT RAM cells, 148 EBR after synthesis (57,997 LUTs counting a carry cell as two), 65,222 logic cells (77 %) after packing; 44,544 LUT4 and 62,803 cells at 878f9e7 | 516a5df, `make synth pack BUILD=build/r2 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` |
-| clk_sram in release one | 166.67 MHz, every sram crossing within its bound | 181.06, 176.93 and 173.37 MHz on seeds 1, 2 and 4 at 9620b7c (153.52 on seed 2 at 13997a9); widest sram-to-book crossing 4.387 ns against 5.80 ns; pad routes not read | 9620b7c, `runs/release1-stages` |
+| clk_sram in release one | 166.67 MHz, every sram crossing within its bound | 181.06, 176.93, 177.68 and 173.37 MHz on seeds 1 to 4 at 9620b7c (153.52 on seed 2 at 13997a9); widest sram-to-book crossing 4.387 ns against 5.80 ns; pad routes not read | 9620b7c, `runs/release1-stages` |
 | Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | all four seeds pass the timing check: clk_book 126.45, 119.35, 114.00 and 122.14 MHz, clk_sram 203.09, 211.06, 224.32 and 216.45 MHz, clk_tx 138.52, 147.25, 141.32 and 138.62 MHz; worst hold 0.317 ns, widest single-bit crossing 4.074 ns against 5.80 | d2456ef, `make pnr-seedN timing-seedN BUILD=build/ho` and `check_timing.py release`, `runs/release1-stages` |
 | Hand-off image size | | 10,104 LUT4 and 10,561 logic cells after packing (12 %), 15 EBR, 219 pins | d2456ef, seed 1 of `build/ho` |
 | Bitstream | packs | 1,962,495 bytes from the hand-off image, seed 1 (no release-one bitstream, since no release-one seed meets every clock) | d2456ef, `ecppack` of the seed-1 configuration of `build/ho` |
@@ -104,8 +104,8 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 1. **Release one does not close.** The best routed clk_book is 80.05 MHz
    against 83.33 (13997a9 seed 2), and no seed has met every clock at once
-   (`runs/release1-stages`). At 9620b7c seed 4 clk_sram and clk_tx pass and
-   clk_book reaches 75.30 MHz, its worst path inside one engine spread over
+   (`runs/release1-stages`). At 9620b7c seeds 3 and 4 clk_sram and clk_tx
+   pass and clk_book reaches 74.40 and 75.30 MHz, on seed 4 its worst path inside one engine spread over
    31 columns. On seeds 1 at 9620b7c and 2 at 13997a9 it ends on a page
    cache's mask block RAM address, with the RAM placed 61 to 94 columns
    from the cache. Earlier worst paths, the handle manager's `engine_clear`
@@ -189,7 +189,7 @@ Every missed target, failing test and unbuilt part, with its reason.
     replaying within about 4.29 s of its first ring record, or the set turns
     stale as on a full ring (specification section 5.5, rule 9).
 16. **Pad routes of release one not read.** clk_sram and the crossings of
-    release one with the page caches were routed on seeds 1, 2 and 4 at
+    release one with the page caches were routed on seeds 1 to 4 at
     9620b7c and seed 2 at 13997a9 (`runs/release1-stages`), but the pad
     routes of those runs were not read.
 17. **Repeated testbench code.** The unit testbenches repeat their port

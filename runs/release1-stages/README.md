@@ -7,7 +7,7 @@ PNR_OPTIONS=--timing-allow-fail`: at 338aef5 (seed 3) as the baseline, at
 13997a9 with a register stage in front of every engine and the page-store
 answers registered with their owners (seeds 1 to 4), and at 9620b7c, which
 adds the arbiter's twin drop, the sparse-sweep chaining in the page cache
-and the engine's earlier refill request (seeds 1 to 4).
+and the engine's earlier refill request (seeds 1 to 4, all routed to the end).
 
 ## Cause and fix
 
@@ -74,6 +74,7 @@ ends the same way: an engine's registered clear reaches its page cache
 | 13997a9 seeds 1, 3, 4 | 59,737 (71 %) | | | | 20,395, 48,330 and 59,238 arcs left at the stage limit of 10,800 s |
 | 9620b7c seed 2 | 59,849 (71 %) | 75.65 | 176.93 | 116.47 | 1,859 s |
 | 9620b7c seed 1 | 59,849 (71 %) | 76.84 | 181.06 | 122.87 | 5,896 s |
+| 9620b7c seed 3 | 59,849 (71 %) | 74.40 | 177.68 | 126.02 | 6,701 s |
 | 9620b7c seed 4 | 59,849 (71 %) | 75.30 | 173.37 | 130.48 | 4,514 s |
 | target | | 83.33 | 166.67 | 125.00 | |
 
@@ -97,7 +98,7 @@ logic together, and the page cache's mask RAM addresses from a register.
 `make timing-seedN` was run on every routed seed. Hold passes everywhere
 (worst 0.317 ns at 9620b7c seed 2, 0.359 ns on seed 1), and every crossing is inside its bound:
 the widest single-bit crossing from clk_sram into clk_book is 4.189 ns
-against 5.80 ns (4.387 ns on seed 4, 4.240 ns on seed 1), and the widest Gray-coded crossing 5.004 ns against 8.00
+against 5.80 ns (4.387 ns on seed 4, 4.240 ns on seed 1, 4.300 ns on seed 3), and the widest Gray-coded crossing 5.004 ns against 8.00
 ns (9620b7c seed 2). The runs fail on the clocks only.
 
 ## Hand-off image
