@@ -105,8 +105,8 @@ Every missed target, failing test and unbuilt part, with its reason.
 1. **Release one does not close.** The best routed clk_book is 80.05 MHz
    against 83.33 (13997a9 seed 2), and no seed has met every clock at once
    (`runs/release1-stages`). At 9620b7c seeds 3 and 4 clk_sram and clk_tx
-   pass and clk_book reaches 74.40 and 75.30 MHz, on seed 4 its worst path inside one engine spread over
-   31 columns. On seeds 1 at 9620b7c and 2 at 13997a9 it ends on a page
+   pass and clk_book reaches 74.40 and 75.30 MHz. On seed 4 its worst path
+   stays inside one engine spread over 31 columns. On seeds 1 at 9620b7c and 2 at 13997a9 it ends on a page
    cache's mask block RAM address, with the RAM placed 61 to 94 columns
    from the cache. Earlier worst paths, the handle manager's `engine_clear`
    across the die and the page-store owner lookup feeding the replay fill,
