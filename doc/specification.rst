@@ -202,11 +202,16 @@ overflow instead (section 5.5, rule 9).
 ---------------------
 
 The MAC of each feed removes the preamble and SFD and passes the frame bytes
-with their receive-error flag through the receive FIFO into the book domain.
-The parser of that feed checks the headers of section 2.1 and cuts the UDP
-payload into records. A record is released at its last byte when its CRC and
-the packet header CRC are good and no receive error has been seen in the
-frame. A receive error drops the rest of the frame. Records that were released
+through the receive FIFO into the book domain. A receive error ends the
+frame's data there. The FIFO gets no data word from the one that holds the
+first byte with RX_ER onwards, and none at all after RX_ER on a preamble byte
+or the SFD, and the frame's status word then reports the error. Messages have
+an even size and start at an even byte, so a record that ends before the
+error byte arrives whole and every record whose last byte is at or after it
+is lost. The parser of that feed checks the headers of section 2.1 and cuts
+the UDP payload into records. A record is released at its last byte when its
+CRC and the packet header CRC are good, which can only happen ahead of a
+receive error. Records that were released
 stand whatever the FCS turns out to be, because each has passed its own CRC.
 The end of the frame carries the FCS result to the arbiter.
 
@@ -248,8 +253,13 @@ case, and the reference model and the RTL follow them.
    =====  =====================================================================
    No.    Rule
    =====  =====================================================================
-   1      A record at ``E`` passes on its own CRC as it arrives, even while a
-          copy of it from the other feed waits uncommitted.
+   1      A record at ``E`` passes on its own CRC as it arrives while the
+          other feed's queue holds no entry that is waiting for ``E``. While
+          that queue holds one, the record instead takes an entry at ``E`` in
+          its own queue, committed by its own CRC, and rule 3 decides it,
+          because the other queue may hold an earlier copy of the same
+          number that has not reached its head yet. A copy from the other
+          feed that waits uncommitted never holds such a record back.
    2      A record above ``E`` is held in its feed's queue. A copy of a number
           that the other feed already holds is held as well, and the first
           good FCS of either frame commits the number.
