@@ -1834,6 +1834,63 @@ TEST(arbiter_uncommitted_copy_waits)
     CHECK_EQ(held.copies.back().feed, 1);
 }
 
+// E moves onto feed B's committed 3, and feed A's copy of 3 comes later at
+// E. B's copy arrived first and must pass with its own time. E moves by the
+// gap timeout, with A's copy 6,836 to 7,316 ns behind B's, by the hold limit
+// after A has filled 1 and restarted the timeout, and by A's copy of 2,
+// which fills the gap 128 ns ahead of A's 3.
+TEST(arbiter_copy_after_e_moves)
+{
+    const Message m = add(1, 1, 1, 0, 1, 1);
+    Params params;
+    auto b_passes = [](const Recorder& sink) {
+        CHECK(!sink.copies.empty() && sink.copies.back().seq == 3);
+        CHECK_EQ(sink.copies.back().feed, 1);
+        CHECK_EQ(sink.copies.back().time, 1000);
+    };
+
+    for (int64_t lag = 6836; lag <= 7316; lag += 8) {
+        Recorder sink;
+        Arbiter  arb(params, sink);
+        arb.record(record(1, m, 0, 0));
+        arb.record(record(1, m, 1, 100));
+        arb.record(record(3, m, 1, 1000));
+        if (arb.next_deadline() <= 1000 + lag)
+            arb.timeout(arb.next_deadline());
+        arb.record(record(3, m, 0, 1000 + lag));
+        CHECK(sink.passed == std::vector<uint64_t>({1, 3}));
+        CHECK_EQ(sink.lost.size(), 1u);
+        b_passes(sink);
+    }
+
+    for (int64_t lag : {0, 12, 24, 100}) {
+        Recorder sink;
+        Arbiter  arb(params, sink);
+        arb.record(record(0, m, 0, 0));
+        arb.record(record(3, m, 1, 1000));
+        arb.record(record(1, m, 0, 4000));
+        const int64_t held_out = arb.next_deadline();
+        CHECK(held_out < 4000 + params.gap_timeout_ns);
+        arb.timeout(held_out);
+        arb.record(record(3, m, 0, held_out + lag));
+        CHECK(sink.passed == std::vector<uint64_t>({0, 1, 3}));
+        b_passes(sink);
+    }
+
+    for (int64_t lag : {400, 408, 880}) {
+        Recorder sink;
+        Arbiter  arb(params, sink);
+        arb.record(record(1, m, 0, 0));
+        arb.record(record(1, m, 1, 100));
+        arb.record(record(3, m, 1, 1000));
+        arb.record(record(2, m, 0, 1000 + lag - 128));
+        arb.record(record(3, m, 0, 1000 + lag));
+        CHECK(sink.passed == std::vector<uint64_t>({1, 2, 3}));
+        CHECK(sink.lost.empty());
+        b_passes(sink);
+    }
+}
+
 // ----------------------------------------------------------------------------
 // Checks that must fail
 // ----------------------------------------------------------------------------
