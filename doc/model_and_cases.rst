@@ -224,7 +224,10 @@ leaves open.
     carried it, and a copy is removed when its own frame ends bad. A copy
     of a number above ``E`` that waits uncommitted is added to that slot,
     so the number waits for the first good FCS of either frame. A record
-    at ``E`` passes on arrival.
+    at ``E`` passes on arrival. The model has no book cycles, so a
+    committed copy that the other feed holds has left by rule 11 in the
+    event that moved ``E`` onto it, and the outcome is that of the
+    specification, section 4.2, rule 1.
 11. Committed records leave the buffer when ``E`` reaches them. The gap is
     open while ``E`` itself is missing and a higher number is known. An
     uncommitted record at ``E`` waits for its FCS or the hold limit, and at
@@ -395,10 +398,11 @@ override them.
 ---------------
 
 The short cases are committed in ``tests/cases/feed`` as ``.case`` and
-``.expect`` pairs, 7.4 MB together. Every case subscribes instruments 101 to
+``.expect`` pairs, 7.5 MB together. Every case subscribes instruments 101 to
 110 (111 with eleven engines) and sets each ladder window to end or start at
 the instrument's mid price, except the deep-level cases of section 6.2.
-The two acceptance cases subscribe instruments 100 to 109 instead. Feed B
+The two acceptance cases and the two first-copy sweeps subscribe instruments
+100 to 109 instead, so instrument 101 sits on engine 1. Feed B
 trails feed A by 1.5 µs unless listed otherwise. The cases are listed below.
 
 .. table:: Short cases
@@ -455,6 +459,16 @@ trails feed A by 1.5 µs unless listed otherwise. The cases are listed below.
    first_copy_arrival                     a loss on both feeds, then B's copy of the next message first and
                                           A's 0.4, 1.2, 2.5 and 4.0 µs later, and a long frame on B 1.5 µs
                                           ahead whose copies wait uncommitted while A's pass at ``E``
+   first_copy_timeout_sweep               61 trials of a loss on both feeds followed by one execute of one
+                                          lot on instrument 101, B's copy first and A's 6,836 to 7,316 ns
+                                          later in steps of 8 ns, so that some of A's copies reach ``E`` in
+                                          the cycles after the gap timeout has moved ``E`` onto B's
+                                          committed copy
+   first_copy_fill_sweep                  61 trials of a packet of two messages, an unsubscribed one and an
+                                          execute on instrument 101, whose first message fails its CRC on
+                                          B, with A's frame 400 to 880 ns behind in steps of 8 ns, so that
+                                          A's first message fills the gap and moves ``E`` onto B's committed
+                                          execute 128 ns before A's copy of it arrives
    =====================================  ==================================================================
 
 In the two ``load_*_e11`` cases the lost messages belong to instrument 999,
