@@ -86,10 +86,11 @@ book-misses:
 # the other feed still delivers, which misses its 4 cycles a record, and
 # arbiter-misses runs the arbiter testbench with it.
 
-# A planted-fault run sets UNITS_STOP=1, so that the handle manager and page
-# cache testbenches end at their first failure, and UNITS_ONLY to the
-# testbench of the unit that holds the fault, because only that one is
-# rebuilt and rerun.
+# The arbiter's second build, with two entries a queue, runs its full-queue
+# cases. A planted-fault run sets UNITS_STOP=1, so that the handle manager
+# and page cache testbenches end at their first failure and the arbiter's
+# second build is left out, and UNITS_ONLY to the testbench of the unit that
+# holds the fault, because only that one is rebuilt and rerun.
 UNITS_STOP   ?=
 UNITS_ONLY   ?= arbiter handle spill cache
 
@@ -98,7 +99,7 @@ units:
 	    --in rtl --in sim --in tb/unit \
 	    --stamp $(BUILD)/units/units.sha256 --log $(BUILD)/units/units.log -- \
 	    sh -c 'status=0; \
-	        $(if $(filter arbiter,$(UNITS_ONLY)),make -C tb/unit/arbiter sim \
+	        $(if $(filter arbiter,$(UNITS_ONLY)),make -k -C tb/unit/arbiter sim $(if $(UNITS_STOP),,small) \
 	            BUILD=$(abspath $(BUILD))/units/arbiter PLUSARGS=+skip_misses || status=1;) \
 	        $(if $(filter handle,$(UNITS_ONLY)),make -C tb/unit/handle test \
 	            BUILD=$(abspath $(BUILD))/units/handle \

@@ -76,9 +76,11 @@ a check that passed on the unchanged design.
 2.1 Unit Check
 --------------
 
-``units`` runs ``make -C tb/unit/arbiter sim``, ``make -C tb/unit/handle
-test``, ``make -C tb/unit/spill sim`` and ``make -C tb/unit/cache sim`` one
-after the other and fails if any of them fails. The page cache testbench
+``units`` runs ``make -C tb/unit/arbiter sim small``, ``make -C
+tb/unit/handle test``, ``make -C tb/unit/spill sim`` and ``make -C
+tb/unit/cache sim`` one after the other and fails if any of them fails. The
+arbiter's ``small`` build has two entries a queue and runs the cases that
+fill a queue. A planted-fault run leaves it out. The page cache testbench
 runs every case. ``make cache-sparse`` runs its sweep of levels 512 ticks
 apart alone with ``+case=sweep_spacing_512``, and ``make release`` runs it
 last. Every top-up of that sweep empties its group, so it is the slowest of

@@ -471,6 +471,47 @@ module tb_feed_arbiter #(
     longint first_at  [longint];
     longint out_at    [longint];
 
+    // Cycle in which E first shows each number, and in which each feed's
+    // record leaves its parser and is staged in the arbiter, keyed by twice
+    // the number plus the feed. A stall of the output can be armed for the
+    // cycle in which E first shows 'stall_at'.
+    longint e_seen   [longint];
+    longint released [longint];
+    longint staged   [longint];
+    longint stall_at;
+    int     stall_cycles;
+    longint used_probe;
+    int     other_used;
+    string  lose_cause;
+
+    always @(posedge clk)
+        if (!rst) begin
+            if (!e_seen.exists(longint'(expected)))
+                e_seen[longint'(expected)] = cycle;
+            if (dut.arbiter.do_lose && lose_cause == "")
+                lose_cause = dut.arbiter.timed_out ? "gap_timeout" :
+                             dut.arbiter.overdue   ? "hold_limit"  :
+                             (|dut.arbiter.full)   ? "full_queue"  :
+                             dut.arbiter.no_filler ? "no_filler"   : "waiting_session";
+            if (stall_at >= 0 && longint'(expected) == stall_at) begin
+                stall_until = int'(cycle) + stall_cycles;
+                stall_at    = -1;
+            end
+            if (dut.parser_a.rec_valid && !released.exists(2 * longint'(dut.parser_a.rec_data[R_SEQ +: 64])))
+                released[2 * longint'(dut.parser_a.rec_data[R_SEQ +: 64])] = cycle;
+            if (dut.parser_b.rec_valid && !released.exists(2 * longint'(dut.parser_b.rec_data[R_SEQ +: 64]) + 1))
+                released[2 * longint'(dut.parser_b.rec_data[R_SEQ +: 64]) + 1] = cycle;
+            if (dut.arbiter.arrival && dut.arbiter.kind_rec) begin
+                longint key;
+                key = 2 * longint'(dut.arbiter.arr_seq) + longint'(dut.arbiter.sel);
+                if (!staged.exists(key)) begin
+                    staged[key] = cycle;
+                    if (key == 2 * used_probe)
+                        other_used = int'(dut.arbiter.queue[1].used);
+                end
+            end
+        end
+
     // The arbiter reads a parser's record bus up to its decision, so a new
     // record or heartbeat on that feed before then would be an overrun. A
     // packet header is decided without the bus, and a heartbeat that
@@ -617,6 +658,13 @@ module tb_feed_arbiter #(
         probe_seq      = -1;
         e_at_probe     = -1;
         dup_at_loss    = -1;
+        e_seen.delete();
+        released.delete();
+        staged.delete();
+        stall_at       = -1;
+        used_probe     = -1;
+        other_used     = -1;
+        lose_cause     = "";
     endtask
 
     longint start_cycle;
@@ -1414,16 +1462,230 @@ module tb_feed_arbiter #(
         check_count("passes that popped another entry", stray_pops, 0);
     endtask
 
+    // ------------------------------------------------------------------------
+    // Copies that reach E just after it moves
+    // ------------------------------------------------------------------------
+    // E moves onto a number that one queue holds committed, and the other
+    // feed's copy is staged 'offset' cycles after E first shows that number.
+    // The held copy came first, so it must pass and the late copy must be a
+    // duplicate. Every offset of 0 to 10 must be reached by some trial.
+    bit window_seen [string];
+
+    // A late copy staged before the move can lose the gap itself, because
+    // both feeds have then sent a number above E.
+    function automatic void move_offset(string how, int feed, longint seq);
+        longint offset;
+        bit     right;
+        if (!staged.exists(2 * seq + feed) || !e_seen.exists(seq))
+            offset = -1000;
+        else
+            offset = staged[2 * seq + feed] - e_seen[seq];
+        right = how == "fill" ? lose_cause == "" : lose_cause == how || (offset < 0 && lose_cause == "no_filler");
+        check(right, $sformatf("feed %s's copy of %0d staged %0d cycles after E moved onto it, %s",
+                               feed ? "B" : "A", seq, offset, lose_cause == "" ? "no gap lost" :
+                               {"lost by ", lose_cause}));
+        if (right)
+            window_seen[$sformatf("%s %0d", how, offset)] = 1'b1;
+    endfunction
+
+    function automatic void check_window(string how, int from, int to);
+        string missing = "";
+        for (int k = from; k <= to; k++)
+            if (!window_seen.exists($sformatf("%s %0d", how, k)))
+                missing = {missing, $sformatf(" %0d", k)};
+        case_name = $sformatf("move_window_%s", how);
+        check(missing == "", missing == "" ? $sformatf("late copies staged %0d to %0d cycles after the move", from, to)
+                                           : {"no trial staged the late copy at offsets", missing});
+    endfunction
+
+    // 11 is lost on both feeds and B's 12 waits committed until the gap
+    // timeout moves E onto it. A's 12 follows B's by 'lag' cycles.
+    task automatic case_timeout_move(int lag);
+        begin_case($sformatf("timeout_move_then_copy_lag_%0d", lag));
+        for (int f = 0; f < 2; f++) begin
+            stream(f, 1, 1, 10, 5);
+            idle(f, f ? 100 : 100 + lag);
+            send(f, 1, 12, 1);
+            idle(f, f ? 50 + lag : 50);
+            stream(f, 1, 13, 20, 4);
+        end
+        expect_run(1, 1, 10);
+        expect_run(1, 12, 20);
+        run();
+        move_offset("gap_timeout", 0, 12);
+        check_stream();
+        check_source(1, 12, 12, 1);
+        check_count("DUPLICATES", duplicates, 19);
+        check_count("GAPS_LOST", gaps_lost, 1);
+    endtask
+
+    // A holds 13 committed. B fills 11, which restarts the gap timer, so the
+    // hold limit of A's 13 loses 12 and moves E onto 13 before the timeout
+    // would. B's 13 follows 'lag' cycles after its 11. The packet header of
+    // B's frame, staged a message length ahead of 13, can put the move off
+    // by a cycle or two, so the sweep runs with 24-byte and 16-byte
+    // messages to reach every offset.
+    task automatic case_hold_move(int lag, bit short_messages);
+        begin_case({$sformatf("hold_limit_move_then_copy_lag_%0d", lag), short_messages ? "_short" : ""});
+        short_only = short_messages;
+        for (int f = 0; f < 2; f++)
+            stream(f, 1, 1, 10, 5);
+        idle(0, 20);
+        send(0, 1, 13, 1);
+        idle(0, 1500);
+        stream(0, 1, 14, 20, 7);
+        idle(1, 390);
+        send(1, 1, 11, 1);
+        idle(1, lag);
+        send(1, 1, 13, 1);
+        idle(1, 400);
+        stream(1, 1, 14, 20, 7);
+        expect_run(1, 1, 11);
+        expect_run(1, 13, 20);
+        run();
+        move_offset("hold_limit", 1, 13);
+        check_stream();
+        check_source(1, 13, 13, 0);
+        check_count("DUPLICATES", duplicates, 18);
+        check_count("GAPS_LOST", gaps_lost, 1);
+    endtask
+
+    // With two entries a queue, A's held n+2 and n+3, in frames of their
+    // own, fill its queue and lose n+1, so E moves onto A's committed n+2.
+    // B's n+2 follows 'lag' cycles after its n. The packet header of B's
+    // frame can put the move off by a cycle or two, so n is 1 or 2, which
+    // makes n+2 a 16-byte or a 32-byte message, to reach every offset.
+    task automatic case_full_move(int lag, int n);
+        begin_case($sformatf("full_queue_move_then_copy_lag_%0d_from_%0d", lag, n));
+        send(0, 1, n, 1);
+        send(0, 1, n + 2, 1);
+        send(0, 1, n + 3, 1);
+        idle(0, 400);
+        send(0, 1, n + 4, 1);
+        send(1, 1, n, 1);
+        idle(1, lag);
+        send(1, 1, n + 2, 1);
+        send(1, 1, n + 3, 1);
+        idle(1, 400);
+        send(1, 1, n + 4, 1);
+        expect_run(1, n, n);
+        expect_run(1, n + 2, n + 4);
+        run();
+        move_offset("full_queue", 1, n + 2);
+        check_stream();
+        check_source(1, n + 2, n + 3, 0);
+        check_count("DUPLICATES", duplicates, 4);
+        check_count("GAPS_LOST", gaps_lost, 1);
+    endtask
+
+    // B never sends 11 and holds 12 committed. A's frame of 11 and 12 fills
+    // the gap, so A's 11 passes at E and moves E onto B's 12, and A's 12
+    // follows eight cycles later, as close as one parser releases records.
+    // The output stalls for 'stall' cycles from the move, as a busy decoder
+    // would, which keeps B's 12 in its queue while A's 12 arrives.
+    task automatic case_fill_move(int stall);
+        begin_case($sformatf("fill_move_then_copy_stall_%0d", stall));
+        short_only = 1'b1;
+        stream(1, 1, 1, 10, 5);
+        send(1, 1, 12, 1);
+        idle(1, 300);
+        stream(1, 1, 13, 20, 4);
+        stream(0, 1, 1, 10, 5);
+        idle(0, 100);
+        send(0, 1, 11, 2);
+        idle(0, 100);
+        stream(0, 1, 13, 20, 4);
+        stall_at     = 12;
+        stall_cycles = stall;
+        expect_run(1, 1, 20);
+        run();
+        move_offset("fill", 0, 12);
+        check_stream();
+        check_source(1, 11, 11, 0);
+        check_source(1, 12, 12, 1);
+        check_count("DUPLICATES", duplicates, 19);
+        check_count("GAPS_FILLED", gaps_filled, 1);
+        check_count("GAPS_LOST", gaps_lost, 0);
+    endtask
+
+    // A record at E passes as it arrives while the other queue is empty or
+    // holds only released records waiting for the output. E must show the
+    // next number PASS_E_CYCLES after the record leaves its parser, and an
+    // idle output must take the record PASS_OUT_CYCLES after it.
+    localparam int PASS_E_CYCLES   = 3;
+    localparam int PASS_OUT_CYCLES = 7;
+
+    task automatic case_pass_latency(bit released_ahead);
+        longint e_worst = -1, out_worst = -1, e_seq = -1, out_seq = -1;
+        longint first = released_ahead ? 11 : 2;
+        begin_case(released_ahead ? "pass_at_once_beside_released_records" : "pass_at_once_beside_empty_queue");
+        if (released_ahead) begin
+            // B's 1 to 10 pass while the output stalls, so they wait in B's
+            // queue as released records when A's 11 arrives
+            stall_until = int'(cycle) + 700;
+            stream(1, 1, 1, 10, 5);
+            idle(1, 1500);
+            stream(1, 1, 11, 20, 5);
+            idle(0, 250);
+            stream(0, 1, 1, 20, 5);
+            used_probe = 11;
+        end else begin
+            stream(0, 1, 1, 20, 5);
+            idle(1, 1500);
+            stream(1, 1, 1, 20, 5);
+        end
+        expect_run(1, 1, 20);
+        run();
+        check_stream();
+        check_source(1, first, 20, 0);
+        for (longint s = first; s <= 20; s++) begin
+            longint e_wait, out_wait;
+            if (!released.exists(2 * s) || !e_seen.exists(s + 1) || !out_at.exists(s)) begin
+                e_worst = 1 << 30;
+                e_seq   = s;
+                break;
+            end
+            e_wait   = e_seen[s + 1] - released[2 * s];
+            out_wait = out_at[s] - released[2 * s];
+            if (e_wait > e_worst) begin
+                e_worst = e_wait;
+                e_seq   = s;
+            end
+            if (out_wait > out_worst) begin
+                out_worst = out_wait;
+                out_seq   = s;
+            end
+        end
+        check(e_worst <= PASS_E_CYCLES, $sformatf("E moves at most %0d cycles after the record leaves its parser, %s",
+                                                  PASS_E_CYCLES, $sformatf("worst %0d at seq %0d", e_worst, e_seq)));
+        if (released_ahead)
+            check(other_used > 0, $sformatf("B's queue holds %0d released records when A's 11 arrives", other_used));
+        else
+            check(out_worst <= PASS_OUT_CYCLES, $sformatf("output at most %0d cycles after the parser, worst %0d at seq %0d",
+                                                          PASS_OUT_CYCLES, out_worst, out_seq));
+    endtask
+
     // ========================================================================
     // Run
     // ========================================================================
     // 0.48, 1.2, 2.52 and 4.0 us
     int skews [4] = '{40, 100, 210, 333};
 
+    // lags that put the late copy at the move, found by trial
+    localparam int TIMEOUT_LAG  = 587;
+    localparam int HOLD_LAG     = 390;
+    localparam int FULL_LAG     = 59;
+    localparam int FULL_LAG_ADD = 55;
+
     initial begin
         skip_misses = $test$plusargs("skip_misses");
         if (QUEUE_LOG2 == 1) begin
             case_queue_full();
+            for (int lag = FULL_LAG - 3; lag <= FULL_LAG + 14; lag++)
+                case_full_move(lag, 1);
+            for (int lag = FULL_LAG_ADD - 3; lag <= FULL_LAG_ADD + 14; lag++)
+                case_full_move(lag, 2);
+            check_window("full_queue", 0, 10);
             $display("%0d passed, %0d failed", passed, failed);
             $finish;
         end
@@ -1479,6 +1741,18 @@ module tb_feed_arbiter #(
         case_twin_open(40, 30);
         case_twin_marker();
         case_twin_older(20);
+        for (int lag = TIMEOUT_LAG - 3; lag <= TIMEOUT_LAG + 14; lag++)
+            case_timeout_move(lag);
+        check_window("gap_timeout", 0, 10);
+        for (int lag = HOLD_LAG - 3; lag <= HOLD_LAG + 14; lag++) begin
+            case_hold_move(lag, 1'b0);
+            case_hold_move(lag, 1'b1);
+        end
+        check_window("hold_limit", 0, 10);
+        for (int stall = 0; stall <= 8; stall++)
+            case_fill_move(stall);
+        case_pass_latency(1'b0);
+        case_pass_latency(1'b1);
 
         case_name = "record_bus";
         check(overruns == 0, $sformatf("%0d records overwritten before the arbiter took them",
