@@ -49,6 +49,8 @@ module mac_rx #(
     reg        half_valid;
     reg        cut;
     reg        error_seen;
+    reg [3:0]  error_line;
+    reg        error_cut;
     reg [7:0]  lost_count;
     reg        status_pending;
     reg [17:0] status_word;
@@ -74,6 +76,7 @@ module mac_rx #(
                               ((state == S_START) & ~dv_before) |
                               ((state == S_RESUME) & (delay_count == 3'd7)));
     wire [7:0] out_byte    = delay_line[31:24];
+    wire       out_error   = error_line[3];
     wire       out_valid   = (state == S_DATA) & rx_dv & (delay_count == 3'd4);
     wire       fcs_good    = (crc == RESIDUE) & (delay_count == 3'd4);
 
@@ -91,6 +94,8 @@ module mac_rx #(
             half_valid     <= 1'b0;
             cut            <= 1'b0;
             error_seen     <= 1'b0;
+            error_line     <= 4'd0;
+            error_cut      <= 1'b0;
             lost_count     <= 8'd0;
             status_pending <= 1'b0;
             status_word    <= 18'd0;
@@ -129,6 +134,8 @@ module mac_rx #(
                         half_valid  <= 1'b0;
                         cut         <= 1'b0;
                         error_seen  <= error_seen | rx_er;
+                        error_line  <= 4'd0;
+                        error_cut   <= error_seen | rx_er;
                         if (fifo_reset)
                             state <= S_SKIP;
                         else if (!room) begin
@@ -156,16 +163,22 @@ module mac_rx #(
                     else if (rx_dv) begin
                         crc        <= crc_byte(crc, rx_data);
                         delay_line <= {delay_line[23:0], rx_data};
+                        error_line <= {error_line[2:0], rx_er};
                         if (delay_count != 3'd4)
                             delay_count <= delay_count + 1'b1;
                         if (rx_er)
                             error_seen <= 1'b1;
 
                         // pair the bytes leaving the FCS delay line
+                        // The error flag travels with its byte, so that no
+                        // word from the one holding it onward is written and
+                        // no record ending at or after it reaches the parser.
                         if (out_valid) begin
                             half_valid <= ~half_valid;
                             half_byte  <= out_byte;
-                            if (half_valid) begin
+                            if (out_error)
+                                error_cut <= 1'b1;
+                            if (half_valid && !error_cut && !out_error) begin
                                 if (room && !cut) begin
                                     fifo_write <= 1'b1;
                                     fifo_data  <= {2'b00, half_byte, out_byte};
@@ -181,7 +194,7 @@ module mac_rx #(
                         status_word    <= {2'b10, lost_count, 5'd0,
                                            cut | (half_valid & ~room),
                                            error_seen, fcs_good};
-                        if (half_valid && room && !cut) begin
+                        if (half_valid && room && !cut && !error_cut) begin
                             fifo_write <= 1'b1;
                             fifo_data  <= {2'b01, half_byte, 8'd0};
                         end
