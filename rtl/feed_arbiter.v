@@ -151,9 +151,17 @@ module feed_arbiter #(
     wire [1:0]          append;
     wire [1:0]          commit;
     wire [1:0]          rewind;
+    wire [1:0]          waiting;
 
     wire                flush         = ~enable;
     wire                append_commit = arr_pass | kind_beat;
+
+    // A record at E is released on arrival only while the other queue holds
+    // no entry waiting for E. Such an entry may be an earlier copy of the
+    // same number that has not reached its head yet, so the record is then
+    // entered unreleased and the merge ranks the two copies by arrival time.
+    wire                other_waiting = sel ? waiting[0] : waiting[1];
+    wire                arr_release   = arr_pass & ~other_waiting;
 
     genvar f;
     generate
@@ -166,6 +174,8 @@ module feed_arbiter #(
             reg [DEPTH_LOG2:0]   head_ptr;
             reg                  head_loaded;
             reg                  reading;
+            reg                  waiting_flag;
+            reg [DEPTH_LOG2:0]   waiting_end;
 
             wire [DEPTH_LOG2:0]  used = write_ptr - head_ptr;
             wire                 load = ~head_loaded & ~reading & (head_ptr != write_ptr) &
@@ -177,6 +187,7 @@ module feed_arbiter #(
             assign loaded[f]    = head_loaded;
             assign landing[f]   = reading;
             assign committed[f] = (head_ptr != commit_ptr);
+            assign waiting[f]   = waiting_flag;
             assign heads[f*ENTRY +: ENTRY] = head;
 
             assign append[f] = take & sel_mask[f] & (arr_pass | arr_hold) & ~full[f];
@@ -190,7 +201,7 @@ module feed_arbiter #(
 
             always @(posedge clk)
                 if (store)
-                    ram[write_ptr[DEPTH_LOG2-1:0]] <= {hold_now, arr_pass, kind_beat,
+                    ram[write_ptr[DEPTH_LOG2-1:0]] <= {hold_now, arr_release, kind_beat,
                                                        f ? b_rec_data : a_rec_data};
 
             // The head is copied out of the block RAM before any compare,
@@ -207,13 +218,26 @@ module feed_arbiter #(
             // share the flip-flops' own reset input.
             always @(posedge clk)
                 if (rst || flush) begin
-                    write_ptr   <= {(DEPTH_LOG2 + 1){1'b0}};
-                    commit_ptr  <= {(DEPTH_LOG2 + 1){1'b0}};
-                    head_ptr    <= {(DEPTH_LOG2 + 1){1'b0}};
-                    head_loaded <= 1'b0;
-                    reading     <= 1'b0;
+                    write_ptr    <= {(DEPTH_LOG2 + 1){1'b0}};
+                    commit_ptr   <= {(DEPTH_LOG2 + 1){1'b0}};
+                    head_ptr     <= {(DEPTH_LOG2 + 1){1'b0}};
+                    head_loaded  <= 1'b0;
+                    reading      <= 1'b0;
+                    waiting_flag <= 1'b0;
+                    waiting_end  <= {(DEPTH_LOG2 + 1){1'b0}};
                 end else begin
                     reading <= load;
+
+                    // Every unreleased entry lies before waiting_end, so the
+                    // flag drops once the head passes it or the queue empties.
+                    // After a rewind it stays up a little longer than needed.
+                    if (append[f] && !arr_release) begin
+                        waiting_flag <= 1'b1;
+                        waiting_end  <= write_ptr + 1'b1;
+                    end else if ((pop[f] && head_ptr + 1'b1 == waiting_end) ||
+                                 head_ptr == write_ptr)
+                        waiting_flag <= 1'b0;
+
                     if (reading && !cancel)
                         head_loaded <= 1'b1;
 
@@ -384,7 +408,7 @@ module feed_arbiter #(
     wire [15:0]      new_session = switch_sel ? heads[ENTRY + R_SESSION +: 16] :
                                                 heads[R_SESSION +: 16];
 
-    wire        e_step   = (take & arr_pass & ~full[sel]) | do_pass;
+    wire        e_step   = (take & arr_release & ~full[sel]) | do_pass;
     wire        e_change = adopt | e_step | do_lose | do_switch;
     wire        quiet    = ~arrival & ~do_lose & ~do_switch & ~(|pop) & ~(|landing) & ~flush;
     wire        restage  = arrival & adopt & ~kind_head;
