@@ -68,10 +68,11 @@ small: $(BUILD)/small/Vtb_feed_arbiter
 # Each copy of the arbiter carries one fault and the testbench must fail on
 # it: a bad FCS that no longer withdraws, the other feed's copy of a number
 # held for an open frame dropped instead of kept, events left waiting while
-# the output stalls, which lets a parser overwrite its record bus, and a hold
-# limit that never expires. The known miss is left out, so that only the
-# fault can fail a run.
-FAULTS := no_rewind drop_held_copy stall_stage no_hold_limit
+# the output stalls, which lets a parser overwrite its record bus, a hold
+# limit that never expires, and a record at E that waits in its queue even
+# when nothing is held on the other side. The known miss is left out, so that
+# only the fault can fail a run.
+FAULTS := no_rewind drop_held_copy stall_stage no_hold_limit defer_every_record
 
 $(BUILD)/fault/no_rewind/feed_arbiter.v: $(ROOT)/rtl/feed_arbiter.v
 	mkdir -p $(@D)
@@ -91,6 +92,11 @@ $(BUILD)/fault/stall_stage/feed_arbiter.v: $(ROOT)/rtl/feed_arbiter.v
 $(BUILD)/fault/no_hold_limit/feed_arbiter.v: $(ROOT)/rtl/feed_arbiter.v
 	mkdir -p $(@D)
 	sed 's/wire        overdue   = |q_overdue;/wire        overdue   = 1'"'"'b0;/' $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/fault/defer_every_record/feed_arbiter.v: $(ROOT)/rtl/feed_arbiter.v
+	mkdir -p $(@D)
+	sed 's/wire                arr_release   = arr_pass \& ~other_waiting;/wire                arr_release   = 1'"'"'b0;/' $< > $@
 	! cmp -s $< $@
 
 $(BUILD)/fault/%/Vtb_feed_arbiter: $(BUILD)/fault/%/feed_arbiter.v $(ROOT)/rtl/feed_parser.v $(WRAPPER) $(TB)
