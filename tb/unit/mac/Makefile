@@ -72,7 +72,7 @@ timing:
 	mkdir -p $(BUILD)/ooc
 	cd $(BUILD)/ooc && yosys -q -l yosys.log \
 	    -p "read_verilog $(PORT_RTL); hierarchy -top mac_port; \
-	        chtype -map IDDRX1F ooc_iddrx1f -map ODDRX1F ooc_oddrx1f; \
+	        chtype -map IDDRX1F ooc_iddrx1f -map ODDRX1F ooc_oddrx1f -map DELAYG ooc_delayg; \
 	        read_verilog $(HERE)/ooc_io_cells.v; \
 	        synth_ecp5 -top mac_port -json mac_port.json; tee -o stat.txt stat"
 	cd $(BUILD)/ooc && nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \

@@ -42,3 +42,14 @@ module ooc_oddrx1f (
 
     assign Q = high_bit ^ low_bit;
 endmodule
+
+// The input delay has no fabric timing of its own, so it becomes a wire.
+module ooc_delayg #(
+    parameter DEL_MODE  = "USER_DEFINED",
+    parameter DEL_VALUE = 0
+) (
+    input  A,
+    output Z
+);
+    assign Z = A;
+endmodule
