@@ -202,18 +202,17 @@ overflow instead (section 5.5, rule 9).
 ---------------------
 
 The MAC of each feed removes the preamble and SFD and passes the frame bytes
-through the receive FIFO into the book domain. A receive error ends the
-frame's data there. The FIFO gets no data word from the one that holds the
-first byte with RX_ER onwards, and none at all after RX_ER on a preamble byte
-or the SFD, and the frame's status word then reports the error. Messages have
-an even size and start at an even byte, so a record that ends before the
-error byte arrives whole and every record whose last byte is at or after it
-is lost. The parser of that feed checks the headers of section 2.1 and cuts
-the UDP payload into records. A record is released at its last byte when its
-CRC and the packet header CRC are good, which can only happen ahead of a
-receive error. Records that were released
-stand whatever the FCS turns out to be, because each has passed its own CRC.
-The end of the frame carries the FCS result to the arbiter.
+through the receive FIFO into the book domain. Ahead of the first data word
+that holds a byte with RX_ER it writes an error marker (section 7.2), and
+after RX_ER on a preamble byte or the SFD it writes the marker ahead of the
+first data word. The parser of that feed checks the headers of section 2.1
+and cuts the UDP payload into records. A record is released at its last byte
+when its CRC and the packet header CRC are good and no error marker has come
+in the frame. Messages have an even size and start at an even byte, so every
+record that ends before the first byte with RX_ER is released and no record
+that ends at or after it. Records that were released stand whatever the FCS
+turns out to be, because each has passed its own CRC. The end of the frame
+carries the FCS result to the arbiter.
 
 4.2 Arbitration
 ---------------
@@ -914,7 +913,9 @@ cycle.
    0     two bytes, first in 15:8
    1     one byte in 15:8, the last data byte of an odd-length frame
    2     end of frame, receive status (receive FIFO) or send (transmit FIFO)
-   3     end of frame, abort (transmit FIFO only)
+   3     receive FIFO: error marker, bits 15:0 zero, at most one a frame,
+         ahead of the first data word that holds a byte with RX_ER;
+         transmit FIFO: end of frame, abort
    ====  ===================================================================
 
 In the transmit FIFO, bit 0 of an end or abort word is set for a looped

@@ -80,6 +80,7 @@ module feed_parser #(
     wire        data_word   = rx_valid & ~rx_word[17] & ~rx_reset_active;
     wire        odd_word    = rx_word[16];
     wire        status_word = rx_valid & (rx_word[17:16] == 2'b10) & ~rx_reset_active;
+    wire        error_word  = rx_valid & (rx_word[17:16] == 2'b11) & ~rx_reset_active;
     wire        fcs_good    = rx_word[0] & ~rx_word[1] & ~rx_word[2] & ~rx_word[3];
     wire        reset_cut   = rx_word[3];
     wire [15:0] word        = rx_word[15:0];
@@ -92,6 +93,7 @@ module feed_parser #(
     reg  [15:0] crc;
     reg  [3:0]  frame_number;
     reg         released_any;
+    reg         errored;
 
     // packet header
     reg  [15:0] session;
@@ -162,12 +164,13 @@ module feed_parser #(
     wire [15:0] crc_next    = crc_word(msg_start ? 16'hFFFF : crc, word);
 
     wire        release_now = data_word & msg_end & inside_udp & msg_crc_ok;
-    wire        crc_failed  = data_word & ((in_frame & word_at[W_HEAD_CRC[4:0]] & frame_ok & ~head_crc_ok) |
-                                           (msg_end & inside_udp & ~msg_crc_ok));
+    wire        crc_failed  = data_word & ~errored &
+                              ((in_frame & word_at[W_HEAD_CRC[4:0]] & frame_ok & ~head_crc_ok) |
+                               (msg_end & inside_udp & ~msg_crc_ok));
 
     wire        frame_close = in_frame & (status_word | rx_reset_active);
     wire        beat_now    = frame_close & status_word & fcs_good & heartbeat;
-    wire        head_now    = data_word & in_frame & word_at[W_HEAD_CRC[4:0]] & packet_good;
+    wire        head_now    = data_word & in_frame & word_at[W_HEAD_CRC[4:0]] & packet_good & ~errored;
 
     // ------------------------------------------------------------------------
     // Header checks and cutting
@@ -239,7 +242,7 @@ module feed_parser #(
 
                 if (at_now[W_HEAD_CRC[4:0]]) begin
                     heartbeat <= packet_good & (count == 16'd0);
-                    cutting   <= packet_good & (count != 16'd0);
+                    cutting   <= packet_good & ~errored & (count != 16'd0);
                     msg_word  <= 4'd0;
                 end
 
@@ -277,7 +280,20 @@ module feed_parser #(
                     end
                 end
             end
+
+            // A receive error marker comes ahead of the word that holds the
+            // error byte, so no record of the rest of the frame is cut.
+            if (error_word)
+                cutting <= 1'b0;
         end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            errored <= 1'b0;
+        else if (error_word)
+            errored <= 1'b1;
+        else if (status_word || rx_reset_active)
+            errored <= 1'b0;
 
     // Sums and counts cleared within a frame, on the flip-flops' own reset
     wire ip_step     = data_word & (|at_now[W_IP_LAST[4:0]:W_IP_FIRST[4:0]]);

@@ -276,7 +276,8 @@ module mac_port #(
     // ------------------------------------------------------------------------
     reg rx_in_frame;
 
-    wire       rx_head_end  = rxf_data[17];
+    wire       rx_head_end  = rxf_data[17] & ~rxf_data[16];
+    wire       rx_head_mark = rxf_data[17] &  rxf_data[16];
     wire       rx_head      = ~rxf_empty;
     wire       loop_ready   = loopback & rx_head & ~rx_in_frame & (mux_state != M_LOOP);
     wire       loop_pop     = (mux_state == M_LOOP) & rx_head & ~txf_full;
@@ -367,7 +368,7 @@ module mac_port #(
                 txf_data  = host_word;
             end
             M_LOOP: begin
-                txf_write = loop_pop;
+                txf_write = loop_pop & ~rx_head_mark;
                 txf_data  = loop_word;
             end
             M_LOOP_ABORT: begin

@@ -22,6 +22,7 @@ module mac_rx #(
     localparam [31:0]         RESIDUE    = 32'hDEBB20E3;
     localparam [7:0]          SFD        = 8'hD5;
     localparam [7:0]          PREAMBLE   = 8'h55;
+    localparam [17:0]         WORD_ERROR = {2'b11, 16'd0};
 
     localparam [2:0] S_SKIP     = 3'd0,
                      S_IDLE     = 3'd1,
@@ -50,7 +51,8 @@ module mac_rx #(
     reg        cut;
     reg        error_seen;
     reg [3:0]  error_line;
-    reg        error_cut;
+    reg        error_due;
+    reg        error_marked;
     reg [7:0]  lost_count;
     reg        status_pending;
     reg [17:0] status_word;
@@ -76,7 +78,7 @@ module mac_rx #(
                               ((state == S_START) & ~dv_before) |
                               ((state == S_RESUME) & (delay_count == 3'd7)));
     wire [7:0] out_byte    = delay_line[31:24];
-    wire       out_error   = error_line[3];
+    wire       pair_error  = error_due | error_line[3] | error_line[2];
     wire       out_valid   = (state == S_DATA) & rx_dv & (delay_count == 3'd4);
     wire       fcs_good    = (crc == RESIDUE) & (delay_count == 3'd4);
 
@@ -95,7 +97,8 @@ module mac_rx #(
             cut            <= 1'b0;
             error_seen     <= 1'b0;
             error_line     <= 4'd0;
-            error_cut      <= 1'b0;
+            error_due      <= 1'b0;
+            error_marked   <= 1'b0;
             lost_count     <= 8'd0;
             status_pending <= 1'b0;
             status_word    <= 18'd0;
@@ -129,13 +132,14 @@ module mac_rx #(
                         state      <= S_IDLE;
                         error_seen <= 1'b0;
                     end else if (frame_start) begin
-                        crc         <= 32'hFFFFFFFF;
-                        delay_count <= 3'd0;
-                        half_valid  <= 1'b0;
-                        cut         <= 1'b0;
-                        error_seen  <= error_seen | rx_er;
-                        error_line  <= 4'd0;
-                        error_cut   <= error_seen | rx_er;
+                        crc          <= 32'hFFFFFFFF;
+                        delay_count  <= 3'd0;
+                        half_valid   <= 1'b0;
+                        cut          <= 1'b0;
+                        error_seen   <= error_seen | rx_er;
+                        error_line   <= 4'd0;
+                        error_due    <= error_seen | rx_er;
+                        error_marked <= 1'b0;
                         if (fifo_reset)
                             state <= S_SKIP;
                         else if (!room) begin
@@ -170,15 +174,22 @@ module mac_rx #(
                             error_seen <= 1'b1;
 
                         // pair the bytes leaving the FCS delay line
-                        // The error flag travels with its byte, so that no
-                        // word from the one holding it onward is written and
-                        // no record ending at or after it reaches the parser.
+                        // The error flags travel with their bytes. A marker
+                        // word goes ahead of the first word that holds a byte
+                        // with RX_ER, in a cycle that writes no data word, so
+                        // the parser releases no record ending at or after it.
                         if (out_valid) begin
                             half_valid <= ~half_valid;
                             half_byte  <= out_byte;
-                            if (out_error)
-                                error_cut <= 1'b1;
-                            if (half_valid && !error_cut && !out_error) begin
+                            if (!half_valid && pair_error && !error_marked) begin
+                                error_marked <= 1'b1;
+                                if (room && !cut) begin
+                                    fifo_write <= 1'b1;
+                                    fifo_data  <= WORD_ERROR;
+                                end else
+                                    cut <= 1'b1;
+                            end
+                            if (half_valid) begin
                                 if (room && !cut) begin
                                     fifo_write <= 1'b1;
                                     fifo_data  <= {2'b00, half_byte, out_byte};
@@ -194,7 +205,7 @@ module mac_rx #(
                         status_word    <= {2'b10, lost_count, 5'd0,
                                            cut | (half_valid & ~room),
                                            error_seen, fcs_good};
-                        if (half_valid && room && !cut && !error_cut) begin
+                        if (half_valid && room && !cut) begin
                             fifo_write <= 1'b1;
                             fifo_data  <= {2'b01, half_byte, 8'd0};
                         end
