@@ -216,9 +216,20 @@ end;
 -- Output and loss
 -- =============================================================================
 
-procedure pass(k : Index; intact : boolean);
+-- A feed sends each number once, so a copy of k that is already held
+-- belongs to the other feed and arrived before the copy now at hand.
+function committed_copy_held(k : Index) : boolean;
+begin
+  return exists i : Slot do
+           used(i) & buffer[i].index = k & buffer[i].committed
+         endexists;
+end;
+
+procedure pass(k : Index; intact : boolean; arriving : boolean);
 begin
   assert intact "corrupt record passed";
+  assert !(arriving & committed_copy_held(k))
+    "later copy passed ahead of a committed held copy";
   assert k > last "sequence number passed twice or out of order";
   assert session_of(k) = session "record of another session passed";
   assert session_of(k) = books "record passed into books of another session";
@@ -272,7 +283,11 @@ begin
   elsif session_of(k) = session & seq_of(k) < expect then
     -- other copy was first
   elsif session_of(k) = session & seq_of(k) = expect then
-    pass(k, intact);
+    if committed_copy_held(k) then
+      -- held copy was first
+    else
+      pass(k, intact, true);
+    endif;
   else
     hold(k, f);
   endif;
@@ -485,7 +500,7 @@ rule "arbiter drains the gap buffer"
 ==>
 begin
   assert buffer[1].committed "uncommitted record left the gap buffer";
-  pass(buffer[1].index, true);
+  pass(buffer[1].index, true, false);
   tidy();
 end;
 
@@ -537,7 +552,7 @@ begin
   if gap_open() then
     declare_lost(HOLD);
   else
-    pass(buffer[1].index, true);
+    pass(buffer[1].index, true, false);
   endif;
   purge();
   tidy();
@@ -589,6 +604,14 @@ cover "newer session waits behind a gap"
 cover "uncommitted record at the expected number"
   used(1) & !buffer[1].committed
   & session_of(buffer[1].index) = session & seq_of(buffer[1].index) = expect;
+
+cover "record at the expected number behind a committed held copy"
+  used(1) & buffer[1].committed
+  & session_of(buffer[1].index) = session & seq_of(buffer[1].index) = expect
+  & exists g : Feed do
+      !isundefined(link[g].kind) & link[g].kind = REC & link[g].good
+      & flag(parser[g].usable) & link[g].index = buffer[1].index
+    endexists;
 
 cover "uncommitted record while a feed is down"
   used(1) & !buffer[1].committed & exists g : Feed do !wire[g].up endexists;
