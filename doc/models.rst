@@ -45,7 +45,9 @@ of ``E`` only clears the progress flag, and a tick without progress declares
 the gap lost. A link drop ends the open frame and commits its records, as the
 RTL does (specification rule 19). The hold limit of section 4.2 may be
 reached by the oldest held record at any step, which then loses the gap or
-passes the record at ``E`` without its FCS.
+passes the record at ``E`` without its FCS. A record that arrives at ``E``
+passes at once unless a committed copy of its number is held. The held copy
+then passes and the arrival is dropped as a duplicate (section 4.2, rule 1).
 
 The checks are listed below.
 
@@ -58,6 +60,8 @@ The checks are listed below.
    passed record is intact                       assertion on every pass
    record from the gap buffer is committed,      assertion on every drain
    unless the hold limit passes it
+   a record passed as it arrives finds no        assertion on every pass
+   committed copy of its number held
    no record of an older session after a newer   assertion on every pass
    one starts
    loss only by a stated reason                  assertion on every loss (full,
@@ -71,6 +75,12 @@ The checks are listed below.
    records only from open frames
    the stream always drains                      liveness, no stuck state
    ============================================  ================================
+
+A feed sends each number once, so a held copy of a number is always the
+other feed's and arrived before the copy now at ``E``. The check therefore
+needs no record of arrival order. A cover fails the run unless a record at
+``E`` is offered while a committed copy of its number waits at the head of
+the gap buffer.
 
 2.2 Left Out
 ------------
@@ -87,6 +97,13 @@ that it bounds the hold. The bound is measured in the arbiter unit testbench
 one list of two slots shared by both feeds, whereas the RTL keeps a queue per
 feed, so the fill of one feed's queue is checked only by the C++ model's unit
 tests and the unit testbench's two-entry build.
+
+The shared list keeps one entry per number, which stands for the first copy
+held. The choice of section 4.2, rule 3, between two held copies of one
+number is therefore not modelled, and neither are the arrival stamps it
+compares. Because rule 3 gives two copies stamped in the same unit of 384 ns
+to feed A, a copy from feed A that arrives less than 384 ns after a held copy
+from feed B can still pass first. The untimed model cannot show that case.
 
 3. Recovery Model
 =================
@@ -262,24 +279,25 @@ loading.
 5. Results
 ==========
 
-The results of ``make -C model all selftest`` at commit 23c7480 on the build
-machine (three threads) are listed below. Other jobs kept the machine at a
-load of about 14 on 15 cores, so the run times are longer than on an idle
-machine, and the page cache model came within 15 s of the five-minute limit.
-About half of each run is the liveness pass. The selftest caught all 22
-planted variants, and the whole run took 17.8 minutes.
+The results of ``make -C model all`` at commit c751637 on the build machine
+(three threads) are listed below. Other jobs kept the machine at a load of
+about 8 to 10 on 15 cores, and the run took 7.8 minutes. At commit 23c7480,
+under a load of about 14, the page cache model came within 15 s of the
+five-minute limit (section 9.5). About half of each run is the liveness
+pass. ``make -C model selftest`` at c751637 caught all 23 planted variants
+in 177 s.
 
 .. table:: Model results
 
    ============  ===================================  ==========  ========
    Model         Size                                 States      Run time
    ============  ===================================  ==========  ========
-   arbiter       2 feeds, 2 + 2 messages, 2 slots     2,941,489   139 s
-   recovery      2 instruments, 1 handle, 5           4,916,331   81 s
+   arbiter       2 feeds, 2 + 2 messages, 2 slots     3,042,752   85 s
+   recovery      2 instruments, 1 handle, 5           4,916,331   51 s
                  messages, ring of 2, 2 begins
-   handle_pipe   2 handles, 4 slots, 4 places,        1,242,985   188 s
+   handle_pipe   2 handles, 4 slots, 4 places,        1,242,985   146 s
                  latency 1 to 5
-   page_cache    2 sides, ranks 0 to 4, queues 2      3,883,602   285 s
+   page_cache    2 sides, ranks 0 to 4, queues 2      3,883,602   178 s
                  and 1, store 2, table 2, 4 levels,
                  three-cycle searches
    ============  ===================================  ==========  ========
@@ -320,6 +338,15 @@ under the name given. The variants in ``model/bad/`` reproduce each one.
                                                model withdraws them instead, because the
                                                book testbench presents a link loss as a bad
                                                FCS.
+   tc_arbiter_arrival_behind_held_copy         Feed B loses 1 and holds 2, which its link
+                                               drop commits. Feed A's 1 passes, so ``E``
+                                               steps onto B's held copy, and A's 2 arrives
+                                               and passes first although it came later. A
+                                               lost gap that makes ``E`` jump onto a held
+                                               copy opens the same window. A record at
+                                               ``E`` now waits behind a committed held copy
+                                               of its number (variant
+                                               ``arbiter_arrival_passes_held_copy``).
    tc_recovery_snapshot_meets_suspect          During a recovery of i, j's delete and i's add
                                                of the handle are lost in one gap. The
                                                snapshot add for i meets j's entry (j suspect)
