@@ -174,6 +174,7 @@ module feed_arbiter #(
             reg [DEPTH_LOG2:0]   head_ptr;
             reg                  head_loaded;
             reg                  reading;
+            reg                  held_append;
             reg                  waiting_flag;
             reg [DEPTH_LOG2:0]   waiting_end;
 
@@ -187,7 +188,7 @@ module feed_arbiter #(
             assign loaded[f]    = head_loaded;
             assign landing[f]   = reading;
             assign committed[f] = (head_ptr != commit_ptr);
-            assign waiting[f]   = waiting_flag;
+            assign waiting[f]   = waiting_flag | held_append;
             assign heads[f*ENTRY +: ENTRY] = head;
 
             assign append[f] = take & sel_mask[f] & (arr_pass | arr_hold) & ~full[f];
@@ -223,6 +224,7 @@ module feed_arbiter #(
                     head_ptr     <= {(DEPTH_LOG2 + 1){1'b0}};
                     head_loaded  <= 1'b0;
                     reading      <= 1'b0;
+                    held_append  <= 1'b0;
                     waiting_flag <= 1'b0;
                     waiting_end  <= {(DEPTH_LOG2 + 1){1'b0}};
                 end else begin
@@ -231,9 +233,12 @@ module feed_arbiter #(
                     // Every unreleased entry lies before waiting_end, so the
                     // flag drops once the head passes it or the queue empties.
                     // After a rewind it stays up a little longer than needed.
-                    if (append[f] && !arr_release) begin
+                    // The append is registered first to keep the sequence
+                    // compares off the flag, and waiting covers that cycle.
+                    held_append <= append[f] & ~arr_release;
+                    if (held_append) begin
                         waiting_flag <= 1'b1;
-                        waiting_end  <= write_ptr + 1'b1;
+                        waiting_end  <= write_ptr;
                     end else if ((pop[f] && head_ptr + 1'b1 == waiting_end) ||
                                  head_ptr == write_ptr)
                         waiting_flag <= 1'b0;
