@@ -419,8 +419,36 @@ module tb_mac_port;
         end
     endtask
 
-    // transmitted frame against a sent frame (loopback)
-    task automatic check_loop(input integer pin_frame, input integer frame, input fcs_ok);
+    // Stream frame of a sent frame with RX_ER on data byte error_at, or on
+    // the preamble or SFD when error_at is negative. Its data ends at the
+    // word that holds the error byte.
+    task automatic check_rx_error(input integer stream, input integer frame, input integer error_at,
+                                  input [15:0] status);
+        integer i, kept;
+        begin
+            kept = error_at < 0 ? 0 : error_at - error_at % 2;
+            if (rxs_len[stream] != kept) begin
+                $display("       stream frame %0d length %0d, expected %0d with RX_ER at %0d", stream,
+                         rxs_len[stream], kept, error_at);
+                fail("receive length after RX_ER");
+            end else
+                for (i = 0; i < kept; i = i + 1)
+                    if (rxs_mem[rxs_start[stream] + i] !== sent_mem[sent_start[frame] + i]) begin
+                        fail("receive data ahead of RX_ER");
+                        i = kept;
+                    end
+            if (rxs_status[stream] !== status) begin
+                $display("       stream frame %0d status %h, expected %h", stream,
+                         rxs_status[stream], status);
+                fail("receive status");
+            end
+        end
+    endtask
+
+    // transmitted frame against the first length bytes of a sent frame
+    // (loopback)
+    task automatic check_loop_bytes(input integer pin_frame, input integer frame, input integer length,
+                                    input fcs_ok);
         integer i;
         begin
             txs_looped[pin_frame] = 1'b1;
@@ -428,17 +456,21 @@ module tb_mac_port;
                 fail("loopback preamble");
             if (txs_fcs_ok[pin_frame] !== fcs_ok)
                 fail("loopback FCS state");
-            if (txs_len[pin_frame] != sent_len[frame]) begin
-                $display("       pin frame %0d length %0d, sent %0d", pin_frame,
-                         txs_len[pin_frame], sent_len[frame]);
+            if (txs_len[pin_frame] != length) begin
+                $display("       pin frame %0d length %0d, expected %0d of %0d sent", pin_frame,
+                         txs_len[pin_frame], length, sent_len[frame]);
                 fail("loopback length");
             end else
-                for (i = 0; i < sent_len[frame]; i = i + 1)
+                for (i = 0; i < length; i = i + 1)
                     if (txs_mem[txs_start[pin_frame] + i] !== sent_mem[sent_start[frame] + i]) begin
                         fail("loopback data");
-                        i = sent_len[frame];
+                        i = length;
                     end
         end
+    endtask
+
+    task automatic check_loop(input integer pin_frame, input integer frame, input fcs_ok);
+        check_loop_bytes(pin_frame, frame, sent_len[frame], fcs_ok);
     endtask
 
     // transmitted frame against exp_mem, padded to 60 bytes
@@ -608,10 +640,10 @@ module tb_mac_port;
         check_rx(base_rxs + 1, base_sent + 1, 16'h0001);
         check_rx(base_rxs + 2, base_sent + 2, 16'h0001);
         check_rx(base_rxs + 3, base_sent + 3, 16'h0000);
-        check_rx(base_rxs + 4, base_sent + 4, 16'h0003);
+        check_rx_error(base_rxs + 4, base_sent + 4, 20, 16'h0003);
         check_rx(base_rxs + 5, base_sent + 5, 16'h0001);
-        check_rx(base_rxs + 6, base_sent + 6, 16'h0003);
-        check_rx(base_rxs + 7, base_sent + 7, 16'h0003);
+        check_rx_error(base_rxs + 6, base_sent + 6, -1, 16'h0003);
+        check_rx_error(base_rxs + 7, base_sent + 7, -1, 16'h0003);
         expect_reg(RX_FRAMES,     4, "RX_FRAMES");
         expect_reg(RX_FCS_ERRORS, 1, "RX_FCS_ERRORS");
         expect_reg(RX_ERRORS,     3, "RX_ERRORS");
@@ -719,7 +751,7 @@ module tb_mac_port;
             check_loop(base_txs + 2, base_sent + 2, 1'b1);
             check_loop(base_txs + 3, base_sent + 3, 1'b0);
             check_loop(base_txs + 4, base_sent + 4, 1'b1);
-            check_loop(base_txs + 5, base_sent + 5, 1'b0);
+            check_loop_bytes(base_txs + 5, base_sent + 5, 500, 1'b0);
             check_loop(base_txs + 6, base_sent + 6, 1'b1);
             check_loop(base_txs + 7, base_sent + 7, 1'b1);
             check_loop(base_txs + 8, base_sent + 8, 1'b1);

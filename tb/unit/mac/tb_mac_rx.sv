@@ -105,7 +105,8 @@ module tb_mac_rx;
     integer   preamble_error = -1;
     reg [7:0] error_value    = 8'h55;
 
-    // Data bytes 0 and 1 carry the frame number.
+    // Data bytes 0 and 1 carry the frame number. error_at counts from the
+    // first data byte, and the FCS bytes follow the data.
     task automatic send_frame(input integer length, input integer bad_fcs,
                               input integer error_at, input integer preamble);
         integer i;
@@ -129,7 +130,7 @@ module tb_mac_rx;
             for (i = 0; i < length; i = i + 1)
                 phy_byte(sent_mem[sent_start[sent_count-1] + i], 1'b1, i == error_at);
             for (i = 0; i < 4; i = i + 1)
-                phy_byte(c[8*i +: 8], 1'b1, 1'b0);
+                phy_byte(c[8*i +: 8], 1'b1, length + i == error_at);
             for (i = 0; i < 12; i = i + 1)
                 phy_byte(8'h00, 1'b0, 1'b0);
         end
@@ -201,6 +202,35 @@ module tb_mac_rx;
         end
     endtask
 
+    // A frame with RX_ER on data byte error_at, or on the preamble or SFD
+    // when error_at is negative, ends its data at the word that holds the
+    // error byte, so only the words ahead of it and the status arrive.
+    task automatic check_error_frame(input integer got, input integer frame, input integer error_at,
+                                     input [15:0] status);
+        integer i, n, kept;
+        begin
+            kept = error_at < 0 ? 0 : error_at - error_at % 2;
+            if (kept > sent_len[frame])
+                kept = sent_len[frame];
+            if (got_status[got] !== status) begin
+                $display("       frame %0d with RX_ER at %0d: status %h, expected %h", got, error_at,
+                         got_status[got], status);
+                fail("status word after RX_ER");
+            end
+            n = got_len[got];
+            if (n != kept) begin
+                $display("       frame %0d with RX_ER at %0d: %0d data bytes, expected %0d of %0d", got,
+                         error_at, n, kept, sent_len[frame]);
+                fail("data words after RX_ER");
+            end else
+                for (i = 0; i < n; i = i + 1)
+                    if (got_mem[got_start[got] + i] !== sent_mem[sent_start[frame] + i]) begin
+                        fail("data ahead of RX_ER");
+                        i = n;
+                    end
+        end
+    endtask
+
     integer base_sent, base_got, i, expected_next, lost, bad;
 
     initial begin
@@ -230,7 +260,7 @@ module tb_mac_rx;
         check_frame(base_got + 0, base_sent + 0, 16'h0001);
         check_frame(base_got + 1, base_sent + 1, 16'h0001);
         check_frame(base_got + 2, base_sent + 2, 16'h0000);
-        check_frame(base_got + 3, base_sent + 3, 16'h0003);
+        check_error_frame(base_got + 3, base_sent + 3, 9, 16'h0003);
         check_frame(base_got + 4, base_sent + 4, 16'h0001);
         check_frame(base_got + 5, base_sent + 5, 16'h0001);
 
@@ -255,11 +285,52 @@ module tb_mac_rx;
         wait_idle;
         if (got_count != base_got + 5)
             fail("frame count with RX_ER ahead of the data");
-        check_frame(base_got + 0, base_sent + 0, 16'h0003);
-        check_frame(base_got + 1, base_sent + 1, 16'h0003);
-        check_frame(base_got + 2, base_sent + 2, 16'h0003);
-        check_frame(base_got + 3, base_sent + 3, 16'h0002);
+        check_error_frame(base_got + 0, base_sent + 0, -1, 16'h0003);
+        check_error_frame(base_got + 1, base_sent + 1, -1, 16'h0003);
+        check_error_frame(base_got + 2, base_sent + 2, -1, 16'h0003);
+        check_error_frame(base_got + 3, base_sent + 3, -1, 16'h0002);
         check_frame(base_got + 4, base_sent + 4, 16'h0001);
+
+        // --------------------------------------------------------------------
+        // RX_ER position against the words written
+        // --------------------------------------------------------------------
+        // Preamble byte 3, the SFD, data bytes 0, 1, 20, 21 and 45, the last
+        // data byte of an odd frame (its one-byte word) and of an even
+        // frame, and the FCS of an even frame, with a good FCS, then data
+        // byte 30 with a bad one.
+        $display("RX_ER position");
+        base_sent = sent_count;
+        base_got  = got_count;
+        preamble_error = 3;
+        send_frame(64, 0, -1, 7);
+        preamble_error = 7;
+        send_frame(64, 0, -1, 7);
+        preamble_error = -1;
+        send_frame(64, 0, 0, 7);
+        send_frame(64, 0, 1, 7);
+        send_frame(64, 0, 20, 7);
+        send_frame(64, 0, 21, 7);
+        send_frame(65, 0, 45, 7);
+        send_frame(65, 0, 64, 7);
+        send_frame(64, 0, 63, 7);
+        send_frame(64, 0, 66, 7);
+        send_frame(64, 1, 30, 7);
+        send_frame(64, 0, -1, 7);
+        wait_idle;
+        if (got_count != base_got + 12)
+            fail("frame count with RX_ER at each position");
+        check_error_frame(base_got + 0,  base_sent + 0,  -1, 16'h0003);
+        check_error_frame(base_got + 1,  base_sent + 1,  -1, 16'h0003);
+        check_error_frame(base_got + 2,  base_sent + 2,  0,  16'h0003);
+        check_error_frame(base_got + 3,  base_sent + 3,  1,  16'h0003);
+        check_error_frame(base_got + 4,  base_sent + 4,  20, 16'h0003);
+        check_error_frame(base_got + 5,  base_sent + 5,  21, 16'h0003);
+        check_error_frame(base_got + 6,  base_sent + 6,  45, 16'h0003);
+        check_error_frame(base_got + 7,  base_sent + 7,  64, 16'h0003);
+        check_error_frame(base_got + 8,  base_sent + 8,  63, 16'h0003);
+        check_error_frame(base_got + 9,  base_sent + 9,  66, 16'h0003);
+        check_error_frame(base_got + 10, base_sent + 10, 30, 16'h0002);
+        check_frame(base_got + 11, base_sent + 11, 16'h0001);
 
         // --------------------------------------------------------------------
         // Malformed starts: no SFD, a stray byte, a 3-byte runt
