@@ -132,8 +132,13 @@ std::vector<Event> read_case(std::istream& in, Params& params)
             if (f[3] != "G" && f[3] != "B")
                 throw InputError("line " + std::to_string(line) + ": FCS mark must be G or B");
             ev.fcs_good = f[3] == "G";
-            const uint64_t rxer = number(f[4], 16, "RX_ER byte", line);
-            ev.rxer = rxer == 0xFFFF ? -1 : int(rxer);
+            // RX_ER on preamble byte n (P7 the SFD) acts as RX_ER at data byte 0
+            if (f[4].size() == 2 && f[4][0] == 'P' && f[4][1] >= '0' && f[4][1] <= '7') {
+                ev.rxer = 0;
+            } else {
+                const uint64_t rxer = number(f[4], 16, "RX_ER byte", line);
+                ev.rxer = rxer == 0xFFFF ? -1 : int(rxer);
+            }
             const uint64_t length = number(f[5], 16, "length", line);
             if (length < 64 || length > 1522)
                 throw InputError("line " + std::to_string(line) + ": frame length out of range");

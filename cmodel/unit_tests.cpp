@@ -1657,6 +1657,73 @@ TEST(case_reader_rejects_bad_input)
     CHECK(thrown);
 }
 
+// A frame of two adds on A at E with RX_ER on one byte, and the same frame
+// on B 3 us later without errors. Add 0 ends at data byte 89 and add 1 at
+// 121, and the FCS starts at 122. A record passes from A only when it ends
+// ahead of the RX_ER byte, and B's copy passes otherwise.
+TEST(rx_error_drops_records_from_its_byte)
+{
+    const std::vector<Message> adds = {add(1, 1, 1, 0, 100, 1), add(1, 2, 2, 0, 101, 1)};
+    const std::vector<std::pair<int, int>> outcomes = {
+        {-1, 2}, {0, 0}, {88, 0}, {89, 0}, {90, 1}, {121, 1}, {122, 2}, {125, 2}};
+    for (const auto& outcome : outcomes) {
+        FrameBench b;
+        b.host(EventKind::kSub, 0, 0, 1, 1);
+        b.frame(0, 1000, 1, adds);
+        b.events.back().rxer = outcome.first;
+        b.frame(1, 4000, 1, adds);
+        const RunResult r = b.run();
+        std::vector<int64_t> times;
+        for (const std::string& line : r.lines) {
+            std::istringstream fields(line);
+            std::string kind;
+            int64_t time = 0;
+            fields >> kind >> time;
+            if (kind == "APPLY")
+                times.push_back(time);
+        }
+        CHECK_EQ(times.size(), 2u);
+        for (size_t k = 0; k < times.size(); ++k) {
+            const int64_t last_byte = 8 * (9 + 89 + 32 * int64_t(k));
+            const bool from_a = int(k) < outcome.second;
+            CHECK_EQ(times[k], (from_a ? 1000 : 4000) + last_byte);
+        }
+        CHECK_EQ(r.final_views[0].status, kLive);
+        CHECK_EQ(r.final_views[0].bid[0].price, 101u);
+    }
+}
+
+// A preamble byte or the SFD with RX_ER is written P0 to P7 and acts as
+// RX_ER at data byte 0.
+TEST(rx_error_on_preamble_byte)
+{
+    const std::vector<uint8_t> frame = build_frame({0xEF010101, 30001}, 1, 1, {add(1, 1, 1, 0, 100, 1)});
+    std::string digits;
+    for (uint8_t byte : frame) {
+        char pair[3];
+        std::snprintf(pair, sizeof pair, "%02x", byte);
+        digits += pair;
+    }
+    char length[8];
+    std::snprintf(length, sizeof length, "%zx", frame.size());
+    for (const char* field : {"P0", "P3", "P7", "5a", "FFFF", "P8", "P", "Q3", "P33"}) {
+        std::istringstream in(std::string("1000 FRAME A G ") + field + " " + length + " " + digits);
+        Params params;
+        bool thrown = false;
+        std::vector<Event> events;
+        try {
+            events = read_case(in, params);
+        } catch (const InputError&) {
+            thrown = true;
+        }
+        const std::string text = field;
+        const bool good = text[0] == 'F' || text == "5a" || (text.size() == 2 && text[0] == 'P' && text[1] < '8');
+        CHECK_EQ(thrown, !good);
+        if (good && !thrown)
+            CHECK_EQ(events.back().rxer, text[0] == 'P' ? 0 : text == "5a" ? 0x5a : -1);
+    }
+}
+
 TEST(hazard_fill_near_timeout)
 {
     for (int late = 0; late < 2; ++late) {

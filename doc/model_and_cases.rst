@@ -72,8 +72,10 @@ hexadecimal without a prefix. The event kinds are listed below.
 digits a byte, and ``length`` (hex) counts them. ``fcs`` is ``G`` when the
 FCS in the bytes is correct and ``B`` when it is not, and the model rejects a
 case whose mark disagrees with the bytes. ``rxer`` is the index of the first
-data byte driven with RX_ER, counted from the byte after the SFD, or
-``FFFF`` for none.
+data byte driven with RX_ER, counted from the byte after the SFD, ``FFFF``
+for none, or ``P0`` to ``P7`` for RX_ER on one preamble byte, counted from
+the first, ``P7`` being the SFD. The model takes RX_ER on a preamble byte or
+the SFD as RX_ER at data byte 0 (section 4.1, rule 6).
 
 The frame starts at ``t`` with the first preamble byte. Each byte takes 8 ns,
 so data byte ``i`` is complete at ``t + 8 (9 + i)`` and the frame ends at

@@ -619,7 +619,8 @@ listed below.
    Line                Action
    ==================  =============================================================
    ``FRAME``           the bytes, from the preamble on, starting at the next
-                       receive data slot of the feed's PHY, RX_ER on the given byte
+                       receive data slot of the feed's PHY, RX_ER on the given
+                       data or preamble byte
    ``LINK f 0``        the rest of the frame on the wire is not sent
    ``LINK f 1``        none, no frame starts while the link is down
    ``CLOCK f 0/1``     the PHY's receive clock stops or runs again
@@ -751,8 +752,9 @@ its own from the model.
                                            returns the request edge of the last word
    ``host_read(a, w, data)``               reads ``w`` words from address ``a``
    ``phy_a/b.raw_bytes``, ``send_raw``     a frame from the destination MAC to the FCS
-                                           (length, FCS good, RX_ER byte or -1, gap in
-                                           bytes, tag)
+                                           (length, FCS good, RX_ER data byte or -1,
+                                           RX_ER preamble byte or -1 with 7 the SFD,
+                                           gap in bytes, tag)
    ``phy_a/b.cut_wire()``                  cuts the frame on the wire
    ``phy_a/b.clock_run``                   stops or starts the receive clock
    ``sram_o.flip(a, mask)``                inverts bits of a stored order-table word

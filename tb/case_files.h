@@ -60,6 +60,24 @@ bool parse_number(const std::string& text, int base, uint64_t& value) {
     return *end == 0;
 }
 
+// RX_ER field of a FRAME line: the first data byte with RX_ER in hex, FFFF
+// for none, or Pn for preamble byte n (P7 the SFD). data is the data byte
+// at which the frame's data ends, 0 for the preamble, and -1 for none.
+bool parse_rx_error(const std::string& text, int& data, int& preamble) {
+    data = -1;
+    preamble = -1;
+    if (text.size() == 2 && text[0] == 'P' && text[1] >= '0' && text[1] <= '7') {
+        preamble = text[1] - '0';
+        data = 0;
+        return true;
+    }
+    uint64_t value;
+    if (!parse_number(text, 16, value) || value > 0xFFFF)
+        return false;
+    data = value == 0xFFFF ? -1 : int(value);
+    return true;
+}
+
 bool parse_hex_level(const std::string& text, Level& level) {
     if (text.empty() || text.size() > 20)
         return false;
@@ -277,14 +295,15 @@ Copies feed_copies(const std::vector<Event>& events, uint64_t clear_ns) {
             continue;
         if (b[54] != 1 || crc16(b, 42, 14) != be16(b, 56))
             continue;
-        uint64_t rxer = 0xFFFF;
-        parse_number(e.args[2], 16, rxer);
+        int rxer, preamble;
+        if (!parse_rx_error(e.args[2], rxer, preamble))
+            rxer = 0;
         uint64_t end = e.time + 8 * (8 + b.size());
         uint64_t cut = NEVER;
         for (uint64_t t : cuts[feed])
             if (t > e.time && t < end && t < cut)
                 cut = t;
-        bool whole = cut == NEVER && e.args[1] == "G" && rxer == 0xFFFF;
+        bool whole = cut == NEVER && e.args[1] == "G" && rxer < 0;
         bool restarting = false;
         for (uint64_t t : restarts[feed])
             restarting |= e.time >= t && e.time < t + RESTART_NS;
@@ -298,7 +317,7 @@ Copies feed_copies(const std::vector<Event>& events, uint64_t clear_ns) {
             c.last_byte = e.time + 8 * (9 + c.last_index);
             c.commit = whole ? end : NEVER;
             c.passable = crc16(b, r.offset, r.size - 2) == be16(b, r.offset + r.size - 2) &&
-                         (rxer == 0xFFFF || rxer > c.last_index) && c.last_byte < cut &&
+                         (rxer < 0 || size_t(rxer) > c.last_index) && c.last_byte < cut &&
                          !inside(off, c.last_byte) && !inside(clears, c.last_byte);
             c.sure = !restarting && (cut == NEVER || cut > c.last_byte + CUT_MARGIN_NS);
             for (uint64_t t : changes)

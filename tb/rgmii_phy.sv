@@ -213,16 +213,18 @@ module rgmii_phy #(
     // Raw frames
     // ------------------------------------------------------------------------
     // The caller fills raw_bytes with the frame from the destination MAC to
-    // the FCS and sends it as it is. Each frame carries a tag, and the rising
-    // receive clock edge that takes its first preamble nibble is reported
-    // through started_tag, started_time and the count starts.
+    // the FCS and sends it as it is. RX_ER goes on data byte error_at or on
+    // preamble byte preamble_error (7 the SFD), -1 for neither. Each frame
+    // carries a tag, and the rising receive clock edge that takes its first
+    // preamble nibble is reported through started_tag, started_time and the
+    // count starts.
     reg   [7:0] raw_bytes [0:2047];
     integer     started_tag  = -1;
     realtime    started_time = 0;
     integer     starts       = 0;
 
     task automatic send_raw(input integer length, input bit fcs_good, input integer error_at,
-                            input integer gap, input integer tag);
+                            input integer preamble_error, input integer gap, input integer tag);
         integer      slot;
         integer      k;
         reg   [17:0] entry;
@@ -231,15 +233,16 @@ module rgmii_phy #(
             next_slot        = (next_slot + 1) % 64;
             rec_seed[slot]   = 32'd0;
             rec_length[slot] = length - 4;
-            rec_kind[slot]   = error_at >= 0 ? KIND_RXER : fcs_good ? KIND_GOOD : KIND_FCS;
+            rec_kind[slot]   = error_at >= 0 || preamble_error >= 0 ? KIND_RXER :
+                               fcs_good ? KIND_GOOD : KIND_FCS;
             rec_state[slot]  = 0;
             rec_end[slot]    = 0;
             rec_loop[slot]   = 1'b0;
             rec_tag[slot]    = tag;
 
             for (k = 0; k < 7; k = k + 1)
-                stream.push_back({slot[5:0], 1'b0, (k == 0), 2'b10, 8'h55});
-            stream.push_back({slot[5:0], 2'b00, 2'b10, 8'hD5});
+                stream.push_back({slot[5:0], 1'b0, (k == 0), 1'b1, (k == preamble_error), 8'h55});
+            stream.push_back({slot[5:0], 2'b00, 1'b1, (preamble_error == 7), 8'hD5});
             for (k = 0; k < length; k = k + 1) begin
                 entry = {slot[5:0], (k == length - 1), 1'b0, 1'b1, (k == error_at), raw_bytes[k]};
                 stream.push_back(entry);

@@ -286,6 +286,9 @@ bool load_case(const std::string& path, Case& c) {
             const std::string& hex = event.args[4];
             if (!parse_number(event.args[3], 16, length) || hex.size() != 2 * length || length < 18)
                 return fail_setup("case line " + std::to_string(number) + " bad frame length");
+            int rxer, preamble;
+            if (!parse_rx_error(event.args[2], rxer, preamble))
+                return fail_setup("case line " + std::to_string(number) + " bad RX_ER byte");
             event.bytes.resize(length);
             for (size_t k = 0; k < length; ++k) {
                 uint64_t byte;
@@ -699,9 +702,8 @@ void Bench::feed_frame(int f, const Event& event) {
     frame.start = start;
     frame.bytes = event.bytes;
     frame.fcs_good = event.args[1] == "G";
-    uint64_t rxer;
-    parse_number(event.args[2], 16, rxer);
-    frame.rxer = rxer == 0xFFFF ? -1 : int(rxer);
+    int preamble;
+    parse_rx_error(event.args[2], frame.rxer, preamble);
     int length = int(frame.bytes.size());
     for (const RxWord& w : frame_words(frame, length, byte_done(start, length - 1), true, frame.fcs_good))
         feed.queue.push_back(w);

@@ -227,9 +227,13 @@ bool load_case(const std::string& path, Case& c) {
             bool word = (k == 0 && (event.kind == "GROUP" || event.kind == "FRAME" || event.kind == "LINK" ||
                                     event.kind == "CLOCK" || event.kind == "RESET" || event.kind == "PARAM")) ||
                         (k == 1 && event.kind == "FRAME");
-            bool hex = (event.kind == "FRAME" && k >= 2) || (event.kind == "GROUP" && k == 1) ||
+            bool hex = (event.kind == "FRAME" && k >= 3) || (event.kind == "GROUP" && k == 1) ||
                        event.kind == "BEGIN";
-            if (!word && !parse_number(a, hex ? 16 : 10, value))
+            int rxer, preamble;
+            if (event.kind == "FRAME" && k == 2) {
+                if (!parse_rx_error(a, rxer, preamble))
+                    numbers = false;
+            } else if (!word && !parse_number(a, hex ? 16 : 10, value))
                 numbers = false;
         }
         if (!numbers)
@@ -374,7 +378,7 @@ public:
 
     bool open(const std::string& path, int engines);
     int feed_next(int64_t* due, int* kind, int* feed, int* length, int* fcs_good, int* error_at,
-                  int* value, int* tag);
+                  int* preamble_error, int* value, int* tag);
     int host_next(int64_t* due, int* flags, int* transfers);
     void host_done(int index, double edge_ns, double word_ns);
     void host_read(int index, int word, uint32_t value);
@@ -494,9 +498,10 @@ HostEvent Bench::configure(uint64_t due) const {
 // Feed stream
 // ----------------------------------------------------------------------------
 int Bench::feed_next(int64_t* due, int* kind, int* feed, int* length, int* fcs_good, int* error_at,
-                     int* value, int* tag) {
+                     int* preamble_error, int* value, int* tag) {
     *feed = *length = *fcs_good = *value = *tag = 0;
     *error_at = -1;
+    *preamble_error = -1;
     while (next_feed < c.events.size() || next_parity < parity_faults.size()) {
         if (next_parity < parity_faults.size() &&
             (next_feed >= c.events.size() || parity_faults[next_parity].first <= c.events[next_feed].time)) {
@@ -515,8 +520,9 @@ int Bench::feed_next(int64_t* due, int* kind, int* feed, int* length, int* fcs_g
             *feed = event.args[0] == "B";
             *length = int(event.bytes.size());
             *fcs_good = event.args[1] == "G";
-            parse_number(event.args[2], 16, v1);
-            *error_at = v1 == 0xFFFF ? -1 : int(v1);
+            parse_rx_error(event.args[2], *error_at, *preamble_error);
+            if (*preamble_error >= 0)
+                *error_at = -1;
             *tag = event.frame;
             return 1;
         }
@@ -1204,9 +1210,9 @@ extern "C" {
 int r1_open(const char* path, int engines) { return bench.open(path, engines) ? 1 : 0; }
 
 int r1_feed_next(long long* due, int* kind, int* feed, int* length, int* fcs_good, int* error_at,
-                 int* value, int* tag) {
+                 int* preamble_error, int* value, int* tag) {
     int64_t when = 0;
-    int got = bench.feed_next(&when, kind, feed, length, fcs_good, error_at, value, tag);
+    int got = bench.feed_next(&when, kind, feed, length, fcs_good, error_at, preamble_error, value, tag);
     *due = when;
     return got;
 }

@@ -188,9 +188,11 @@ module r1_icarus;
                 else
                     phy_b.raw_bytes[k] = take();
             if (feed == 0)
-                phy_a.send_raw(length, good != 0, error_at, 12, -1);
+                phy_a.send_raw(length, good != 0, error_at < 0 ? -1 : error_at,
+                               error_at < -1 ? -2 - error_at : -1, 12, -1);
             else
-                phy_b.send_raw(length, good != 0, error_at, 12, -1);
+                phy_b.send_raw(length, good != 0, error_at < 0 ? -1 : error_at,
+                               error_at < -1 ? -2 - error_at : -1, 12, -1);
             kind = take();
         end
         check(kind == 0, $sformatf("stimulus record of kind %0d", kind));

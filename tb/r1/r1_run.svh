@@ -32,21 +32,21 @@
 
     task automatic feed_process();
         longint due;
-        integer kind, feed, length, fcs_good, error_at, value, tag;
+        integer kind, feed, length, fcs_good, error_at, preamble_error, value, tag;
         integer k;
         begin
-            while (r1_feed_next(due, kind, feed, length, fcs_good, error_at, value, tag) != 0) begin
+            while (r1_feed_next(due, kind, feed, length, fcs_good, error_at, preamble_error, value, tag) != 0) begin
                 wait_case(due);
                 case (kind)
                     FEED_FRAME:
                         if (feed == 0) begin
                             for (k = 0; k < length; k = k + 1)
                                 phy_a.raw_bytes[k] = 8'(r1_frame_byte(k));
-                            phy_a.send_raw(length, fcs_good != 0, error_at, 12, tag);
+                            phy_a.send_raw(length, fcs_good != 0, error_at, preamble_error, 12, tag);
                         end else begin
                             for (k = 0; k < length; k = k + 1)
                                 phy_b.raw_bytes[k] = 8'(r1_frame_byte(k));
-                            phy_b.send_raw(length, fcs_good != 0, error_at, 12, tag);
+                            phy_b.send_raw(length, fcs_good != 0, error_at, preamble_error, 12, tag);
                         end
                     FEED_LINK:
                         if (value == 0) begin

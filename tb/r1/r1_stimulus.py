@@ -17,6 +17,14 @@ LADDER_BASE = 0x0840
 WRITE, FRAME, END = 1, 2, 0
 
 
+def rx_error(field):
+    # data byte, -1 for none, -2 - n for preamble byte n (-9 the SFD)
+    if len(field) == 2 and field[0] == "P" and field[1] in "01234567":
+        return -2 - int(field[1])
+    error_at = int(field, 16)
+    return -1 if error_at == 0xFFFF else error_at
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__)
@@ -44,9 +52,7 @@ def main():
                 data = bytes.fromhex(args[4])
                 if len(data) != int(args[3], 16):
                     sys.exit("%s:%d: frame length" % (path, number))
-                error_at = int(args[2], 16)
-                frames.append((time, "AB".index(args[0]), args[1] == "G",
-                               -1 if error_at == 0xFFFF else error_at, data))
+                frames.append((time, "AB".index(args[0]), args[1] == "G", rx_error(args[2]), data))
             elif time > limit:
                 break
     if not frames:

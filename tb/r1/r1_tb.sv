@@ -13,7 +13,8 @@ module r1_tb;
     import "DPI-C" function int  r1_feed_next(output longint due_ns, output int kind,
                                               output int feed, output int length,
                                               output int fcs_good, output int error_at,
-                                              output int value, output int tag);
+                                              output int preamble_error, output int value,
+                                              output int tag);
     import "DPI-C" function int  r1_frame_byte(input int index);
     import "DPI-C" function void r1_frame_started(input int feed, input int tag, input real when_ps);
     import "DPI-C" function int  r1_host_next(output longint due_ns, output int flags,
