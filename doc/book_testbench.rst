@@ -46,8 +46,9 @@ FCS delay line, so the word of bytes *2k* and *2k + 1* reaches the book path
 ``RX_DELAY`` after byte *2k + 5* is complete, and the status word follows the
 last FCS byte by two byte times plus ``RX_DELAY``. The FCS is removed and the
 status word carries FCS good (bit 0) and RX_ER seen (bit 1), exactly as the
-hand-off MAC writes them. RX_ER is reported only in the status word, because
-the receive FIFO has no other place for it.
+hand-off MAC writes them. A frame with RX_ER on a data byte loses every data
+word from the one that holds that byte, and RX_ER on a preamble byte or the
+SFD leaves it no data word at all (specification section 4.1).
 
 Link, clock and reset lines act on the receive words as listed below. The
 book path has no link input, so a link loss is seen only through the frame

@@ -391,10 +391,15 @@ int bytes_received(uint64_t start, uint64_t cut, int length) {
 }
 
 // Words of one frame as the MAC writes them: a four-byte FCS delay line, two
-// bytes a word, the status word one byte time after the data.
+// bytes a word, the status word one byte time after the data. RX_ER ends
+// the data at the word that holds its byte, and RX_ER in the preamble or
+// SFD leaves none.
 std::vector<RxWord> frame_words(const RxFrame& f, int received, uint64_t end_pin, bool end, bool good) {
     std::vector<RxWord> words;
+    bool rxer = f.rxer >= 0 && f.rxer < received;
     int out = std::max(0, received - 4);
+    if (rxer && f.rxer < out)
+        out = f.rxer - f.rxer % 2;
     int index = 0;
     for (int k = 0; k + 1 < out; k += 2) {
         RxWord w;
@@ -413,7 +418,6 @@ std::vector<RxWord> frame_words(const RxFrame& f, int received, uint64_t end_pin
         words.push_back(w);
     }
     if (end) {
-        bool rxer = f.rxer >= 0 && f.rxer < received;
         RxWord w;
         w.avail = end_pin + 16 + options.rx_delay_ns;
         w.word  = 2u << 16 | (rxer ? 2u : 0u) | (good && !rxer ? 1u : 0u);
