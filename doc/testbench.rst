@@ -802,7 +802,7 @@ time-out and on an ``ERROR`` line from the RTL.
    Target        Run
    ============  ==============================================================
    smoke         thirteen feed cases, among them both load cases,
-                 ``deep_five_caches`` and ``first_copy_arrival``, and six host
+                 ``deep_five_caches`` and ``first_copy_arrival``, and seven host
                  cases (section 7.8)
    long          every case of ``tests/cases/feed``, ``tests/cases/book`` and
                  ``tests/cases/r1`` and the ``load_*`` cases of
@@ -889,6 +889,14 @@ The scenarios are listed below.
                     EXPECTED, GAPS_LOST and ENGINE_STATUS read before, while
                     off and after each resume and compared with values worked
                     out from the acceptance rules rather than from the model
+   host_rx_error    two adds at ``E`` on A with RX_ER on the fourth preamble
+                    byte, then two more with RX_ER on the first byte of the
+                    second add, each sent whole on B 3 us later, with
+                    RECORDS_A to GAPS_LOST and the receive counters of ports
+                    A and B read before and after each pair: RECORDS_A up by
+                    0 and then 1, RECORDS_B by 2 each time, DUPLICATES by 0
+                    and then 1, RX_ERRORS of port A by 1 each time, and B's
+                    arrival time published for every copy that A lost
    ===============  =============================================================
 
 7.8.1 Timestamp Discipline

@@ -61,7 +61,8 @@ FEEDS    = $(addprefix $(CASES)/,basic_mixed.case gap_one_feed.case clock_drop.c
                                  first_copy_arrival.case) \
            $(LOAD)/load_one.case $(LOAD)/load_ten.case
 SMOKE    = $(FEEDS) $(addprefix $(HOST)/,host_config.case host_lock_loss.case host_book_reset.case \
-                                           host_recovery.case host_groups.case host_accept.case)
+                                           host_recovery.case host_groups.case host_accept.case \
+                                           host_rx_error.case)
 PARALLEL ?= 3
 
 # ----------------------------------------------------------------------------

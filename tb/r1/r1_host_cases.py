@@ -240,6 +240,25 @@ def c_host_accept():
     return case
 
 
+# Feed A's times of the two frames with RX_ER, which the scenario reads
+# around. Feed B sends each frame 3 us later.
+RX_ERROR_A = (30000, 60000)
+
+
+def c_host_rx_error():
+    case = gen.Case("host_rx_error", 70, "Two adds at E on A with RX_ER on the fourth preamble byte, then two "
+                    "more with RX_ER on the first byte of the second, each sent whole on B 3 us later")
+    inst = case.instruments[0]
+    gw = case.gw
+    t = case.send(gen.book_up(case, inst, 2), 1000, count=4)
+    assert t < RX_ERROR_A[0] - 10000
+    for start, kind, ticks in zip(RX_ERROR_A, ("rxer_preamble3", "rxer_start1"), (5, 6)):
+        adds = [gw.add(inst, 0, gen.mid(inst) - ticks, 10), gw.add(inst, 1, gen.mid(inst) + ticks, 20)]
+        fault = lambda index, feed, packet, kind=kind: kind if feed == 0 else None
+        case.send(adds, start, offset=(0, 3000), count=2, fault=fault)
+    return case
+
+
 CASES = {
     "host_config":    c_host_config,
     "host_capture":   c_host_capture,
@@ -250,6 +269,7 @@ CASES = {
     "host_recovery":  c_host_recovery,
     "host_groups":    c_host_groups,
     "host_accept":    c_host_accept,
+    "host_rx_error":  c_host_rx_error,
 }
 
 

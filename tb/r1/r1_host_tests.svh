@@ -1289,6 +1289,75 @@
     endtask
 
     // ========================================================================
+    // Scenario: RX_ER on feed A's copy at E
+    // ========================================================================
+    // Feed A sends two adds at E at 30 us with RX_ER on its fourth preamble
+    // byte, and two more at 60 us with RX_ER on the first byte of the second
+    // add. Feed B sends each frame whole 3 us later. A releases nothing of
+    // the first frame and only the first add of the second, so B's copies
+    // pass where A lost them and only B's copy of that first add is a
+    // duplicate.
+    localparam longint RX_ERROR_A_NS [2] = '{30000, 60000};
+
+    // RECORDS_A to GAPS_LOST, then RX_FRAMES, RX_FCS_ERRORS and RX_ERRORS of
+    // ports A and B
+    localparam RX_ERROR_COUNTERS = 13;
+
+    task automatic rx_error_read(output longint values [RX_ERROR_COUNTERS]);
+        reg     [31:0] words [0:63];
+        integer        k;
+        begin
+            host_read(A_RECORDS_A, 7, words);
+            for (k = 0; k < 7; k = k + 1)
+                values[k] = words[k];
+            host_read(A_PORT, 3, words);
+            for (k = 0; k < 3; k = k + 1)
+                values[7 + k] = words[k];
+            host_read(A_PORT + 16'h20, 3, words);
+            for (k = 0; k < 3; k = k + 1)
+                values[10 + k] = words[k];
+        end
+    endtask
+
+    task automatic rx_error_expect(input string when, input longint previous [RX_ERROR_COUNTERS],
+                                   input longint current [RX_ERROR_COUNTERS],
+                                   input integer rise [RX_ERROR_COUNTERS]);
+        string names [RX_ERROR_COUNTERS] = '{"RECORDS_A", "RECORDS_B", "CRC_ERRORS_A", "CRC_ERRORS_B",
+                                             "DUPLICATES", "GAPS_FILLED", "GAPS_LOST", "port A RX_FRAMES",
+                                             "port A RX_FCS_ERRORS", "port A RX_ERRORS", "port B RX_FRAMES",
+                                             "port B RX_FCS_ERRORS", "port B RX_ERRORS"};
+        integer k;
+        begin
+            for (k = 0; k < RX_ERROR_COUNTERS; k = k + 1)
+                host_check(current[k] - previous[k] == rise[k],
+                           $sformatf("%s: %s rose by %0d (%0d to %0d), expected %0d", when, names[k],
+                                     current[k] - previous[k], previous[k], current[k], rise[k]));
+        end
+    endtask
+
+    task automatic scenario_rx_error();
+        longint previous [RX_ERROR_COUNTERS];
+        longint current  [RX_ERROR_COUNTERS];
+        begin
+            wait_case(RX_ERROR_A_NS[0] - 10000);
+            rx_error_read(previous);
+
+            wait_case(RX_ERROR_A_NS[0] + 15000);
+            rx_error_read(current);
+            rx_error_expect("RX_ER on A's fourth preamble byte", previous, current,
+                            '{0, 2, 0, 0, 0, 0, 0, 0, 0, 1, 1, 0, 0});
+
+            previous = current;
+            wait_case(RX_ERROR_A_NS[1] + 15000);
+            rx_error_read(current);
+            rx_error_expect("RX_ER on the first byte of A's second add", previous, current,
+                            '{1, 2, 0, 0, 1, 0, 0, 0, 0, 1, 1, 0, 0});
+            check_receive_counters(0, "current both RX_ER frames");
+            check_receive_counters(1, "current both RX_ER frames");
+        end
+    endtask
+
+    // ========================================================================
     // Dispatch
     // ========================================================================
     // A case whose name starts with host_ runs the scenario of that name
@@ -1321,6 +1390,7 @@
                 "host_book_reset": scenario_book_reset();
                 "host_groups":    scenario_groups();
                 "host_accept":    scenario_accept();
+                "host_rx_error":  scenario_rx_error();
                 default: ;
             endcase
             scenario_done = 1'b1;
