@@ -106,6 +106,10 @@ module tb_mac_port;
     integer   rxs_start  [0:1023];
     integer   rxs_len    [0:1023];
     reg [15:0] rxs_status [0:1023];
+    integer   rxs_mark   [0:1023];
+    integer   rxs_marks  [0:1023];
+    integer   cur_mark  = -1;
+    integer   cur_marks = 0;
     integer   rxs_count = 0;
     integer   rxs_ptr   = 0;
     integer   rxs_cur   = 0;
@@ -184,10 +188,14 @@ module tb_mac_port;
     // ========================================================================
     // Receive stream monitor
     // ========================================================================
+    // rxs_mark holds the data bytes ahead of a frame's first error marker,
+    // -1 for none, and rxs_marks counts its markers.
     always @(posedge clk_book)
-        if (rst_book)
-            rxs_cur = 0;
-        else if (rx_valid) begin
+        if (rst_book) begin
+            rxs_cur   = 0;
+            cur_mark  = -1;
+            cur_marks = 0;
+        end else if (rx_valid) begin
             if (rxs_cur == 0)
                 rxs_start[rxs_count] = rxs_ptr;
             case (rx_word[17:16])
@@ -205,10 +213,20 @@ module tb_mac_port;
                 2'd2: begin
                     rxs_len[rxs_count]    = rxs_cur;
                     rxs_status[rxs_count] = rx_word[15:0];
+                    rxs_mark[rxs_count]   = cur_mark;
+                    rxs_marks[rxs_count]  = cur_marks;
                     rxs_count = rxs_count + 1;
                     rxs_cur   = 0;
+                    cur_mark  = -1;
+                    cur_marks = 0;
                 end
-                default: fail("abort word on the receive stream");
+                default: begin
+                    if (rx_word[15:0] !== 16'd0)
+                        fail("error marker with bits 15:0 set");
+                    if (cur_marks == 0)
+                        cur_mark = rxs_cur;
+                    cur_marks = cur_marks + 1;
+                end
             endcase
         end
 
@@ -416,39 +434,30 @@ module tb_mac_port;
                          rxs_status[stream], status);
                 fail("receive status");
             end
+            if (rxs_marks[stream] != 0 && !status[1])
+                fail("error marker in a frame without RX_ER");
         end
     endtask
 
     // Stream frame of a sent frame with RX_ER on data byte error_at, or on
-    // the preamble or SFD when error_at is negative. Its data ends at the
-    // word that holds the error byte.
+    // the preamble or SFD when error_at is negative. It arrives whole, with
+    // one error marker ahead of the data word that holds the error byte.
     task automatic check_rx_error(input integer stream, input integer frame, input integer error_at,
                                   input [15:0] status);
-        integer i, kept;
+        integer mark;
         begin
-            kept = error_at < 0 ? 0 : error_at - error_at % 2;
-            if (rxs_len[stream] != kept) begin
-                $display("       stream frame %0d length %0d, expected %0d with RX_ER at %0d", stream,
-                         rxs_len[stream], kept, error_at);
-                fail("receive length after RX_ER");
-            end else
-                for (i = 0; i < kept; i = i + 1)
-                    if (rxs_mem[rxs_start[stream] + i] !== sent_mem[sent_start[frame] + i]) begin
-                        fail("receive data ahead of RX_ER");
-                        i = kept;
-                    end
-            if (rxs_status[stream] !== status) begin
-                $display("       stream frame %0d status %h, expected %h", stream,
-                         rxs_status[stream], status);
-                fail("receive status");
+            mark = error_at < 0 ? 0 : error_at - error_at % 2;
+            check_rx(stream, frame, status);
+            if (rxs_marks[stream] != 1 || rxs_mark[stream] != mark) begin
+                $display("       stream frame %0d: %0d markers, the first after %0d data bytes, expected one after %0d",
+                         stream, rxs_marks[stream], rxs_mark[stream], mark);
+                fail("receive error marker");
             end
         end
     endtask
 
-    // transmitted frame against the first length bytes of a sent frame
-    // (loopback)
-    task automatic check_loop_bytes(input integer pin_frame, input integer frame, input integer length,
-                                    input fcs_ok);
+    // transmitted frame against a sent frame (loopback)
+    task automatic check_loop(input integer pin_frame, input integer frame, input fcs_ok);
         integer i;
         begin
             txs_looped[pin_frame] = 1'b1;
@@ -456,21 +465,17 @@ module tb_mac_port;
                 fail("loopback preamble");
             if (txs_fcs_ok[pin_frame] !== fcs_ok)
                 fail("loopback FCS state");
-            if (txs_len[pin_frame] != length) begin
-                $display("       pin frame %0d length %0d, expected %0d of %0d sent", pin_frame,
-                         txs_len[pin_frame], length, sent_len[frame]);
+            if (txs_len[pin_frame] != sent_len[frame]) begin
+                $display("       pin frame %0d length %0d, sent %0d", pin_frame,
+                         txs_len[pin_frame], sent_len[frame]);
                 fail("loopback length");
             end else
-                for (i = 0; i < length; i = i + 1)
+                for (i = 0; i < sent_len[frame]; i = i + 1)
                     if (txs_mem[txs_start[pin_frame] + i] !== sent_mem[sent_start[frame] + i]) begin
                         fail("loopback data");
-                        i = length;
+                        i = sent_len[frame];
                     end
         end
-    endtask
-
-    task automatic check_loop(input integer pin_frame, input integer frame, input fcs_ok);
-        check_loop_bytes(pin_frame, frame, sent_len[frame], fcs_ok);
     endtask
 
     // transmitted frame against exp_mem, padded to 60 bytes
@@ -751,7 +756,7 @@ module tb_mac_port;
             check_loop(base_txs + 2, base_sent + 2, 1'b1);
             check_loop(base_txs + 3, base_sent + 3, 1'b0);
             check_loop(base_txs + 4, base_sent + 4, 1'b1);
-            check_loop_bytes(base_txs + 5, base_sent + 5, 500, 1'b0);
+            check_loop(base_txs + 5, base_sent + 5, 1'b0);
             check_loop(base_txs + 6, base_sent + 6, 1'b1);
             check_loop(base_txs + 7, base_sent + 7, 1'b1);
             check_loop(base_txs + 8, base_sent + 8, 1'b1);

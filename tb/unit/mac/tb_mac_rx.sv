@@ -143,14 +143,22 @@ module tb_mac_rx;
     integer    got_start  [0:4095];
     integer    got_len    [0:4095];
     reg [15:0] got_status [0:4095];
+    integer    got_mark   [0:4095];
+    integer    got_marks  [0:4095];
     integer    got_count = 0;
     integer    got_ptr   = 0;
     integer    got_cur   = 0;
+    integer    cur_mark  = -1;
+    integer    cur_marks = 0;
 
+    // got_mark holds the data bytes ahead of a frame's first error marker,
+    // -1 for none, and got_marks counts its markers.
     always @(posedge clk_book)
-        if (rd_reset)
-            got_cur = 0;
-        else if (rd_en) begin
+        if (rd_reset) begin
+            got_cur   = 0;
+            cur_mark  = -1;
+            cur_marks = 0;
+        end else if (rd_en) begin
             if (got_cur == 0)
                 got_start[got_count] = got_ptr;
             case (rd_data[17:16])
@@ -168,10 +176,20 @@ module tb_mac_rx;
                 2'd2: begin
                     got_len[got_count]    = got_cur;
                     got_status[got_count] = rd_data[15:0];
+                    got_mark[got_count]   = cur_mark;
+                    got_marks[got_count]  = cur_marks;
                     got_count = got_count + 1;
                     got_cur   = 0;
+                    cur_mark  = -1;
+                    cur_marks = 0;
                 end
-                default: fail("kind 3 from mac_rx");
+                default: begin
+                    if (rd_data[15:0] !== 16'd0)
+                        fail("error marker with bits 15:0 set");
+                    if (cur_marks == 0)
+                        cur_mark = got_cur;
+                    cur_marks = cur_marks + 1;
+                end
             endcase
         end
 
@@ -199,35 +217,28 @@ module tb_mac_rx;
                         fail("frame data");
                         i = n;
                     end
+            if (got_marks[got] != 0 && !status[1])
+                fail("error marker in a frame without RX_ER");
         end
     endtask
 
-    // A frame with RX_ER on data byte error_at, or on the preamble or SFD
-    // when error_at is negative, ends its data at the word that holds the
-    // error byte, so only the words ahead of it and the status arrive.
+    // A frame with RX_ER on byte error_at, counted from the first data byte,
+    // or on the preamble or SFD when error_at is negative, arrives whole with
+    // one error marker ahead of the first data word that holds a byte with
+    // RX_ER, word 0 for the preamble and SFD. RX_ER in the FCS of an even
+    // frame leaves no data word to mark.
     task automatic check_error_frame(input integer got, input integer frame, input integer error_at,
                                      input [15:0] status);
-        integer i, n, kept;
+        integer mark;
         begin
-            kept = error_at < 0 ? 0 : error_at - error_at % 2;
-            if (kept > sent_len[frame])
-                kept = sent_len[frame];
-            if (got_status[got] !== status) begin
-                $display("       frame %0d with RX_ER at %0d: status %h, expected %h", got, error_at,
-                         got_status[got], status);
-                fail("status word after RX_ER");
+            mark = error_at < 0 ? 0 : error_at - error_at % 2;
+            check_frame(got, frame, status);
+            if (mark < sent_len[frame] ? got_marks[got] != 1 || got_mark[got] != mark : got_marks[got] != 0) begin
+                $display("       frame %0d with RX_ER at %0d: %0d markers, the first after %0d data bytes, expected %0s %0d",
+                         got, error_at, got_marks[got], got_mark[got],
+                         mark < sent_len[frame] ? "one after" : "none,", mark);
+                fail("error marker");
             end
-            n = got_len[got];
-            if (n != kept) begin
-                $display("       frame %0d with RX_ER at %0d: %0d data bytes, expected %0d of %0d", got,
-                         error_at, n, kept, sent_len[frame]);
-                fail("data words after RX_ER");
-            end else
-                for (i = 0; i < n; i = i + 1)
-                    if (got_mem[got_start[got] + i] !== sent_mem[sent_start[frame] + i]) begin
-                        fail("data ahead of RX_ER");
-                        i = n;
-                    end
         end
     endtask
 
@@ -292,7 +303,7 @@ module tb_mac_rx;
         check_frame(base_got + 4, base_sent + 4, 16'h0001);
 
         // --------------------------------------------------------------------
-        // RX_ER position against the words written
+        // RX_ER position against the error marker
         // --------------------------------------------------------------------
         // Preamble byte 3, the SFD, data bytes 0, 1, 20, 21 and 45, the last
         // data byte of an odd frame (its one-byte word) and of an even
