@@ -46,9 +46,10 @@ FCS delay line, so the word of bytes *2k* and *2k + 1* reaches the book path
 ``RX_DELAY`` after byte *2k + 5* is complete, and the status word follows the
 last FCS byte by two byte times plus ``RX_DELAY``. The FCS is removed and the
 status word carries FCS good (bit 0) and RX_ER seen (bit 1), exactly as the
-hand-off MAC writes them. A frame with RX_ER on a data byte loses every data
-word from the one that holds that byte, and RX_ER on a preamble byte or the
-SFD leaves it no data word at all (specification section 4.1).
+hand-off MAC writes them. A frame with RX_ER gets one error marker (kind 3)
+a byte time ahead of the first word that holds a byte with RX_ER, or ahead
+of word 0 after RX_ER on a preamble byte or the SFD (specification sections
+4.1 and 7.2).
 
 Link, clock and reset lines act on the receive words as listed below. The
 book path has no link input, so a link loss is seen only through the frame

@@ -391,17 +391,27 @@ int bytes_received(uint64_t start, uint64_t cut, int length) {
 }
 
 // Words of one frame as the MAC writes them: a four-byte FCS delay line, two
-// bytes a word, the status word one byte time after the data. RX_ER ends
-// the data at the word that holds its byte, and RX_ER in the preamble or
-// SFD leaves none.
+// bytes a word, the status word one byte time after the data. An error
+// marker goes one byte time ahead of the first word of bytes 2k and 2k + 1
+// that holds a byte with RX_ER, or of word 0 after RX_ER on a preamble byte
+// or the SFD.
 std::vector<RxWord> frame_words(const RxFrame& f, int received, uint64_t end_pin, bool end, bool good) {
     std::vector<RxWord> words;
     bool rxer = f.rxer >= 0 && f.rxer < received;
     int out = std::max(0, received - 4);
-    if (rxer && f.rxer < out)
-        out = f.rxer - f.rxer % 2;
+    int mark = rxer && f.rxer - f.rxer % 2 < out ? f.rxer - f.rxer % 2 : -1;
     int index = 0;
-    for (int k = 0; k + 1 < out; k += 2) {
+    for (int k = 0; k < out; k += 2) {
+        if (k == mark) {
+            RxWord w;
+            w.avail = byte_done(f.start, k + 4) + options.rx_delay_ns;
+            w.word  = 3u << 16;
+            w.frame = f.id;
+            w.index = index++;
+            words.push_back(w);
+        }
+        if (k + 1 == out)
+            break;
         RxWord w;
         w.avail = byte_done(f.start, k + 5) + options.rx_delay_ns;
         w.word  = uint32_t(f.bytes[k]) << 8 | f.bytes[k + 1];
@@ -420,7 +430,7 @@ std::vector<RxWord> frame_words(const RxFrame& f, int received, uint64_t end_pin
     if (end) {
         RxWord w;
         w.avail = end_pin + 16 + options.rx_delay_ns;
-        w.word  = 2u << 16 | (rxer ? 2u : 0u) | (good && !rxer ? 1u : 0u);
+        w.word  = 2u << 16 | (rxer ? 2u : 0u) | (good ? 1u : 0u);
         w.frame = f.id;
         w.index = index++;
         words.push_back(w);
@@ -735,7 +745,7 @@ void Bench::feed_cut(int f, uint64_t when, bool link) {
         for (const RxWord& w : words) {
             if (w.index < frame.delivered)
                 continue;
-            if (!link && (w.word >> 16) != 0)
+            if (!link && ((w.word >> 16) == 1 || (w.word >> 16) == 2))
                 continue;
             if (!link && w.avail > when + options.rx_delay_ns)
                 continue;
@@ -896,7 +906,7 @@ void Bench::drive_inputs() {
             feed.queue.pop_front();
             valid = true;
             word = w.word;
-            feed.book_in_frame = (w.word >> 17) == 0;
+            feed.book_in_frame = (w.word >> 16) != 2;
             for (RxFrame& frame : feed.frames)
                 if (frame.id == w.frame)
                     frame.delivered = std::max(frame.delivered, w.index + 1);
