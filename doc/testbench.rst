@@ -619,7 +619,8 @@ listed below.
    Line                Action
    ==================  =============================================================
    ``FRAME``           the bytes, from the preamble on, starting at the next
-                       receive data slot of the feed's PHY, RX_ER on the given byte
+                       receive data slot of the feed's PHY, RX_ER on the given
+                       data or preamble byte
    ``LINK f 0``        the rest of the frame on the wire is not sent
    ``LINK f 1``        none, no frame starts while the link is down
    ``CLOCK f 0/1``     the PHY's receive clock stops or runs again
@@ -751,8 +752,9 @@ its own from the model.
                                            returns the request edge of the last word
    ``host_read(a, w, data)``               reads ``w`` words from address ``a``
    ``phy_a/b.raw_bytes``, ``send_raw``     a frame from the destination MAC to the FCS
-                                           (length, FCS good, RX_ER byte or -1, gap in
-                                           bytes, tag)
+                                           (length, FCS good, RX_ER data byte or -1,
+                                           RX_ER preamble byte or -1 with 7 the SFD,
+                                           gap in bytes, tag)
    ``phy_a/b.cut_wire()``                  cuts the frame on the wire
    ``phy_a/b.clock_run``                   stops or starts the receive clock
    ``sram_o.flip(a, mask)``                inverts bits of a stored order-table word
@@ -800,7 +802,7 @@ time-out and on an ``ERROR`` line from the RTL.
    Target        Run
    ============  ==============================================================
    smoke         thirteen feed cases, among them both load cases,
-                 ``deep_five_caches`` and ``first_copy_arrival``, and six host
+                 ``deep_five_caches`` and ``first_copy_arrival``, and seven host
                  cases (section 7.8)
    long          every case of ``tests/cases/feed``, ``tests/cases/book`` and
                  ``tests/cases/r1`` and the ``load_*`` cases of
@@ -887,6 +889,14 @@ The scenarios are listed below.
                     EXPECTED, GAPS_LOST and ENGINE_STATUS read before, while
                     off and after each resume and compared with values worked
                     out from the acceptance rules rather than from the model
+   host_rx_error    two adds at ``E`` on A with RX_ER on the fourth preamble
+                    byte, then two more with RX_ER on the first byte of the
+                    second add, each sent whole on B 3 us later, with
+                    RECORDS_A to GAPS_LOST and the receive counters of ports
+                    A and B read before and after each pair: RECORDS_A up by
+                    0 and then 1, RECORDS_B by 2 each time, DUPLICATES by 0
+                    and then 1, RX_ERRORS of port A by 1 each time, and B's
+                    arrival time published for every copy that A lost
    ===============  =============================================================
 
 7.8.1 Timestamp Discipline

@@ -106,6 +106,10 @@ module tb_mac_port;
     integer   rxs_start  [0:1023];
     integer   rxs_len    [0:1023];
     reg [15:0] rxs_status [0:1023];
+    integer   rxs_mark   [0:1023];
+    integer   rxs_marks  [0:1023];
+    integer   cur_mark  = -1;
+    integer   cur_marks = 0;
     integer   rxs_count = 0;
     integer   rxs_ptr   = 0;
     integer   rxs_cur   = 0;
@@ -184,10 +188,14 @@ module tb_mac_port;
     // ========================================================================
     // Receive stream monitor
     // ========================================================================
+    // rxs_mark holds the data bytes ahead of a frame's first error marker,
+    // -1 for none, and rxs_marks counts its markers.
     always @(posedge clk_book)
-        if (rst_book)
-            rxs_cur = 0;
-        else if (rx_valid) begin
+        if (rst_book) begin
+            rxs_cur   = 0;
+            cur_mark  = -1;
+            cur_marks = 0;
+        end else if (rx_valid) begin
             if (rxs_cur == 0)
                 rxs_start[rxs_count] = rxs_ptr;
             case (rx_word[17:16])
@@ -205,10 +213,20 @@ module tb_mac_port;
                 2'd2: begin
                     rxs_len[rxs_count]    = rxs_cur;
                     rxs_status[rxs_count] = rx_word[15:0];
+                    rxs_mark[rxs_count]   = cur_mark;
+                    rxs_marks[rxs_count]  = cur_marks;
                     rxs_count = rxs_count + 1;
                     rxs_cur   = 0;
+                    cur_mark  = -1;
+                    cur_marks = 0;
                 end
-                default: fail("abort word on the receive stream");
+                default: begin
+                    if (rx_word[15:0] !== 16'd0)
+                        fail("error marker with bits 15:0 set");
+                    if (cur_marks == 0)
+                        cur_mark = rxs_cur;
+                    cur_marks = cur_marks + 1;
+                end
             endcase
         end
 
@@ -416,6 +434,25 @@ module tb_mac_port;
                          rxs_status[stream], status);
                 fail("receive status");
             end
+            if (rxs_marks[stream] != 0 && !status[1])
+                fail("error marker in a frame without RX_ER");
+        end
+    endtask
+
+    // Stream frame of a sent frame with RX_ER on data byte error_at, or on
+    // the preamble or SFD when error_at is negative. It arrives whole, with
+    // one error marker ahead of the data word that holds the error byte.
+    task automatic check_rx_error(input integer stream, input integer frame, input integer error_at,
+                                  input [15:0] status);
+        integer mark;
+        begin
+            mark = error_at < 0 ? 0 : error_at - error_at % 2;
+            check_rx(stream, frame, status);
+            if (rxs_marks[stream] != 1 || rxs_mark[stream] != mark) begin
+                $display("       stream frame %0d: %0d markers, the first after %0d data bytes, expected one after %0d",
+                         stream, rxs_marks[stream], rxs_mark[stream], mark);
+                fail("receive error marker");
+            end
         end
     endtask
 
@@ -608,10 +645,10 @@ module tb_mac_port;
         check_rx(base_rxs + 1, base_sent + 1, 16'h0001);
         check_rx(base_rxs + 2, base_sent + 2, 16'h0001);
         check_rx(base_rxs + 3, base_sent + 3, 16'h0000);
-        check_rx(base_rxs + 4, base_sent + 4, 16'h0003);
+        check_rx_error(base_rxs + 4, base_sent + 4, 20, 16'h0003);
         check_rx(base_rxs + 5, base_sent + 5, 16'h0001);
-        check_rx(base_rxs + 6, base_sent + 6, 16'h0003);
-        check_rx(base_rxs + 7, base_sent + 7, 16'h0003);
+        check_rx_error(base_rxs + 6, base_sent + 6, -1, 16'h0003);
+        check_rx_error(base_rxs + 7, base_sent + 7, -1, 16'h0003);
         expect_reg(RX_FRAMES,     4, "RX_FRAMES");
         expect_reg(RX_FCS_ERRORS, 1, "RX_FCS_ERRORS");
         expect_reg(RX_ERRORS,     3, "RX_ERRORS");

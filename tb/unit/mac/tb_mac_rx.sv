@@ -105,7 +105,8 @@ module tb_mac_rx;
     integer   preamble_error = -1;
     reg [7:0] error_value    = 8'h55;
 
-    // Data bytes 0 and 1 carry the frame number.
+    // Data bytes 0 and 1 carry the frame number. error_at counts from the
+    // first data byte, and the FCS bytes follow the data.
     task automatic send_frame(input integer length, input integer bad_fcs,
                               input integer error_at, input integer preamble);
         integer i;
@@ -129,7 +130,7 @@ module tb_mac_rx;
             for (i = 0; i < length; i = i + 1)
                 phy_byte(sent_mem[sent_start[sent_count-1] + i], 1'b1, i == error_at);
             for (i = 0; i < 4; i = i + 1)
-                phy_byte(c[8*i +: 8], 1'b1, 1'b0);
+                phy_byte(c[8*i +: 8], 1'b1, length + i == error_at);
             for (i = 0; i < 12; i = i + 1)
                 phy_byte(8'h00, 1'b0, 1'b0);
         end
@@ -142,14 +143,22 @@ module tb_mac_rx;
     integer    got_start  [0:4095];
     integer    got_len    [0:4095];
     reg [15:0] got_status [0:4095];
+    integer    got_mark   [0:4095];
+    integer    got_marks  [0:4095];
     integer    got_count = 0;
     integer    got_ptr   = 0;
     integer    got_cur   = 0;
+    integer    cur_mark  = -1;
+    integer    cur_marks = 0;
 
+    // got_mark holds the data bytes ahead of a frame's first error marker,
+    // -1 for none, and got_marks counts its markers.
     always @(posedge clk_book)
-        if (rd_reset)
-            got_cur = 0;
-        else if (rd_en) begin
+        if (rd_reset) begin
+            got_cur   = 0;
+            cur_mark  = -1;
+            cur_marks = 0;
+        end else if (rd_en) begin
             if (got_cur == 0)
                 got_start[got_count] = got_ptr;
             case (rd_data[17:16])
@@ -167,10 +176,20 @@ module tb_mac_rx;
                 2'd2: begin
                     got_len[got_count]    = got_cur;
                     got_status[got_count] = rd_data[15:0];
+                    got_mark[got_count]   = cur_mark;
+                    got_marks[got_count]  = cur_marks;
                     got_count = got_count + 1;
                     got_cur   = 0;
+                    cur_mark  = -1;
+                    cur_marks = 0;
                 end
-                default: fail("kind 3 from mac_rx");
+                default: begin
+                    if (rd_data[15:0] !== 16'd0)
+                        fail("error marker with bits 15:0 set");
+                    if (cur_marks == 0)
+                        cur_mark = got_cur;
+                    cur_marks = cur_marks + 1;
+                end
             endcase
         end
 
@@ -198,6 +217,28 @@ module tb_mac_rx;
                         fail("frame data");
                         i = n;
                     end
+            if (got_marks[got] != 0 && !status[1])
+                fail("error marker in a frame without RX_ER");
+        end
+    endtask
+
+    // A frame with RX_ER on byte error_at, counted from the first data byte,
+    // or on the preamble or SFD when error_at is negative, arrives whole with
+    // one error marker ahead of the first data word that holds a byte with
+    // RX_ER, word 0 for the preamble and SFD. RX_ER in the FCS of an even
+    // frame leaves no data word to mark.
+    task automatic check_error_frame(input integer got, input integer frame, input integer error_at,
+                                     input [15:0] status);
+        integer mark;
+        begin
+            mark = error_at < 0 ? 0 : error_at - error_at % 2;
+            check_frame(got, frame, status);
+            if (mark < sent_len[frame] ? got_marks[got] != 1 || got_mark[got] != mark : got_marks[got] != 0) begin
+                $display("       frame %0d with RX_ER at %0d: %0d markers, the first after %0d data bytes, expected %0s %0d",
+                         got, error_at, got_marks[got], got_mark[got],
+                         mark < sent_len[frame] ? "one after" : "none,", mark);
+                fail("error marker");
+            end
         end
     endtask
 
@@ -230,7 +271,7 @@ module tb_mac_rx;
         check_frame(base_got + 0, base_sent + 0, 16'h0001);
         check_frame(base_got + 1, base_sent + 1, 16'h0001);
         check_frame(base_got + 2, base_sent + 2, 16'h0000);
-        check_frame(base_got + 3, base_sent + 3, 16'h0003);
+        check_error_frame(base_got + 3, base_sent + 3, 9, 16'h0003);
         check_frame(base_got + 4, base_sent + 4, 16'h0001);
         check_frame(base_got + 5, base_sent + 5, 16'h0001);
 
@@ -255,11 +296,52 @@ module tb_mac_rx;
         wait_idle;
         if (got_count != base_got + 5)
             fail("frame count with RX_ER ahead of the data");
-        check_frame(base_got + 0, base_sent + 0, 16'h0003);
-        check_frame(base_got + 1, base_sent + 1, 16'h0003);
-        check_frame(base_got + 2, base_sent + 2, 16'h0003);
-        check_frame(base_got + 3, base_sent + 3, 16'h0002);
+        check_error_frame(base_got + 0, base_sent + 0, -1, 16'h0003);
+        check_error_frame(base_got + 1, base_sent + 1, -1, 16'h0003);
+        check_error_frame(base_got + 2, base_sent + 2, -1, 16'h0003);
+        check_error_frame(base_got + 3, base_sent + 3, -1, 16'h0002);
         check_frame(base_got + 4, base_sent + 4, 16'h0001);
+
+        // --------------------------------------------------------------------
+        // RX_ER position against the error marker
+        // --------------------------------------------------------------------
+        // Preamble byte 3, the SFD, data bytes 0, 1, 20, 21 and 45, the last
+        // data byte of an odd frame (its one-byte word) and of an even
+        // frame, and the FCS of an even frame, with a good FCS, then data
+        // byte 30 with a bad one.
+        $display("RX_ER position");
+        base_sent = sent_count;
+        base_got  = got_count;
+        preamble_error = 3;
+        send_frame(64, 0, -1, 7);
+        preamble_error = 7;
+        send_frame(64, 0, -1, 7);
+        preamble_error = -1;
+        send_frame(64, 0, 0, 7);
+        send_frame(64, 0, 1, 7);
+        send_frame(64, 0, 20, 7);
+        send_frame(64, 0, 21, 7);
+        send_frame(65, 0, 45, 7);
+        send_frame(65, 0, 64, 7);
+        send_frame(64, 0, 63, 7);
+        send_frame(64, 0, 66, 7);
+        send_frame(64, 1, 30, 7);
+        send_frame(64, 0, -1, 7);
+        wait_idle;
+        if (got_count != base_got + 12)
+            fail("frame count with RX_ER at each position");
+        check_error_frame(base_got + 0,  base_sent + 0,  -1, 16'h0003);
+        check_error_frame(base_got + 1,  base_sent + 1,  -1, 16'h0003);
+        check_error_frame(base_got + 2,  base_sent + 2,  0,  16'h0003);
+        check_error_frame(base_got + 3,  base_sent + 3,  1,  16'h0003);
+        check_error_frame(base_got + 4,  base_sent + 4,  20, 16'h0003);
+        check_error_frame(base_got + 5,  base_sent + 5,  21, 16'h0003);
+        check_error_frame(base_got + 6,  base_sent + 6,  45, 16'h0003);
+        check_error_frame(base_got + 7,  base_sent + 7,  64, 16'h0003);
+        check_error_frame(base_got + 8,  base_sent + 8,  63, 16'h0003);
+        check_error_frame(base_got + 9,  base_sent + 9,  66, 16'h0003);
+        check_error_frame(base_got + 10, base_sent + 10, 30, 16'h0002);
+        check_frame(base_got + 11, base_sent + 11, 16'h0001);
 
         // --------------------------------------------------------------------
         // Malformed starts: no SFD, a stray byte, a 3-byte runt
