@@ -914,8 +914,9 @@ cycle.
    1     one byte in 15:8, the last data byte of an odd-length frame
    2     end of frame, receive status (receive FIFO) or send (transmit FIFO)
    3     receive FIFO: error marker, bits 15:0 zero, at most one a frame,
-         ahead of the first data word that holds a byte with RX_ER;
-         transmit FIFO: end of frame, abort
+         ahead of the first data word that holds a byte with RX_ER, or
+         ahead of the one-byte word of an odd-length frame whose first FCS
+         byte has it; transmit FIFO: end of frame, abort
    ====  ===================================================================
 
 In the transmit FIFO, bit 0 of an end or abort word is set for a looped
