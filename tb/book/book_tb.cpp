@@ -286,6 +286,9 @@ bool load_case(const std::string& path, Case& c) {
             const std::string& hex = event.args[4];
             if (!parse_number(event.args[3], 16, length) || hex.size() != 2 * length || length < 18)
                 return fail_setup("case line " + std::to_string(number) + " bad frame length");
+            int rxer, preamble;
+            if (!parse_rx_error(event.args[2], rxer, preamble))
+                return fail_setup("case line " + std::to_string(number) + " bad RX_ER byte");
             event.bytes.resize(length);
             for (size_t k = 0; k < length; ++k) {
                 uint64_t byte;
@@ -388,12 +391,27 @@ int bytes_received(uint64_t start, uint64_t cut, int length) {
 }
 
 // Words of one frame as the MAC writes them: a four-byte FCS delay line, two
-// bytes a word, the status word one byte time after the data.
+// bytes a word, the status word one byte time after the data. An error
+// marker goes one byte time ahead of the first word of bytes 2k and 2k + 1
+// that holds a byte with RX_ER, or of word 0 after RX_ER on a preamble byte
+// or the SFD.
 std::vector<RxWord> frame_words(const RxFrame& f, int received, uint64_t end_pin, bool end, bool good) {
     std::vector<RxWord> words;
+    bool rxer = f.rxer >= 0 && f.rxer < received;
     int out = std::max(0, received - 4);
+    int mark = rxer && f.rxer - f.rxer % 2 < out ? f.rxer - f.rxer % 2 : -1;
     int index = 0;
-    for (int k = 0; k + 1 < out; k += 2) {
+    for (int k = 0; k < out; k += 2) {
+        if (k == mark) {
+            RxWord w;
+            w.avail = byte_done(f.start, k + 4) + options.rx_delay_ns;
+            w.word  = 3u << 16;
+            w.frame = f.id;
+            w.index = index++;
+            words.push_back(w);
+        }
+        if (k + 1 == out)
+            break;
         RxWord w;
         w.avail = byte_done(f.start, k + 5) + options.rx_delay_ns;
         w.word  = uint32_t(f.bytes[k]) << 8 | f.bytes[k + 1];
@@ -410,10 +428,9 @@ std::vector<RxWord> frame_words(const RxFrame& f, int received, uint64_t end_pin
         words.push_back(w);
     }
     if (end) {
-        bool rxer = f.rxer >= 0 && f.rxer < received;
         RxWord w;
         w.avail = end_pin + 16 + options.rx_delay_ns;
-        w.word  = 2u << 16 | (rxer ? 2u : 0u) | (good && !rxer ? 1u : 0u);
+        w.word  = 2u << 16 | (rxer ? 2u : 0u) | (good ? 1u : 0u);
         w.frame = f.id;
         w.index = index++;
         words.push_back(w);
@@ -699,9 +716,8 @@ void Bench::feed_frame(int f, const Event& event) {
     frame.start = start;
     frame.bytes = event.bytes;
     frame.fcs_good = event.args[1] == "G";
-    uint64_t rxer;
-    parse_number(event.args[2], 16, rxer);
-    frame.rxer = rxer == 0xFFFF ? -1 : int(rxer);
+    int preamble;
+    parse_rx_error(event.args[2], frame.rxer, preamble);
     int length = int(frame.bytes.size());
     for (const RxWord& w : frame_words(frame, length, byte_done(start, length - 1), true, frame.fcs_good))
         feed.queue.push_back(w);
@@ -729,7 +745,7 @@ void Bench::feed_cut(int f, uint64_t when, bool link) {
         for (const RxWord& w : words) {
             if (w.index < frame.delivered)
                 continue;
-            if (!link && (w.word >> 16) != 0)
+            if (!link && ((w.word >> 16) == 1 || (w.word >> 16) == 2))
                 continue;
             if (!link && w.avail > when + options.rx_delay_ns)
                 continue;
@@ -890,7 +906,7 @@ void Bench::drive_inputs() {
             feed.queue.pop_front();
             valid = true;
             word = w.word;
-            feed.book_in_frame = (w.word >> 17) == 0;
+            feed.book_in_frame = (w.word >> 16) != 2;
             for (RxFrame& frame : feed.frames)
                 if (frame.id == w.frame)
                     frame.delivered = std::max(frame.delivered, w.index + 1);
