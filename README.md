@@ -61,17 +61,17 @@ made them. Runs that decided something have a record under `runs/`.
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
 | Release one closure | every clock met, hold too, on seed 1 and one other, no allow-fail | not met: best clk_book 80.05 MHz (13997a9 seed 2, with clk_sram 153.52 and clk_tx 116.82 failing); at 9620b7c seeds 1 to 4 clk_book 76.84, 75.65, 74.40 and 75.30 MHz, clk_sram 181.06, 176.93, 177.68 and 173.37 MHz (pass), clk_tx 122.87, 116.47, 126.02 and 130.48 MHz, so only clk_book misses on seeds 3 and 4; hold and every crossing pass on every routed seed; seeds 1, 3 and 4 at 13997a9 hit the 10,800 s limit, and the seeds at f53bac8 had not finished | 13997a9 and 9620b7c, `make pnr-seedN timing-seedN BUILD=build/r1... SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10" PNR_OPTIONS=--timing-allow-fail`, `runs/release1-stages` |
-| Release one size | buyer about 54,000 LUTs (plan 64,000) | 41,968 LUT4, 5,710 carry cells, 736 LUT RAM cells, 43,087 FF, 138 EBR after synthesis (53,388 LUTs counting a carry cell as two); 41,856 LUT4 at 13997a9 and 41,791 at 5e1c8f4 | 9620b7c, `make synth BUILD=build/r1b SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10"`, `runs/release1-stages` |
-| Release one packed | | 59,849 logic cells (71 %); 59,737 at 13997a9 and 59,721 at faad6cc | 9620b7c, nextpnr log of `make pnr-seed2`, `runs/release1-stages` |
+| Release one size | buyer about 54,000 LUTs (plan 64,000) | 41,943 LUT4, 5,710 carry cells, 736 LUT RAM cells, 43,153 FF, 138 EBR after synthesis (53,363 LUTs counting a carry cell as two); 41,968 LUT4 at 9620b7c | 55b0832, `make synth BUILD=build/r1 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10"`, `runs/first-copy-rx-error` |
+| Release one packed | | 59,824 logic cells (71 %); 59,849 at 9620b7c and 59,737 at 13997a9 | 55b0832, nextpnr log of `make pnr-seed1`, `runs/first-copy-rx-error` |
 | Release two | every clock met | not placed: 45,595 LUT4, 6,201 carry cells, 836 LUT RAM cells, 148 EBR after synthesis (57,997 LUTs counting a carry cell as two), 65,222 logic cells (77 %) after packing; 44,544 LUT4 and 62,803 cells at 878f9e7 | 516a5df, `make synth pack BUILD=build/r2 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` |
 | clk_sram in release one | 166.67 MHz, every sram crossing within its bound | 181.06, 176.93, 177.68 and 173.37 MHz on seeds 1 to 4 at 9620b7c (153.52 on seed 2 at 13997a9); widest sram-to-book crossing 4.387 ns against 5.80 ns; pad routes not read | 9620b7c, `runs/release1-stages` |
-| Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | all four seeds pass the timing check: clk_book 126.45, 119.35, 114.00 and 122.14 MHz, clk_sram 203.09, 211.06, 224.32 and 216.45 MHz, clk_tx 138.52, 147.25, 141.32 and 138.62 MHz; worst hold 0.317 ns, widest single-bit crossing 4.074 ns against 5.80 | d2456ef, `make pnr-seedN timing-seedN BUILD=build/ho` and `check_timing.py release`, `runs/release1-stages` |
-| Hand-off image size | | 10,104 LUT4 and 10,561 logic cells after packing (12 %), 15 EBR, 219 pins | d2456ef, seed 1 of `build/ho` |
-| Bitstream | packs | 1,962,495 bytes from the hand-off image, seed 1 (no release-one bitstream, since no release-one seed meets every clock) | d2456ef, `ecppack` of the seed-1 configuration of `build/ho` |
+| Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | all four seeds pass the timing check: clk_book 123.15, 127.10, 124.69 and 127.29 MHz, clk_sram 196.81, 204.71, 201.53 and 199.20 MHz, clk_tx 142.51, 144.36, 142.21 and 140.33 MHz, receive clocks 155.28 to 183.25 MHz; worst hold 0.317 ns, widest single-bit crossing 3.945 ns against 5.80; the netlist is unchanged at 55b0832 | 7269bf3, `make pnr-seedN timing-seedN BUILD=build/ho` and `check_timing.py release`, `runs/first-copy-rx-error` |
+| Hand-off image size | | 10,296 LUT4 and 10,753 logic cells after packing (12 %), 15 EBR, 219 pins; 10,561 cells at d2456ef | 7269bf3, seed 1 of `build/ho` |
+| Bitstream | packs | 1,962,495 bytes from the hand-off image, seed 1 (no release-one bitstream, since no release-one seed meets every clock) | 7269bf3, `ecppack` of the seed-1 configuration of `build/ho` |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | 0fa6f3b, `make pins`, `make pins-selftest` |
-| CI | under 20 minutes, green | 28 passed, 0 failed in 588 s (10 min), with release-one routes beside it; the same at c6d9993 in 573 s | 0f620c9, `.ci/run` from a fresh clone with an empty HOME |
-| Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (with the `pps_seen` clear and RX_ER on a preamble byte), the same at faad6cc | c6d9993, `make tb` in the fresh-clone CI run |
-| Release one at the pins, smoke | passes | 339,711 passed, 0 failed, 224 s (with `first_copy_arrival`, the acceptance cases and `host_accept`); 339,866 at 5e1c8f4 before the register stages, whose probe sees fewer slot states | c6d9993, `make r1-smoke` in the fresh-clone CI run |
+| CI | under 20 minutes, green | 28 passed, 0 failed in 720 s (12 min), with four release-one routes and the long run of release one beside it; 588 s at 0f620c9 | 974c3e7, `.ci/run` from a fresh clone with an empty HOME |
+| Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (looped RX_ER frames arrive whole and aborted, as before the error marker) | 974c3e7, `make tb` in the fresh-clone CI run |
+| Release one at the pins, smoke | passes | 340,310 passed, 0 failed, 284 s (with `host_rx_error`: RX_ER on a preamble byte and on a message of feed A, whose records pass from feed B; 593 passed and 7 failed on the RTL of 94ca8a2); 339,711 at c6d9993 | 974c3e7, `make r1-smoke` in the fresh-clone CI run, `runs/first-copy-rx-error` |
 | Release one at the pins, every case | passes | every case passes in the long run (6,050,138 checks, the eleven-engine cases on the eleven-engine image: `engines11` 3,422, `load_fcs_wait_e11` 9,842 and `load_hold_skew_e11` 9,825, worst lag 35.97 µs) and with feed A 100 ppm slow and B 100 ppm fast (6,027,022); `feed_skew_limit` (single losses filled by a feed 6.6 µs behind, then lost with it 8.0 µs behind, either side of the 7.0 µs skew limit) passes with 2,624 checks; the self-test catches all 13 broken inputs, the planted RTL fault and the 8 host-scenario faults | 4b0b70d, `make r1-long` |
 | Latency at the pins, isolated add, modify, execute, delete | 1 µs | 646 to 661 ns (adds), 649 to 683 ns (modifies), 648 to 660 ns (executes), 647 to 660 ns (deletes), from the last byte at the feed pins to the first byte on port C | 4b0b70d, case `latency_isolated` in `make r1-long` |
 | Lag under full load at the pins | 40 µs | 24.77 µs with both feeds at line rate over ten instruments (`load_ten`), 10.84 µs all on one (`load_one`); worst of every ten-engine case 30.14 µs (`hold_late_fill`), 29.33 µs for deep-to-deep modifies through a 7.0 µs hold (`deep_modify_gap`), 26.89 µs for a sparse sweep through it (`deep_sweep_gap`), 23.04 µs with a deep book on each page cache (`deep_five_caches`) | 4b0b70d, `make r1-long` |
@@ -79,21 +79,21 @@ made them. Runs that decided something have a record under `runs/`.
 | Line coverage, release one with the hand-off testbench | 90 % of the RTL's lines | 96.6 % merged (3,966 of 4,104 lines), 93.6 % from release one alone (3,841); lowest file `secded.v` at 21.1 %; 6,027,049 checks passed, 0 failed | 5fe59cc, `make r1-coverage` |
 | Four-state run of release one (Icarus) | no unknown control output after reset | 709 passed, 0 failed | 4b0b70d, `make r1-icarus` |
 | Netlist smoke run of release one | passes | 163,779 passed, 0 failed (the feed cases of the smoke list on the netlist of `make synth-r1`) | 5fe59cc, `make r1-netlist` |
-| Book-path cases | every case | 25,493 passed, 0 failed in 223 s (the acceptance, first-copy, every rate and the full-load cases included); `make book-misses` runs no case, since none is a known miss | c6d9993, `make book` in the fresh-clone CI run |
-| Port, register port and publisher unit testbenches | pass, planted faults caught | publisher 5,946 (ten engines, worst wait 24,122 ns against 24,160) and 6,076 (eleven, 26,542 against 26,576) passed, 0 failed; book registers 1,749 and book path 60 passed; engine 1,136,240 passed; all five MAC testbenches, register port 129 and reset generator 36 checks and the publisher's 6 of 6 planted faults at 8226bf8 | 516a5df, `make -C tb/unit/publisher sim`, `make -C tb/unit/integ sim path`, `make -C tb/unit/engine test`; the rest at 8226bf8, `runs/host-fixes` |
-| Unit testbenches | pass | arbiter 224 (one known miss left out, known issue 21), handle manager 2,650, spill manager 71,199 checks; page cache 807,517 (single form), 827,243 and 825,150 (each engine of a pair) and 793,566 (44 cases with both engines of a pair busy at once), 0 failed, 145 s, every page cache case included | c6d9993, `make units` in the fresh-clone CI run |
+| Book-path cases | every case | 26,226 passed, 0 failed in 301 s (with `first_copy_timeout_sweep` and `first_copy_fill_sweep`, 61 trials each of a later copy after `E` moves onto a held copy; the timeout sweep fails 3 trials on the RTL of 94ca8a2); `make book-misses` runs no case, since none is a known miss | 974c3e7, `make book` in the fresh-clone CI run, `runs/first-copy-rx-error` |
+| Port, register port and publisher unit testbenches | pass, planted faults caught | publisher 5,946 (ten engines, worst wait 24,122 ns against 24,160) and 6,076 (eleven, 26,542 against 26,576) passed, 0 failed; book registers 1,749 and book path 60 passed; engine 1,136,240 passed; all five MAC testbenches pass and each fails on its planted input (974c3e7, with RX_ER on preamble, SFD, data and FCS bytes and the error marker it must bring), and the port out of context reaches rgmii_rxc 185.0, clk_tx 175.0 and clk_book 143.8 MHz against 167, 167 and 111 (7269bf3); register port 129 and reset generator 36 checks and the publisher's 6 of 6 planted faults at 8226bf8 | 516a5df, `make -C tb/unit/publisher sim`, `make -C tb/unit/integ sim path`, `make -C tb/unit/engine test`; `make -C tb/unit/mac all timing`, `runs/first-copy-rx-error`; the rest at 8226bf8, `runs/host-fixes` |
+| Unit testbenches | pass | arbiter 567 and 184 with two-entry queues (one known miss left out, known issue 21; 557 and 180 passed with 10 and 4 failed on the RTL of 94ca8a2), handle manager 2,650, spill manager 71,199 checks; page cache 807,517 (single form), 827,243 and 825,150 (each engine of a pair) and 793,566 (44 cases with both engines of a pair busy at once), 0 failed, 269 s, every page cache case included | 974c3e7, `make units` in the fresh-clone CI run |
 | Page cache out of context | 111.1 MHz on two seeds | paired form 114.86 and 114.43 MHz on seeds 1 and 2, 117.91 and 114.63 MHz on seeds 3 and 4 (114.85, 113.90, 113.28 and 107.41 MHz at d1ab856) | 7936db8, `make ooc UNIT=page_cache FREQ=111.1 SEED=n` with nextpnr on one thread, `runs/cache-sparse-refill` |
 | Page cache size | plan 1,200 LUTs and 8 EBR a cache | pair of engines 4,243 cells: 3,161 LUT4, 310 carry cells, 77 LUT RAM cells, 13 EBR, 1,868 FF (2,122 cells an engine); 4,250 at d1ab856, 3,886 at 2433f02 and 4,937 at 1df451a | 7936db8, `runs/cache-sparse-refill` |
 | Page cache rates | every stream 1.5 times its line rate | sweeps 1.85 to 1.88 times (dense, one level a page, levels 48, 128 and 256 ticks apart) and 1.60 times for levels 512 ticks apart, whose top-ups set the pace, with the testbench's engine at the 6-cycle refill loop; 1.59 to 1.61 with the 7-cycle loop at 7936db8 (the last 1.42 times at d1ab856); burst on one deep level 2.68, deep-to-deep modifies 1.72 (kept) and 1.70 (create and empty), queued modifies 8.00 and executes 4.00 cycles a message | 4152a73, `make units`, `runs/engine-refill-loop`; 7936db8, `runs/cache-sparse-refill`; queue streams `runs/cache-queue` |
 | Book-path rates, page store at 4 cycles | 11.4 cycles a modify, 7.5 a message | modifies between two deep levels 8.00 cycles in the queue and 8.97 in the ladder, one-lot executes 4.16 on a queued and 4.39 on a ladder level, sweeps of 40 to 68 deletes 5.88 cycles a delete dense and one level a page, 6.85 for levels 512 ticks apart (pass); 300 deletes of a dense sweep kept backlogged across about twelve publisher copies (`rate_sweep_long`) 6.68 (passes, 7.81 at b4e12bd), 60 deletes of levels 256 ticks apart across about two copies (`rate_sweep_long_256`) 6.61 (7.58 on the RTL of 92ad29f); the sweeps at b4e12bd 6.82; before the arbiter change (faad6cc) executes 8.07 and sweeps 8.00 to 8.09; 25 frames of deep-to-deep modifies at line rate pass the 40 µs lag check and 50 frames lose no gap | 3709c62, `make book`, `runs/engine-refill-loop`, `runs/book-pace`, `runs/cache-sparse-refill`; the load cases at faad6cc, `runs/book-rates` |
 | Shared spill and refill manager out of context | 111.1 MHz, buyer 2,000 LUTs and 8 EBR | 159.69 and 160.33 MHz on seeds 1 and 2 with five caches; 379 cells (247 LUT4, 12 carry cells, 18 LUT RAM cells), no EBR | 6dc8ba2, `make ooc UNIT=spill_manager FREQ=111.1 SEED=n`, `runs/path-area` |
-| Murphi models | each under 5 minutes, no error | arbiter 139 s, recovery 81 s, handle pipeline 188 s, page cache 285 s, all pass; 22 planted variants caught; the paired page cache model passes in 443 s outside `make model` | 23c7480 and 9383b72, `make -C model all selftest`, `doc/models.rst` |
-| C++ book model | unit tests | 62 passed; every committed case reproduced byte for byte | faad6cc, `make -C cmodel test` |
-| Planted faults | each caught by its CI check | 13 of 13 caught (F01 to F03 by `tb`, F04 by `pins`, F05 by `pack`, F06 to F08 and F10 to F13 by `units`, F09 by `r1-smoke`), 312 s | c6d9993, `make faults` in the fresh-clone CI run |
+| Murphi models | each under 5 minutes, no error | arbiter 85 s (3,042,752 states, with the check that no copy passes on arrival ahead of a committed held copy), recovery 51 s, handle pipeline 146 s, page cache 178 s, all pass; 23 planted variants caught; the paired page cache model passes in 443 s outside `make model` (9383b72) | c751637, `make -C model all selftest`, `doc/models.rst` |
+| C++ book model | unit tests | 65 passed (with the copy that `E` moves onto before the other feed's copy arrives, and RX_ER on a preamble byte); every committed case reproduced byte for byte | 974c3e7, `make -C cmodel test` in the fresh-clone CI run |
+| Planted faults | each caught by its CI check | 13 of 13 caught (F01 to F03 by `tb`, F04 by `pins`, F05 by `pack`, F06 to F08 and F10 to F13 by `units`, F09 by `r1-smoke`), 396 s | 974c3e7, `make faults` in the fresh-clone CI run |
 | Book engine out of context | 111.1 MHz | 120.25 MHz (seed 1) and 119.19 MHz (seed 2); 128.83 and 126.84 MHz at 45b8800 with the 7-cycle refill loop | ed69953, `make ooc UNIT=book_engine FREQ=111.1 SEED=n` with nextpnr on one core, `runs/engine-refill-loop` |
 | Book engine size | plan 4,200 LUTs, buyer 3,200 with its page cache | 1,497 cells: 929 LUT4, 212 carry cells (170 of them in the ten instantiated carry-chain price compares), 24 LUT RAM cells, 1 EBR, 1,250 FF; 1,493 cells (925 LUT4) at 45b8800 and 2,512 at 1df451a | ed69953, `flow/synth.tcl` with SYNTH_TOP=book_engine, `runs/engine-refill-loop`, `runs/engine-area` |
 | Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,136,240 checks pass; a refill answered a cycle after its handshake blocks the engine 2 cycles beyond its operation (3 at 45b8800), so the page cache's 2-cycle answer gives a 6-cycle loop; a copy holds the engine 21 cycles | ed69953, `make -C tb/unit/engine test` |
-| Parsers and arbiter out of context | 111.1 MHz | arbiter 114.92 and 114.71 MHz (5e1c8f4, after the twin drop; 118.67 and 120.02 at bc81afb), parser 123.29 and 127.58 MHz (6dc8ba2), on seeds 1 and 2 | `make -C tb/unit/arbiter timing`, `runs/book-pace`, `runs/accept-first-copy`, `runs/path-area` |
+| Parsers and arbiter out of context | 111.1 MHz | parsers and arbiter together 119.15, 121.48 and 122.59 MHz on seeds 1 to 3 (110.36, 116.31 and 110.04 MHz at 4aced58 before the append was registered; 114.92 and 114.71 MHz at 5e1c8f4) | 55b0832, `make -C tb/unit/arbiter timing` and the same nextpnr command with `--seed`, `runs/first-copy-rx-error`, `runs/book-pace` |
 | Handle manager out of context | 111.1 MHz | 129.45 and 126.17 MHz on seeds 1 and 2 (4,069 cells at 62ec098, 21 LUT4 more at bc81afb) | bc81afb, `runs/accept-first-copy` |
 | Decoder, publisher, book registers out of context | 111.1 MHz | decoder 161.84 / 167.48 MHz (9671ccf), publisher 128.52 / 132.71 MHz (8226bf8, nextpnr on one thread) and book registers 140.11 / 129.90 MHz (6dc8ba2), on seeds 1 and 2 | `runs/handle-area`, `runs/path-area`, `runs/host-fixes` |
 | SRAM controllers out of context | 222 MHz aim | order table 219.01 and 207.77 MHz, page store 229.94 and 227.12 MHz | 7802429, `runs/sram-closure` |
@@ -209,27 +209,35 @@ Every missed target, failing test and unbuilt part, with its reason.
     held records, where the design commits them, and it checks only the
     order count, before the commit, not the level quantity (Book Reference
     Model and Feed Cases, section 4). No case reaches either difference.
-20. **Weaknesses found and not yet tested.** A copy at E that arrives while
-    the other feed's committed copy is still being loaded into its head
-    passes at once, so the frame shows the later arrival time. A refill
-    that reaches a page cache in the write cycle of its engine's queue
-    update has no targeted case, and the page cache Murphi model was not
-    updated for the rank compare. `mac_rx` reports RX_ER only at the frame
-    end, so records ahead of the frame end may be released after an RX_ER
-    byte (read from the code, not run). The MDIO master takes a command one
-    book cycle after a read ends, so a host that does not wait can drive
-    MDIO up to 96 ns while the PHY still drives. The book-path harness
-    cannot place RX_ER on a preamble byte, and no case delays the PUB_GROUP
-    write to show that books changed meanwhile are published after it.
+20. **Weaknesses found and not yet tested.** A refill that reaches a page
+    cache in the write cycle of its engine's queue update has no targeted
+    case, and the page cache Murphi model was not updated for the rank
+    compare. The MDIO master takes a command one book cycle after a read
+    ends, so a host that does not wait can drive MDIO up to 96 ns while the
+    PHY still drives. No case delays the PUB_GROUP write to show that books
+    changed meanwhile are published after it.
     `tests/cases/r1/host_recovery.expect` no longer reproduces from
     `r1_host_cases.py` (two GAP lines 5.5 µs apart), with the old model too.
+    The book-path testbench accepts a published arrival time up to 396 ns
+    later than the first copy's, a margin left from the 384 ns hold stamps,
+    although the arbiter ranks exact arrival times; its fill sweep
+    (`first_copy_fill_sweep`) therefore cannot show a later copy passing,
+    and the arbiter unit cases carry that check. A record at `E` waits
+    behind any unreleased entry of the other queue, not only a copy of its
+    own number, so while a gap is filled every record of the filling feed
+    passes through the merge, a few cycles later than on arrival.
 21. **Arbiter pace while the other feed still delivers.** A run of 40 held
     records whose copies on the other feed are uncommitted, while that feed
     still delivers the rest of its frame, passes 4.51 cycles a record apart
     against the 4 cycles of specification section 9.1, because a decision
     waits for a cycle without an arrival (arbiter unit case
     `held_twin_pace_with_arrivals`, a6c4f8e on the RTL of 5e1c8f4, `make
-    arbiter-misses`: 224 passed, 1 failed). With both frames complete the
+    arbiter-misses`: 224 passed, 1 failed; still 4.51 at 5d0dc47). With both frames complete the
     same run passes at 4.00 cycles. `units` leaves the check out with
     `+skip_misses`. At 4.51 cycles the stage still serves 2.5 times the
     line rate, and the whole-path cases above do not show it.
+22. **Four-state run does not build.** `make r1-icarus` stops in Icarus
+    Verilog because `rtl/book_path.v` uses `answer_data` before its
+    declaration, which Verilator and Yosys accept. It was found at 94ca8a2
+    and has not been changed, so the four-state figure above is from
+    4b0b70d.
