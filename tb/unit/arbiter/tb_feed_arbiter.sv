@@ -40,6 +40,9 @@ module tb_feed_arbiter #(
     localparam int    TIMEOUT   = 583;
     localparam int    SKEW      = 83;
 
+    // Ethernet, IPv4, UDP and packet header in 16-bit words
+    localparam int    HEADER_WORDS = 29;
+
     // whole hold of a record, hold limit and decision included
     localparam int    HOLD_BOUND_NS = 10200;
 
@@ -139,6 +142,15 @@ module tb_feed_arbiter #(
         return {kind, side, instrument, inst_seq, handle, quantity, price};
     endfunction
 
+    // data words of a message, its CRC included
+    function automatic int msg_words(longint seq);
+        case (msg_type(seq))
+            TYPE_ADD:    return 16;
+            TYPE_MODIFY: return 12;
+            default:     return 8;
+        endcase
+    endfunction
+
     function automatic logic [15:0] crc16(byte unsigned b[$], int from, int to);
         logic [15:0] c = 16'hFFFF;
         for (int i = from; i < to; i++)
@@ -189,6 +201,8 @@ module tb_feed_arbiter #(
         bit           rx_er    = 1'b0;
         int           cycles   = 0;
         int           cut_words = -1;
+        int           pace_from  = -1;
+        int           pace_idles = 0;
     endclass
 
     Item items [2][$];
@@ -323,6 +337,7 @@ module tb_feed_arbiter #(
                 default: begin
                     int i = 0;
                     int words = 0;
+                    int spaced = 0;
                     bit cut = 1'b0;
                     while (i < it.data.size() && !cut) begin
                         @(posedge clk);
@@ -334,6 +349,16 @@ module tb_feed_arbiter #(
                             end
                             credit -= 4;
                         end
+
+                        // An idle cycle ahead of every third word from
+                        // pace_from paces the words as a receive FIFO that
+                        // has run empty delivers them at line rate.
+                        if (it.pace_from >= 0 && spaced < it.pace_idles && words - it.pace_from == 3 * spaced) begin
+                            rx_valid[f] <= 1'b0;
+                            spaced++;
+                            continue;
+                        end
+
                         if (words == it.cut_words) begin
                             // the MAC closes a frame cut by a receive reset
                             rx_valid[f] <= 1'b1;
@@ -473,12 +498,16 @@ module tb_feed_arbiter #(
 
     // Cycle in which E first shows each number, and in which each feed's
     // record leaves its parser and is staged in the arbiter, keyed by twice
-    // the number plus the feed. A stall of the output can be armed for the
-    // cycle in which E first shows 'stall_at'.
+    // the number plus the feed, with the arrival time that the record
+    // carries. A stall of the output can be armed for the cycle in which E
+    // first shows 'stall_at', or in which the record keyed 'stall_after'
+    // leaves its parser.
     longint e_seen   [longint];
     longint released [longint];
+    longint stamp    [longint];
     longint staged   [longint];
     longint stall_at;
+    longint stall_after;
     int     stall_cycles;
     longint used_probe;
     int     other_used;
@@ -497,10 +526,18 @@ module tb_feed_arbiter #(
                 stall_until = int'(cycle) + stall_cycles;
                 stall_at    = -1;
             end
-            if (dut.parser_a.rec_valid && !released.exists(2 * longint'(dut.parser_a.rec_data[R_SEQ +: 64])))
+            if (dut.parser_a.rec_valid && !released.exists(2 * longint'(dut.parser_a.rec_data[R_SEQ +: 64]))) begin
                 released[2 * longint'(dut.parser_a.rec_data[R_SEQ +: 64])] = cycle;
-            if (dut.parser_b.rec_valid && !released.exists(2 * longint'(dut.parser_b.rec_data[R_SEQ +: 64]) + 1))
+                stamp[2 * longint'(dut.parser_a.rec_data[R_SEQ +: 64])]    = longint'(dut.parser_a.rec_data[63:0]);
+            end
+            if (dut.parser_b.rec_valid && !released.exists(2 * longint'(dut.parser_b.rec_data[R_SEQ +: 64]) + 1)) begin
                 released[2 * longint'(dut.parser_b.rec_data[R_SEQ +: 64]) + 1] = cycle;
+                stamp[2 * longint'(dut.parser_b.rec_data[R_SEQ +: 64]) + 1]    = longint'(dut.parser_b.rec_data[63:0]);
+            end
+            if (stall_after >= 0 && released.exists(stall_after)) begin
+                stall_until = int'(cycle) + stall_cycles;
+                stall_after = -1;
+            end
             if (dut.arbiter.arrival && dut.arbiter.kind_rec) begin
                 longint key;
                 key = 2 * longint'(dut.arbiter.arr_seq) + longint'(dut.arbiter.sel);
@@ -660,8 +697,10 @@ module tb_feed_arbiter #(
         dup_at_loss    = -1;
         e_seen.delete();
         released.delete();
+        stamp.delete();
         staged.delete();
         stall_at       = -1;
+        stall_after    = -1;
         used_probe     = -1;
         other_used     = -1;
         lose_cause     = "";
@@ -1488,12 +1527,12 @@ module tb_feed_arbiter #(
             window_seen[$sformatf("%s %0d", how, offset)] = 1'b1;
     endfunction
 
-    function automatic void check_window(string how, int from, int to);
+    function automatic void check_window(string how, int from, int to, string name = "");
         string missing = "";
         for (int k = from; k <= to; k++)
             if (!window_seen.exists($sformatf("%s %0d", how, k)))
                 missing = {missing, $sformatf(" %0d", k)};
-        case_name = $sformatf("move_window_%s", how);
+        case_name = name != "" ? name : $sformatf("move_window_%s", how);
         check(missing == "", missing == "" ? $sformatf("late copies staged %0d to %0d cycles after the move", from, to)
                                            : {"no trial staged the late copy at offsets", missing});
     endfunction
@@ -1604,6 +1643,92 @@ module tb_feed_arbiter #(
         check_source(1, 11, 11, 0);
         check_source(1, 12, 12, 1);
         check_count("DUPLICATES", duplicates, 19);
+        check_count("GAPS_FILLED", gaps_filled, 1);
+        check_count("GAPS_LOST", gaps_lost, 0);
+    endtask
+
+    // The arbitration model's counterexample, with n and n + 1 for its 1 and
+    // 2, after a lead-in of 1 to n - 1 on both feeds that sets the session
+    // and E. B loses n, and its link drops in the next frame just after the
+    // last word of n + 1. The parser ends the cut frame as good, so B's n + 1
+    // is committed as in the model. A's frame of n to n + 4 then fills n and
+    // moves E onto B's held copy. A's n + 1 is a message of 8, 12 or 16 words
+    // with 'idles' idle cycles among them, so it leaves its parser 8 to 22
+    // cycles after A's n, 8 being the closest a parser releases records.
+    //
+    // With the output free, B's copy passes before even the earliest A's
+    // copy arrives, on the RTL before the fix too. The output therefore
+    // stalls for 40 cycles from the release of A's n, as a busy decoder
+    // would, and A's n in the output register keeps B's copy at E until A's
+    // n + 1 has arrived.
+    int behind_earliest = -1;
+
+    task automatic case_behind_held(int n, int idles);
+        Item    it;
+        longint key, offset, lead, last;
+        longint out_time = -1;
+        int     out_feed = -1;
+        int     hits = 0;
+        bit     right, in_window;
+        string  source, times, place;
+        begin_case("tc_arbiter_arrival_behind_held_copy");
+
+        for (int f = 0; f < 2; f++)
+            stream(f, 1, 1, n - 1, 5);
+
+        // B's n + 1 committed by the link drop
+        idle(1, 20);
+        it = build(1, 1, n + 1, 2, SP_NONE, -1, 1'b1);
+        it.cut_words = HEADER_WORDS + msg_words(n + 1);
+        it.cycles    = 3000;
+        send_item(1, it);
+
+        // A's n moves E and its n + 1 follows
+        idle(0, 150);
+        it = build(0, 1, n, 5, SP_NONE, -1, 1'b1);
+        it.pace_from  = HEADER_WORDS + msg_words(n);
+        it.pace_idles = idles;
+        send_item(0, it);
+        idle(0, 300);
+        stream(0, 1, n + 5, n + 14, 5);
+
+        stall_after  = 2 * n;
+        stall_cycles = 40;
+        expect_run(1, 1, n + 14);
+        run();
+
+        key    = 2 * (n + 1);
+        offset = staged.exists(key) && e_seen.exists(n + 1) ? staged[key] - e_seen[n + 1] : -1000;
+        lead   = released.exists(key) && released.exists(2 * n) ? released[key] - released[2 * n] : -1;
+        last   = e_seen.exists(n + 2) ? e_seen[n + 2] : -1;
+        in_window = offset >= 0 && staged[key] < last;
+        place  = in_window ? "before" : "not before";
+        check(in_window, $sformatf("A's %0d of %0d words out of its parser %0d cycles after its %0d, staged %0d %s",
+                                   n + 1, msg_words(n + 1), lead, n, offset,
+                                   {"cycles after E moved onto B's copy and ", place, " that copy left E"}));
+
+        foreach (got[i])
+            if (!got[i][280] && got[i][R_SEQ +: 64] == 64'(n + 1)) begin
+                hits++;
+                out_feed = int'(got[i][R_FEED]);
+                out_time = longint'(got[i][63:0]);
+            end
+        right = hits == 1 && out_feed == 1 && stamp.exists(key + 1) && out_time == stamp[key + 1];
+        source = out_feed == 1 ? "B" : "A";
+        times  = hits == 1 ? "once" : $sformatf("%0d times", hits);
+        check(right, $sformatf("%0d out %s, from feed %s with arrival time %0d ns, B's copy %0d ns, A's %0d ns",
+                               n + 1, times, source, out_time,
+                               stamp.exists(key + 1) ? stamp[key + 1] : -1,
+                               stamp.exists(key) ? stamp[key] : -1));
+        if (right && in_window) begin
+            window_seen[$sformatf("behind_held %0d", offset)] = 1'b1;
+            if (lead == 8 && behind_earliest < 0)
+                behind_earliest = int'(offset);
+        end
+
+        check_stream();
+        check_source(1, n, n, 0);
+        check_count($sformatf("DUPLICATES (%0d of the lead-in, A's %0d)", n - 1, n + 1), duplicates, n);
         check_count("GAPS_FILLED", gaps_filled, 1);
         check_count("GAPS_LOST", gaps_lost, 0);
     endtask
@@ -1753,6 +1878,16 @@ module tb_feed_arbiter #(
             case_fill_move(stall);
         case_pass_latency(1'b0);
         case_pass_latency(1'b1);
+
+        // A's n + 1 of 16, 12 and 8 words
+        for (int n = 11; n <= 13; n++)
+            for (int idles = 0; idles <= (msg_words(n + 1) + 2) / 3; idles++)
+                case_behind_held(n, idles);
+        case_name = "tc_arbiter_arrival_behind_held_copy";
+        check(behind_earliest >= 0, "the copy 8 cycles behind the record that moved E came to E behind B's copy");
+        if (behind_earliest < 0)
+            behind_earliest = 0;
+        check_window("behind_held", behind_earliest, behind_earliest + 10, "tc_arbiter_arrival_behind_held_copy");
 
         case_name = "record_bus";
         check(overruns == 0, $sformatf("%0d records overwritten before the arbiter took them",
