@@ -1906,7 +1906,7 @@ TEST(arbiter_uncommitted_copy_waits)
 // gap timeout, with A's copy 6,836 to 7,316 ns behind B's, by the hold limit
 // after A has filled 1 and restarted the timeout, and by A's copy of 2,
 // which fills the gap 128 ns ahead of A's 3.
-TEST(arbiter_copy_after_e_moves)
+TEST(tc_arbiter_arrival_behind_held_copy)
 {
     const Message m = add(1, 1, 1, 0, 1, 1);
     Params params;

@@ -618,6 +618,7 @@ depend on book cycles and are left to the RTL testbench.
    tc_arbiter_duplicate_of_pending           copy of a pending number dropped          pending_both_feeds
    tc_arbiter_buffer_full_of_open_frame      gap lost and the record taken again       none
    tc_arbiter_link_drop_mid_frame            cut frame keeps its buffered records      link_drop_pending
+   tc_arbiter_arrival_behind_held_copy       record at E passes ahead of a held copy   first_copy_timeout_sweep
    tc_recovery_snapshot_meets_suspect        snapshot add skipped on a suspect owner   recovery_snapshot_meets_suspect
    tc_recovery_replay_add_meets_set_owner    replayed add skipped on any owner         recovery_replay_add_meets_set_owner
    tc_recovery_gap_while_recovering          replay drains to live with a gap noted    recovery_snapshot_meets_suspect
