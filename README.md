@@ -69,27 +69,27 @@ made them. Runs that decided something have a record under `runs/`.
 | Hand-off image size | | 10,296 LUT4 and 10,753 logic cells after packing (12 %), 15 EBR, 219 pins; 10,561 cells at d2456ef | 7269bf3, seed 1 of `build/ho` |
 | Bitstream | packs | 1,962,495 bytes from the hand-off image, seed 1 (no release-one bitstream, since no release-one seed meets every clock) | 7269bf3, `ecppack` of the seed-1 configuration of `build/ho` |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | 0fa6f3b, `make pins`, `make pins-selftest` |
-| CI | under 20 minutes, green | 28 passed, 0 failed in 720 s (12 min), with four release-one routes and the long run of release one beside it; 588 s at 0f620c9 | 974c3e7, `.ci/run` from a fresh clone with an empty HOME |
-| Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (looped RX_ER frames arrive whole and aborted, as before the error marker) | 974c3e7, `make tb` in the fresh-clone CI run |
-| Release one at the pins, smoke | passes | 340,310 passed, 0 failed, 284 s (with `host_rx_error`: RX_ER on a preamble byte and on a message of feed A, whose records pass from feed B; 593 passed and 7 failed on the RTL of 94ca8a2); 339,711 at c6d9993 | 974c3e7, `make r1-smoke` in the fresh-clone CI run, `runs/first-copy-rx-error` |
-| Release one at the pins, every case | passes | every case passes in the long run (6,050,138 checks, the eleven-engine cases on the eleven-engine image: `engines11` 3,422, `load_fcs_wait_e11` 9,842 and `load_hold_skew_e11` 9,825, worst lag 35.97 µs) and with feed A 100 ppm slow and B 100 ppm fast (6,027,022); `feed_skew_limit` (single losses filled by a feed 6.6 µs behind, then lost with it 8.0 µs behind, either side of the 7.0 µs skew limit) passes with 2,624 checks; the self-test catches all 13 broken inputs, the planted RTL fault and the 8 host-scenario faults | 4b0b70d, `make r1-long` |
-| Latency at the pins, isolated add, modify, execute, delete | 1 µs | 646 to 661 ns (adds), 649 to 683 ns (modifies), 648 to 660 ns (executes), 647 to 660 ns (deletes), from the last byte at the feed pins to the first byte on port C | 4b0b70d, case `latency_isolated` in `make r1-long` |
-| Lag under full load at the pins | 40 µs | 24.77 µs with both feeds at line rate over ten instruments (`load_ten`), 10.84 µs all on one (`load_one`); worst of every ten-engine case 30.14 µs (`hold_late_fill`), 29.33 µs for deep-to-deep modifies through a 7.0 µs hold (`deep_modify_gap`), 26.89 µs for a sparse sweep through it (`deep_sweep_gap`), 23.04 µs with a deep book on each page cache (`deep_five_caches`) | 4b0b70d, `make r1-long` |
-| 7.4 million messages a second on one instrument | none lost | 7.396 million messages a second on each feed in twelve back-to-back frames; records and duplicates equal the copies sent, no gap lost, every message matched with the model | 4b0b70d, case `load_one` in `make r1-long` |
+| CI | under 20 minutes, green | 28 passed, 0 failed in 664 s (11 min), with four release-one routes and the long run of release one beside it; 720 s at 974c3e7 and 588 s at 0f620c9 | 484db0b, `.ci/run` from a fresh clone with an empty HOME |
+| Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (looped RX_ER frames arrive whole and aborted, as before the error marker) | 484db0b, `make tb` in the fresh-clone CI run |
+| Release one at the pins, smoke | passes | 340,310 passed, 0 failed, 255 s (with `host_rx_error`: RX_ER on a preamble byte and on a message of feed A, whose records pass from feed B; 593 passed and 7 failed on the RTL of 94ca8a2); 339,711 at c6d9993 | 484db0b, `make r1-smoke` in the fresh-clone CI run, `runs/first-copy-rx-error` |
+| Release one at the pins, every case | passes | not met: the long run passes 6,153,579 checks and fails 6, two in each eleven-engine case (`engines11`, `load_fcs_wait_e11`, `load_hold_skew_e11`) on the eleven-engine image, where port C sends an aborted 38-byte frame at 18.022 µs and published frame 5 then carries the wrong identification (known issue 23, the same at 2018d0e); every ten-engine case passes, and passes again with feed A 100 ppm slow and B 100 ppm fast (6,130,545 checks); `feed_skew_limit` passes with 2,609 checks; the self-test catches all 13 broken inputs, the planted RTL fault and the 8 host-scenario faults; at 4b0b70d every case passed (6,050,138) | 974c3e7, `make r1-long` |
+| Latency at the pins, isolated add, modify, execute, delete | 1 µs | 658 to 674 ns (adds), 658 to 698 ns (modifies), 658 to 673 ns (executes), 659 to 673 ns (deletes), from the last byte at the feed pins to the first byte on port C; 646 to 683 ns at 4b0b70d | 974c3e7, case `latency_isolated` in `make r1-long` |
+| Lag under full load at the pins | 40 µs | 24.78 µs with both feeds at line rate over ten instruments (`load_ten`), 13.00 µs all on one (`load_one`); worst of every ten-engine case 30.14 µs (`hold_late_fill`), 29.32 µs for deep-to-deep modifies through a 7.0 µs hold (`deep_modify_gap`), 26.90 µs for a sparse sweep through it (`deep_sweep_gap`), 22.67 µs with a deep book on each page cache (`deep_five_caches`); 35.98 µs on the eleven-engine image (`load_fcs_wait_e11`, which fails two other checks, known issue 23) | 974c3e7, `make r1-long` |
+| 7.4 million messages a second on one instrument | none lost | 7.396 million messages a second on each feed in twelve back-to-back frames; records and duplicates equal the copies sent (1,112 each), no gap lost, every message matched with the model | 974c3e7, case `load_one` in `make r1-long` |
 | Line coverage, release one with the hand-off testbench | 90 % of the RTL's lines | 96.6 % merged (3,966 of 4,104 lines), 93.6 % from release one alone (3,841); lowest file `secded.v` at 21.1 %; 6,027,049 checks passed, 0 failed | 5fe59cc, `make r1-coverage` |
 | Four-state run of release one (Icarus) | no unknown control output after reset | 709 passed, 0 failed | 4b0b70d, `make r1-icarus` |
 | Netlist smoke run of release one | passes | 163,779 passed, 0 failed (the feed cases of the smoke list on the netlist of `make synth-r1`) | 5fe59cc, `make r1-netlist` |
-| Book-path cases | every case | 26,226 passed, 0 failed in 301 s (with `first_copy_timeout_sweep` and `first_copy_fill_sweep`, 61 trials each of a later copy after `E` moves onto a held copy; the timeout sweep fails 3 trials on the RTL of 94ca8a2); `make book-misses` runs no case, since none is a known miss | 974c3e7, `make book` in the fresh-clone CI run, `runs/first-copy-rx-error` |
+| Book-path cases | every case | 26,226 passed, 0 failed in 271 s (with `first_copy_timeout_sweep` and `first_copy_fill_sweep`, 61 trials each of a later copy after `E` moves onto a held copy; the timeout sweep fails 3 trials on the RTL of 94ca8a2); `make book-misses` runs no case, since none is a known miss | 484db0b, `make book` in the fresh-clone CI run, `runs/first-copy-rx-error` |
 | Port, register port and publisher unit testbenches | pass, planted faults caught | publisher 5,946 (ten engines, worst wait 24,122 ns against 24,160) and 6,076 (eleven, 26,542 against 26,576) passed, 0 failed; book registers 1,749 and book path 60 passed; engine 1,136,240 passed; all five MAC testbenches pass and each fails on its planted input (974c3e7, with RX_ER on preamble, SFD, data and FCS bytes and the error marker it must bring), and the port out of context reaches rgmii_rxc 185.0, clk_tx 175.0 and clk_book 143.8 MHz against 167, 167 and 111 (7269bf3); register port 129 and reset generator 36 checks and the publisher's 6 of 6 planted faults at 8226bf8 | 516a5df, `make -C tb/unit/publisher sim`, `make -C tb/unit/integ sim path`, `make -C tb/unit/engine test`; `make -C tb/unit/mac all timing`, `runs/first-copy-rx-error`; the rest at 8226bf8, `runs/host-fixes` |
-| Unit testbenches | pass | arbiter 567 and 184 with two-entry queues (one known miss left out, known issue 21; 557 and 180 passed with 10 and 4 failed on the RTL of 94ca8a2), handle manager 2,650, spill manager 71,199 checks; page cache 807,517 (single form), 827,243 and 825,150 (each engine of a pair) and 793,566 (44 cases with both engines of a pair busy at once), 0 failed, 269 s, every page cache case included | 974c3e7, `make units` in the fresh-clone CI run |
+| Unit testbenches | pass | arbiter 681 and 184 with two-entry queues (one known miss left out, known issue 21; with `tc_arbiter_arrival_behind_held_copy`, 653 passed and 28 failed on the parser and arbiter of 94ca8a2, and 180 passed and 4 failed with two-entry queues), handle manager 2,650, spill manager 71,199 checks; page cache 807,517 (single form), 827,243 and 825,150 (each engine of a pair) and 793,566 (44 cases with both engines of a pair busy at once), 0 failed, 248 s, every page cache case included | 484db0b, `make units` in the fresh-clone CI run |
 | Page cache out of context | 111.1 MHz on two seeds | paired form 114.86 and 114.43 MHz on seeds 1 and 2, 117.91 and 114.63 MHz on seeds 3 and 4 (114.85, 113.90, 113.28 and 107.41 MHz at d1ab856) | 7936db8, `make ooc UNIT=page_cache FREQ=111.1 SEED=n` with nextpnr on one thread, `runs/cache-sparse-refill` |
 | Page cache size | plan 1,200 LUTs and 8 EBR a cache | pair of engines 4,243 cells: 3,161 LUT4, 310 carry cells, 77 LUT RAM cells, 13 EBR, 1,868 FF (2,122 cells an engine); 4,250 at d1ab856, 3,886 at 2433f02 and 4,937 at 1df451a | 7936db8, `runs/cache-sparse-refill` |
 | Page cache rates | every stream 1.5 times its line rate | sweeps 1.85 to 1.88 times (dense, one level a page, levels 48, 128 and 256 ticks apart) and 1.60 times for levels 512 ticks apart, whose top-ups set the pace, with the testbench's engine at the 6-cycle refill loop; 1.59 to 1.61 with the 7-cycle loop at 7936db8 (the last 1.42 times at d1ab856); burst on one deep level 2.68, deep-to-deep modifies 1.72 (kept) and 1.70 (create and empty), queued modifies 8.00 and executes 4.00 cycles a message | 4152a73, `make units`, `runs/engine-refill-loop`; 7936db8, `runs/cache-sparse-refill`; queue streams `runs/cache-queue` |
 | Book-path rates, page store at 4 cycles | 11.4 cycles a modify, 7.5 a message | modifies between two deep levels 8.00 cycles in the queue and 8.97 in the ladder, one-lot executes 4.16 on a queued and 4.39 on a ladder level, sweeps of 40 to 68 deletes 5.88 cycles a delete dense and one level a page, 6.85 for levels 512 ticks apart (pass); 300 deletes of a dense sweep kept backlogged across about twelve publisher copies (`rate_sweep_long`) 6.68 (passes, 7.81 at b4e12bd), 60 deletes of levels 256 ticks apart across about two copies (`rate_sweep_long_256`) 6.61 (7.58 on the RTL of 92ad29f); the sweeps at b4e12bd 6.82; before the arbiter change (faad6cc) executes 8.07 and sweeps 8.00 to 8.09; 25 frames of deep-to-deep modifies at line rate pass the 40 µs lag check and 50 frames lose no gap | 3709c62, `make book`, `runs/engine-refill-loop`, `runs/book-pace`, `runs/cache-sparse-refill`; the load cases at faad6cc, `runs/book-rates` |
 | Shared spill and refill manager out of context | 111.1 MHz, buyer 2,000 LUTs and 8 EBR | 159.69 and 160.33 MHz on seeds 1 and 2 with five caches; 379 cells (247 LUT4, 12 carry cells, 18 LUT RAM cells), no EBR | 6dc8ba2, `make ooc UNIT=spill_manager FREQ=111.1 SEED=n`, `runs/path-area` |
 | Murphi models | each under 5 minutes, no error | arbiter 85 s (3,042,752 states, with the check that no copy passes on arrival ahead of a committed held copy), recovery 51 s, handle pipeline 146 s, page cache 178 s, all pass; 23 planted variants caught; the paired page cache model passes in 443 s outside `make model` (9383b72) | c751637, `make -C model all selftest`, `doc/models.rst` |
-| C++ book model | unit tests | 65 passed (with the copy that `E` moves onto before the other feed's copy arrives, and RX_ER on a preamble byte); every committed case reproduced byte for byte | 974c3e7, `make -C cmodel test` in the fresh-clone CI run |
-| Planted faults | each caught by its CI check | 13 of 13 caught (F01 to F03 by `tb`, F04 by `pins`, F05 by `pack`, F06 to F08 and F10 to F13 by `units`, F09 by `r1-smoke`), 396 s | 974c3e7, `make faults` in the fresh-clone CI run |
+| C++ book model | unit tests | 65 passed (with the copy that `E` moves onto before the other feed's copy arrives, and RX_ER on a preamble byte); every committed case reproduced byte for byte | 484db0b, `make -C cmodel test` in the fresh-clone CI run |
+| Planted faults | each caught by its CI check | 13 of 13 caught (F01 to F03 by `tb`, F04 by `pins`, F05 by `pack`, F06 to F08 and F10 to F13 by `units`, F09 by `r1-smoke`), 371 s | 484db0b, `make faults` in the fresh-clone CI run |
 | Book engine out of context | 111.1 MHz | 120.25 MHz (seed 1) and 119.19 MHz (seed 2); 128.83 and 126.84 MHz at 45b8800 with the 7-cycle refill loop | ed69953, `make ooc UNIT=book_engine FREQ=111.1 SEED=n` with nextpnr on one core, `runs/engine-refill-loop` |
 | Book engine size | plan 4,200 LUTs, buyer 3,200 with its page cache | 1,497 cells: 929 LUT4, 212 carry cells (170 of them in the ten instantiated carry-chain price compares), 24 LUT RAM cells, 1 EBR, 1,250 FF; 1,493 cells (925 LUT4) at 45b8800 and 2,512 at 1df451a | ed69953, `flow/synth.tcl` with SYNTH_TOP=book_engine, `runs/engine-refill-loop`, `runs/engine-area` |
 | Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,136,240 checks pass; a refill answered a cycle after its handshake blocks the engine 2 cycles beyond its operation (3 at 45b8800), so the page cache's 2-cycle answer gives a 6-cycle loop; a copy holds the engine 21 cycles | ed69953, `make -C tb/unit/engine test` |
@@ -241,3 +241,12 @@ Every missed target, failing test and unbuilt part, with its reason.
     declaration, which Verilator and Yosys accept. It was found at 94ca8a2
     and has not been changed, so the four-state figure above is from
     4b0b70d.
+23. **Eleven-engine cases fail at the pins.** In `make r1-long` each of
+    the three eleven-engine cases fails two checks: port C sends an aborted
+    38-byte frame at 18.022 µs, and published frame 5 then carries the wrong
+    identification. The ten-engine cases of the same run pass. A bisection
+    of `engines11` between 4b0b70d (passes) and 2018d0e (fails) ends at
+    71edf1f, a testbench change that writes PUB_GROUP after the other
+    publisher registers and checks every port C frame, so the failure
+    predates the arbiter and MAC mends (974c3e7). Its cause has not been
+    traced.
