@@ -105,12 +105,13 @@ pad. The delay cell now becomes a wire there (26061dd).
 ## Hand-off image
 
 The hand-off image was synthesized, placed and routed on seeds 1 to 4 at
-7269bf3 with `make pnr-seedN timing-seedN BUILD=build/ho`. Its netlist is
-the same at 55b0832, where the stage skipped the placement on unchanged
-inputs, because the arbiter is not part of it. Every seed passes the
-timing check and `check_timing.py release` passes.
+7269bf3 with `make pnr-seedN timing-seedN BUILD=build/ho`, and again from
+an empty build folder at 0d8e051, whose RTL is that of 55b0832. The
+netlist of the hand-off image does not change between the two, because the
+arbiter is not part of it, and both runs give the same figures below. Every
+seed passes the timing check and `check_timing.py release` passes.
 
-| Seed | clk_book d2456ef | clk_book 7269bf3 | clk_sram 7269bf3 | clk_tx 7269bf3 |
+| Seed | clk_book d2456ef | clk_book 0d8e051 | clk_sram 0d8e051 | clk_tx 0d8e051 |
 |---|---|---|---|---|
 | 1 | 126.45 | 123.15 | 196.81 | 142.51 |
 | 2 | 119.35 | 127.10 | 204.71 | 144.36 |
@@ -118,12 +119,73 @@ timing check and `check_timing.py release` passes.
 | 4 | 122.14 | 127.29 | 199.20 | 140.33 |
 
 MHz, against 83.33, 166.67 and 125.00. The receive clocks reach 155.28 to
-183.25 MHz against 125. The worst hold slack is 0.317 ns and the widest
-single-bit crossing 3.945 ns against 5.80 (seed 4, clk_sram to clk_book).
-The image packs to 10,753 logic cells (12 %), 192 more than at d2456ef, and
-seed 1 gives a bitstream of 1,962,495 bytes.
+183.25 MHz against 125. The worst hold slack is 0.317 ns (seed 4, a receive
+FIFO RAM address in clk_book) and the widest single-bit crossing 3.945 ns
+against 5.80 (seed 4, clk_sram to clk_book); the widest Gray-coded
+crossing is 4.652 ns against 8.00 (seed 3, clk_book to clk_tx). The image
+packs to 10,296 LUT4 and 10,753 logic cells (12 %), 192 more than at
+d2456ef, and seed 1 gives a bitstream of 1,962,495 bytes.
 
-RELEASE_ONE_PLACEHOLDER
+    release timing: PASS
+    clk_sram       clk_book       sync    5.80   3.945   1.855  irq_n_TRELLIS_FF_Q_DI_... (seed 4)
+
+## Release one
+
+Release one was synthesized at 0d8e051, whose RTL is that of 55b0832, with
+`make synth BUILD=build/r1 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10"`: 41,943
+LUT4, 5,710 carry cells, 736 LUT RAM cells, 43,153 flip-flops and 138 EBR,
+53,363 LUTs, and 59,824 logic cells (71 %) after packing. Seeds 1 to 4 were
+placed and routed side by side, each on one thread, with `make pnr-seedN
+timing-seedN BUILD=build/r1 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10"
+PNR_THREADS=1 PNR_OPTIONS=--timing-allow-fail`, beside the four hand-off
+routes and a CI run.
+
+| Seed | clk_book 9620b7c | clk_book 0d8e051 | clk_sram 9620b7c | clk_sram 0d8e051 | clk_tx 9620b7c | clk_tx 0d8e051 |
+|---|---|---|---|---|---|---|
+| 1 | 76.84 | limit | 181.06 | limit | 122.87 | limit |
+| 2 | 75.65 | limit | 176.93 | limit | 116.47 | limit |
+| 3 | 74.40 | limit | 177.68 | limit | 126.02 | limit |
+| 4 | 75.30 | 77.74 | 173.37 | 188.71 | 130.48 | 138.81 |
+
+MHz, against 83.33, 166.67 and 125.00; "limit" marks a seed stopped by
+the stage's 10,800 s limit before routing ended. On seed 4 every clock but
+clk_book is met: the receive clocks reach 154.89, 162.36 and 163.91 MHz, the worst
+hold slack is 0.359 ns, no crossing exceeds its bound, and the widest
+single-bit crossing is 4.070 ns against 5.80 (clk_sram to clk_book). The
+same seed gave the same figures on an earlier run of the same netlist,
+whose results were not kept. Its routing took 6,213 s after 416 s of
+placement. The 108 SRAM read-data pad routes take 0.896 to 1.328 ns
+against their bounds of 0.80 and 1.60 ns.
+
+Seeds 1, 2 and 3 hit the stage's 10,800 s limit while routing, so they left
+no report and their timing checks did not run; `check_timing.py release`
+therefore fails (committed seed missing, no other seed meets timing). Their
+last router lines, after 334 to 488 s of placement:
+
+    seed 1: Info:     667000 |   222999     439232 |  477   523 |     43945|      52.14    9782.46|
+    seed 2: Info:     748000 |   259547     483007 |  501   499 |     27843|      20.26    9807.56|
+    seed 3: Info:     759000 |   265466     488126 |  521   479 |     30351|      50.65    9888.69|
+
+The fifth column is the number of the 282,162 to 282,386 arcs still to
+route, and the last the router's seconds. On the earlier run of this
+netlist the same three seeds were still routing, with 35,000 to 47,000
+arcs left after about 6,700 s, when that run was cut off.
+
+The worst clk_book path of seed 4 starts at the book registers' copy RAM,
+whose output (4.26 ns clock to output) crosses 75 columns to the register
+read multiplexer and passes eight LUTs to the host read-data register:
+
+    Info:   clk-to-q  4.26  4.26 Source book.path.registers.copy_ram.0.0.DOB10
+    Info:    routing  3.24  7.51 Net book.path.registers.copy_word[28] (13,22) -> (88,20)
+    ...
+    Info:    routing  0.12 12.86 Net registers.locked_..._LUT4_D_Z[28] (78,6) -> (78,6)
+    Info:                          Sink registers.host_rdata_TRELLIS_FF_Q_28.DI
+    Info: 5.70 ns logic, 7.16 ns routing
+
+Neither mend is on this path, and release one still does not close (the
+README's known issue 1). The run uses the floorplan and pad-route scripts
+of `flow/`, as every run of the flow does; no script or patch of an
+earlier fix to a placed design is left out of it.
 
 ## Not done or not checked
 
@@ -133,6 +195,17 @@ RELEASE_ONE_PLACEHOLDER
   later than the first copy's, a margin left from the 384 ns hold stamps.
 - The arbiter's pace while the other feed still delivers stays at 4.51
   cycles a record (`make arbiter-misses`).
-- `make r1-long`, coverage and the netlist run were not redone.
+- `make r1-long` ran at 974c3e7: every ten-engine case passes (6,153,579
+  checks passed in all), and each of the three eleven-engine cases fails
+  two checks, an aborted 38-byte port C frame at 18.022 µs and the wrong
+  identification on published frame 5. The same cases fail at 2018d0e,
+  before both mends, and a bisection ends at 71edf1f, a testbench change;
+  the cause has not been traced.
+- `make r1-coverage` and `make r1-netlist` were not redone.
+
+Placement of release one, seed 4 at 0d8e051, from `tools/placement_png.py`:
+the book path in red, the order-table controller green, the page-store
+controller cyan, ports A, B and C purple, orange and blue, the registers
+yellow-green.
 
 ![placement](placement.png)
