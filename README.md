@@ -76,9 +76,9 @@ made them. Runs that decided something have a record under `runs/`.
 | Latency at the pins, isolated add, modify, execute, delete | 1 µs | 658 to 674 ns (adds), 658 to 698 ns (modifies), 658 to 673 ns (executes), 659 to 673 ns (deletes), from the last byte at the feed pins to the first byte on port C; 646 to 683 ns at 4b0b70d | 974c3e7, case `latency_isolated` in `make r1-long` |
 | Lag under full load at the pins | 40 µs | 24.78 µs with both feeds at line rate over ten instruments (`load_ten`), 13.00 µs all on one (`load_one`); worst of every ten-engine case 30.14 µs (`hold_late_fill`), 29.32 µs for deep-to-deep modifies through a 7.0 µs hold (`deep_modify_gap`), 26.90 µs for a sparse sweep through it (`deep_sweep_gap`), 22.67 µs with a deep book on each page cache (`deep_five_caches`); 35.98 µs on the eleven-engine image (`load_fcs_wait_e11`, which fails two other checks, known issue 23) | 974c3e7, `make r1-long` |
 | 7.4 million messages a second on one instrument | none lost | 7.396 million messages a second on each feed in twelve back-to-back frames; records and duplicates equal the copies sent (1,112 each), no gap lost, every message matched with the model | 974c3e7, case `load_one` in `make r1-long` |
-| Line coverage, release one with the hand-off testbench | 90 % of the RTL's lines | 96.6 % merged (3,966 of 4,104 lines), 93.6 % from release one alone (3,841); lowest file `secded.v` at 21.1 %; 6,027,049 checks passed, 0 failed | 5fe59cc, `make r1-coverage` |
+| Line coverage, release one with the hand-off testbench | 90 % of the RTL's lines | 96.7 % merged (4,030 of 4,168 lines), 93.7 % from release one alone (3,905); lowest file `secded.v` at 21.1 %; 6,130,512 checks passed, 0 failed; 96.6 % merged at 5fe59cc | 0d8e051 (RTL of 55b0832), `make r1-coverage` |
 | Four-state run of release one (Icarus) | no unknown control output after reset | 709 passed, 0 failed | 4b0b70d, `make r1-icarus` |
-| Netlist smoke run of release one | passes | 163,779 passed, 0 failed (the feed cases of the smoke list on the netlist of `make synth-r1`) | 5fe59cc, `make r1-netlist` |
+| Netlist smoke run of release one | passes | 153,379 passed, 0 failed in the 12 feed cases of the smoke list (with `first_copy_arrival`, added after 5fe59cc) on the netlist of `make synth-r1`; 163,779 at 5fe59cc, with an earlier case list and testbench | 0d8e051 (RTL of 55b0832), `make r1-netlist` |
 | Book-path cases | every case | 26,226 passed, 0 failed in 271 s (with `first_copy_timeout_sweep` and `first_copy_fill_sweep`, 61 trials each of a later copy after `E` moves onto a held copy; the timeout sweep fails 3 trials on the RTL of 94ca8a2); `make book-misses` runs no case, since none is a known miss | 484db0b, `make book` in the fresh-clone CI run, `runs/first-copy-rx-error` |
 | Port, register port and publisher unit testbenches | pass, planted faults caught | publisher 5,946 (ten engines, worst wait 24,122 ns against 24,160) and 6,076 (eleven, 26,542 against 26,576) passed, 0 failed; book registers 1,749 and book path 60 passed; engine 1,136,240 passed; all five MAC testbenches pass and each fails on its planted input (974c3e7, with RX_ER on preamble, SFD, data and FCS bytes and the error marker it must bring), and the port out of context reaches rgmii_rxc 185.0, clk_tx 175.0 and clk_book 143.8 MHz against 167, 167 and 111 (7269bf3); register port 129 and reset generator 36 checks and the publisher's 6 of 6 planted faults at 8226bf8 | 516a5df, `make -C tb/unit/publisher sim`, `make -C tb/unit/integ sim path`, `make -C tb/unit/engine test`; `make -C tb/unit/mac all timing`, `runs/first-copy-rx-error`; the rest at 8226bf8, `runs/host-fixes` |
 | Unit testbenches | pass | arbiter 681 and 184 with two-entry queues (one known miss left out, known issue 21; with `tc_arbiter_arrival_behind_held_copy`, 653 passed and 28 failed on the parser and arbiter of 94ca8a2, and 180 passed and 4 failed with two-entry queues), handle manager 2,650, spill manager 71,199 checks; page cache 807,517 (single form), 827,243 and 825,150 (each engine of a pair) and 793,566 (44 cases with both engines of a pair busy at once), 0 failed, 248 s, every page cache case included | 484db0b, `make units` in the fresh-clone CI run |

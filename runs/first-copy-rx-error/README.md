@@ -201,7 +201,10 @@ earlier fix to a placed design is left out of it.
   identification on published frame 5. The same cases fail at 2018d0e,
   before both mends, and a bisection ends at 71edf1f, a testbench change;
   the cause has not been traced.
-- `make r1-coverage` and `make r1-netlist` were not redone.
+- `make r1-netlist` at 0d8e051 passes: 153,379 checks in the 12 feed cases
+  of the smoke list, on the netlist of release one. `make r1-coverage` at
+  0d8e051 passes 6,130,512 checks with 96.7 % of the RTL's lines merged
+  with the hand-off testbench (`mac_rx.v` 93.9 %).
 
 Placement of release one, seed 4 at 0d8e051, from `tools/placement_png.py`:
 the book path in red, the order-table controller green, the page-store
