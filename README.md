@@ -69,7 +69,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Hand-off image size | | 10,296 LUT4 and 10,753 logic cells after packing (12 %), 15 EBR, 219 pins; 10,561 cells at d2456ef | 0d8e051, seed 1 of `build/ho` |
 | Bitstream | packs | 1,962,495 bytes from the hand-off image, seed 1 (no release-one bitstream, since no release-one seed meets every clock) | 0d8e051, `ecppack` of the seed-1 configuration of `build/ho` |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | 0fa6f3b, `make pins`, `make pins-selftest` |
-| CI | under 20 minutes, green | 28 passed, 0 failed in 965 s (16 min) on a new machine, with its apt installs and with eight routes (four of release one, four of the hand-off image) beside it; 664 s at 484db0b, 720 s at 974c3e7 and 588 s at 0f620c9 | 0d8e051, `.ci/run` from a fresh clone with an empty HOME |
+| CI | under 20 minutes, green | 28 passed, 0 failed in 1,117 s (18.6 min) on this machine with nothing beside it, and in 965 s at 0d8e051 with eight routes beside it (four of release one, four of the hand-off image), each with its apt installs; 664 s at 484db0b on an earlier machine | 7321bd6, `.ci/run` from a fresh clone with an empty HOME |
 | Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (looped RX_ER frames arrive whole and aborted, as before the error marker) | 484db0b, `make tb` in the fresh-clone CI run |
 | Release one at the pins, smoke | passes | 340,310 passed, 0 failed, 255 s (with `host_rx_error`: RX_ER on a preamble byte and on a message of feed A, whose records pass from feed B; 593 passed and 7 failed on the RTL of 94ca8a2); 339,711 at c6d9993 | 484db0b, `make r1-smoke` in the fresh-clone CI run, `runs/first-copy-rx-error` |
 | Release one at the pins, every case | passes | not met: the long run passes 6,153,579 checks and fails 6, two in each eleven-engine case (`engines11`, `load_fcs_wait_e11`, `load_hold_skew_e11`) on the eleven-engine image, where port C sends an aborted 38-byte frame at 18.022 µs and published frame 5 then carries the wrong identification (known issue 23, the same at 2018d0e); every ten-engine case passes, and passes again with feed A 100 ppm slow and B 100 ppm fast (6,130,545 checks); `feed_skew_limit` passes with 2,609 checks; the self-test catches all 13 broken inputs, the planted RTL fault and the 8 host-scenario faults; at 4b0b70d every case passed (6,050,138) | 974c3e7, `make r1-long` |
