@@ -39,16 +39,22 @@ list-checks:
 # The RTL is Verilog-2005 and carries no timescale. The simulation models
 # set one, so the RTL modules take the same default. The hand-off image
 # (or the image of LINT_PARAMS), release one and release two are linted.
+# Verilator accepts a name used before its declaration, which IEEE 1364
+# forbids, so every image is also elaborated by Icarus.
 LINT_PARAMS ?=
 VERILATOR_LINT := verilator --lint-only -Wall +1364-2005ext+v --timescale 1ps/1ps --top-module $(TOP)
+ICARUS_ELAB    := iverilog -g2005 -o /dev/null -s $(TOP)
 
 lint:
-	$(STAGE) lint --timeout 600 --tool verilator \
+	$(STAGE) lint --timeout 600 --tool verilator --tool iverilog \
 	    --in rtl --in $(PRIMS) \
 	    --stamp $(BUILD)/lint/lint.sha256 --log $(BUILD)/lint/verilator.log -- \
 	    sh -c '$(VERILATOR_LINT) $(LINT_PARAMS) $(RTL) $(PRIMS) && \
 	        $(VERILATOR_LINT) -GBOOK_PATH=1 -GENGINES=10 $(RTL) $(PRIMS) && \
-	        $(VERILATOR_LINT) -GBOOK_PATH=1 -GENGINES=11 $(RTL) $(PRIMS)'
+	        $(VERILATOR_LINT) -GBOOK_PATH=1 -GENGINES=11 $(RTL) $(PRIMS) && \
+	        $(ICARUS_ELAB) $(PRIMS) $(RTL) && \
+	        $(ICARUS_ELAB) -P$(TOP).BOOK_PATH=1 -P$(TOP).ENGINES=10 $(PRIMS) $(RTL) && \
+	        $(ICARUS_ELAB) -P$(TOP).BOOK_PATH=1 -P$(TOP).ENGINES=11 $(PRIMS) $(RTL)'
 
 # =============================================================================
 # Testbench smoke run

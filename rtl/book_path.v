@@ -368,6 +368,8 @@ module book_path #(
     wire [63:0]          ring_req_wdata;
     wire [15:0]          ring_req_tag;
     wire [1:0]           ring_rsp_valid;
+    reg  [63:0]          answer_data;
+    reg  [1:0]           answer_double;
 
     wire [1:0]           table_req_valid, table_req_ready, table_req_write;
     wire [39:0]          table_req_addr;
@@ -987,8 +989,6 @@ module book_path #(
     // manager see them.
     reg  [1:0]  ring_words;
     reg  [1:0]  spill_words;
-    reg  [63:0] answer_data;
-    reg  [1:0]  answer_double;
 
     always @(posedge clk) begin
         ring_words    <= rst_answer ? 2'b00 : store_rsp_valid & read_owner;
