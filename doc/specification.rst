@@ -719,11 +719,12 @@ and the RTL follow them.
    26     A status event (lost gap, session change, subscription change,
           begin, end, drain of the replay, ring overflow) starts when no
           message is in flight, no operation waits in an engine's register
-          stage (section 10.3) and no earlier than seven book cycles after
-          an engine last took an operation. An engine reports the error of
-          an operation four cycles after taking it and the book path
-          registers the report once more, so every fault ahead of the event
-          is in the statuses that the event reads.
+          stage (section 10.3), no engine's ``copy_grant`` is set (section
+          10.5) and no earlier than seven book cycles after an engine last
+          took an operation. An engine reports the error of an operation
+          four cycles after taking it and the book path registers the
+          report once more, so every fault ahead of the event is in the
+          statuses that the event reads.
    27     A fault report that reaches the handle manager in the first cycle
           of an event that clears its engine, or in the cycle after, was
           raised before the engine and its page cache saw the clear. It is
@@ -1878,10 +1879,21 @@ after it takes an operation. The status passes two registers instead, so a
 commit's status and numbers reach the publisher in the same cycle. A status event
 sets the status and clears the book of every engine it covers in one cycle,
 but writes their numbers one engine a cycle, so the handle manager raises
-``copy_hold`` from the cycle before the event starts until the last of those
+``copy_hold`` once the event is ready and keeps it until the last of those
 words can be read. The hold is raised only when no message is in flight, so
 an engine that waits with a pending copy never holds back an operation that
-the event waits for. A copy that was granted before the hold keeps running.
+the event waits for. A copy that was granted before the hold keeps running,
+and the event starts only once every engine's ``copy_grant`` has fallen, so
+the copy reads its last level before the clear and its frame goes out
+whole. The grants and the publisher's ``copy_req`` are registered in the
+handle manager. A copy can start in the cycle before an engine sees the
+hold, so the manager trusts the grants only once the hold has been up for
+two cycles, or once no ``copy_req`` has been set for the two cycles that an
+engine needs to start a copy from it. An event that meets no copy therefore
+starts as early as the pipeline allows. A grant falls 24 cycles after its
+copy starts, when the publisher has seen ``copy_done`` and dropped the
+request, so the wait ends at most 26 book cycles after the last copy
+started.
 
 10.6 Spill and Refill Manager
 -----------------------------

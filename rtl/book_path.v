@@ -357,6 +357,7 @@ module book_path #(
     wire [ENGINES-1:0]   deep_stale, deep_error;
 
     wire                 copy_hold;
+    wire [ENGINES-1:0]   copy_req, copy_grant;
     wire [2*ENGINES-1:0] book_status;
     wire [3:0]           meta_engine;
     wire [63:0]          meta_feed_seq, meta_time;
@@ -450,6 +451,8 @@ module book_path #(
         .deep_fault    (deep_fault),
         .table_clearing(table_clearing),
         .copy_hold     (copy_hold),
+        .copy_req      (copy_req),
+        .copy_grant    (copy_grant),
         .book_status   (book_status),
         .meta_engine   (meta_engine),
         .meta_feed_seq (meta_feed_seq),
@@ -471,7 +474,7 @@ module book_path #(
     wire [32*ENGINES-1:0] refill_price, refill_qty;
     wire [16*ENGINES-1:0] refill_count;
 
-    wire [ENGINES-1:0]    dirty, copy_req, copy_grant, copy_valid, copy_done;
+    wire [ENGINES-1:0]    dirty, copy_valid, copy_done;
     wire [80*ENGINES-1:0] copy_level;
 
     // The engine holds a copy until its message boundary by itself, so the
@@ -579,6 +582,12 @@ module book_path #(
                 manager.view_split[check])
                 $display("ERROR: book_path engine %0d copy granted while its published view is split", check);
     end
+
+    // A clear that meets a granted copy would cut the publisher's frame.
+    always @(posedge clk)
+        for (check = 0; check < ENGINES; check = check + 1)
+            if (!rst_publish && book_clear[check] && copy_grant[check])
+                $display("ERROR: book_path engine %0d cleared while its copy is granted", check);
 `endif
 
     // ========================================================================

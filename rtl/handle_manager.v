@@ -81,6 +81,8 @@ module handle_manager #(
 
     // publisher
     output reg                       copy_hold,
+    input  wire [ENGINES-1:0]        copy_req,
+    input  wire [ENGINES-1:0]        copy_grant,
     output wire [2*ENGINES-1:0]      book_status,
     input  wire [3:0]                meta_engine,
     output reg  [63:0]               meta_feed_seq,
@@ -1586,12 +1588,50 @@ module handle_manager #(
         else                     next_kind = EV_DRAIN;
     end
 
+    // An event changes the status and clears the book of every engine at
+    // once, but writes their session and sequence numbers one engine a
+    // cycle. No copy may start in between, so the engines are held from the
+    // cycle after the event is ready until the last of those words can be
+    // read. The hold comes up only once nothing is in flight, so an engine
+    // that waits with a pending copy never holds back an operation that the
+    // event waits for.
+    wire ev_ready = ~ev_run & ~ev_go & hold & drained & (pend_other | end_ready);
+
+    reg hold_before;
+
+    always @(posedge clk)
+        if (rst) begin
+            copy_hold   <= 1'b0;
+            hold_before <= 1'b0;
+        end else begin
+            copy_hold   <= ev_ready | ev_go | ev_run;
+            hold_before <= copy_hold;
+        end
+
+    // A copy granted before the hold must read its last level before the
+    // clear, and its grant falls only after the publisher has dropped the
+    // request, so no copy is left latched either. The grants come from
+    // beside every engine and are registered here. A copy can start in the
+    // cycle before the engines see the hold, so the grants are trusted only
+    // once the hold has been up for two cycles, or once the publisher has
+    // asked no copy for long enough that no engine can start one. The
+    // second case keeps an event that meets no copy as early as before.
+    reg       grant_seen;
+    reg [2:0] request_seen;
+
+    always @(posedge clk) begin
+        grant_seen   <= |copy_grant;
+        request_seen <= {request_seen[1:0], |copy_req};
+    end
+
+    wire copy_settled = (copy_hold & hold_before) | ~(request_seen[1] | request_seen[2]);
+
     // The start is decided a cycle ahead. Nothing moves in between, because
     // the hold is up and the pipeline is empty, and a pending event is only
     // cleared by its own start.
     reg [2:0] start_kind;
 
-    wire ev_go_next = ~ev_run & ~ev_go & hold & drained & (pend_other | end_ready);
+    wire ev_go_next = ev_ready & copy_settled & ~grant_seen;
 
     always @(posedge clk) begin
         if (rst)
@@ -1600,18 +1640,6 @@ module handle_manager #(
             ev_go <= ev_go_next;
         start_kind <= next_kind;
     end
-
-    // An event changes the status and clears the book of every engine at
-    // once, but writes their session and sequence numbers one engine a
-    // cycle. No copy may start in between, so the engines are held from the
-    // start cycle until the last of those words can be read. The hold comes
-    // up only once nothing is in flight, so an engine that waits with a
-    // pending copy never holds back an operation that the event waits for.
-    always @(posedge clk)
-        if (rst)
-            copy_hold <= 1'b0;
-        else
-            copy_hold <= ev_go_next | ev_go | ev_run;
 
     wire ev_start = ev_go;
 

@@ -285,8 +285,10 @@ module publisher #(
     wire       frame_start = ~active & (|wanted) & (backlog <= LEAD_HALVES) & (holdoff == 5'd0) &
                              group_set;
 
-    // An engine cleared during its copy drops the grant before copy_done,
-    // so the frame is aborted. The engine then runs one more copy from the
+    // The handle manager starts no status event while a copy is granted, so
+    // in the book path a grant falls only after copy_done. A grant lost
+    // earlier (an engine cleared during its copy) aborts the frame rather
+    // than leaving it waiting. The engine then runs one more copy from the
     // request it had already latched, so no new frame starts until that
     // copy is over (at most 24 cycles).
     wire       copy_cut    = requesting & granted & ~done_seen & ~grant_in;

@@ -62,6 +62,8 @@ module handle_path #(
     input  wire [ENGINES-1:0]   op_held,
     input  wire [ENGINES-1:0]   engine_error,
     input  wire [ENGINES-1:0]   deep_fault,
+    input  wire [ENGINES-1:0]   copy_req,
+    input  wire [ENGINES-1:0]   copy_grant,
 
     output wire [2*ENGINES-1:0] book_status,
     input  wire [3:0]           meta_engine,
@@ -114,7 +116,8 @@ module handle_path #(
         .engine_clear (engine_clear), .op_valid (op_valid), .op_ready (op_ready),
         .op_side (op_side), .op_price (op_price), .op_qty_delta (op_qty_delta),
         .op_count (op_count), .op_last (op_last), .touch (touch), .op_held (op_held),
-        .engine_error (engine_error), .deep_fault (deep_fault),
+        .engine_error (engine_error), .deep_fault (deep_fault), .copy_req (copy_req),
+        .copy_grant (copy_grant),
         .book_status (book_status), .meta_engine (meta_engine),
         .meta_feed_seq (meta_feed_seq), .meta_inst_seq (meta_inst_seq),
         .meta_session (meta_session), .meta_time (meta_time)

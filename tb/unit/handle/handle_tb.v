@@ -495,6 +495,8 @@ module handle_tb;
     wire signed [32:0]   op_qty_delta;
     wire [1:0]           op_count;
     wire                 copy_hold;
+    reg  [ENGINES-1:0]   copy_req = {ENGINES{1'b0}};
+    wire [ENGINES-1:0]   copy_grant;
     wire [2*ENGINES-1:0] book_status;
     reg  [3:0]           meta_engine = 4'd0;
     wire [63:0]          meta_feed_seq, meta_time;
@@ -562,6 +564,8 @@ module handle_tb;
         .deep_fault     (deep_fault),
         .table_clearing (),
         .copy_hold      (copy_hold),
+        .copy_req       (copy_req),
+        .copy_grant     (copy_grant),
         .book_status    (book_status),
         .meta_engine    (meta_engine),
         .meta_feed_seq  (meta_feed_seq),
@@ -575,8 +579,7 @@ module handle_tb;
     // ------------------------------------------------------------------------
     wire [80:0] level [0:2*10*ENGINES-1];
 
-    reg  [ENGINES-1:0] copy_req = {ENGINES{1'b0}};
-    wire [ENGINES-1:0] copy_grant, copy_done, dirty;
+    wire [ENGINES-1:0] copy_done, dirty;
 
     genvar e, j;
     generate
