@@ -400,12 +400,13 @@ override them.
 ---------------
 
 The short cases are committed in ``tests/cases/feed`` as ``.case`` and
-``.expect`` pairs, 7.5 MB together. Every case subscribes instruments 101 to
+``.expect`` pairs, 7.6 MB together. Every case subscribes instruments 101 to
 110 (111 with eleven engines) and sets each ladder window to end or start at
 the instrument's mid price, except the deep-level cases of section 6.2.
-The two acceptance cases and the two first-copy sweeps subscribe instruments
-100 to 109 instead, so instrument 101 sits on engine 1. Feed B
-trails feed A by 1.5 µs unless listed otherwise. The cases are listed below.
+The two acceptance cases, the two first-copy sweeps and
+``status_meets_copy`` subscribe instruments 100 to 109 instead, so
+instrument 101 sits on engine 1. Feed B trails feed A by 1.5 µs unless
+listed otherwise. The cases are listed below.
 
 .. table:: Short cases
 
@@ -471,7 +472,17 @@ trails feed A by 1.5 µs unless listed otherwise. The cases are listed below.
                                           B, with A's frame 400 to 880 ns behind in steps of 8 ns, so that
                                           A's first message fills the gap and moves ``E`` onto B's committed
                                           execute 128 ns before A's copy of it arrives
+   status_meets_copy                      six trials of one packet of ten adds, one on each instrument, B
+                                          300 ns behind, then the next session's first packet, one add,
+                                          1,584 to 13,884 ns after B's last byte in steps of 2,460 ns, so
+                                          that the status event of the new session falls one frame and
+                                          44 ns further into the publisher's round each trial, and in four
+                                          or five trials while a copy is granted
    =====================================  ==================================================================
+
+The subscriptions at time 0 advance every engine's generation once, so
+``status_meets_copy`` holds six session changes, the most that fit before
+the generation would wrap within one sweep.
 
 In the two ``load_*_e11`` cases the lost messages belong to instrument 999,
 which no engine subscribes, so every book ends live. The book testbench runs
