@@ -71,15 +71,15 @@ made them. Runs that decided something have a record under `runs/`.
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | 0fa6f3b, `make pins`, `make pins-selftest` |
 | CI | under 20 minutes, green | 28 passed, 0 failed in 1,117 s (18.6 min) on this machine with nothing beside it, and in 965 s at 0d8e051 with eight routes beside it (four of release one, four of the hand-off image), each with its apt installs; 664 s at 484db0b on an earlier machine | 7321bd6, `.ci/run` from a fresh clone with an empty HOME |
 | Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (looped RX_ER frames arrive whole and aborted, as before the error marker) | 484db0b, `make tb` in the fresh-clone CI run |
-| Release one at the pins, smoke | passes | 340,310 passed, 0 failed, 255 s (with `host_rx_error`: RX_ER on a preamble byte and on a message of feed A, whose records pass from feed B; 593 passed and 7 failed on the RTL of 94ca8a2); 339,711 at c6d9993 | 484db0b, `make r1-smoke` in the fresh-clone CI run, `runs/first-copy-rx-error` |
+| Release one at the pins, smoke | passes | 340,310 passed, 0 failed, 255 s (with `host_rx_error`: RX_ER on a preamble byte and on a message of feed A, whose records pass from feed B; 593 passed and 7 failed on the RTL of 94ca8a2); 339,711 at c6d9993 | 484db0b, `make r1-smoke` in the fresh-clone CI run, `runs/first-copy-rx-error`; the same count at 7a86f97 |
 | Release one at the pins, every case | passes | not met: the long run passes 6,153,579 checks and fails 6, two in each eleven-engine case (`engines11`, `load_fcs_wait_e11`, `load_hold_skew_e11`) on the eleven-engine image, where port C sends an aborted 38-byte frame at 18.022 µs and published frame 5 then carries the wrong identification (known issue 23, the same at 2018d0e); every ten-engine case passes, and passes again with feed A 100 ppm slow and B 100 ppm fast (6,130,545 checks); `feed_skew_limit` passes with 2,609 checks; the self-test catches all 13 broken inputs, the planted RTL fault and the 8 host-scenario faults; at 4b0b70d every case passed (6,050,138) | 974c3e7, `make r1-long` |
 | Latency at the pins, isolated add, modify, execute, delete | 1 µs | 658 to 674 ns (adds), 658 to 698 ns (modifies), 658 to 673 ns (executes), 659 to 673 ns (deletes), from the last byte at the feed pins to the first byte on port C; 646 to 683 ns at 4b0b70d | 974c3e7, case `latency_isolated` in `make r1-long` |
 | Lag under full load at the pins | 40 µs | 24.78 µs with both feeds at line rate over ten instruments (`load_ten`), 13.00 µs all on one (`load_one`); worst of every ten-engine case 30.14 µs (`hold_late_fill`), 29.32 µs for deep-to-deep modifies through a 7.0 µs hold (`deep_modify_gap`), 26.90 µs for a sparse sweep through it (`deep_sweep_gap`), 22.67 µs with a deep book on each page cache (`deep_five_caches`); 35.98 µs on the eleven-engine image (`load_fcs_wait_e11`, which fails two other checks, known issue 23) | 974c3e7, `make r1-long` |
 | 7.4 million messages a second on one instrument | none lost | 7.396 million messages a second on each feed in twelve back-to-back frames; records and duplicates equal the copies sent (1,112 each), no gap lost, every message matched with the model | 974c3e7, case `load_one` in `make r1-long` |
 | Line coverage, release one with the hand-off testbench | 90 % of the RTL's lines | 96.7 % merged (4,030 of 4,168 lines), 93.7 % from release one alone (3,905); lowest file `secded.v` at 21.1 %; 6,130,512 checks passed, 0 failed; 96.6 % merged at 5fe59cc | 0d8e051 (RTL of 55b0832), `make r1-coverage` |
-| Four-state run of release one (Icarus) | no unknown control output after reset | 709 passed, 0 failed | 4b0b70d, `make r1-icarus` |
-| Netlist smoke run of release one | passes | 153,379 passed, 0 failed in the 12 feed cases of the smoke list (with `first_copy_arrival`, added after 5fe59cc) on the netlist of `make synth-r1`; 163,779 at 5fe59cc, with an earlier case list and testbench | 0d8e051 (RTL of 55b0832), `make r1-netlist` |
-| Book-path cases | every case | 26,226 passed, 0 failed in 271 s (with `first_copy_timeout_sweep` and `first_copy_fill_sweep`, 61 trials each of a later copy after `E` moves onto a held copy; the timeout sweep fails 3 trials on the RTL of 94ca8a2); `make book-misses` runs no case, since none is a known miss | 484db0b, `make book` in the fresh-clone CI run, `runs/first-copy-rx-error` |
+| Four-state run of release one (Icarus) | no unknown control output after reset | 706 passed, 0 failed; 709 at 4b0b70d, and no build from 94ca8a2 to b1bdd82, where `rtl/book_path.v` used `answer_data` before declaring it | 7a86f97, `make r1-icarus`, `runs/copy-event-wait` |
+| Netlist smoke run of release one | passes | 164,648 passed, 0 failed in the 13 cases of the smoke list's feed and load set (11 feed cases, `load_one` and `load_ten`) on the netlist of `make synth-r1`; 153,379 at 0d8e051 and 163,779 at 5fe59cc | 7a86f97, `make r1-netlist`, `runs/copy-event-wait` |
+| Book-path cases | every case | 26,613 passed, 0 failed in 307 s beside four routes (with `status_meets_copy`, six session changes whose status event meets a granted publisher copy: 366 passed and 10 failed on the RTL of b1bdd82, and `first_copy_timeout_sweep` and `first_copy_fill_sweep`, 61 trials each of a later copy after `E` moves onto a held copy); `make book-misses` runs no case, since none is a known miss | 88ca03c, `make book`, `runs/copy-event-wait` |
 | Port, register port and publisher unit testbenches | pass, planted faults caught | publisher 5,946 (ten engines, worst wait 24,122 ns against 24,160) and 6,076 (eleven, 26,542 against 26,576) passed, 0 failed; book registers 1,749 and book path 60 passed; engine 1,136,240 passed; all five MAC testbenches pass and each fails on its planted input (974c3e7, with RX_ER on preamble, SFD, data and FCS bytes and the error marker it must bring), and the port out of context reaches rgmii_rxc 185.0, clk_tx 175.0 and clk_book 143.8 MHz against 167, 167 and 111 (7269bf3); register port 129 and reset generator 36 checks and the publisher's 6 of 6 planted faults at 8226bf8 | 516a5df, `make -C tb/unit/publisher sim`, `make -C tb/unit/integ sim path`, `make -C tb/unit/engine test`; `make -C tb/unit/mac all timing`, `runs/first-copy-rx-error`; the rest at 8226bf8, `runs/host-fixes` |
 | Unit testbenches | pass | arbiter 681 and 184 with two-entry queues (one known miss left out, known issue 21; with `tc_arbiter_arrival_behind_held_copy`, 653 passed and 28 failed on the parser and arbiter of 94ca8a2, and 180 passed and 4 failed with two-entry queues), handle manager 2,650, spill manager 71,199 checks; page cache 807,517 (single form), 827,243 and 825,150 (each engine of a pair) and 793,566 (44 cases with both engines of a pair busy at once), 0 failed, 248 s, every page cache case included | 484db0b, `make units` in the fresh-clone CI run |
 | Page cache out of context | 111.1 MHz on two seeds | paired form 114.86 and 114.43 MHz on seeds 1 and 2, 117.91 and 114.63 MHz on seeds 3 and 4 (114.85, 113.90, 113.28 and 107.41 MHz at d1ab856) | 7936db8, `make ooc UNIT=page_cache FREQ=111.1 SEED=n` with nextpnr on one thread, `runs/cache-sparse-refill` |
@@ -94,7 +94,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Book engine size | plan 4,200 LUTs, buyer 3,200 with its page cache | 1,497 cells: 929 LUT4, 212 carry cells (170 of them in the ten instantiated carry-chain price compares), 24 LUT RAM cells, 1 EBR, 1,250 FF; 1,493 cells (925 LUT4) at 45b8800 and 2,512 at 1df451a | ed69953, `flow/synth.tcl` with SYNTH_TOP=book_engine, `runs/engine-refill-loop`, `runs/engine-area` |
 | Book engine rate | one operation every 3 cycles | 3.000 cycles, 1,136,240 checks pass; a refill answered a cycle after its handshake blocks the engine 2 cycles beyond its operation (3 at 45b8800), so the page cache's 2-cycle answer gives a 6-cycle loop; a copy holds the engine 21 cycles | ed69953, `make -C tb/unit/engine test` |
 | Parsers and arbiter out of context | 111.1 MHz | parsers and arbiter together 119.15, 121.48 and 122.59 MHz on seeds 1 to 3 (110.36, 116.31 and 110.04 MHz at 4aced58 before the append was registered; 114.92 and 114.71 MHz at 5e1c8f4) | 55b0832, `make -C tb/unit/arbiter timing` and the same nextpnr command with `--seed`, `runs/first-copy-rx-error`, `runs/book-pace` |
-| Handle manager out of context | 111.1 MHz | 129.45 and 126.17 MHz on seeds 1 and 2 (4,069 cells at 62ec098, 21 LUT4 more at bc81afb) | bc81afb, `runs/accept-first-copy` |
+| Handle manager out of context | 111.1 MHz | 127.10 and 131.29 MHz on seeds 1 and 2 with the decoder (3,425 LUT4); 129.45 and 126.17 MHz at bc81afb | 7a86f97, `make -C tb/unit/handle ooc SEED=n`, `runs/copy-event-wait` |
 | Decoder, publisher, book registers out of context | 111.1 MHz | decoder 161.84 / 167.48 MHz (9671ccf), publisher 128.52 / 132.71 MHz (8226bf8, nextpnr on one thread) and book registers 140.11 / 129.90 MHz (6dc8ba2), on seeds 1 and 2 | `runs/handle-area`, `runs/path-area`, `runs/host-fixes` |
 | SRAM controllers out of context | 222 MHz aim | order table 219.01 and 207.77 MHz, page store 229.94 and 227.12 MHz | 7802429, `runs/sram-closure` |
 
@@ -237,6 +237,10 @@ Every missed target, failing test and unbuilt part, with its reason.
     behind any unreleased entry of the other queue, not only a copy of its
     own number, so while a gap is filled every record of the filling feed
     passes through the merge, a few cycles later than on arrival.
+    `status_meets_copy` holds six session changes, the most before a
+    generation would wrap (known issue 7), placed at the phases where a
+    sweep of 48 met a granted copy, so a shift of the publisher's frame
+    timing by about 100 ns could move its events off the copies.
 21. **Arbiter pace while the other feed still delivers.** A run of 40 held
     records whose copies on the other feed are uncommitted, while that feed
     still delivers the rest of its frame, passes 4.51 cycles a record apart
@@ -247,17 +251,13 @@ Every missed target, failing test and unbuilt part, with its reason.
     same run passes at 4.00 cycles. `units` leaves the check out with
     `+skip_misses`. At 4.51 cycles the stage still serves 2.5 times the
     line rate, and the whole-path cases above do not show it.
-22. **Four-state run does not build.** `make r1-icarus` stops in Icarus
-    Verilog because `rtl/book_path.v` uses `answer_data` before its
-    declaration, which Verilator and Yosys accept. It was found at 94ca8a2
-    and has not been changed, so the four-state figure above is from
-    4b0b70d.
-23. **Eleven-engine cases fail at the pins.** In `make r1-long` each of
-    the three eleven-engine cases fails two checks: port C sends an aborted
-    38-byte frame at 18.022 µs, and published frame 5 then carries the wrong
-    identification. The ten-engine cases of the same run pass. A bisection
-    of `engines11` between 4b0b70d (passes) and 2018d0e (fails) ends at
-    71edf1f, a testbench change that writes PUB_GROUP after the other
-    publisher registers and checks every port C frame, so the failure
-    predates the arbiter and MAC mends (974c3e7). Its cause has not been
-    traced.
+22. **Instrument number taken at the copy grant.** The publisher takes a
+    frame's instrument number from SUBSCRIBE at the engine's copy grant,
+    while specification section 4.6 has a started frame take the registers
+    as they were at its start. A SUBSCRIBE write that lands between a
+    frame's start and its grant starts a status event, which holds the
+    grant, so the frame carries the new instrument with the book that the
+    event cleared. The testbenches compare the instrument with the
+    registers at the frame's start. No committed case reaches it; a first
+    version of the grant wait did, for the first frame after a reset, and
+    failed 55 book-path checks (`runs/copy-event-wait`).
