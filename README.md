@@ -72,7 +72,7 @@ made them. Runs that decided something have a record under `runs/`.
 | CI | under 20 minutes, green | 28 passed, 0 failed in 1,117 s (18.6 min) on this machine with nothing beside it, and in 965 s at 0d8e051 with eight routes beside it (four of release one, four of the hand-off image), each with its apt installs; 664 s at 484db0b on an earlier machine | 7321bd6, `.ci/run` from a fresh clone with an empty HOME |
 | Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (looped RX_ER frames arrive whole and aborted, as before the error marker) | 484db0b, `make tb` in the fresh-clone CI run |
 | Release one at the pins, smoke | passes | 340,310 passed, 0 failed, 255 s (with `host_rx_error`: RX_ER on a preamble byte and on a message of feed A, whose records pass from feed B; 593 passed and 7 failed on the RTL of 94ca8a2); 339,711 at c6d9993 | 484db0b, `make r1-smoke` in the fresh-clone CI run, `runs/first-copy-rx-error`; the same count at 7a86f97 |
-| Release one at the pins, every case | passes | not met: the long run passes 6,153,579 checks and fails 6, two in each eleven-engine case (`engines11`, `load_fcs_wait_e11`, `load_hold_skew_e11`) on the eleven-engine image, where port C sends an aborted 38-byte frame at 18.022 µs and published frame 5 then carries the wrong identification (known issue 23, the same at 2018d0e); every ten-engine case passes, and passes again with feed A 100 ppm slow and B 100 ppm fast (6,130,545 checks); `feed_skew_limit` passes with 2,609 checks; the self-test catches all 13 broken inputs, the planted RTL fault and the 8 host-scenario faults; at 4b0b70d every case passed (6,050,138) | 974c3e7, `make r1-long` |
+| Release one at the pins, every case | passes | 6,255,904 passed, 0 failed, every ten-engine and eleven-engine case (with `status_meets_copy`, 102,316 checks; `engines11`, `load_fcs_wait_e11` and `load_hold_skew_e11` each failed two checks on the RTL of b1bdd82, an aborted 38-byte port C frame at 18.022 µs and the identification of published frame 5); every ten-engine case passes again with feed A 100 ppm slow and B 100 ppm fast (6,232,867 checks); `feed_skew_limit` passes with 2,609 checks; the self-test catches all 13 broken inputs, the planted RTL fault and the 8 host-scenario faults | 88ca03c, `make r1-long`, `runs/copy-event-wait` |
 | Latency at the pins, isolated add, modify, execute, delete | 1 µs | 658 to 674 ns (adds), 658 to 698 ns (modifies), 658 to 673 ns (executes), 659 to 673 ns (deletes), from the last byte at the feed pins to the first byte on port C; 646 to 683 ns at 4b0b70d | 974c3e7, case `latency_isolated` in `make r1-long` |
 | Lag under full load at the pins | 40 µs | 24.78 µs with both feeds at line rate over ten instruments (`load_ten`), 13.00 µs all on one (`load_one`); worst of every ten-engine case 30.14 µs (`hold_late_fill`), 29.32 µs for deep-to-deep modifies through a 7.0 µs hold (`deep_modify_gap`), 26.90 µs for a sparse sweep through it (`deep_sweep_gap`), 22.67 µs with a deep book on each page cache (`deep_five_caches`); 35.98 µs on the eleven-engine image (`load_fcs_wait_e11`, which fails two other checks, known issue 23) | 974c3e7, `make r1-long` |
 | 7.4 million messages a second on one instrument | none lost | 7.396 million messages a second on each feed in twelve back-to-back frames; records and duplicates equal the copies sent (1,112 each), no gap lost, every message matched with the model | 974c3e7, case `load_one` in `make r1-long` |

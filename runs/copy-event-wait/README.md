@@ -90,3 +90,13 @@ it fails with four elaboration errors.
 
 `make r1-icarus` builds again and passes 706 checks at 7a86f97 (709 at
 4b0b70d, the last commit at which it built).
+
+## Release one at the pins
+
+At 88ca03c `make r1-long` passes 6,255,904 checks with no failure, the
+eleven-engine cases and `status_meets_copy` included, and its drift run
+passes 6,232,867; the self-test, the planted RTL fault and the eight
+host-scenario faults are all caught. `make r1-smoke` passes 340,310 checks
+at 7a86f97 and `make r1-netlist` 164,648 in its 13 cases on the netlist of
+`make synth-r1`. The book path's own integration bench passes 60 checks and
+the book registers 1,749 (`make -C tb/unit/integ sim path`).
