@@ -76,7 +76,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Latency at the pins, isolated add, modify, execute, delete | 1 µs | 658 to 674 ns (adds), 658 to 698 ns (modifies), 658 to 673 ns (executes), 659 to 673 ns (deletes), from the last byte at the feed pins to the first byte on port C; 646 to 683 ns at 4b0b70d | 974c3e7, case `latency_isolated` in `make r1-long` |
 | Lag under full load at the pins | 40 µs | 24.78 µs with both feeds at line rate over ten instruments (`load_ten`), 13.00 µs all on one (`load_one`); worst of every ten-engine case 30.14 µs (`hold_late_fill`), 29.32 µs for deep-to-deep modifies through a 7.0 µs hold (`deep_modify_gap`), 26.90 µs for a sparse sweep through it (`deep_sweep_gap`), 22.67 µs with a deep book on each page cache (`deep_five_caches`); 35.98 µs on the eleven-engine image (`load_fcs_wait_e11`, which fails two other checks, known issue 23) | 974c3e7, `make r1-long` |
 | 7.4 million messages a second on one instrument | none lost | 7.396 million messages a second on each feed in twelve back-to-back frames; records and duplicates equal the copies sent (1,112 each), no gap lost, every message matched with the model | 974c3e7, case `load_one` in `make r1-long` |
-| Line coverage, release one with the hand-off testbench | 90 % of the RTL's lines | 96.7 % merged (4,030 of 4,168 lines), 93.7 % from release one alone (3,905); lowest file `secded.v` at 21.1 %; 6,130,512 checks passed, 0 failed; 96.6 % merged at 5fe59cc | 0d8e051 (RTL of 55b0832), `make r1-coverage` |
+| Line coverage, release one with the hand-off testbench | 90 % of the RTL's lines | 96.7 % merged (4,039 of 4,178 lines), 93.7 % from release one alone (3,914); lowest file `secded.v` at 21.1 %; 6,232,828 checks passed, 0 failed; 96.7 % merged at 0d8e051 | 88ca03c, `make r1-coverage` |
 | Four-state run of release one (Icarus) | no unknown control output after reset | 706 passed, 0 failed; 709 at 4b0b70d, and no build from 94ca8a2 to b1bdd82, where `rtl/book_path.v` used `answer_data` before declaring it | 7a86f97, `make r1-icarus`, `runs/copy-event-wait` |
 | Netlist smoke run of release one | passes | 164,648 passed, 0 failed in the 13 cases of the smoke list's feed and load set (11 feed cases, `load_one` and `load_ten`) on the netlist of `make synth-r1`; 153,379 at 0d8e051 and 163,779 at 5fe59cc | 7a86f97, `make r1-netlist`, `runs/copy-event-wait` |
 | Book-path cases | every case | 26,613 passed, 0 failed in 307 s beside four routes (with `status_meets_copy`, six session changes whose status event meets a granted publisher copy: 366 passed and 10 failed on the RTL of b1bdd82, and `first_copy_timeout_sweep` and `first_copy_fill_sweep`, 61 trials each of a later copy after `E` moves onto a held copy); `make book-misses` runs no case, since none is a known miss | 88ca03c, `make book`, `runs/copy-event-wait` |
