@@ -69,8 +69,8 @@ made them. Runs that decided something have a record under `runs/`.
 | Hand-off image size | | 10,296 LUT4 and 10,753 logic cells after packing (12 %), 15 EBR, 219 pins; 10,561 cells at d2456ef | 0d8e051, seed 1 of `build/ho` |
 | Bitstream | packs | 1,962,495 bytes from the hand-off image, seed 1 (no release-one bitstream, since no release-one seed meets every clock) | 0d8e051, `ecppack` of the seed-1 configuration of `build/ho` |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | 0fa6f3b, `make pins`, `make pins-selftest` |
-| CI | under 20 minutes, green | 28 passed, 0 failed in 1,117 s (18.6 min) on this machine with nothing beside it, and in 965 s at 0d8e051 with eight routes beside it (four of release one, four of the hand-off image), each with its apt installs; 664 s at 484db0b on an earlier machine | 7321bd6, `.ci/run` from a fresh clone with an empty HOME |
-| Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (looped RX_ER frames arrive whole and aborted, as before the error marker) | 484db0b, `make tb` in the fresh-clone CI run |
+| CI | under 20 minutes, green | 28 passed, 0 failed in 917 s (15.3 min) with four release-one routes beside it, each with its apt installs; 1,117 s at 7321bd6 with nothing beside it | a9384b0, `.ci/run` from a fresh clone with an empty HOME |
+| Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (looped RX_ER frames arrive whole and aborted, as before the error marker) | a9384b0, `make tb` in the fresh-clone CI run |
 | Release one at the pins, smoke | passes | 340,310 passed, 0 failed, 255 s (with `host_rx_error`: RX_ER on a preamble byte and on a message of feed A, whose records pass from feed B; 593 passed and 7 failed on the RTL of 94ca8a2); 339,711 at c6d9993 | 484db0b, `make r1-smoke` in the fresh-clone CI run, `runs/first-copy-rx-error`; the same count at 7a86f97 |
 | Release one at the pins, every case | passes | 6,255,904 passed, 0 failed, every ten-engine and eleven-engine case (with `status_meets_copy`, 102,316 checks; `engines11`, `load_fcs_wait_e11` and `load_hold_skew_e11` each failed two checks on the RTL of b1bdd82, an aborted 38-byte port C frame at 18.022 µs and the identification of published frame 5); every ten-engine case passes again with feed A 100 ppm slow and B 100 ppm fast (6,232,867 checks); `feed_skew_limit` passes with 2,609 checks; the self-test catches all 13 broken inputs, the planted RTL fault and the 8 host-scenario faults | 88ca03c, `make r1-long`, `runs/copy-event-wait` |
 | Latency at the pins, isolated add, modify, execute, delete | 1 µs | 658 to 674 ns (adds), 658 to 698 ns (modifies), 658 to 673 ns (executes), 659 to 673 ns (deletes), from the last byte at the feed pins to the first byte on port C; 646 to 683 ns at 4b0b70d | 974c3e7, case `latency_isolated` in `make r1-long` |
@@ -81,7 +81,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Netlist smoke run of release one | passes | 164,648 passed, 0 failed in the 13 cases of the smoke list's feed and load set (11 feed cases, `load_one` and `load_ten`) on the netlist of `make synth-r1`; 153,379 at 0d8e051 and 163,779 at 5fe59cc | 7a86f97, `make r1-netlist`, `runs/copy-event-wait` |
 | Book-path cases | every case | 26,613 passed, 0 failed in 307 s beside four routes (with `status_meets_copy`, six session changes whose status event meets a granted publisher copy: 366 passed and 10 failed on the RTL of b1bdd82, and `first_copy_timeout_sweep` and `first_copy_fill_sweep`, 61 trials each of a later copy after `E` moves onto a held copy); `make book-misses` runs no case, since none is a known miss | 88ca03c, `make book`, `runs/copy-event-wait` |
 | Port, register port and publisher unit testbenches | pass, planted faults caught | publisher 5,946 (ten engines, worst wait 24,122 ns against 24,160) and 6,076 (eleven, 26,542 against 26,576) passed, 0 failed; book registers 1,749 and book path 60 passed; engine 1,136,240 passed; all five MAC testbenches pass and each fails on its planted input (974c3e7, with RX_ER on preamble, SFD, data and FCS bytes and the error marker it must bring), and the port out of context reaches rgmii_rxc 185.0, clk_tx 175.0 and clk_book 143.8 MHz against 167, 167 and 111 (7269bf3); register port 129 and reset generator 36 checks and the publisher's 6 of 6 planted faults at 8226bf8 | 516a5df, `make -C tb/unit/publisher sim`, `make -C tb/unit/integ sim path`, `make -C tb/unit/engine test`; `make -C tb/unit/mac all timing`, `runs/first-copy-rx-error`; the rest at 8226bf8, `runs/host-fixes` |
-| Unit testbenches | pass | arbiter 681 and 184 with two-entry queues (one known miss left out, known issue 21; with `tc_arbiter_arrival_behind_held_copy`, 653 passed and 28 failed on the parser and arbiter of 94ca8a2, and 180 passed and 4 failed with two-entry queues), handle manager 2,650, spill manager 71,199 checks; page cache 807,517 (single form), 827,243 and 825,150 (each engine of a pair) and 793,566 (44 cases with both engines of a pair busy at once), 0 failed, 248 s, every page cache case included | 484db0b, `make units` in the fresh-clone CI run |
+| Unit testbenches | pass | arbiter 681 and 184 with two-entry queues (one known miss left out, known issue 21; with `tc_arbiter_arrival_behind_held_copy`, 653 passed and 28 failed on the parser and arbiter of 94ca8a2, and 180 passed and 4 failed with two-entry queues), handle manager 2,650, spill manager 71,199 checks; page cache 807,517 (single form), 827,243 and 825,150 (each engine of a pair) and 793,566 (44 cases with both engines of a pair busy at once), 0 failed, 323 s, every page cache case included | a9384b0, `make units` in the fresh-clone CI run |
 | Page cache out of context | 111.1 MHz on two seeds | paired form 114.86 and 114.43 MHz on seeds 1 and 2, 117.91 and 114.63 MHz on seeds 3 and 4 (114.85, 113.90, 113.28 and 107.41 MHz at d1ab856) | 7936db8, `make ooc UNIT=page_cache FREQ=111.1 SEED=n` with nextpnr on one thread, `runs/cache-sparse-refill` |
 | Page cache size | plan 1,200 LUTs and 8 EBR a cache | pair of engines 4,243 cells: 3,161 LUT4, 310 carry cells, 77 LUT RAM cells, 13 EBR, 1,868 FF (2,122 cells an engine); 4,250 at d1ab856, 3,886 at 2433f02 and 4,937 at 1df451a | 7936db8, `runs/cache-sparse-refill` |
 | Page cache rates | every stream 1.5 times its line rate | sweeps 1.85 to 1.88 times (dense, one level a page, levels 48, 128 and 256 ticks apart) and 1.60 times for levels 512 ticks apart, whose top-ups set the pace, with the testbench's engine at the 6-cycle refill loop; 1.59 to 1.61 with the 7-cycle loop at 7936db8 (the last 1.42 times at d1ab856); burst on one deep level 2.68, deep-to-deep modifies 1.72 (kept) and 1.70 (create and empty), queued modifies 8.00 and executes 4.00 cycles a message | 4152a73, `make units`, `runs/engine-refill-loop`; 7936db8, `runs/cache-sparse-refill`; queue streams `runs/cache-queue` |
