@@ -270,7 +270,11 @@ ROUTER ?= router1
 # Further nextpnr options of one run, for example a router2 heatmap
 PNR_OPTIONS ?=
 
+# The timing report and picture of an earlier netlist are removed first, so
+# that a route stopped by the time limit leaves no result to be read.
 pnr-seed%:
+	rm -f $(PNR_DIR)/timing.txt $(PNR_DIR)/timing.log $(PNR_DIR)/placement.png \
+	    $(PNR_DIR)/placement_legend.md
 	$(STAGE) pnr-seed$* --timeout 10800 --tool nextpnr-ecp5 \
 	    --in $(NETLIST) --in $(LPF) --in flow/clocks.py --in flow/floorplan.py \
 	    --in flow/pad_routes.py \

@@ -35,7 +35,9 @@ counted as failed.
    ``lint``            Verilator ``--lint-only -Wall`` over ``rtl/*.v``     yes
                        with ``ob_top`` as top and ``sim/ecp5_prims.v`` for
                        the primitives, Verilog-2005 rules, once each for
-                       the hand-off image, release one and release two
+                       the hand-off image, release one and release two,
+                       then Icarus ``-g2005`` elaboration of the same
+                       three images
    ``tb``              ``make -C tb smoke``                                 yes
    ``book``            ``make -C tb/book short``, the book-path cases       yes
    ``units``           unit testbenches of the arbiter, the handle and      yes

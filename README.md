@@ -60,12 +60,12 @@ made them. Runs that decided something have a record under `runs/`.
 
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
-| Release one closure | every clock met, hold too, on seed 1 and one other, no allow-fail | not met: at 0d8e051 seed 4 reaches clk_book 77.74 MHz (fail), clk_sram 188.71 and clk_tx 138.81 MHz (pass), hold and every crossing pass, and seeds 1, 2 and 3 hit the stage's 10,800 s limit with 43,945, 27,843 and 30,351 arcs unrouted, so `check_timing.py release` fails; best clk_book 80.05 MHz (13997a9 seed 2, with clk_sram 153.52 and clk_tx 116.82 failing); at 9620b7c seeds 1 to 4 clk_book 76.84, 75.65, 74.40 and 75.30 MHz, clk_sram 181.06, 176.93, 177.68 and 173.37 MHz, clk_tx 122.87, 116.47, 126.02 and 130.48 MHz | 0d8e051 (RTL of 55b0832), `make pnr-seedN timing-seedN BUILD=build/r1 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10" PNR_THREADS=1 PNR_OPTIONS=--timing-allow-fail`, `runs/first-copy-rx-error`; 13997a9 and 9620b7c, `runs/release1-stages` |
-| Release one size | buyer about 54,000 LUTs (plan 64,000) | 41,943 LUT4, 5,710 carry cells, 736 LUT RAM cells, 43,153 FF, 138 EBR after synthesis (53,363 LUTs counting a carry cell as two); 41,968 LUT4 at 9620b7c | 55b0832 and again at 0d8e051, `make synth BUILD=build/r1 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10"`, `runs/first-copy-rx-error` |
-| Release one packed | | 59,824 logic cells (71 %); 59,849 at 9620b7c and 59,737 at 13997a9 | 0d8e051 (RTL of 55b0832), nextpnr log of `make pnr-seed4`, `runs/first-copy-rx-error` |
+| Release one closure | every clock met, hold too, on seed 1 and one other, no allow-fail | not met: at 7a86f97 seed 1 reaches clk_book 77.74 MHz and clk_tx 120.54 MHz (both fail) and clk_sram 183.89 MHz (pass), hold and every crossing pass, and seeds 2, 3 and 4 hit the stage's 10,800 s limit with 101,243, 43,027 and 54,593 arcs unrouted, so `check_timing.py release` fails; at 0d8e051 seed 4 reached clk_book 77.74, clk_sram 188.71 and clk_tx 138.81 MHz; best clk_book 80.05 MHz (13997a9 seed 2, with clk_sram 153.52 and clk_tx 116.82 failing) | 7a86f97, `make pnr-seedN timing-seedN BUILD=build/r1 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10" PNR_THREADS=1 PNR_OPTIONS=--timing-allow-fail`, `runs/copy-event-wait`; 0d8e051, `runs/first-copy-rx-error`; 13997a9, `runs/release1-stages` |
+| Release one size | buyer about 54,000 LUTs (plan 64,000) | 42,094 LUT4, 5,707 carry cells, 736 LUT RAM cells, 43,156 FF, 138 EBR after synthesis (53,508 LUTs counting a carry cell as two); 41,943 LUT4 at 0d8e051 | 7a86f97, `make synth BUILD=build/r1 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 10"`, `runs/copy-event-wait` |
+| Release one packed | | 59,965 logic cells (71 %); 59,824 at 0d8e051 | 7a86f97, nextpnr log of `make pnr-seed1`, `runs/copy-event-wait` |
 | Release two | every clock met | not placed: 45,595 LUT4, 6,201 carry cells, 836 LUT RAM cells, 148 EBR after synthesis (57,997 LUTs counting a carry cell as two), 65,222 logic cells (77 %) after packing; 44,544 LUT4 and 62,803 cells at 878f9e7 | 516a5df, `make synth pack BUILD=build/r2 SYNTH_PARAMS="BOOK_PATH 1 ENGINES 11"` |
-| clk_sram in release one | 166.67 MHz, every sram crossing within its bound | 188.71 MHz on seed 4 at 0d8e051, widest sram-to-book crossing 4.070 ns against 5.80 ns, the 108 SRAM read-data pad routes 0.896 to 1.328 ns against 0.80 to 1.60 ns; 181.06, 176.93, 177.68 and 173.37 MHz on seeds 1 to 4 at 9620b7c (153.52 on seed 2 at 13997a9), whose pad routes were not read | 0d8e051, `runs/first-copy-rx-error`; 9620b7c, `runs/release1-stages` |
-| Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | all four seeds pass the timing check: clk_book 123.15, 127.10, 124.69 and 127.29 MHz, clk_sram 196.81, 204.71, 201.53 and 199.20 MHz, clk_tx 142.51, 144.36, 142.21 and 140.33 MHz, receive clocks 155.28 to 183.25 MHz; worst hold 0.317 ns, widest single-bit crossing 3.945 ns against 5.80, widest Gray-coded crossing 4.652 ns against 8.00; the same figures at 7269bf3, whose hand-off netlist is the same | 0d8e051 (RTL of 55b0832), `make pnr-seedN timing-seedN BUILD=build/ho` from an empty build folder and `check_timing.py release`, `runs/first-copy-rx-error` |
+| clk_sram in release one | 166.67 MHz, every sram crossing within its bound | 183.89 MHz on seed 1 at 7a86f97, widest sram-to-book crossing 3.952 ns against 5.80 ns, the 108 SRAM read-data pad routes 0.896 to 1.328 ns against 0.80 to 1.60 ns; 188.71 MHz on seed 4 at 0d8e051 with the same pad-route range | 7a86f97, `runs/copy-event-wait`; 0d8e051, `runs/first-copy-rx-error` |
+| Hand-off image, every clock met, hold too | committed seed and one of three others, all four reported | all four seeds pass the timing check: clk_book 123.15, 127.10, 124.69 and 127.29 MHz, clk_sram 196.81, 204.71, 201.53 and 199.20 MHz, clk_tx 142.51, 144.36, 142.21 and 140.33 MHz, receive clocks 155.28 to 183.25 MHz; worst hold 0.317 ns, widest single-bit crossing 3.945 ns against 5.80, widest Gray-coded crossing 4.652 ns against 8.00; the same figures at 7269bf3, whose hand-off netlist is the same, and the netlist of 7a86f97 is byte-identical, so it was not routed again | 0d8e051 (RTL of 55b0832), `make pnr-seedN timing-seedN BUILD=build/ho` from an empty build folder and `check_timing.py release`, `runs/first-copy-rx-error` |
 | Hand-off image size | | 10,296 LUT4 and 10,753 logic cells after packing (12 %), 15 EBR, 219 pins; 10,561 cells at d2456ef | 0d8e051, seed 1 of `build/ho` |
 | Bitstream | packs | 1,962,495 bytes from the hand-off image, seed 1 (no release-one bitstream, since no release-one seed meets every clock) | 0d8e051, `ecppack` of the seed-1 configuration of `build/ho` |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | 0fa6f3b, `make pins`, `make pins-selftest` |
@@ -104,14 +104,17 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 1. **Release one does not close.** The best routed clk_book is 80.05 MHz
    against 83.33 (13997a9 seed 2), and no seed has met every clock at once.
-   At 0d8e051, whose RTL is that of 55b0832, seed 4 meets every clock but
-   clk_book, which reaches 77.74 MHz; its worst path leaves the book
-   registers' copy RAM (4.26 ns clock to output), crosses 75 columns to the
-   register read multiplexer and passes eight LUTs to the host read-data
-   register (12.86 ns). Seeds 1, 2 and 3 hit the stage's 10,800 s limit
-   with 27,843 to 43,945 of about 282,000 arcs unrouted, so the release
-   check fails for want of the committed seed as well
-   (`runs/first-copy-rx-error`). At 9620b7c the worst paths stayed inside
+   At 7a86f97 seed 1 routes in 7,528 s and misses clk_book at 77.74 MHz,
+   on a path inside engine 9 from its level pointer through the level
+   store's LUT RAM to the skid register's enable, 41 columns out and 35
+   back (12.86 ns, 10.13 ns of it routing), and clk_tx at 120.54 MHz,
+   because port B was placed in two parts 84 rows apart; clk_sram, hold and
+   every crossing pass. Seeds 2, 3 and 4 hit the stage's 10,800 s limit
+   with 101,243, 43,027 and 54,593 of about 282,450 arcs unrouted, so the
+   release check fails (`runs/copy-event-wait`). At 0d8e051 seed 4 met
+   every clock but clk_book (77.74 MHz), whose worst path left the book
+   registers' copy RAM and crossed 75 columns to the host read-data
+   register (`runs/first-copy-rx-error`). At 9620b7c the worst paths stayed inside
    one engine spread over 31 columns (seed 4), and on seed 1 at 9620b7c
    and seed 2 at 13997a9 they ended on a page cache's mask block RAM
    address, with the RAM placed 61 to 94 columns from the cache
@@ -122,8 +125,9 @@ Every missed target, failing test and unbuilt part, with its reason.
    manager rebuilt and pipelined (clk_book 78.36 MHz, c9ef70b,
    `runs/release1-pnr`), the page cache beside each pair of engines
    (`runs/release1-cache`), and the area work (`runs/release1-area`). A
-   placement region per engine, a registered page-cache mask RAM address
-   and a register stage on the copy RAM's read data are the next steps.
+   placement region per engine and per port, a registered page-cache mask
+   RAM address and a register stage on the copy RAM's read data are the
+   next steps.
    Routing takes 1,859 s to over 10,800 s depending on the seed. No
    release bitstream exists. Every run uses `flow/floorplan.py` and
    `flow/pad_routes.py`; no earlier script or patch of a placed design has
@@ -144,7 +148,7 @@ Every missed target, failing test and unbuilt part, with its reason.
    against the 222 MHz aim (7802429); the page-store controller meets it.
 6. **`make release`** has not been run end to end, because release one does
    not close: its release-one routes, run without allow-fail, would stop
-   on clk_book or on the 10,800 s limit, as at 0d8e051 (known issue 1).
+   on clk_book or on the 10,800 s limit, as at 7a86f97 (known issue 1).
 7. **Generation wrap.** Eight session changes, or eight subscription changes
    of one engine, within one sweep lap (8.3 to 33 ms) could revive an old
    order-table entry.
@@ -198,11 +202,12 @@ Every missed target, failing test and unbuilt part, with its reason.
 15. **Recovery time window.** A recovery whose set keeps trading must finish
     replaying within about 4.29 s of its first ring record, or the set turns
     stale as on a full ring (specification section 5.5, rule 9).
-16. **Pad routes of release one read on one seed only.** On seed 4 at
-    0d8e051 the 108 SRAM read-data pad routes take 0.896 to 1.328 ns
-    against 0.80 to 1.60 ns (`runs/first-copy-rx-error`). Seeds 1 to 3 of
-    that run left no routed design, and the pad routes of the runs at
-    9620b7c and 13997a9 (`runs/release1-stages`) were not read.
+16. **Pad routes of release one read on one seed per run.** The 108 SRAM
+    read-data pad routes take 0.896 to 1.328 ns against 0.80 to 1.60 ns on
+    seed 1 at 7a86f97 (`runs/copy-event-wait`) and on seed 4 at 0d8e051
+    (`runs/first-copy-rx-error`). The other seeds of both runs left no
+    routed design, and the pad routes of the runs at 9620b7c and 13997a9
+    (`runs/release1-stages`) were not read.
 17. **Repeated testbench code.** The unit testbenches repeat their port
     maps and some stimulus tasks, and the two benches read their case files
     with separate code, as the duplicate finder reports. The expected-file
