@@ -69,7 +69,7 @@ made them. Runs that decided something have a record under `runs/`.
 | Hand-off image size | | 10,296 LUT4 and 10,753 logic cells after packing (12 %), 15 EBR, 219 pins; 10,561 cells at d2456ef | 0d8e051, seed 1 of `build/ho` |
 | Bitstream | packs | 1,962,495 bytes from the hand-off image, seed 1 (no release-one bitstream, since no release-one seed meets every clock) | 0d8e051, `ecppack` of the seed-1 configuration of `build/ho` |
 | Pins, banks, I/O standards | every port on a legal pin | 219 pins, check passes, 16 bad inputs caught | 0fa6f3b, `make pins`, `make pins-selftest` |
-| CI | under 20 minutes, green | 28 passed, 0 failed in 917 s (15.3 min) with four release-one routes beside it, each with its apt installs; 1,117 s at 7321bd6 with nothing beside it | a9384b0, `.ci/run` from a fresh clone with an empty HOME |
+| CI | under 20 minutes, green | 28 passed, 0 failed in 841 s (14.0 min) with nothing heavy beside it, each with its apt installs; 917 s at a9384b0 with four release-one routes beside it, 1,117 s at 7321bd6 | 2da82c0, `.ci/run` from a fresh clone with an empty HOME |
 | Top-level testbench, hand-off image | passes | 14,501 passed, 0 failed (looped RX_ER frames arrive whole and aborted, as before the error marker) | a9384b0, `make tb` in the fresh-clone CI run |
 | Release one at the pins, smoke | passes | 340,310 passed, 0 failed, 255 s (with `host_rx_error`: RX_ER on a preamble byte and on a message of feed A, whose records pass from feed B; 593 passed and 7 failed on the RTL of 94ca8a2); 339,711 at c6d9993 | 484db0b, `make r1-smoke` in the fresh-clone CI run, `runs/first-copy-rx-error`; the same count at 7a86f97 |
 | Release one at the pins, every case | passes | 6,255,904 passed, 0 failed, every ten-engine and eleven-engine case (with `status_meets_copy`, 102,316 checks; `engines11`, `load_fcs_wait_e11` and `load_hold_skew_e11` each failed two checks on the RTL of b1bdd82, an aborted 38-byte port C frame at 18.022 µs and the identification of published frame 5); every ten-engine case passes again with feed A 100 ppm slow and B 100 ppm fast (6,232,867 checks); `feed_skew_limit` passes with 2,609 checks; the self-test catches all 13 broken inputs, the planted RTL fault and the 8 host-scenario faults | 88ca03c, `make r1-long`, `runs/copy-event-wait` |
