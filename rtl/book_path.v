@@ -572,22 +572,20 @@ module book_path #(
 `ifndef SYNTHESIS
     // The publisher samples status, session and sequence numbers from the
     // first cycle of a grant, so a grant must never start while the handle
-    // manager has an engine's view half written.
+    // manager has an engine's view half written. A clear that meets a
+    // granted copy would cut the publisher's frame.
     reg [ENGINES-1:0] grant_before;
 
     always @(posedge clk) begin
         grant_before <= copy_grant;
-        for (check = 0; check < ENGINES; check = check + 1)
+        for (check = 0; check < ENGINES; check = check + 1) begin
             if (!rst_publish && copy_req[check] && copy_grant[check] && !grant_before[check] &&
                 manager.view_split[check])
                 $display("ERROR: book_path engine %0d copy granted while its published view is split", check);
-    end
-
-    // A clear that meets a granted copy would cut the publisher's frame.
-    always @(posedge clk)
-        for (check = 0; check < ENGINES; check = check + 1)
             if (!rst_publish && book_clear[check] && copy_grant[check])
                 $display("ERROR: book_path engine %0d cleared while its copy is granted", check);
+        end
+    end
 `endif
 
     // ========================================================================
